@@ -113,3 +113,8 @@ fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 3:2 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52364.0
