@@ -11,3 +11,6 @@ GATE_SIMULATION := $(SIMULATE) +nospecify
 
 # verdict lines of the equivalence log
 EQUIVALENCE_SUMMARY := grep -h -e "Verdict" -e "^eqcheck:" -e "not found"
+
+# long unit runs, pinned to one thread
+UNIT_SIMULATION := $(SIMULATE) --threads 1 --build-threads 2
