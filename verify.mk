@@ -34,18 +34,23 @@ xcheck: $(BENCH_DIR)/files.f
 	    && echo "$$test: no unknown control output" || { echo "$$test: FAIL"; failed=1; }; \
 	done; exit $$failed
 
-# unit benches of the reciprocal unit, the pending-gap file and the march
+# unit benches of the reciprocal unit, the pending-gap file and the march; a
+# bench passes only when its run ends in BENCH PASS
+bench_verdict = [ $$status -eq 0 ] && tail -1 $(WORK)/units/$(1).log | grep -qx 'BENCH PASS' && echo "$(1): pass" || { echo "$(1): FAIL"; failed=1; }
+
 units:
 	@mkdir -p $(WORK)/units
 	@failed=0; \
 	for unit in recip gap_file; do \
-	  $(SIMULATE) rtl/pacer_pkg.sv rtl/pacer_$$unit.sv tests/units/pacer_$${unit}_tb.sv --top pacer_$${unit}_tb > $(WORK)/units/$$unit.log 2>&1 \
-	    && echo "$$unit: pass" || { echo "$$unit: FAIL"; failed=1; }; \
+	  $(SIMULATE) rtl/pacer_pkg.sv rtl/pacer_$$unit.sv tests/units/pacer_$${unit}_tb.sv --top pacer_$${unit}_tb > $(WORK)/units/$$unit.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$$unit); \
 	done; \
 	$(SIMULATE) rtl/pacer_pkg.sv $(MODELS) rtl/pacer_sram_256x64.sv rtl/pacer_sram_256x128.sv rtl/pacer_regfile_128x64.sv \
-	  rtl/pacer_march.sv tests/units/pacer_march_tb.sv --top pacer_march_tb > $(WORK)/units/march.log 2>&1 \
-	  && echo "march: pass" || { echo "march: FAIL"; failed=1; }; \
-	gcc -O2 -o $(WORK)/units/recip_check tests/units/pacer_recip_check.c -lm && $(WORK)/units/recip_check | tail -1 || failed=1; \
+	  rtl/pacer_march.sv tests/units/pacer_march_tb.sv --top pacer_march_tb > $(WORK)/units/march.log 2>&1; status=$$?; \
+	$(call bench_verdict,march); \
+	gcc -O2 -o $(WORK)/units/recip_check tests/units/pacer_recip_check.c -lm \
+	  && $(WORK)/units/recip_check > $(WORK)/units/recip_check.log 2>&1 || failed=1; \
+	tail -1 $(WORK)/units/recip_check.log; \
 	exit $$failed
 
 # the parts of sign-off that need only the sources
