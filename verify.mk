@@ -6,7 +6,7 @@ MODELS := models/pacer_macro_fault_pkg.sv models/fakeram_256x64.v models/fakeram
 BENCH_SOURCES := $(RTL) $(MODELS) tb/pacer_model.sv tb/pacer_tb.sv
 CLOCK_NS := 0.952
 
-.PHONY: bench xcheck units signoff-bench
+.PHONY: bench xcheck units units-bad signoff-bench
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -34,8 +34,8 @@ xcheck: $(BENCH_DIR)/files.f
 	    && echo "$$test: no unknown control output" || { echo "$$test: FAIL"; failed=1; }; \
 	done; exit $$failed
 
-# unit benches of the reciprocal unit, the pending-gap file and the march; a
-# bench passes only when its run ends in BENCH PASS
+# unit benches of the reciprocal unit, the pending-gap file, the march and
+# the scrub of a busy lane; a bench passes only when its run ends in BENCH PASS
 bench_verdict = [ $$status -eq 0 ] && tail -1 $(WORK)/units/$(1).log | grep -qx 'BENCH PASS' && echo "$(1): pass" || { echo "$(1): FAIL"; failed=1; }
 
 units:
@@ -48,10 +48,34 @@ units:
 	$(SIMULATE) rtl/pacer_pkg.sv $(MODELS) rtl/pacer_sram_256x64.sv rtl/pacer_sram_256x128.sv rtl/pacer_regfile_128x64.sv \
 	  rtl/pacer_march.sv tests/units/pacer_march_tb.sv --top pacer_march_tb > $(WORK)/units/march.log 2>&1; status=$$?; \
 	$(call bench_verdict,march); \
+	$(UNIT_SIMULATION) $(RTL) $(MODELS) tests/units/pacer_scrub_tb.sv --top pacer_scrub_tb > $(WORK)/units/scrub.log 2>&1; status=$$?; \
+	$(call bench_verdict,scrub); \
+	grep -h -e '^scrub spacing' -e '^longest time' -e '^oldest base' $(WORK)/units/scrub.log; \
 	gcc -O2 -o $(WORK)/units/recip_check tests/units/pacer_recip_check.c -lm \
 	  && $(WORK)/units/recip_check > $(WORK)/units/recip_check.log 2>&1 || failed=1; \
 	tail -1 $(WORK)/units/recip_check.log; \
 	exit $$failed
+
+# The scrub bench must reject a lane whose forced scrub comes 255 cycles late
+# and one whose pointer never leaves the lower 256 connections. Each case is
+# a patch of the lane applied to a copy, and a run that stops without the
+# bench's verdict does not count as a rejection.
+SCRUB_CASES := scrub_force_late scrub_pointer_short
+
+units-bad:
+	@mkdir -p $(WORK)/units
+	@failed=0; \
+	for case in $(SCRUB_CASES); do \
+	  rm -f $(WORK)/units/$$case.sv $(WORK)/units/$$case.log; \
+	  patch -s -o - rtl/pacer_lane.sv tests/cases/$$case.patch > $(WORK)/units/$$case.sv \
+	    && $(UNIT_SIMULATION) $(filter-out rtl/pacer_lane.sv,$(RTL)) $(WORK)/units/$$case.sv $(MODELS) \
+	      tests/units/pacer_scrub_tb.sv --top pacer_scrub_tb > $(WORK)/units/$$case.log 2>&1; \
+	  if tail -1 $(WORK)/units/$$case.log 2>/dev/null | grep -q '^BENCH FAIL'; then \
+	    echo "$$case: rejected as it should be"; grep -m 3 '^cycle' $(WORK)/units/$$case.log; \
+	  else \
+	    echo "$$case: not rejected"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # the parts of sign-off that need only the sources
 signoff-bench:
