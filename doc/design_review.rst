@@ -182,7 +182,9 @@ the flow. The table records coverage, not results.
      - A busy lane never scrubs its send bases.
      - serious
      - A scrub operation runs at least every 2^16 cycles, whatever the load.
-     - ``pacing`` (a forced scrub in a lane kept busy for 66,250 cycles)
+     - ``pacing`` (a forced scrub in a lane kept busy for 66,250 cycles),
+       the scrub unit bench (every index of a lane busy in every slot
+       visited within 2^25 cycles, no send base past half the wrap)
    * - 23
      - The times of queued segments can wrap during a long release stall.
      - serious

@@ -374,7 +374,9 @@ connection is queued, its slot is read and a T earlier than now - S is
 raised in the same way, so a segment held by a long release stall never looks
 later than now. Scrubs fill slots in which no other operation is ready, and
 a scrub is forced ahead of every other operation once 65,280 cycles have
-passed without one. Every index is therefore visited at least every 2^25
+passed without one. A forced scrub still waits while an operation on its own
+connection is in flight, which is three slots at most, so scrubs are at most
+65,288 cycles apart. Every index is therefore visited at least every 2^25
 cycles.
 
 A scrub of index i also reads bucket i mod 128 at stage 7 and, if its

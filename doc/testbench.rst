@@ -328,12 +328,90 @@ of each queued slot after the third move, but the bucket table's earliest
 window and the release pointer were not raised and wrapped. The run passes
 since the fix of review row 25.
 
+Scrub of a busy lane
+--------------------
+
 Review row 22 asks that a connection in a lane kept busy keeps its send base
-over more than half the wrap. The specification promises a scrub of each
-connection only every 2^25 cycles. A test built on that promise needs several
-such periods of a busy lane, hours at about 10,000 cycles a second, so the
-bench shows only the forced scrub itself, in ``pacing``. Which connection a
-forced scrub visits is not specified.
+over more than half the wrap. The top-level bench shows only the forced scrub
+itself, in ``pacing``, because a run over the 2^25 cycles of the visit bound
+would take hours at about 10,000 cycles a second. The bound is shown instead
+by a unit bench, ``tests/units/pacer_scrub_tb.sv``, on one lane of the RTL
+with the real counter widths and the macro models. Unlike ``pacer_tb`` it
+reads the lane's scrub pointer, grant and flow-state words, and it drives the
+time base directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``scrub``
+     - Time starts 2^25 cycles short of half the wrap, so every send base of
+       0 wraps 2^25 cycles after the lane starts. Eight connections take
+       unpaced segments, enqueued back to back with ``rel_ready`` high, and
+       the other 504 take one rate update whenever ``rate_ready`` is high.
+       Every other update of the last 120 cycles before a forced scrub goes
+       to the connection that the scrub will visit. The run lasts 2^25 +
+       2^17 cycles.
+     - From the first forced scrub on, no slot is idle and every scrub is
+       forced. Each index is visited within 2^25 cycles of the lane start
+       and of its last visit, and scrubs are at most 2^25 / 512 cycles
+       apart. At each scrub's flow-state write, the old base is less than
+       half the wrap behind, the new one is within 16 cycles of now - S, and
+       nothing else of the entry changes. At the end, every base that only
+       the scrub changes has been raised and is less than half the wrap
+       behind.
+
+The run of ``make units`` at commit 735898f gave these figures. The run
+takes 29 to 38 s of the simulator on one thread. The only scrub before the first forced
+one is in the lane's first slot, before any traffic arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - first forced scrub
+     - cycle 65,282
+     -
+   * - unforced scrubs and idle slots after it
+     - 0 and 0
+     - 0
+   * - scrub spacing
+     - at most 65,288 cycles
+     - 65,536
+   * - wait of a forced scrub for its connection
+     - at most 6 cycles, in 1,518 slots
+     -
+   * - first visit of index 511
+     - cycle 33,362,114
+     - 33,554,432
+   * - second visit of index 0, after 512 forced scrubs
+     - cycle 33,427,402
+     - 33,554,432
+   * - longest time between visits of one index
+     - 33,427,408 cycles
+     - 33,554,432
+   * - oldest base at its scrub
+     - 268,243,145 cycles behind
+     - 268,435,456
+   * - operations
+     - 4,210,958 enqueues, 8,420,324 rewrites, 4,210,954 pops, 516 scrubs
+     -
+
+A spacing is the force level of 65,280 cycles plus the wait for the slot and
+for the connection, so any 512 scrubs in a row fit in 2^25 cycles while the
+wait stays under 256 cycles. The run measured at most 8.
+
+``make units-bad`` runs the bench on two copies of the lane patched from
+``tests/cases/`` and passes only when the bench fails on both. In its run at
+commit 735898f, with the force level at 65,535 cycles
+(``scrub_force_late.patch``), index 0 was visited again after 33,554,454
+cycles and scrubs were 65,540 cycles apart. With an 8-bit scrub pointer
+(``scrub_pointer_short.patch``), index 256 was not visited in 33,558,528
+cycles.
 
 Readings of the specification
 -----------------------------

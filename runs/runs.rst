@@ -104,3 +104,13 @@ Runs
      - 0
      - 34,732 at placement
      - signoff_final.rst
+   * - scrub of a busy lane, unit bench
+     - 735898f (RTL da60369)
+     - unit bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - scrub_bound.rst

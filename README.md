@@ -59,7 +59,8 @@ judges the block and is not part of this repository.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make bench` | the nine testbench runs |
 | `make xcheck` | four-state runs, no control output unknown after reset |
-| `make units` | unit benches of the reciprocal unit, gap file and march |
+| `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
+| `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make checks` | clock insertion and skew, Vt mix, scan shift and static IR drop |
 | `make signoff` | the whole sign-off on the rebuilt layout |
 
