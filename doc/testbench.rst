@@ -348,9 +348,10 @@ time base directly.
      - Checks
    * - ``scrub``
      - Time starts 2^25 cycles short of half the wrap, so every send base of
-       0 wraps 2^25 cycles after the lane starts. Eight connections take
-       unpaced segments, enqueued back to back with ``rel_ready`` high, and
-       the other 504 take one rate update whenever ``rate_ready`` is high.
+       0 wraps 2^25 cycles after the lane starts. Eight connections keep the
+       gap of 0 from reset and take segments enqueued back to back, with
+       ``rel_ready`` high, and the other 504 take one rate update whenever
+       ``rate_ready`` is high.
        Every other update of the last 120 cycles before a forced scrub goes
        to the connection that the scrub will visit. The run lasts 2^25 +
        2^17 cycles.
@@ -364,8 +365,8 @@ time base directly.
        behind.
 
 The run of ``make units`` at commit 735898f gave these figures. The run
-takes 29 to 38 s of the simulator on one thread. The only scrub before the first forced
-one is in the lane's first slot, before any traffic arrives.
+takes 29 to 38 s of the simulator on one thread. The only scrub before the
+first forced one is in the lane's first slot, before any traffic arrives.
 
 .. list-table::
    :header-rows: 1
