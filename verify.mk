@@ -85,4 +85,6 @@ signoff-bench:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-bench
+	$(MAKE) --no-print-directory units
+	$(MAKE) --no-print-directory units-bad
 	$(MAKE) --no-print-directory ci-flow
