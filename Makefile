@@ -61,10 +61,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 	$(SYNTHESIS) $(SYNTH) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
 
-# layout stages: name, script, previous stage, settings sections
+# layout stages: name, script, previous stage, settings sections, the
+# previous database, other scripts that the stage sources
 define layout_stage
 $(STAMPS)/$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
-	$$(call hash_inputs,flow/$(2).tcl flow/common.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/tools.mk $(STAMPS)/$(3).sha,$(4))
+	$$(call hash_inputs,flow/$(2).tcl $(6) flow/common.tcl tools/estimates.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/tools.mk $(STAMPS)/$(3).sha,$(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sha | $(5)
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -85,7 +86,8 @@ $(eval $(call layout_stage,10_cts,cts,9_place,clocks routing,$(BUILD)/9_place.od
 $(eval $(call layout_stage,11_global_route,global_route,10_cts,clocks routing,$(BUILD)/10_cts.odb))
 $(eval $(call layout_stage,11_shift_hold,shift_hold,11_global_route,clocks,$(BUILD)/11_global_route.odb))
 $(eval $(call layout_stage,12_route,detail_route,11_shift_hold,routing,$(BUILD)/11_shift_hold.odb))
-$(eval $(call layout_stage,13_final,final,12_route,fill,$(BUILD)/12_route.odb))
+$(eval $(call layout_stage,12_eco,eco,12_route,clocks routing,$(BUILD)/12_route.odb,tools/routed_repair.tcl))
+$(eval $(call layout_stage,13_final,final,12_eco,fill,$(BUILD)/12_eco.odb))
 
 floorplan: $(BUILD)/6_scan.odb
 
@@ -93,7 +95,7 @@ place: $(BUILD)/9_place.odb
 
 cts: $(BUILD)/10_cts.odb
 
-route: $(BUILD)/12_route.odb
+route: $(BUILD)/12_eco.odb
 
 # layout merged with the kit's cell views
 final: $(BUILD)/final.gds
@@ -133,10 +135,10 @@ endef
 # open items stand in the one pending list that the project keeps
 PENDING := $(firstword $(wildcard signoff/pending tb/pending))
 
-check-flow: $(BUILD)/12_route.odb $(MACRO_LEFS)
+check-flow: $(BUILD)/12_eco.odb $(MACRO_LEFS)
 	@rm -f $(BUILD)/reports/wiring.txt
 	@WIRING_REPORT=$(BUILD)/reports/wiring.txt $(WIRING_CHECK) > $(LOGS)/wiring.log 2>&1 || tail -20 $(LOGS)/wiring.log
-	$(call flow_results,$(BUILD)/12_route.def,$(BUILD)/12_route.spef,$(SDC_FILE),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow.log)
+	$(call flow_results,$(BUILD)/12_eco.def,$(BUILD)/12_eco.spef,$(SDC_FILE),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow.log)
 
 # the case has no wiring report, and its own pending list, so that the
 # check shows a missing input and a pending row beside its failures

@@ -41,8 +41,10 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 
   # clock wires are estimated on M5, which the trunk and the upper tree use,
-  # in place of the platform's average clock wire
+  # in place of the platform's average clock wire; the hook then has the
+  # estimates follow the extraction rules where the router can
   set_wire_rc -clock -layer M5
+  source tools/estimates.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* ICG*DC_*}
 }
 
@@ -57,4 +59,21 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
   write_def $build/$name.def
+}
+
+# spread of the late arrivals at the flops and SRAMs of the core clock
+proc report_clock_spread {file} {
+  set late {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend late [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+  }
+  set late [lsort -real -index 0 $late]
+  lassign [lindex $late 0] earliest earliest_pin
+  lassign [lindex $late end] latest latest_pin
+  set channel [open $file a]
+  puts $channel [format "clk late arrivals at %d flop and SRAM clock pins: %.1f ps at %s to %.1f ps at %s, spread %.1f ps" \
+    [llength $late] $earliest $earliest_pin $latest $latest_pin [expr {$latest - $earliest}]]
+  close $channel
 }

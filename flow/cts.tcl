@@ -168,20 +168,7 @@ report_clock_latency -corner slow -digits 1 > $build/reports/cts_clocks.txt
 report_clock_skew -corner slow -digits 1 >> $build/reports/cts_clocks.txt
 report_clock_skew -hold -corner fast -digits 1 >> $build/reports/cts_clocks.txt
 
-# spread of the late arrivals at the flops and SRAMs of the core clock
-set late {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-    lappend late [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
-  }
-}
-set late [lsort -real -index 0 $late]
-lassign [lindex $late 0] earliest earliest_pin
-lassign [lindex $late end] latest latest_pin
-set file [open $build/reports/cts_clocks.txt a]
-puts $file [format "clk late arrivals at %d flop and SRAM clock pins: %.1f ps at %s to %.1f ps at %s, spread %.1f ps" \
-  [llength $late] $earliest $earliest_pin $latest $latest_pin [expr {$latest - $earliest}]]
-close $file
+report_clock_spread $build/reports/cts_clocks.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/reports/cts_paths.txt
 report_wns > $build/reports/cts_slack.txt

@@ -26,6 +26,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# setup repair takes out buffers that cost time on a port's path, which
+# left three ports wired straight to logic, so the port buffers are held
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_stage 12_route {slow fast}
+open_stage 12_eco {slow fast}
 
 filler_placement $fill_cells
 global_connect

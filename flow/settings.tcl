@@ -39,7 +39,7 @@ set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_R
 
 # clocks
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_delay 25
@@ -58,3 +58,4 @@ set fill_cells {
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set slew_margin 10
