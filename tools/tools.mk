@@ -2,7 +2,7 @@
 
 SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT := laypnr -no_init -no_splash -threads 8 -exit
-SIMULATE := poppy sim
+SIMULATE := poppy sim --threads 4
 
 # checks that use a tool's own commands
 WIRING_CHECK := $(LAYOUT) tools/wiring.tcl
