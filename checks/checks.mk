@@ -18,11 +18,11 @@ DUMP_OFFSET_NS ?= 2000
 DUMP_NS ?= 3000
 
 .PHONY: checks checks-bad check-clock-tree check-vt-mix check-ir-drop check-scan-shift \
-  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift
+  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift bist check-bad-bist
 
-checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift
+checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist
 
-checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift
+checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist
 
 # a check writes its log, which is shown without the tool's banner and notes
 define run_check
@@ -141,3 +141,30 @@ check-bad-ir-drop:
 .PHONY: check-ir-drop-run
 check-ir-drop-run: $(MACRO_LEFS)
 	$(call run_check,$(IR)/ir_drop.log,$(IR_RUN))
+
+# march test of every SRAM through the register port, on the final netlist
+# the netlist keeps its fill, tap and decap cells, which get empty models
+BIST := $(WORK)/bist
+BIST_NETLIST ?= $(BUILD)/final.v
+BIST_ARGS ?=
+PHYSICAL_MODELS := $(CHECKS)/cells/physical.v
+
+$(PHYSICAL_MODELS): $(STDCELL_MODELS)/empty.v
+	@mkdir -p $(@D)
+	@{ cat $<; sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/' $<; sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $<; } > $@
+
+bist: $(if $(filter $(BUILD)/final.v,$(BIST_NETLIST)),$(BUILD)/13_final.odb)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bist-run; status=$$?; \
+	  echo "march test of $(BIST_NETLIST) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: bist-run
+bist-run: gate-simulation $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v $(PHYSICAL_MODELS)
+	@test -r $(BIST_NETLIST) || { echo "cannot read $(BIST_NETLIST)"; exit 1; }
+	$(call run_check,$(BIST)/bist.log,$(GATE_SIMULATION) --top-module bist_tb \
+	  $(MACRO_MODELS) $(CELL_MODELS) $(PHYSICAL_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv $(BIST_ARGS))
+	@grep -q '^march test: pass' $(BIST)/bist.log || { echo "march test: FAIL, the run did not finish"; exit 1; }
+
+# a run that expects the stuck cell in another macro than the one that has it
+check-bad-bist: $(if $(filter $(BUILD)/final.v,$(BIST_NETLIST)),$(BUILD)/13_final.odb)
+	$(call expect_failure,bist-run,BIST_ARGS="$$(cat tests/cases/bist_bad.args)" BIST=$(BIST)/bad)

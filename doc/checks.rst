@@ -4,10 +4,11 @@ Measurements beside sign-off
 
 Sign-off judges timing, the electrical rules, the layout and a static drop
 at its own feed points, but not every target of the specification in the
-form that the specification gives it. The block measures four of them with
+form that the specification gives it. The block measures five of them with
 short scripts of its own in ``checks/``: the insertion delay, skew and slew of the clock trees, the share
 of SLVT cells, the static drop per rail with the bumps as the specification
-places them, and a scan shift through every chain. Each script prints its
+places them, a scan shift through every chain, and the march test of every
+SRAM on the final netlist. Each script prints its
 figures beside their limits, ends with a failing status when a limit is
 missed, and stops with an error when an input is missing or cannot be read.
 
@@ -36,10 +37,14 @@ missed, and stops with an error when an input is missing or cannot be read.
      - netlist of the layout, chain lengths from the stitching report
      - every chain as long as stitched, every bit out intact
      - ``check-scan-shift``
+   * - ``tests/bist/bist_tb.sv``
+     - final netlist, macro models with a stuck cell
+     - every macro passes, and a stuck cell is reported at its own macros
+     - ``bist``
 
 The make targets come from ``checks/checks.mk``. They read the layout named
 by ``CHECK_DEF``, by default the final one, and ``make checks`` runs all
-four. Before routing, a placed or clock-tree DEF can be given instead, for
+five. The march test reads the final netlist itself (``BIST_NETLIST``). Before routing, a placed or clock-tree DEF can be given instead, for
 example ``make check-clock-tree CHECK_DEF=build/pacer/10_cts.def``. The
 gate-level runs use the simulator of the tool settings (see
 ``tools/README.rst``) without the cells' timing, and ``GATE_SIMULATION`` can
@@ -193,6 +198,51 @@ A lockup latch from the ``reg_clk`` flops to the ``clk`` flops holds the bit
 for half a cycle and adds no shift.
 
 
+March test on the final netlist
+==============================
+
+The routed netlist runs the march test of its 20 SRAMs through the register
+port, as the interface specification describes it (Ersekujvar-PACER
+interface, section "March test"). ``tests/bist/bist_tb.sv`` drives only the
+block's ports, with ``clk`` at 0.952 ns and ``reg_clk`` at 5 ns. After both
+resets it waits for ``STATUS`` to read 0x0F0F, reads ``ID``, clears
+``CTRL.ENABLE`` and then runs four marches, each started by writing 0xF to
+``BIST_CTRL``. ``BIST_STATUS`` must read 0x01010101 just after the start.
+It is then polled every 500 core cycles until every lane shows ``DONE``
+without ``BUSY``, at most 13,000 cycles, and must then hold the value below
+in each of its four bytes. The bench waits for ``STATUS`` to read 0x0F0F
+again before the next march.
+
+.. list-table::
+   :header-rows: 1
+
+   * - March
+     - Stuck cell
+     - Each byte of ``BIST_STATUS``
+   * - 1
+     - none
+     - 0x02
+   * - 2
+     - in the flow-state macros (fakeram_256x64)
+     - 0x1A
+   * - 3
+     - in the descriptor macros (fakeram_256x128)
+     - 0xC2
+   * - 4
+     - in the bucket tables (fakeregfile_128x64)
+     - 0x22
+
+The stuck cell comes from the macro models and applies to every instance of
+its kind, so all four lanes report it. Its word and bit are drawn from the
+seed (``+seed``, default 1), and its value alternates between the kinds.
+``+fault_kind=K`` runs only the march with a cell of kind K stuck, and
+``+expect_kind=J`` makes the bench expect the report of kind J instead.
+
+The netlist is ``build/pacer/final.v`` unless ``BIST_NETLIST`` names
+another. It keeps its fill, tap and decap cells, which get empty models
+beside the kit's cell models. The cells run without timing.
+
+
 Bad inputs
 ==========
 
@@ -222,5 +272,9 @@ error on that case does not count as a rejection.
      - ``scan_shift_bad.v`` and ``scan_shift_bad.args``
      - eight chains of four flops in which chain 5 bypasses a flop and a
        flop of chain 6 has its scan enable tied low
+   * - ``check-bad-bist``
+     - ``bist_bad.args``
+     - a cell of a flow-state macro is stuck, and the bench expects the
+       report of the descriptor macros
 
-``make checks-bad`` runs the four.
+``make checks-bad`` runs the five.
