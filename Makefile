@@ -177,24 +177,32 @@ ci-flow:
 	  echo "ci-flow took $$(( $$(date +%s) - start )) s"; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# views for chip integration
-# the timing views are written from the block's constraints without their
+# views for chip integration, from the flow's final database or from the
+# one in HANDOFF_FROM
+# the timing views are written from the functional constraints without their
 # driving cells, which would count the port driver into every arc
 HANDOFF := $(WORK)/handoff
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_VIEWS_SDC := $(WORK)/handoff_views.sdc
+FINAL_DATABASE := $(if $(filter $(BUILD),$(HANDOFF_FROM)),$(BUILD)/13_final.odb)
+FINAL_GDS := $(if $(filter $(BUILD),$(HANDOFF_FROM)),$(BUILD)/final.gds)
 
-handoff: $(BUILD)/final.gds
+define handoff_step
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_STEP=$(1) HANDOFF_SDC="$(2)" \
+	  $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$(1).log 2>&1 || { tail -30 $(LOGS)/handoff_$(1).log; exit 1; }
+endef
+
+handoff: $(FINAL_GDS) $(MACRO_LEFS)
 	@mkdir -p $(HANDOFF) $(LOGS)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow HANDOFF_SDC= $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff.log 2>&1 \
-	  || { tail -30 $(LOGS)/handoff.log; exit 1; }
-	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN).sdc > $(BUILD)/handoff_views.sdc
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(BUILD)/handoff_views.sdc \
-	    $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(BUILD)/final.spef $(HANDOFF)/$(DESIGN).spef
+	$(call handoff_step,layout)
+	$(call handoff_step,func,$(SDC_func))
+	$(call handoff_step,shift,$(SDC_shift))
+	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_VIEWS_SDC)
+	$(call handoff_step,slow,$(HANDOFF_VIEWS_SDC))
+	$(call handoff_step,typical,$(HANDOFF_VIEWS_SDC))
+	$(call handoff_step,fast,$(HANDOFF_VIEWS_SDC))
+	cp $(HANDOFF_FROM)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_FROM)/final.v $(HANDOFF)/$(DESIGN).v
 	@ls -l $(HANDOFF)
 
 # feed points of the bumps for the IR check, over the power grid's straps

@@ -145,7 +145,7 @@ check-ir-drop-run: $(MACRO_LEFS)
 # march test of every SRAM through the register port, on the final netlist
 # the netlist keeps its fill, tap and decap cells, which get empty models
 BIST := $(WORK)/bist
-BIST_NETLIST ?= $(BUILD)/final.v
+BIST_NETLIST ?= $(HANDOFF_FROM)/final.v
 BIST_ARGS ?=
 PHYSICAL_MODELS := $(CHECKS)/cells/physical.v
 

@@ -44,7 +44,8 @@ missed, and stops with an error when an input is missing or cannot be read.
 
 The make targets come from ``checks/checks.mk``. They read the layout named
 by ``CHECK_DEF``, by default the final one, and ``make checks`` runs all
-five. The march test reads the final netlist itself (``BIST_NETLIST``). Before routing, a placed or clock-tree DEF can be given instead, for
+five. The march test reads the final netlist itself (``BIST_NETLIST``).
+Before routing, a placed or clock-tree DEF can be given instead, for
 example ``make check-clock-tree CHECK_DEF=build/pacer/10_cts.def``. The
 gate-level runs use the simulator of the tool settings (see
 ``tools/README.rst``) without the cells' timing, and ``GATE_SIMULATION`` can
@@ -199,7 +200,7 @@ for half a cycle and adds no shift.
 
 
 March test on the final netlist
-==============================
+===============================
 
 The routed netlist runs the march test of its 20 SRAMs through the register
 port, as the interface specification describes it (Ersekujvar-PACER
@@ -238,7 +239,8 @@ seed (``+seed``, default 1), and its value alternates between the kinds.
 ``+fault_kind=K`` runs only the march with a cell of kind K stuck, and
 ``+expect_kind=J`` makes the bench expect the report of kind J instead.
 
-The netlist is ``build/pacer/final.v`` unless ``BIST_NETLIST`` names
+The netlist is ``final.v`` of the final layout, from ``build/pacer/`` or
+from the folder that ``HANDOFF_FROM`` names, unless ``BIST_NETLIST`` names
 another. It keeps its fill, tap and decap cells, which get empty models
 beside the kit's cell models. The cells run without timing.
 

@@ -1,28 +1,87 @@
 source flow/common.tcl
 
 set handoff $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
+set final $::env(HANDOFF_FROM)
+set step $::env(HANDOFF_STEP)
 set ::clock_tree_built 1
 
-# one corner a session, because with several loaded the fast view takes
-# the slow clock-to-output
-read_libraries $corner
-read_db $build/13_final.odb
+switch $step {
 
-if {$::env(HANDOFF_SDC) eq ""} {
+  layout {
+    read_libraries slow
 
-  # abstract and constraints of the functional mode
-  read_sdc constraints/func_case.sdc
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  write_abstract_lef -bloat_occupied_layers $handoff/pacer.lef
-  write_sdc -no_timestamp $handoff/pacer.sdc
+    # the abstract is written from the DEF, since from the database the
+    # ground pin came out without shapes
+    read_def $final/final.def
 
-} else {
+    # the M8 straps join the M9 straps in the supply pins, so the abstract
+    # shows both layers of the mesh
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach name {VDD VSS} {
+      set term [$block findBTerm $name]
+      set pin [odb::dbBPin_create $term]
+      $pin setPlacementStatus FIRM
+      foreach swire [[$term getNet] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+            odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+    }
+    write_abstract_lef -bloat_occupied_layers $handoff/pacer.lef
 
-  # timing view on the extracted wires
-  read_sdc $::env(HANDOFF_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
-  write_timing_model -library_name pacer_$corner -cell_name pacer $handoff/pacer_$corner.lib
+    write_verilog -include_pwr_gnd $handoff/pacer_supply.v
+  }
+
+  func -
+  shift {
+    read_libraries slow
+    read_db $final/final.odb
+    foreach file $::env(HANDOFF_SDC) {
+      read_sdc $file
+    }
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $handoff/pacer_$step.sdc
+  }
+
+  slow -
+  typical -
+  fast {
+
+    # one corner a session, because with several loaded the fast view
+    # takes the slow clock-to-output; the SRAMs have typical views only,
+    # which serve every corner
+    set process [dict get {slow SS typical TT fast FF} $step]
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+      read_lef $::env(KIT_DIR)/$macro.lef
+    }
+    foreach vt {RVT LVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_{211120,220122,220123}.lib*]] {
+        read_liberty $lib
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty $platform/lib/NLDM/$macro.lib
+    }
+    read_db $final/final.odb
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+
+    # the kit has one set of extraction rules, so every corner's SPEF
+    # carries the same wires
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/pacer_$step.spef
+    read_spef $handoff/pacer_$step.spef
+    write_timing_model -library_name pacer_$step -cell_name pacer $handoff/pacer_$step.lib
+  }
+
+  default {
+    error "unknown hand-off step '$step'"
+  }
 }

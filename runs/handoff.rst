@@ -1,0 +1,75 @@
+Hand-off views of the frozen layout
+===================================
+
+``make handoff`` ran on a snapshot of the layout of commit 90b33b6 (RTL of
+da60369), with ``HANDOFF_FROM`` naming the snapshot's folder, and took 32 s.
+It ran the hand-off script six times, each in a session of its own: once for
+the abstract and the netlist with supply pins, once for each mode's
+constraints, and once for each corner's SPEF and Liberty view.
+
+The first abstract was written after reading the final database, and its
+VSS pin had no shapes, although the database holds its 47 M9 straps. Written
+after reading the final DEF, it has them, so the script reads the DEF for
+that step. The M8 straps of each rail were added to its pin, so that the
+abstract shows both layers of the supply mesh. The LEF then holds 46 M9 and
+31 M8 rectangles for VDD, and 47 M9 and 31 M8 for VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+     - Read back
+   * - ``pacer.lef``
+     - 68 KB
+     - 280.26 x 186.84 um, 408 signal pins and two supply pins
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - 1.0 MB each
+     - 418 pins each, in the timer
+   * - ``pacer_slow.spef`` and the two others
+     - 175 MB each
+     - 121,731 nets extracted in each session
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - 180 KB each
+     -
+   * - ``pacer.v``, ``pacer_supply.v``
+     - 20 MB and 26 MB
+     -
+   * - ``pacer.gds``
+     - 177 MB
+     -
+
+The three SPEFs come from the same extraction rules. They differ in 303 and
+915 of 6.5 million lines, in the fifth significant digit of a coupling
+capacitance, which the extraction's threads leave open.
+
+Each corner's session warned::
+
+  [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+
+The exceptions that end at the scan outputs are the only ones with ``-to``
+in the functional constraints, so the views time those outputs as plain
+clock-to-output arcs. The integration notes say so.
+
+The clock tree paths of the Liberty views, for a rising edge with 20 ps of
+transition at the pin, were the same with and without the constraints'
+derates (checked at SS only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, earliest to latest register
+     - 275 to 365 ps
+     - 217 to 289 ps
+     - 186 to 247 ps
+   * - ``reg_clk``
+     - 90 to 101 ps
+     - 72 to 81 ps
+     - 62 to 69 ps
+
+Not checked: the views in a chip's own floorplan and timing, the GDS against
+the LEF, and timing of the ``pacer`` cell against flat timing of the block.

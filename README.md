@@ -56,7 +56,7 @@ judges the block and is not part of this repository.
 | `make place` | floorplan, power grid, scan chains and placement |
 | `make route` | clock tree, global and detailed routing |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
 | `make bench` | the nine testbench runs |
 | `make xcheck` | four-state runs, no control output unknown after reset |
 | `make units` | unit benches of the reciprocal unit, gap file and march |
