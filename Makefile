@@ -20,7 +20,7 @@ RTL := rtl/pacer_pkg.sv rtl/pacer_lane_pkg.sv $(filter-out %_pkg.sv,$(sort $(wil
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all synth floorplan place cts route final signoff check-floorplan check-bad picture clean FORCE \
-  check-flow check-flow-bad equivalence early ci-flow handoff bumps
+  check-flow check-flow-bad equivalence early ci-flow handoff activity check-bad-activity bumps
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,6 +204,29 @@ handoff: $(FINAL_GDS) $(MACRO_LEFS)
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_FROM)/final.v $(HANDOFF)/$(DESIGN).v
 	@ls -l $(HANDOFF)
+
+# power-virus activity over the bench's steady window, the dump of the IR
+# check, written as SAIF for the netlist of the hand-off
+activity: $(FINAL_DATABASE) $(MACRO_LEFS)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@$(MAKE) --no-print-directory $(IR)/activity.txt CHECK_DEF=$(HANDOFF_FROM)/final.def
+	ACTIVITY_NETLIST=$(HANDOFF_FROM)/final.v ACTIVITY_DURATIONS=$(IR)/activity.durations \
+	  ACTIVITY_SAIF=$(HANDOFF)/$(DESIGN)_workload.saif openroad -no_init -no_splash -exit flow/activity.tcl \
+	  > $(LOGS)/activity.log 2>&1 || { tail -30 $(LOGS)/activity.log; exit 1; }
+	@grep -e "instances and" -e "^activity" -e "^FAIL" $(LOGS)/activity.log
+
+# the case gives activity to eight ports only, far below the share of pins
+# that the SAIF must cover
+check-bad-activity: $(FINAL_DATABASE) $(MACRO_LEFS)
+	@mkdir -p $(LOGS)
+	@if ACTIVITY_NETLIST=$(HANDOFF_FROM)/final.v ACTIVITY_DURATIONS=tests/cases/activity_bad.durations \
+	  ACTIVITY_SAIF=$(WORK)/activity_bad.saif openroad -no_init -no_splash -exit flow/activity.tcl > $(LOGS)/activity_bad.log 2>&1; then \
+	  echo "the activity passed tests/cases/activity_bad.durations"; exit 1; \
+	elif grep -q "^FAIL" $(LOGS)/activity_bad.log; then \
+	  grep -e "^activity" -e "^FAIL" $(LOGS)/activity_bad.log; echo "the activity rejected tests/cases/activity_bad.durations as it should"; \
+	else \
+	  tail -20 $(LOGS)/activity_bad.log; echo "the activity stopped without judging tests/cases/activity_bad.durations"; exit 1; \
+	fi
 
 # feed points of the bumps for the IR check, over the power grid's straps
 bumps: $(BUILD)/5_pdn.odb

@@ -13,16 +13,12 @@ MACRO_MODELS := models/pacer_macro_fault_pkg.sv $(filter-out models/pacer_macro_
 CELL_MODELS := $(sort $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
 BENCH := tb/pacer_model.sv tb/pacer_tb.sv
 
-# power-virus window: from this far into the bench's steady window, this long
-DUMP_OFFSET_NS ?= 2000
-DUMP_NS ?= 3000
-
 .PHONY: checks checks-bad check-clock-tree check-vt-mix check-ir-drop check-scan-shift \
   check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift bist check-bad-bist
 
 checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist
 
-checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist
+checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist check-bad-activity
 
 # a check writes its log, which is shown without the tool's banner and notes
 define run_check
@@ -109,7 +105,8 @@ check-bad-scan-shift-run:
 
 # static IR drop at the power virus
 # the workload runs once on the netlist to pass and to find its steady
-# window, then again with the netlist's nets dumped over part of that window
+# window, then again with the netlist's nets dumped over that whole window,
+# the one that sign-off's power analysis takes
 IR := $(CHECKS)/ir
 CHECK_ACTIVITY ?= $(IR)/activity.txt
 IR_RUN = CHECK_DEF=$(CHECK_DEF) CHECK_ACTIVITY=$(CHECK_ACTIVITY) CHECK_SDC="$(SDC_func)" CHECK_OUT=$(IR) $(OPENROAD) checks/ir_drop.tcl
@@ -124,13 +121,14 @@ $(IR)/activity.txt: gate-simulation $(CHECKS)/netlist/pacer.v $(CHECKS)/cells/ce
 	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/netlist/pacer.v $(BENCH) +test=workload)
 	@grep -q '^BENCH PASS' $(IR)/workload.log || { echo "the workload failed on the netlist"; exit 1; }
 	@start=$$(sed -n 's/^FIGURE window_start_ns \([0-9]*\)/\1/p' $(IR)/workload.log); \
-	  test -n "$$start" || { echo "no window_start_ns in $(IR)/workload.log"; exit 1; }; \
-	  echo "dumping $(DUMP_NS) ns from $$((start + $(DUMP_OFFSET_NS))) ns of the workload"; \
+	  end=$$(sed -n 's/^FIGURE window_end_ns \([0-9]*\)/\1/p' $(IR)/workload.log); \
+	  test -n "$$start" -a -n "$$end" || { echo "no steady window in $(IR)/workload.log"; exit 1; }; \
+	  echo "dumping the steady window of the workload, $$start to $$end ns"; \
 	  $(GATE_SIMULATION) --top-module workload_dump $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/netlist/pacer.v \
 	    $(BENCH) tests/power/workload_dump.sv +test=workload +dump=$(IR)/workload.vcd \
-	    +dump_from_ns=$$((start + $(DUMP_OFFSET_NS))) +dump_ns=$(DUMP_NS) > $(IR)/dump.log 2>&1 \
+	    +dump_from_ns=$$start +dump_ns=$$((end - start)) > $(IR)/dump.log 2>&1 \
 	    || { tail -20 $(IR)/dump.log; exit 1; }
-	@python3 checks/ir_activity.py $(IR)/workload.vcd workload_dump/bench/dut $@
+	@python3 checks/ir_activity.py $(IR)/workload.vcd workload_dump/bench/dut $@ $(IR)/activity.durations
 	@rm -f $(IR)/workload.vcd
 
 check-bad-ir-drop:

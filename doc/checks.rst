@@ -128,12 +128,14 @@ Power
 The activity is that of the workload run of the testbench, the power virus,
 on the netlist of the layout. The run is made twice. The first must end with
 ``BENCH PASS`` and gives the start of the steady window
-(``FIGURE window_start_ns``). The second, ``tests/power/workload_dump.sv``
-around the same bench, dumps the netlist's nets for ``DUMP_NS`` (3,000 ns)
-from ``DUMP_OFFSET_NS`` (2,000 ns) into that window and then ends.
-``checks/ir_activity.py`` turns the dump into the switching rate and duty of every
-net, and the IR script gives these to every pin of the net. It fails when
-the activity covers less than 95% of the nets.
+(``FIGURE window_start_ns`` and ``window_end_ns``). The second,
+``tests/power/workload_dump.sv`` around the same bench, dumps the netlist's
+nets over that whole window, the one that sign-off's power analysis takes,
+and then ends. ``checks/ir_activity.py`` turns the dump into the switching
+rate and duty of every net, and the IR script gives these to every pin of the
+net. It fails when the activity covers less than 95% of the nets. The same
+script also writes each net's time at 0, at 1 and unknown and its count of
+transitions, from which ``make activity`` writes the SAIF of the hand-off.
 
 Each SRAM is counted at 2.5 mW, as the specification states, in place of
 what its Liberty view gives. The power figures are therefore estimates. The
@@ -278,5 +280,9 @@ error on that case does not count as a rejection.
      - ``bist_bad.args``
      - a cell of a flow-state macro is stuck, and the bench expects the
        report of the descriptor macros
+   * - ``check-bad-activity``
+     - ``activity_bad.durations``
+     - activity for eight ports of the final netlist only, so the SAIF of
+       the hand-off covers far less than 95% of the pins
 
-``make checks-bad`` runs the five.
+``make checks-bad`` runs the six.

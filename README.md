@@ -33,7 +33,7 @@ layout of commit da60369 unless the table says otherwise.
 | Clock insertion | 380 ps at most | 373.9 ps at SS, 243.6 ps at FF | `make checks`, 90b33b6 |
 | Clock skew | 60 ps at most | **74.5 ps at SS** (open), 48.3 ps at FF | `make checks`, 90b33b6 |
 | SLVT share | 32% of cells at most | 6.8% | `make checks`, 90b33b6 |
-| Static IR drop | 2.4% per rail at the virus power (3% at 1.25 times) | VDD 1.82%, VSS 1.44% (SRAMs at the 2.5 mW estimate) | `make checks`, 90b33b6 |
+| Static IR drop | 2.4% per rail at the virus power (3% at 1.25 times) | VDD 1.82%, VSS 1.43% over the whole steady window (SRAMs at the 2.5 mW estimate) | `make check-ir-drop`, 90b33b6 |
 | Scan | eight chains balanced within one flop | 8 x 2,662 flops, a walking one through every chain | `make checks`, 90b33b6 |
 | Equivalence | routed netlist equal to the RTL | equivalent | CI flow and sign-off of 90b33b6 |
 | Router | no violations, no overflow | 0 violations | final layout, 90b33b6 |
@@ -57,6 +57,7 @@ judges the block and is not part of this repository.
 | `make route` | clock tree, global and detailed routing |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
+| `make activity` | the power-virus activity over the workload's steady window, as SAIF in `build/handoff/` |
 | `make bench` | the nine testbench runs |
 | `make xcheck` | four-state runs, no control output unknown after reset |
 | `make units` | unit benches of the reciprocal unit, gap file and march |
