@@ -8,43 +8,128 @@ and its power grid takes M8 and M9, so no chip signal can be routed over it.
 The ports, formats and registers are defined in the interface specification,
 and the structure, floorplan and clocking in the block specification.
 
+The block is not signed off. The open items stand in the sign-off
+configuration's pending list, each with its figure. Unless a section says
+otherwise, the figures below come from the layout of commit 90b33b6 (RTL of
+da60369), either from its sign-off record or from ``make handoff``, ``make
+activity`` and ``make bist`` run on a snapshot of that layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff/`` from the flow's final
+database, and ``make activity`` adds the power-virus activity. Each Liberty
+view is written in a session of its own, with one corner's libraries loaded.
+``HANDOFF_FROM`` can name another folder that holds ``final.odb``,
+``final.def``, ``final.v`` and ``final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Rests on
+   * - ``pacer.gds``
+     - the layout merged with the kit's cell views
+     - the flow's GDS, with the kit's fakeram abstracts as the SRAMs
+   * - ``pacer.lef``
+     - outline, signal pins, VDD and VSS pins on the M8 and M9 straps, and
+       an obstruction over every layer from M1 to M9
+     - the final DEF
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - one cell ``pacer`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C): port checks, clock-to-output arcs, clock tree paths,
+       pin loads and limits
+     - the functional constraints without their driving cells, the
+       extracted wires, the kit's Liberty of that corner, and the SRAMs'
+       typical views at every corner
+   * - ``pacer.v``
+     - the routed netlist, scan stitched, without supply pins
+     - the flow's final netlist, on which the march test and the
+       equivalence check ran
+   * - ``pacer_supply.v``
+     - the same netlist with VDD and VSS on every cell
+     - the final DEF
+   * - ``pacer_slow.spef``, ``pacer_typical.spef``, ``pacer_fast.spef``
+     - extracted parasitics, one file for each corner
+     - the kit's one set of extraction rules, so the three carry the same
+       wires
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - the block's constraints of each mode as the timer read them, with
+       propagated clocks and the port delays resolved to a register clock pin
+     - the committed constraints
+   * - ``pacer_workload.saif``
+     - time at 0 and 1 and toggles of every pin over the steady window of
+       the power virus
+     - the workload run of the testbench on the final netlist
+
+The timing views carry the block's own 5% on-chip variation, and 10% on the
+SRAMs' delays. The chip should not derate the ``pacer`` cell again. The
+views leave out the exceptions that end at the scan outputs (the bound of
+one core period and the waived hold check), so those outputs show plain
+clock-to-output arcs. Fill, tap and decap cells are in both netlists and
+have no logic.
+
+The SAIF names the instances and pins of ``pacer.v`` under the scope
+``workload_dump/bench/dut``, which is given to a reader as its scope. It
+covers 487,632 of the netlist's 487,644 pins. The 12 left are unconnected
+outputs. The run record of the power-virus activity gives the window.
+
 Placement and pins
 ------------------
 
-The outline is 3:2, width to height. The LEF view gives the exact size and
-pin positions.
+The outline is 280.260 x 186.840 um, 3:2 width to height. Coordinates below
+are from the lower left corner of the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
+     - Layer
      - Ports
      - Pins
-   * - west, north half
+     - Position along the side
+   * - west
+     - M4
      - ``enq_valid``, ``enq_data``, ``enq_ready``
      - 131
-   * - west, south half
+     - y 83.4 to 98.9 um
+   * - west
+     - M4
      - ``rate_valid``, ``rate_data``, ``rate_ready``
      - 42
+     - y 62.1 to 71.4 um
    * - east
+     - M4
      - ``rel_valid``, ``rel_data``, ``rel_ready``
      - 131
+     - y 77.7 to 106.5 um
    * - south
+     - M5
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - 85
+     - x 22.2 to 88.0 um, ``reg_clk`` at 76.0 um
    * - south
+     - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
-   * - northeast corner
+     - ``scan_en`` and ``scan_in[0]`` at 2.0 um, ``scan_in[7:1]`` at 277.2
+       to 278.2 um, ``scan_out`` at 146.3 to 147.2 um
+   * - north
+     - M5
      - ``clk``, ``rst_n``
      - 2
+     - x 276.3 and 274.3 um, at the northeast corner
 
-Each instance should sit with its west edge next to the unit that drives its
+The VDD and VSS pins are the block's M9 straps, which run north to south,
+and its M8 straps, which run east to west. On both layers each rail's straps
+are 1.6 um wide on a 6 um pitch, between those of the other rail. Each
+instance should sit with its west edge next to the unit that drives its
 enqueue port and its northeast corner at the end of a branch of the NIC's
-clock spine. The port budgets below assume the enqueue source adjacent, and
-the rate-update source anywhere on the die. A mirrored instance moves the
-clock entry and the pin sides with it.
+clock spine. The port budgets assume the enqueue source adjacent and the
+rate-update source anywhere on the die. A mirrored instance moves the clock
+entry and the pin sides with it.
 
 Clocks
 ------
@@ -65,11 +150,81 @@ Clocks
      - 100 MHz, in phase with ``clk``
      - 1
 
-Inside the block, the insertion delay of ``clk`` is at most 380 ps and its
-skew at most 60 ps, at every corner. The Liberty views carry the block's clock
-latency, so the chip can balance its own registers on the port paths against
-it. In function the two clocks meet only in the register handshake, which
-crosses through synchronizers.
+``clk`` enters on M5 at the northeast corner, and ``reg_clk`` on M5 among
+the register pins on the south edge, at x 76.0 um. Every register captures on
+the rising edge. The Liberty views give the insertion from each clock pin to
+the registers as the clock tree paths below, for a rising edge with 20 ps of
+transition at the pin. They carry no on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest
+     - TT
+     - FF
+   * - ``clk``
+     - 275 to 365 ps
+     - 217 to 289 ps
+     - 186 to 247 ps
+   * - ``reg_clk``
+     - 90 to 101 ps
+     - 72 to 81 ps
+     - 62 to 69 ps
+
+The project's clock tree check measured 373.9 ps of insertion and 74.5 ps
+of skew on ``clk`` at SS, and 243.6 ps and 48.3 ps at FF, against limits of
+380 ps and 60 ps. The skew at SS is an open item. In function the two clocks
+meet only in the register handshake, which crosses through synchronizers.
+
+Port budgets
+------------
+
+Every port is registered at the boundary. ``enq_ready``, ``rate_ready`` and
+``rel_valid`` come from flops, and ``rel_ready`` drives the load enable of
+the release output registers. The outside delay is counted from the mean
+clock arrival at the block's registers, and the inside budget of a port is
+its clock period less the outside delay and 30 ps of setup uncertainty. Hold
+is checked with 8 ps of uncertainty and no outside delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Outside delay
+     - Inside budget
+   * - function
+     - ``enq_``
+     - ``clk``
+     - 380 ps
+     - 542 ps
+   * - function
+     - ``rate_``
+     - ``clk``
+     - 520 ps
+     - 402 ps
+   * - function
+     - ``rel_``
+     - ``clk``
+     - 475 ps
+     - 447 ps
+   * - function
+     - ``reg_``
+     - ``reg_clk``
+     - 2.25 ns
+     - 2.72 ns
+   * - function
+     - ``scan_in``, ``scan_out``, ``rst_n``, ``reg_rst_n``
+     - ``clk`` or ``reg_clk``
+     - 0
+     - a bound of one core period (952 ps), no hold check
+   * - scan shift
+     - every port
+     - ``clk`` or ``reg_clk``
+     - 3.0 ns
+     - 6.97 ns
 
 Resets
 ------
@@ -78,17 +233,20 @@ Resets
 are asynchronous inputs, active low, and may be asserted and released in any
 order. ``rst_n`` must be held low for at least 8 ``clk`` cycles and
 ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. Both clocks must run while
-their resets are low, because each reset is synchronized and acts on clock
-edges.
+their resets are low, because each reset is synchronized by two flops and
+acts on clock edges. A reset takes effect at the third or fourth edge of its
+clock after the pin falls.
 
-After a core reset every lane clears its flow-state table in 256 cycles.
-``enq_ready`` and ``rate_ready`` stay low until that is done, and the
-``STATUS`` register shows it. A register access that meets a core reset is
-performed once, before the reset or after it. A register-port reset alone
-changes no register, and the requester must repeat an access that was not
-acknowledged. Each
-instance counts time from its own reset. To align the two, load ``TIME`` in
-both while they are disabled.
+After a core reset every lane clears its flow-state table in 256 cycles, and
+``enq_ready`` and ``rate_ready`` stay low until all four have finished.
+``STATUS`` then reads 0x0F0F. ``CTRL.ENABLE`` is 1 after reset. ``WINDOW`` is
+written only while ``ENABLE`` is 0 and every lane is empty, and ``TIME`` only
+while ``ENABLE`` is 0, so a start-up that changes them clears ``ENABLE``,
+writes them and sets ``ENABLE`` again. A register access that meets a core reset is performed
+once, before the reset or after it. A register-port reset alone changes no
+register, and the requester must repeat an access that was not
+acknowledged. Each instance counts time from its own reset. To align the
+two, load ``TIME`` in both while they are disabled.
 
 Register port
 -------------
@@ -98,56 +256,57 @@ drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and holds
 all four until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
 high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``
 before the next request may start. An access takes about 10 ``reg_clk``
-cycles. Every register-port signal has 2.25 ns outside the block, in each
-direction, relative to ``reg_clk``.
-
-Port timing
------------
-
-Every port is registered at the boundary. ``enq_ready``, ``rate_ready`` and
-``rel_valid`` come from flops, and ``rel_ready`` drives the load enable of the
-release output registers. The inside budget of each port is its clock period
-less the outside delay and 30 ps of setup uncertainty. Hold is checked with
-8 ps of uncertainty and no outside delay.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Outside delay
-     - Inside budget
-   * - ``enq_``
-     - ``clk``
-     - 380 ps
-     - 542 ps
-   * - ``rate_``
-     - ``clk``
-     - 520 ps
-     - 402 ps
-   * - ``rel_``
-     - ``clk``
-     - 475 ps
-     - 447 ps
-   * - ``reg_``
-     - ``reg_clk``
-     - 2.25 ns
-     - 2.72 ns
-
-In scan shift every port has 3.0 ns outside the block against the 10 ns
-tester clock.
+cycles.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop. At the planned size of about 15,000 flops each
-chain is about 1,900 flops long. The chains are stitched by location after
-placement, so their order and exact lengths come with the routed netlist. The
-ASAP7 scan flop has only an inverted output, so a chain may invert its data.
-``scan_en`` is also the test enable of every clock gate, so gated flops shift.
-A chain that passes from ``reg_clk`` flops to ``clk`` flops does so through a
-lockup latch. ``scan_en`` must be held at 0 in function.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
+the layout of 90b33b6 each holds 2,662 flops. Chains 0 and 1 each pass one
+lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the bit for
+half a cycle and adds no shift. The chains are stitched by location after
+placement, so their order and lengths come with each layout, in the flow's
+stitching report.
+
+To shift, hold ``scan_en`` at 1 and both resets inactive, and drive ``clk``
+and ``reg_clk`` in phase at 10 ns. ``scan_en`` is also the test enable of
+every clock gate, so gated flops shift. Change ``scan_in`` and sample
+``scan_out`` at the falling edge. A bit leaves a chain as many falling edges
+after it entered as the chain has flops. The ASAP7 scan flop has only an
+inverted output, and timing repair left inverters on some chains, so a bit is
+inverted once for each flop and each inverter that it passes. In the layout
+of 90b33b6 every chain has an even count of both, so a bit leaves a chain as
+it entered. The project's scan shift check confirmed the lengths and the
+parity of every chain with a walking one and a pseudo-random pattern.
+``scan_en`` must be held at 0 in function.
+
+March test
+----------
+
+Each lane has a march controller that runs March C- at the core clock on its
+five SRAMs, with four data backgrounds. To test the 20 SRAMs through the
+register port:
+
+#. Write 0 to ``CTRL`` and wait until ``STATUS`` bits 11:8 show every lane
+   empty.
+#. Write 1 to bit i of ``BIST_CTRL`` for each lane i to test, 0xF for all
+   four. ``BIST_STATUS`` byte i then shows ``BUSY`` (0x01).
+#. Poll ``BIST_STATUS`` until each started lane shows ``DONE`` (bit 1)
+   without ``BUSY`` (bit 0). A test takes 10,242 core cycles, within the
+   interface specification's 12,000.
+#. Read bits 7:3 of each byte. A bit set names a macro that returned a wrong
+   word: bit 3 flow-state macro 0, bit 4 flow-state macro 1, bit 5 the
+   bucket table, bit 6 descriptor macro 0 and bit 7 descriptor macro 1.
+#. Wait until ``STATUS`` reads 0x0F0F again, because each tested lane clears
+   its flow-state table afterwards, then set ``ENABLE``.
+
+A start while the block is enabled or the lane is not empty is refused and
+sets ``REFUSED`` (bit 2), because the march destroys queued descriptors. On
+the routed netlist of 90b33b6, four marches of all lanes, with no fault and
+with a stuck cell in each macro kind, read 0x02, 0x1A, 0xC2 and 0x22 in every
+byte, about 10,530 cycles after each start at a 500-cycle polling step (run
+record of the march test). That run used the project's behavioural SRAM
+models and no cell delays.
 
 Power
 -----
@@ -159,43 +318,30 @@ M9 meshes, each of which gives at least a quarter of its area to each rail,
 and the chip connects to the block only through the bumps.
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
-power, checked as 2.4% at the virus power. In a hierarchy the IR-drop limit
-is shared between the levels, because their drops add. The chip's package,
-bumps and any grid of its own must therefore fit in what remains of the
-chip's limit after the block's share. The block is estimated at 110 to 140 mW
-at the virus load, of which the 20 SRAMs count 2.5 mW each. The macro models
-carry no power, so these figures are estimates.
+power, checked as 2.4% at the virus power, since static drop is linear in
+current. Sign-off read 160.1 mW at the typical corner over the steady window
+of the virus, and a drop of 2.00% on VDD and 1.66% on VSS. At 1.25 times that
+power the block's own drop is 2.50% and 2.08%. In a hierarchy the drops of
+the levels add, so the limit is shared between them. A chip that holds each
+rail to 3% from its supply to the block's cells therefore has 0.50% of VDD
+(3.5 mV at 0.70 V) and 0.92% of VSS for its package, bumps and any grid of
+its own, at 1.25 times the virus power.
 
-Hand-off views
---------------
+Estimates
+---------
 
-``make handoff`` builds the views under ``build/``.
+The SRAMs are the kit's fakeram macros. Their LEF views are abstracts, their
+Liberty views are typical only and carry no power, and the project simulates
+them with behavioural models of its own. These figures rest on them and are
+estimates:
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - the merged layout
-   * - LEF
-     - outline, pins and obstructions
-   * - Liberty
-     - one file for each corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C)
-   * - netlist
-     - the routed netlist, with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for the function and scan shift modes
-
-The block is timed in both modes at the slow and fast corners with 5%
-on-chip variation, and the 1.05 GHz target applies at the slow corner.
-
-Status
-------
-
-The block is not signed off. The open items stand in the sign-off
-configuration's pending list, each with its figure, and the run records give
-the figures reached so far.
+* The power of 160.1 mW counts each SRAM at 2.5 mW when active at
+  1.05 GHz. The IR drop and the share left to the chip follow from it.
+* Every SS and FF figure whose path passes through an SRAM or whose load
+  includes an SRAM pin rests on the typical views, which serve every corner
+  with a 10% derate on the SRAMs' delays. The clock tree paths and the
+  block's internal slack are among them.
+* The parasitics near the macros see only the abstracts' pins and
+  obstructions.
+* The march test result shows the controller, the register port and the
+  wiring of the routed netlist, around behavioural SRAM models.

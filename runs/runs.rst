@@ -104,3 +104,33 @@ Runs
      - 0
      - 34,732 at placement
      - signoff_final.rst
+   * - march test on the final netlist
+     - 90b33b6 (RTL da60369)
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - bist.rst
+   * - power-virus activity
+     - 90b33b6 (RTL da60369)
+     - gate-level simulation, SAIF
+     -
+     -
+     -
+     -
+     -
+     -
+     - activity.rst
+   * - hand-off views
+     - 90b33b6 (RTL da60369)
+     - LEF, Liberty, SPEF, SDC
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst

@@ -36,6 +36,7 @@ layout of commit da60369 unless the table says otherwise.
 | Static IR drop | 2.4% per rail at the virus power (3% at 1.25 times) | VDD 1.82%, VSS 1.43% over the whole steady window (SRAMs at the 2.5 mW estimate) | `make check-ir-drop`, 90b33b6 |
 | Scan | eight chains balanced within one flop | 8 x 2,662 flops, a walking one through every chain | `make checks`, 90b33b6 |
 | Equivalence | routed netlist equal to the RTL | equivalent | CI flow and sign-off of 90b33b6 |
+| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 90b33b6 |
 | Router | no violations, no overflow | 0 violations | final layout, 90b33b6 |
 | Testbench | every run passes | 9 of 9 runs pass, coverage 99.4% of lines and 99.2% of branches | sign-off of 90b33b6 |
 | Mutants | 26 of 30, and 14 of 20 in control | **22 of 30 and 12 of 20** (open) | CI of 0346da3 |
@@ -58,10 +59,11 @@ judges the block and is not part of this repository.
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
 | `make activity` | the power-virus activity over the workload's steady window, as SAIF in `build/handoff/` |
+| `make bist` | the march test of all 20 SRAMs through the register port on the final netlist |
 | `make bench` | the nine testbench runs |
 | `make xcheck` | four-state runs, no control output unknown after reset |
 | `make units` | unit benches of the reciprocal unit, gap file and march |
-| `make checks` | clock insertion and skew, Vt mix, scan shift and static IR drop |
+| `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
 | `make signoff` | the whole sign-off on the rebuilt layout |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
