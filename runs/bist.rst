@@ -51,11 +51,11 @@ bench on the RTL gave the same four lines.
 
 ``make check-bad-bist`` ran the bench with a flow-state cell stuck and the
 report expected at the descriptor macros (``tests/cases/bist_bad.args``).
-It failed as it should::
+It failed as it should. The bench's own lines and the target's verdict::
 
   march with a cell of macro kind 1 stuck at 0, word 89 bit 14: BIST_STATUS 1a1a1a1a after 10530 cycles
-  ERROR: tests/bist/bist_tb.sv:79: BIST_STATUS 1a1a1a1a, expected c2c2c2c2
-  ERROR: tests/bist/bist_tb.sv:227: march test: FAIL, 1 errors
+  BIST_STATUS 1a1a1a1a, expected c2c2c2c2
+  march test: FAIL, 1 errors
   bist-run rejected the bad input as it should
 
 As a check that the run exercises the netlist and not a model, one read data

@@ -43,13 +43,11 @@ The three SPEFs come from the same extraction rules. They differ in 303 and
 915 of 6.5 million lines, in the fifth significant digit of a coupling
 capacitance, which the extraction's threads leave open.
 
-Each corner's session warned::
-
-  [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
-
-The exceptions that end at the scan outputs are the only ones with ``-to``
-in the functional constraints, so the views time those outputs as plain
-clock-to-output arcs. The integration notes say so.
+Each corner's session warned that the timing model leaves out path
+exceptions given with ``-through`` or ``-to``. The exceptions that end at the
+scan outputs are the only ones with ``-to`` in the functional constraints,
+so the views time those outputs as plain clock-to-output arcs. The
+integration notes say so.
 
 The clock tree paths of the Liberty views, for a rising edge with 20 ps of
 transition at the pin, were the same with and without the constraints'
