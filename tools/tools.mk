@@ -13,4 +13,4 @@ GATE_SIMULATION := $(SIMULATE) +nospecify
 EQUIVALENCE_SUMMARY := grep -h -e "Verdict" -e "^eqcheck:" -e "not found"
 
 # long unit runs, pinned to one thread
-UNIT_SIMULATION := $(SIMULATE) --threads 1 --build-threads 2
+UNIT_SIMULATION := poppy sim --threads 1 --build-threads 2
