@@ -415,10 +415,10 @@ Clocking
 
 The clock arrives at the northeast corner, far from most lanes, and the
 path to the far leaf is about 425 um. RVT cells cannot cover it within the
-380 ps insertion limit, so the tree uses SLVT buffers (BUFx4 to BUFx24) and
-clock gates. The plan divided that limit into 100 ps for a trunk from the
-pin on M7 and M6 to the die centre, 150 ps for an H-tree there and 110 ps
-for the leaves, 360 ps in all.
+380 ps insertion limit, so the tree uses SLVT buffers (BUFx8 to BUFx24) and
+the clock gates that synthesis infers. The plan divided that limit into
+100 ps for a trunk from the pin on M7 and M6 to the die centre, 150 ps for
+an H-tree there and 110 ps for the leaves, 360 ps in all.
 
 The tree is built by the layout's tree builder from the clock pin, with a
 skew bound of 40 ps. A trunk with a sixteen-tap H-tree built by script met
@@ -428,12 +428,31 @@ tap net and each of the 900 gated nets alone, and the leaves spread over
 the builder's own tree on the same placement. The run record of the clock
 tree gives the comparison, so the trunk and H-tree are not used.
 
+As built, the trunk is a BUFx24 at the pin, a BUFx12 at (202, 143) um and a
+BUFx16f at (141, 86) um near the die centre, whose net splits into the four
+quadrants. Below it come three to five levels of BUFx16f and BUFx12, then
+the 1,104 clock gates (ICGx1 to ICGx5) and the leaf buffers (BUFx8). Paths
+are eight or nine cells deep. The tree holds 703 buffers (12 BUFx24, 56
+BUFx16f, 157 BUFx12 and 478 BUFx8, the SRAMs' own buffers among them) and
+about 58 mm of wire on the layout of commit 7853aba: 25 mm on M6 and M7,
+15 mm on M4 and M5, and 18 mm on M2 and M3, where the leaves reach their
+pins. The root net has double spacing. The smallest buffer, BUFx4, is left out, because leaf nets behind
+it came out 20 ps slower once routed than the builder had estimated.
+
+The builder balances the tree on estimates that follow the extraction
+rules. After the repairs of global routing, every net is routed afresh,
+because the incremental routes had taken clock nets round the new hold
+buffers in the crowded centre and spread the arrivals by about 20 ps. The
+repair after detailed routing evens the routed tree out once more.
+
 The SRAM clock pins are the latest sinks of any tree, because each loads
 its leaf like fifty flops. Each SRAM therefore gets an SLVT buffer of its
 own beside its pins, fed from the ungated tree net whose arrival, with the
 buffer's delay, comes nearest the median flop arrival. Insertion and skew
 at every corner are measured by the project's clock tree script on every
-layout, against 380 ps and 60 ps.
+layout, against 380 ps and 60 ps. On the layout of commit 7853aba the
+late arrivals at SS span 325.7 to 374.0 ps over the 21,228 register and
+SRAM clock pins (skew 48.3 ps), and at FF 220.4 to 253.7 ps (33.3 ps).
 
 ``reg_clk`` enters on the south edge and clocks only the register port's
 capture and return registers and its synchronizers, about a hundred flops

@@ -10,7 +10,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

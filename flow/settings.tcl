@@ -46,6 +46,7 @@ set macro_clock_delay 25
 set macro_clock_reach 40
 set clock_skew_limit 40
 set hold_margin 10
+set setup_margin 20
 
 # fill
 set fill_cells {

@@ -1,10 +1,14 @@
 include = ["signoff/pacer.limits.toml", "signoff/pacer.bumps.toml"]
 design = "design.json"
 
+# the build folder, which -D work=... can point elsewhere
+[vars]
+work = "build"
+
 [files]
-synth = "build/synth/pacer.v"
-def = "build/pacer/final.def"
-gds = "build/pacer/final.gds"
+synth = "$work/synth/pacer.v"
+def = "$work/pacer/final.def"
+gds = "$work/pacer/final.gds"
 
 # the power virus over its steady window, fed at the bumps that
 # signoff/pacer.bumps.toml lists
@@ -31,7 +35,7 @@ model = ["models/pacer_macro_fault_pkg.sv", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/kit/fakeregfile_128x64.lef"
+lef = "$work/kit/fakeregfile_128x64.lef"
 model = ["models/pacer_macro_fault_pkg.sv", "models/fakeregfile_128x64.v"]
 
 [[inserted]]
