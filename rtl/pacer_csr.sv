@@ -40,7 +40,10 @@ module pacer_csr
   localparam logic [15:0] ADDR_BIST_CTRL = 16'h0014;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0018;
   localparam logic [15:0] ADDR_TIME = 16'h001C;
+  localparam logic [15:0] ADDR_SNAPSHOT = 16'h0020;
+  localparam logic [15:0] ADDR_SNAPSHOT_CYCLES = 16'h0024;
   localparam logic [15:0] ADDR_LANE_BASE = 16'h0100;
+  localparam logic [15:0] ADDR_SNAPSHOT_BASE = 16'h0200;
   localparam logic [31:0] ID_VALUE = 32'h50414345;
   localparam int WINDOW_MIN = 4;
   localparam int WINDOW_MAX = 16;
@@ -160,13 +163,50 @@ module pacer_csr
     end
   end
 
+  // counter snapshot
+  logic        snapshot;
+  logic [31:0] cycle_count;
+  logic [31:0] snapshot_cycles;
+  logic [31:0] snapshot_counter [LANES][EVENTS];
+
+  assign snapshot = write && access_addr == ADDR_SNAPSHOT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapshot_cycles <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        for (int n = 0; n < EVENTS; n++) begin
+          snapshot_counter[i][n] <= '0;
+        end
+      end
+    end else if (snapshot) begin
+      snapshot_cycles <= cycle_count;
+      for (int i = 0; i < LANES; i++) begin
+        for (int n = 0; n < EVENTS; n++) begin
+          snapshot_counter[i][n] <= counter[i][n];
+        end
+      end
+    end
+  end
+
   // read
   logic [15:0] lane_offset;
+  logic [15:0] snapshot_offset;
   logic [31:0] lane_word [LANES];
+  logic [31:0] snapshot_word [LANES];
   logic [31:0] bist_status;
   logic [31:0] status;
 
   assign lane_offset = access_addr - ADDR_LANE_BASE;
+  assign snapshot_offset = access_addr - ADDR_SNAPSHOT_BASE;
 
   always_comb begin
     status = '0;
@@ -192,6 +232,17 @@ module pacer_csr
   end
 
   always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [3:0] index;
+      index = snapshot_offset[5:2];
+      snapshot_word[i] = '0;
+      if (32'(index) < EVENTS) begin
+        snapshot_word[i] = snapshot_counter[i][index[2:0]];
+      end
+    end
+  end
+
+  always_comb begin
     access_rdata = '0;
     case (access_addr)
       ADDR_ID:          access_rdata = ID_VALUE;
@@ -201,12 +252,18 @@ module pacer_csr
       ADDR_STATUS:      access_rdata = status;
       ADDR_BIST_STATUS: access_rdata = bist_status;
       ADDR_TIME:        access_rdata = 32'(now_cycles);
+      ADDR_SNAPSHOT_CYCLES: access_rdata = snapshot_cycles;
       default: begin
         for (int i = 0; i < LANES; i++) begin
           if (access_addr >= ADDR_LANE_BASE
               && lane_offset[15:6] == 10'(i)
               && lane_offset[1:0] == 2'b00) begin
             access_rdata = lane_word[i];
+          end
+          if (access_addr >= ADDR_SNAPSHOT_BASE
+              && snapshot_offset[15:6] == 10'(i)
+              && snapshot_offset[1:0] == 2'b00) begin
+            access_rdata = snapshot_word[i];
           end
         end
       end
