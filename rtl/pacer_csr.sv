@@ -164,12 +164,35 @@ module pacer_csr
   end
 
   // counter snapshot
-  logic        snapshot;
-  logic [31:0] cycle_count;
-  logic [31:0] snapshot_cycles;
-  logic [31:0] snapshot_counter [LANES][EVENTS];
+  // A lane raises each event at the stage that decides it, from the issue
+  // (OPERATIONS) to stage 8 (REINSERT). Each counter is taken that many cycles
+  // after the capture edge, so that every count of a snapshot ends with the
+  // operations issued in the same cycle.
+  localparam int CAPTURE_DELAY [EVENTS] = '{2, 2, 2, 2, 7, 8, 6, 0};
+  localparam int CAPTURE_SPAN = 8;
+
+  logic                    snapshot;
+  logic [CAPTURE_SPAN:1]   snapshot_line;
+  logic [EVENTS-1:0]       capture;
+  logic [31:0]             cycle_count;
+  logic [31:0]             snapshot_cycles;
+  logic [31:0]             snapshot_counter [LANES][EVENTS];
 
   assign snapshot = write && access_addr == ADDR_SNAPSHOT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapshot_line <= '0;
+    end else begin
+      snapshot_line <= {snapshot_line[CAPTURE_SPAN-1:1], snapshot};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < EVENTS; n++) begin
+      capture[n] = (CAPTURE_DELAY[n] == 0) ? snapshot : snapshot_line[CAPTURE_DELAY[n]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,11 +210,15 @@ module pacer_csr
           snapshot_counter[i][n] <= '0;
         end
       end
-    end else if (snapshot) begin
-      snapshot_cycles <= cycle_count;
+    end else begin
+      if (snapshot) begin
+        snapshot_cycles <= cycle_count;
+      end
       for (int i = 0; i < LANES; i++) begin
         for (int n = 0; n < EVENTS; n++) begin
-          snapshot_counter[i][n] <= counter[i][n];
+          if (capture[n]) begin
+            snapshot_counter[i][n] <= counter[i][n];
+          end
         end
       end
     end
