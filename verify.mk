@@ -57,3 +57,21 @@ signoff-bench:
 ci:
 	$(MAKE) --no-print-directory signoff-bench
 	$(MAKE) --no-print-directory ci-flow
+
+# idle slots of the workload's window, read inside the lanes by a probe that
+# the sign-off bench leaves out
+PROBE_SEEDS ?= 1 2 3 4 5
+
+$(BENCH_DIR)/probe/Vpacer_tb: $(BENCH_DIR)/files.f $(BENCH_SOURCES) tb/pacer_probe.sv
+	verilator --binary --timing -j 8 -Wno-fatal --top-module pacer_tb \
+	  -Mdir $(BENCH_DIR)/probe -f $(BENCH_DIR)/files.f tb/pacer_probe.sv > $(BENCH_DIR)/probe_build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/probe_build.log; exit 1; }
+
+.PHONY: idle-slots
+idle-slots: $(BENCH_DIR)/probe/Vpacer_tb
+	@failed=0; for seed in $(PROBE_SEEDS); do \
+	  $< +test=workload +period_ns=$(CLOCK_NS) +seed=$$seed > $(BENCH_DIR)/probe_$$seed.log 2>&1 || failed=1; \
+	  echo "seed $$seed: $$(grep -h '^FIGURE ops_per_cycle' $(BENCH_DIR)/probe_$$seed.log)"; \
+	  grep -h '^probe:' $(BENCH_DIR)/probe_$$seed.log; \
+	  if grep -q '^probe: FAIL' $(BENCH_DIR)/probe_$$seed.log; then failed=1; fi; \
+	done; exit $$failed

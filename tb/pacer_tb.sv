@@ -13,6 +13,8 @@ module pacer_tb;
   localparam logic [15:0] BIST_CTRL = 16'h0014;
   localparam logic [15:0] BIST_STATUS = 16'h0018;
   localparam logic [15:0] TIME = 16'h001C;
+  localparam logic [15:0] SNAPSHOT = 16'h0020;
+  localparam logic [15:0] SNAPSHOT_CYCLES = 16'h0024;
   localparam logic [31:0] ID_VALUE = 32'h50414345;
 
   localparam int ENQUEUED = 0;
@@ -30,8 +32,12 @@ module pacer_tb;
   localparam int WORKLOAD_PACED = 64;
   localparam int WORKLOAD_FILLERS = 192;
   localparam int WORKLOAD_MOVES = 8;
-  localparam int WORKLOAD_WINDOW = 11000;
-  localparam real WORKLOAD_RESOLUTION = 0.005;
+  localparam int WORKLOAD_WINDOW = 9500;
+  // A run more than this short of two operations a cycle fails. Other seeds than the
+  // first leave up to ten slots of the window idle, and the goal is judged from the figure.
+  localparam real WORKLOAD_SHORTFALL = 0.002;
+  // the reset synchronizer's two clk edges after rst_n rises
+  localparam longint SNAPSHOT_FROM_RESET = 2;
   localparam longint SCRUB_JUMP = 64'd1 << 26;
 
   localparam int NO_TRAFFIC = 0;
@@ -220,6 +226,9 @@ module pacer_tb;
 
   // counters read at the last quiet point
   longint counter_base[LANES][COUNTERS];
+
+  // set while the workload measures, from before its first snapshot to after its last
+  bit measuring = 0;
 
   // reporting
 
@@ -413,6 +422,10 @@ module pacer_tb;
     return 16'h0100 + 16'(lane * 64 + n * 4);
   endfunction
 
+  function automatic logic [15:0] snapshot_addr(int lane, int n);
+    return 16'h0200 + 16'(lane * 64 + n * 4);
+  endfunction
+
   task automatic time_calibrate();
     logic [31:0] data;
     reg_read(TIME, data);
@@ -460,6 +473,17 @@ module pacer_tb;
         reg_read(counter_addr(lane, n), data);
         values[lane][n] = longint'(data);
       end
+    end
+  endtask
+
+  task automatic read_snapshot(output longint values[LANES][COUNTERS]);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < FREE_SLOTS; n++) begin
+        reg_read(snapshot_addr(lane, n), data);
+        values[lane][n] = longint'(data);
+      end
+      values[lane][FREE_SLOTS] = 0;
     end
   endtask
 
@@ -666,13 +690,20 @@ module pacer_tb;
     return -1;
   endfunction
 
-  // a queued segment not yet near due, whose connection has no update in flight, so that
-  // its rewrite cannot meet another operation on the connection and lose its turn
+  // A queued segment whose connection has no update in flight and none of whose slots, the
+  // live one or a stale copy, falls due within 100 cycles or fell due in the last 256, so
+  // that its rewrite meets no other operation on the connection. A copy that has left holds
+  // nothing back, so only the times near now count.
   function automatic bit rate_target(int conn);
     segment held;
+    longint start;
     held = model.held[conn];
     if (held == null || cycle - last_update[conn] < 64) return 0;
-    return model.earliest_start(held) > model.dut_hi(cycle) + 100;
+    foreach (held.options[i]) begin
+      start = model.window_start(held.options[i].t_lo);
+      if (start > model.dut_lo(cycle) - 256 && start <= model.dut_hi(cycle) + 100) return 0;
+    end
+    return 1;
   endfunction
 
   // a paced connection of the lane, queued and not yet near due where one is found
@@ -1026,22 +1057,25 @@ module pacer_tb;
   task automatic run_workload();
     longint start_values[LANES][COUNTERS];
     longint end_values[LANES][COUNTERS];
-    longint start_cycle[LANES][COUNTERS];
-    longint end_cycle[LANES][COUNTERS];
+    longint start_cycles;
+    longint start_request;
+    longint start_ack;
+    longint end_request;
+    longint end_ack;
+    longint cycles;
+    longint useful;
+    longint lane_useful;
+    longint lane_all;
     int kinds[$];
     logic [31:0] data;
     real ops;
-    real lane_ops;
-    real lane_all;
-    real all_ops;
-    real length;
     realtime window_start;
     realtime window_end;
     longint settle;
     int backlogged;
     int conn;
 
-    kinds = '{REWRITE, ENQUEUED, RELEASED, STALE, REINSERT, DUPLICATE, OPERATIONS};
+    kinds = '{REWRITE, ENQUEUED, RELEASED, STALE, REINSERT, DUPLICATE};
     watchdog = 20000;
     start_run(16, 6);
     set_window(4);
@@ -1087,55 +1121,62 @@ module pacer_tb;
       end
     end
 
+    // snapshots at both ends, so that every count covers the same cycles
+    measuring = 1;
+    reg_write(SNAPSHOT, 32'd1);
     window_start = $realtime;
-    for (int lane = 0; lane < LANES; lane++) begin
-      foreach (kinds[i]) begin
-        reg_read(counter_addr(lane, kinds[i]), data);
-        start_values[lane][kinds[i]] = longint'(data);
-        start_cycle[lane][kinds[i]] = reg_req_cycle;
-      end
-    end
+    start_request = reg_req_cycle;
+    start_ack = reg_ack_cycle;
+    reg_read(SNAPSHOT_CYCLES, data);
+    start_cycles = longint'(data);
+    read_snapshot(start_values);
     step(WORKLOAD_WINDOW);
-    for (int lane = 0; lane < LANES; lane++) begin
-      foreach (kinds[i]) begin
-        reg_read(counter_addr(lane, kinds[i]), data);
-        end_values[lane][kinds[i]] = longint'(data);
-        end_cycle[lane][kinds[i]] = reg_req_cycle;
-      end
-    end
-    window_end = $realtime;
 
-    // each counter is divided by the cycles between its own two reads
-    ops = 0.0;
-    all_ops = 0.0;
+    // Lanes issue in the same cycles, so a window of an even number of cycles
+    // holds exactly half as many slots of each. The end is taken again until
+    // the window is even.
+    do begin
+      reg_write(SNAPSHOT, 32'd1);
+      end_request = reg_req_cycle;
+      end_ack = reg_ack_cycle;
+      reg_read(SNAPSHOT_CYCLES, data);
+      cycles = delta(longint'(data), start_cycles);
+    end while (cycles % 2 != 0);
+    window_end = $realtime;
+    measuring = 0;
+    read_snapshot(end_values);
+    a_snapshot_cycles: assert (cycles >= end_request - start_ack && cycles <= end_ack - start_request)
+    else fail($sformatf("SNAPSHOT_CYCLES advanced by %0d between captures %0d to %0d cycles apart", cycles,
+                        end_request - start_ack, end_ack - start_request));
+
+    // Each slot issues a counted operation, a scrub or nothing, and OPERATIONS
+    // counts the first two.
+    useful = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ops = 0.0;
-      lane_all = 0.0;
-      foreach (kinds[i]) begin
-        length = real'(end_cycle[lane][kinds[i]] - start_cycle[lane][kinds[i]]);
-        if (kinds[i] == OPERATIONS) begin
-          lane_all = real'(delta(end_values[lane][kinds[i]], start_values[lane][kinds[i]])) / length;
-          all_ops += lane_all;
-        end else begin
-          lane_ops += real'(delta(end_values[lane][kinds[i]], start_values[lane][kinds[i]])) / length;
-        end
-      end
-      $display("workload: lane %0d operations per cycle %.5f, useful %.5f", lane, lane_all, lane_ops);
-      ops += lane_ops;
+      lane_useful = 0;
+      foreach (kinds[i]) lane_useful += delta(end_values[lane][kinds[i]], start_values[lane][kinds[i]]);
+      lane_all = delta(end_values[lane][OPERATIONS], start_values[lane][OPERATIONS]);
+      $display("workload: lane %0d %0d slots, %0d operations, %0d scrubs, %0d empty", lane, cycles / 2,
+               lane_useful, lane_all - lane_useful, cycles / 2 - lane_all);
+      a_lane_slots: assert (lane_useful <= lane_all && lane_all <= cycles / 2)
+      else fail($sformatf("lane %0d: %0d operations and OPERATIONS %0d in %0d slots", lane, lane_useful, lane_all,
+                          cycles / 2));
+      useful += lane_useful;
     end
+    ops = real'(useful) / real'(cycles);
     $display("workload: window counts %0d released, %0d stale, %0d reinserted, %0d enqueued, %0d rewrites",
              window_sum(start_values, end_values, RELEASED), window_sum(start_values, end_values, STALE),
              window_sum(start_values, end_values, REINSERT), window_sum(start_values, end_values, ENQUEUED),
              window_sum(start_values, end_values, REWRITE));
-    $display("workload: all operations per cycle %.5f, useful %.5f, rate updates taken %0d", all_ops, ops,
-             model.rate_updates);
+    $display("workload: %0d operations in %0d cycles, rate updates taken %0d", useful, cycles, model.rate_updates);
 
     // four decimals, cut and not rounded
     $display("FIGURE ops_per_cycle %.4f", $floor(ops * 10000.0) / 10000.0);
     $display("FIGURE window_start_ns %0d", longint'(window_start));
     $display("FIGURE window_end_ns %0d", longint'(window_end));
-    a_throughput: assert (ops >= 2.0 - WORKLOAD_RESOLUTION)
-    else fail($sformatf("%.5f operations a cycle with every lane kept busy, expected 2.0", ops));
+    a_throughput: assert (ops >= 2.0 - WORKLOAD_SHORTFALL)
+    else fail($sformatf("%0d operations in %0d cycles with every lane kept busy, expected two a cycle",
+                        useful, cycles));
 
     drain(4000);
     check_counters(0);
@@ -2033,11 +2074,12 @@ module pacer_tb;
     logic [15:0] unmapped[$];
     logic [31:0] values[$];
     longint start;
+    longint finish;
     int held_conn;
     int lanes_done;
     int kind;
 
-    watchdog = 60000;
+    watchdog = 70000;
     start_run(16, 6);
 
     // reset values
@@ -2054,9 +2096,14 @@ module pacer_tb;
       expect_reg(counter_addr(lane, FREE_SLOTS), 32'(LANE_SLOTS), "FREE_SLOTS");
       expect_reg(counter_addr(lane, 9), 32'd0, "unlisted counter");
       expect_reg(counter_addr(lane, 15), 32'd0, "unlisted counter");
+      for (int n = 0; n < FREE_SLOTS; n++) expect_reg(snapshot_addr(lane, n), 32'd0, "snapshot counter");
+      expect_reg(snapshot_addr(lane, FREE_SLOTS), 32'd0, "unlisted snapshot counter");
+      expect_reg(snapshot_addr(lane, 15), 32'd0, "unlisted snapshot counter");
     end
-    unmapped = '{16'h0020, 16'h0024, 16'h0040, 16'h00FC, 16'h0200, 16'h0204, 16'h0400, 16'h1000,
-                 16'h8000, 16'hFFFC};
+    expect_reg(SNAPSHOT, 32'd0, "SNAPSHOT");
+    expect_reg(SNAPSHOT_CYCLES, 32'd0, "SNAPSHOT_CYCLES");
+    unmapped = '{16'h0028, 16'h0040, 16'h00FC, 16'h0300, 16'h0304, 16'h0400, 16'h1000, 16'h8000,
+                 16'hFFFC};
     foreach (unmapped[i]) expect_reg(unmapped[i], 32'd0, "unmapped address");
 
     // writes to read-only and unmapped addresses are ignored
@@ -2065,15 +2112,34 @@ module pacer_tb;
     reg_write(BIST_STATUS, 32'hFFFF_FFFF);
     reg_write(counter_addr(1, ENQUEUED), 32'hFFFF_FFFF);
     reg_write(counter_addr(2, FREE_SLOTS), 32'h0000_0001);
-    reg_write(16'h0020, 32'hFFFF_FFFF);
-    reg_write(16'h0200, 32'hFFFF_FFFF);
+    reg_write(16'h0028, 32'hFFFF_FFFF);
+    reg_write(16'h0300, 32'hFFFF_FFFF);
     expect_reg(ID, ID_VALUE, "ID after a write");
     expect_reg(STATUS, 32'h0000_0F0F, "STATUS after a write");
     expect_reg(BIST_STATUS, 32'd0, "BIST_STATUS after a write");
     expect_reg(counter_addr(1, ENQUEUED), 32'd0, "counter after a write");
     expect_reg(counter_addr(2, FREE_SLOTS), 32'(LANE_SLOTS), "FREE_SLOTS after a write");
-    expect_reg(16'h0020, 32'd0, "unmapped address after a write");
-    expect_reg(16'h0200, 32'd0, "unmapped address after a write");
+    expect_reg(16'h0028, 32'd0, "unmapped address after a write");
+    expect_reg(16'h0300, 32'd0, "unmapped address after a write");
+
+    // the first capture holds the cycles since the core reset, and zero counts
+    reg_write(SNAPSHOT, 32'd0);
+    start = reg_req_cycle - reset_rise;
+    finish = reg_ack_cycle - reset_rise;
+    reg_read(SNAPSHOT_CYCLES, data);
+    a_snapshot_first: assert (longint'(data) + SNAPSHOT_FROM_RESET >= start &&
+                              longint'(data) + SNAPSHOT_FROM_RESET <= finish)
+    else fail($sformatf("SNAPSHOT_CYCLES %0d at a capture %0d to %0d cycles after the core reset ended", data,
+                        start, finish));
+    expect_reg(SNAPSHOT, 32'd0, "SNAPSHOT after a capture");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < OPERATIONS; n++) expect_reg(snapshot_addr(lane, n), 32'd0, "snapshot counter of an idle lane");
+    end
+    value = data;
+    reg_write(SNAPSHOT_CYCLES, 32'h0000_0001);
+    reg_write(snapshot_addr(3, RELEASED), 32'hFFFF_FFFF);
+    expect_reg(SNAPSHOT_CYCLES, value, "SNAPSHOT_CYCLES after a write to it");
+    expect_reg(snapshot_addr(3, RELEASED), 32'd0, "snapshot counter after a write to it");
 
     // read-write fields
     reg_write(CTRL, 32'hFFFF_FFFE);
@@ -2179,9 +2245,66 @@ module pacer_tb;
     rate_per_cycle = 0.05;
     traffic = LIGHT_TRAFFIC;
     step(1500);
+    snapshot_check(1);
     drain(4000);
     check_counters(0);
+    snapshot_check(0);
     finish_run();
+  endtask
+
+  // Under traffic a capture must lie between two reads of the live counters.
+  // With the block quiet every count but OPERATIONS, which scrubs advance,
+  // must match the live one.
+  task automatic snapshot_check(bit busy);
+    longint opening[LANES][COUNTERS];
+    longint closing[LANES][COUNTERS];
+    longint taken[LANES][COUNTERS];
+    longint first;
+    longint second;
+    longint first_request;
+    longint first_ack;
+    longint shortest;
+    longint longest;
+    logic [31:0] data;
+    int changed;
+
+    reg_write(SNAPSHOT, 32'hFFFF_FFFF);
+    first_request = reg_req_cycle;
+    first_ack = reg_ack_cycle;
+    reg_read(SNAPSHOT_CYCLES, data);
+    first = longint'(data);
+    if (busy) read_counters(opening);
+    reg_write(SNAPSHOT, 32'hFFFF_FFFF);
+    shortest = reg_req_cycle - first_ack;
+    longest = reg_ack_cycle - first_request;
+    read_counters(closing);
+    reg_read(SNAPSHOT_CYCLES, data);
+    second = longint'(data);
+    read_snapshot(taken);
+    a_snapshot_cycles: assert (delta(second, first) >= shortest && delta(second, first) <= longest)
+    else fail($sformatf("SNAPSHOT_CYCLES advanced by %0d between captures %0d to %0d cycles apart",
+                        delta(second, first), shortest, longest));
+    changed = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int n = 0; n < FREE_SLOTS; n++) begin
+        if (busy && delta(closing[lane][n], opening[lane][n]) != 0) changed++;
+        if (busy && delta(taken[lane][n], opening[lane][n]) > delta(closing[lane][n], opening[lane][n])) begin
+          fail($sformatf("snapshot counter %0d of lane %0d is %0d, outside the reads %0d and %0d around its capture",
+                         n, lane, taken[lane][n], opening[lane][n], closing[lane][n]));
+        end
+        if (!busy && n != OPERATIONS && taken[lane][n] != closing[lane][n]) begin
+          fail($sformatf("snapshot counter %0d of lane %0d is %0d with the block quiet, the counter %0d", n, lane,
+                         taken[lane][n], closing[lane][n]));
+        end
+      end
+    end
+    if (busy) begin
+      $display("registers: capture under traffic %0d cycles after another, %0d counters moving around it",
+               delta(second, first), changed);
+      if (changed < LANES * 4) fail($sformatf("only %0d counters moved around a capture under traffic", changed));
+    end else begin
+      $display("registers: capture with the block quiet %0d cycles after another", delta(second, first));
+    end
   endtask
 
   initial begin
