@@ -323,6 +323,9 @@ Where requests meet
        changes
    * - Counter read while it counts
      - the value of one cycle between the request and the acknowledge
+   * - ``SNAPSHOT`` write while the counters count
+     - every count of the snapshot ends with the operations issued in the
+       same cycle, between the request and the acknowledge
 
 Registers
 ---------
@@ -386,11 +389,26 @@ core reset. A register-port reset alone changes no register.
      - 0
      - bits 28:0, the time base in whole cycles; written only while
        ``ENABLE`` is 0, and the fraction is then cleared
+   * - 0x0020
+     - ``SNAPSHOT``
+     - WO
+     - 0
+     - a write of any value takes a snapshot of the counters; reads 0
+   * - 0x0024
+     - ``SNAPSHOT_CYCLES``
+     - RO
+     - 0
+     - the core cycle count at the last snapshot
    * - 0x0100 + 0x40 x i + 4 x n
      - ``LANE_COUNT``
      - RO
      - 0
      - counter n of lane i, as below
+   * - 0x0200 + 0x40 x i + 4 x n
+     - ``SNAPSHOT_COUNT``
+     - RO
+     - 0
+     - counter n of lane i at the last snapshot, n from 0 to 7
 
 The ``FAIL`` bits of a lane name its macros in this order: bit 3 flow-state
 macro 0, bit 4 flow-state macro 1, bit 5 bucket table, bit 6 descriptor
@@ -431,6 +449,28 @@ Each lane has these 32-bit counters, which wrap.
    * - 8
      - ``FREE_SLOTS``
      - free descriptor slots now (not a counter)
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+Counters read one at a time through the port are taken some 50 cycles
+apart, so their differences do not cover the same cycles. A write to
+``SNAPSHOT`` instead copies every lane's counters 0 to 7 and a free-running
+core cycle count into shadow registers, which the port then reads at
+``SNAPSHOT_COUNT`` and ``SNAPSHOT_CYCLES``. The cycle count is 32 bits wide,
+wraps, and starts from 0 when the core reset's synchronized copy ends, two
+``clk`` edges after ``rst_n`` rises.
+
+A lane counts each operation at the pipeline stage that decides its kind,
+between the issue and the eighth cycle after it. The snapshot takes each
+counter that many cycles after the edge at which it takes the cycle count,
+so every count of one snapshot ends with the operations issued in the same
+cycle. The difference of two snapshots therefore counts exactly the
+operations issued in as many cycles as their ``SNAPSHOT_CYCLES`` differ, and
+``OPERATIONS`` exceeds the sum of counters 0 to 5 by the scrubs among them.
+The copy is complete eight cycles after the write is performed, before its
+acknowledge. A snapshot is kept until the next write to ``SNAPSHOT`` or a
+core reset, which clears it to 0.
 
 Register port protocol
 ----------------------

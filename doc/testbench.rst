@@ -172,19 +172,20 @@ can it use both flow-state macros of every lane.
        256 to 447 carry 64 to 1,500 bytes and are enqueued whenever they hold
        no segment, a lane's paced connections first, so that every lane queue
        stays stocked. The two groups use different flow-state macros. One
-       rate update a cycle, lanes in turn, goes to a queued paced segment that
-       is not near due. One in eight draws a new rate, a rise or a fall, so
-       that copies, in-place rewrites, placements and stale drops occur. The
-       others repeat the connection's rate and cost only the rewrite.
-     - ``FIGURE ops_per_cycle``: the deltas of ``REWRITE``, ``ENQUEUED``,
-       ``RELEASED``, ``STALE``, ``REINSERT`` and ``DUPLICATE`` over a window of
-       about 12,500 cycles, each divided by the cycles between its own two
-       reads and summed over the lanes, printed to four decimals, cut and not
-       rounded. The window starts 1,000 cycles after the traffic, once every
-       lane holds 64 segments, and its ends are printed as ``FIGURE
-       window_start_ns`` and ``window_end_ns``. The figure must be at least
-       1.995 (the requirement is 2.0, less the resolution below). The whole
-       run stays under 20,000 cycles.
+       rate update a cycle, lanes in turn, goes to a queued paced segment
+       none of whose slots comes due near the update (below). One in eight
+       draws a new rate, a rise or a fall, so that copies, in-place
+       rewrites, placements and stale drops occur. The others repeat the
+       connection's rate and cost only the rewrite.
+     - ``FIGURE ops_per_cycle``: the sum over the lanes of the growths of
+       ``REWRITE``, ``ENQUEUED``, ``RELEASED``, ``STALE``, ``REINSERT`` and
+       ``DUPLICATE`` between two counter snapshots, divided by the growth of
+       ``SNAPSHOT_CYCLES``, printed to four decimals, cut and not rounded.
+       The window starts 1,000 cycles after the traffic, once every lane
+       holds 64 segments, and is 10,924 cycles long. Its ends are printed as
+       ``FIGURE window_start_ns`` and ``window_end_ns``. The slots, scrubs
+       and empty slots of each lane are printed. A figure more than 0.002
+       short of 2.0 fails the run. The whole run stays under 20,000 cycles.
    * - ``line_rate``
      - W = 8. 64-byte segments at 0.567 a cycle on average over 512
        connections, a quarter of them at 400 or 100 Gb/s and the rest
@@ -289,18 +290,38 @@ can it use both flow-state macros of every lane.
        ``0xC2`` or ``0x22`` in every lane byte), within 13,000 cycles. The
        macros that are not faulty pass in each test, so every macro of every
        lane is also shown to pass clean. Traffic after the march tests.
+       Snapshots: zeros after reset, the first capture's cycle count against
+       the cycles since the core reset, writes to the shadow registers
+       ignored, two captures under traffic whose counts lie between reads of
+       the live counters around them, and two with the block quiet whose
+       counts equal the live ones (``OPERATIONS`` aside). The growth of
+       ``SNAPSHOT_CYCLES`` between two captures lies between the shortest and
+       longest distance of their writes.
 
 Workload figure
 ---------------
 
-The window's counters are read one at a time through the register port,
-about 53 cycles apart, and each rate counts whole events, so the figure
-resolves about 3 x 10^-4. The useful counters are read in order of falling
-rate, which keeps the events between the reads of one lane few. With every
-lane busy in every slot of the window, four seeds measured 1.9995 to 2.0002.
-Rate updates go only to segments that are not near due and whose connection
-had no update in the last 64 cycles, so that a rewrite never waits for
-another operation on its connection and loses its turn.
+The figure is taken from two counter snapshots, so every count covers the
+cycles between the same two edges and counts the operations issued in them,
+whatever the stage at which the lane counts each kind. The lanes issue in
+the same cycles, so the end snapshot is taken again until the window has an
+even number of cycles. Each lane then has exactly half as many slots, and a
+window in which every slot did counted work gives exactly 2.0. Each lane's
+operations, scrubs and empty slots follow from ``OPERATIONS`` and the
+window's length.
+
+A slot goes idle only when every operation the lane holds is kept back by
+the interlock on its connection and its router queue is empty. Rate updates
+therefore go only to segments whose connection had no update in the last 64
+cycles, and none of whose slots, the live one or a stale copy left by an
+earlier rewrite, comes due in the 256 cycles before or the 100 after the
+update, so that neither the rewrite nor a pop of the same connection is
+held back. The enqueue stream offers descriptors to the lanes in turn, and
+one lane's full router queue holds ``enq_ready`` low for all of them, so a
+lane can still find its queue empty while its pop and rewrite wait on the
+interlock. With the first seed no slot of the window is idle. Other seeds
+leave up to nine of the window's 21,848 slots idle (``make idle-slots``
+below).
 
 Release stall over half the wrap
 --------------------------------
@@ -373,6 +394,15 @@ The sign-off command builds the bench with Verilator and runs each entry of
 ``plusargs``. ``make bench`` builds it from the Makefile's list of sources
 and runs every entry, and ``make xcheck`` runs the resets and registers runs
 four-state.
+
+``make idle-slots`` builds the bench with ``tb/pacer_probe.sv``, which reads
+the lanes' issue logic, router queues and pipeline tags from inside the
+design, and runs the workload for the seeds in ``PROBE_SEEDS``. For every
+slot of the window that issued no counted operation it prints the lane, the
+cycle and what each kind of waiting work was doing, and for each lane the
+operations issued in the window, which equal the snapshot's counts. The
+sign-off bench never reaches inside the design, so the probe stays out of
+its file list.
 
 The same file list runs in the four-state simulator (see ``tools/``), which
 also gives the design a random start state, in which the bench checks that
