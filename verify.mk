@@ -75,3 +75,24 @@ idle-slots: $(BENCH_DIR)/probe/Vpacer_tb
 	  grep -h '^probe:' $(BENCH_DIR)/probe_$$seed.log; \
 	  if grep -q '^probe: FAIL' $(BENCH_DIR)/probe_$$seed.log; then failed=1; fi; \
 	done; exit $$failed
+
+# the probe must find the counts of a snapshot taken at one edge short of
+# the operations issued
+BAD_RTL_DIR := $(BENCH_DIR)/one_edge
+
+.PHONY: idle-slots-bad
+idle-slots-bad:
+	@rm -rf $(BAD_RTL_DIR) && mkdir -p $(BAD_RTL_DIR)/rtl && cp rtl/*.sv $(BAD_RTL_DIR)/rtl/
+	@patch -s -d $(BAD_RTL_DIR) -p1 < tests/cases/snapshot_one_edge.patch
+	@verilator --binary --timing -j 8 -Wno-fatal --top-module pacer_tb -Mdir $(BAD_RTL_DIR)/obj \
+	  $(patsubst rtl/%,$(BAD_RTL_DIR)/rtl/%,$(BENCH_SOURCES)) tb/pacer_probe.sv > $(BAD_RTL_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BAD_RTL_DIR)/build.log; exit 1; }
+	@$(BAD_RTL_DIR)/obj/Vpacer_tb +test=workload +period_ns=$(CLOCK_NS) > $(BAD_RTL_DIR)/workload.log 2>&1; \
+	  grep -h '^probe: lane' $(BAD_RTL_DIR)/workload.log; \
+	  if grep -q '^probe: FAIL' $(BAD_RTL_DIR)/workload.log; then \
+	    echo "the probe rejected tests/cases/snapshot_one_edge.patch as it should"; \
+	  elif grep -q '^probe: lane' $(BAD_RTL_DIR)/workload.log; then \
+	    echo "the probe passed tests/cases/snapshot_one_edge.patch"; exit 1; \
+	  else \
+	    echo "the probe stopped without judging tests/cases/snapshot_one_edge.patch"; exit 1; \
+	  fi

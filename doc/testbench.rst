@@ -400,9 +400,10 @@ the lanes' issue logic, router queues and pipeline tags from inside the
 design, and runs the workload for the seeds in ``PROBE_SEEDS``. For every
 slot of the window that issued no counted operation it prints the lane, the
 cycle and what each kind of waiting work was doing, and for each lane the
-operations issued in the window, which equal the snapshot's counts. The
-sign-off bench never reaches inside the design, so the probe stays out of
-its file list.
+operations issued in the window, which must equal the snapshot's counts.
+``make idle-slots-bad`` shows that comparison failing on a copy of the RTL
+in which every counter is taken at the capture edge. The sign-off bench
+never reaches inside the design, so the probe stays out of its file list.
 
 The same file list runs in the four-state simulator (see ``tools/``), which
 also gives the design a random start state, in which the bench checks that
