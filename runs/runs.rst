@@ -104,3 +104,13 @@ Runs
      - 0
      - 34,732 at placement
      - signoff_final.rst
+   * - counter snapshot
+     - 46a64ae
+     - synthesis and testbench
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 14,507 at synthesis
+     - throughput.rst
