@@ -144,3 +144,13 @@ Runs
      -
      -
      - handoff.rst
+   * - counter snapshot
+     - 46a64ae
+     - synthesis and testbench
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 14,507 at synthesis
+     - throughput.rst
