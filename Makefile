@@ -106,8 +106,11 @@ $(STAMPS)/gds.sha: $(STAMPS)/13_final.sha FORCE
 $(BUILD)/final.gds: $(STAMPS)/gds.sha | $(BUILD)/13_final.odb
 	klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 
+# SIGNOFF_ARGS takes, for example, --record or --release and -j
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # checks of the floorplan and scan targets
 check-floorplan: $(BUILD)/9_place.odb $(MACRO_LEFS)
