@@ -14,11 +14,13 @@ CELL_MODELS := $(sort $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CHE
 BENCH := tb/pacer_model.sv tb/pacer_tb.sv
 
 .PHONY: checks checks-bad check-clock-tree check-vt-mix check-ir-drop check-scan-shift \
-  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift bist check-bad-bist
+  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift bist check-bad-bist \
+  ir-map check-bad-ir-map
 
 checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist
 
-checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist check-bad-activity
+checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist check-bad-activity \
+  check-bad-ir-map
 
 # a check writes its log, which is shown without the tool's banner and notes
 define run_check
@@ -139,6 +141,25 @@ check-bad-ir-drop:
 .PHONY: check-ir-drop-run
 check-ir-drop-run: $(MACRO_LEFS)
 	$(call run_check,$(IR)/ir_drop.log,$(IR_RUN))
+
+# maps of the drop per rail and the worst tiles, from the node voltages in
+# IR_VOLTAGES: the check's own by default, or sign-off's ir folder
+IR_VOLTAGES ?= $(IR)
+IR_MAP ?= $(IR)/map
+IR_SUPPLY ?= 0.7
+
+ir-map:
+	@mkdir -p $(IR_MAP)
+	@for rail in VDD VSS; do \
+	  python3 checks/ir_map.py $(IR_VOLTAGES)/$$rail.voltage.csv --rail $$rail --supply $(IR_SUPPLY) \
+	    --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef --picture $(IR_MAP)/ir_$$rail.png \
+	    --report $(IR_MAP)/worst_$$rail.txt || exit 1; \
+	done
+
+# the case lacks the node of a bucket-table macro
+check-bad-ir-map:
+	$(call expect_failure,ir-map,IR_VOLTAGES=tests/cases/ir_map_bad IR_MAP=$(CHECKS)/bad/ir_map \
+	  CHECK_DEF=tests/cases/ir_map_bad/layout.def)
 
 # march test of every SRAM through the register port, on the final netlist
 # the netlist keeps its fill, tap and decap cells, which get empty models

@@ -157,6 +157,26 @@ and the voltage at every instance pin (``VDD.voltage.csv``,
 ``VSS.voltage.csv``) to ``build/checks/ir/``, and reports the worst drop in
 mV and as a share of the supply, with the instance where it occurs.
 
+Map of the drop
+---------------
+
+``make ir-map`` turns the node voltages of each rail into a picture of the
+drop over the die and a list of the ten worst 10 x 10 um tiles
+(``checks/ir_map.py``). It reads the check's own voltages from
+``build/checks/ir/``, or sign-off's when ``IR_VOLTAGES`` names its ``ir``
+folder, and the layout named by ``CHECK_DEF``, which must be the layout that
+the voltages came from. A macro has a single node, and its drop fills its
+outline in the picture. Clock buffers are drawn as white marks.
+
+For each tile the list gives the room or macro column, the worst node, the
+macro edges that cross the tile (with the pin edge marked), and the clock
+buffers and clock gates whose centres lie in it with their share of the
+tile's area. The rooms are the gaps between the macro columns of the DEF,
+named in the order of the floorplan settings. The script fails when the
+voltages lack the node of a macro of the layout or have nodes outside its
+die, since they then belong to another layout. Pictures and lists go to
+``build/checks/ir/map/``.
+
 
 Scan shift
 ==========
@@ -284,5 +304,9 @@ error on that case does not count as a rejection.
      - ``activity_bad.durations``
      - activity for eight ports of the final netlist only, so the SAIF of
        the hand-off covers far less than 95% of the pins
+   * - ``check-bad-ir-map``
+     - ``ir_map_bad/``
+     - the 20 macros and ten clock cells of a layout, with node voltages
+       that lack the bucket-table macro of lane 2
 
-``make checks-bad`` runs the six.
+``make checks-bad`` runs the seven.
