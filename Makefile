@@ -173,7 +173,7 @@ ci-flow:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory route || exit 1; \
 	  failed=""; \
-	  for target in check-flow equivalence early check-floorplan check-bad; do \
+	  for target in check-flow equivalence early check-floorplan check-bad check-bad-ir-map; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  done; \
 	  echo "ci-flow took $$(( $$(date +%s) - start )) s"; \

@@ -65,6 +65,7 @@ judges the block and is not part of this repository.
 | `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
+| `make ir-map` | pictures of the static drop per rail and the ten worst tiles, from the IR check's voltages or sign-off's (`IR_VOLTAGES`) |
 | `make signoff` | the whole sign-off on the rebuilt layout |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
