@@ -143,15 +143,17 @@ check-ir-drop-run: $(MACRO_LEFS)
 	$(call run_check,$(IR)/ir_drop.log,$(IR_RUN))
 
 # maps of the drop per rail and the worst tiles, from the node voltages in
-# IR_VOLTAGES: the check's own by default, or sign-off's ir folder
+# IR_VOLTAGES: the check's own by default, or sign-off's ir folder; maps
+# compare only at one IR_MAP_SCALE, the top of the colour scale in mV
 IR_VOLTAGES ?= $(IR)
 IR_MAP ?= $(IR)/map
 IR_SUPPLY ?= 0.7
+IR_MAP_SCALE ?= 0
 
 ir-map:
 	@mkdir -p $(IR_MAP)
 	@for rail in VDD VSS; do \
-	  python3 checks/ir_map.py $(IR_VOLTAGES)/$$rail.voltage.csv --rail $$rail --supply $(IR_SUPPLY) \
+	  python3 checks/ir_map.py $(IR_VOLTAGES)/$$rail.voltage.csv --rail $$rail --supply $(IR_SUPPLY) --scale $(IR_MAP_SCALE) \
 	    --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef --picture $(IR_MAP)/ir_$$rail.png \
 	    --report $(IR_MAP)/worst_$$rail.txt || exit 1; \
 	done

@@ -138,11 +138,11 @@ def describe_tile(box, macros, clock_cells, gates, rooms):
     return room, words, buffers, gated, share
 
 
-def draw(path, rail, die, drop, macros, clock_cells, supply):
+def draw(path, rail, die, drop, macros, clock_cells, supply, top):
     columns = int(numpy.ceil((die[2] - die[0]) / PIXEL))
     rows = int(numpy.ceil((die[3] - die[1]) / PIXEL))
     scale = 1e3
-    top = float(numpy.nanmax(drop)) * scale
+    top = top or float(numpy.nanmax(drop)) * scale
     image = lay.Image(columns, rows, db.DCplxTrans(PIXEL, 0, False, db.DVector(die[0], die[1])),
                       [float(value) for value in numpy.nan_to_num(drop * scale, nan=0.0).flatten()])
     mapping = lay.ImageDataMapping()
@@ -234,6 +234,7 @@ def main():
     parser.add_argument("--picture", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--tiles", type=int, default=10)
+    parser.add_argument("--scale", type=float, default=0.0, help="top of the colour scale in mV, else the worst drop")
     arguments = parser.parse_args()
 
     level = arguments.supply if arguments.rail == "VDD" else 0.0
@@ -304,7 +305,7 @@ def main():
         out.write(report)
     print(report, end="")
 
-    draw(arguments.picture, arguments.rail, die, grid, macros, clock_cells, arguments.supply)
+    draw(arguments.picture, arguments.rail, die, grid, macros, clock_cells, arguments.supply, arguments.scale)
     if not os.path.isfile(arguments.picture):
         fail(f"no picture written to {arguments.picture}")
 

@@ -166,7 +166,9 @@ drop over the die and a list of the ten worst 10 x 10 um tiles
 ``build/checks/ir/``, or sign-off's when ``IR_VOLTAGES`` names its ``ir``
 folder, and the layout named by ``CHECK_DEF``, which must be the layout that
 the voltages came from. A macro has a single node, and its drop fills its
-outline in the picture. Clock buffers are drawn as white marks.
+outline in the picture. Clock buffers are drawn as white marks. The colour
+scale ends at the worst drop, or at ``IR_MAP_SCALE`` in mV, which two maps
+need to be compared.
 
 For each tile the list gives the room or macro column, the worst node, the
 macro edges that cross the tile (with the pin edge marked), and the clock
