@@ -45,7 +45,7 @@ define expect_failure
 endef
 
 # clock tree, at each corner in each mode
-CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,check-clock-tree-$(mode)-$(corner)))
+CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,check-clock-tree-$(mode)-$(corner)))
 
 check-clock-tree:
 	@failed=0; for run in $(CLOCK_RUNS); do \
@@ -57,7 +57,7 @@ define clock_tree_run
 check-clock-tree-$(1)-$(2): $$(MACRO_LEFS)
 	$$(call run_check,$$(CHECKS)/clock_tree_$(1)_$(2).log,CHECK_DEF=$$(CHECK_DEF) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC="$$(SDC_$(1))" $$(OPENROAD) checks/clock_tree.tcl)
 endef
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call clock_tree_run,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call clock_tree_run,$(mode),$(corner)))))
 
 check-bad-clock-tree:
 	$(call expect_failure,check-clock-tree-func-slow,CHECK_DEF=tests/cases/clock_tree_bad.def SDC_func=tests/cases/clock_tree_bad.sdc CHECKS=$(CHECKS)/bad)

@@ -26,10 +26,10 @@ foreach file [concat $def_file $sdc_files] {
     error "cannot read $file"
   }
 }
-if {![dict exists {slow SS fast FF} $corner]} {
-  error "corner '$corner' is neither slow nor fast"
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  error "corner '$corner' is not slow, typical or fast"
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 # libraries of one corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef

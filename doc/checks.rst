@@ -63,7 +63,7 @@ without wires or loads, such as unused carry outputs.
 Clock trees
 ===========
 
-The script is run for each corner (slow, fast) and mode (``func``,
+The script is run for each corner (slow, typical, fast) and mode (``func``,
 ``shift``), four runs in all. It reads the mode's constraints as sign-off
 does and propagates every clock.
 
