@@ -64,7 +64,7 @@ Clock trees
 ===========
 
 The script is run for each corner (slow, typical, fast) and mode (``func``,
-``shift``), four runs in all. It reads the mode's constraints as sign-off
+``shift``), six runs in all. It reads the mode's constraints as sign-off
 does and propagates every clock.
 
 The sinks of a clock are the clock pins of its registers and lockup latches,

@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
 
 # register tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# the span of a leaf cluster is bounded, because a leaf that reached two
+# registers 45 um from the rest gave them 67 ps of clock slew at TT
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_skew_limit -apply_ndr root_only
+  -max_skew $clock_skew_limit -apply_ndr root_only -sink_clustering_max_diameter $clock_cluster_span
 
 # nets of the ungated core tree, with their drivers
 proc tree_nets {} {

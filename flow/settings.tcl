@@ -45,6 +45,7 @@ set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_delay 25
 set macro_clock_reach 40
 set clock_skew_limit 40
+set clock_cluster_span 30
 set hold_margin 10
 set setup_margin 20
 
