@@ -144,3 +144,23 @@ Runs
      -
      -
      - handoff.rst
+   * - bucket-table straps, wider M8 and M9
+     - 8930e61 (RTL da60369)
+     - GDS
+     - +31.5
+     - 0
+     - +9.3
+     - 20,729 (congestion report)
+     - 0
+     - 35,618 final
+     - ir.rst
+   * - clock buffers padded by four sites
+     - 8930e61 and padding (RTL da60369)
+     - detailed route, stopped
+     - -118.4 at global routing
+     -
+     -
+     - 29,039 (congestion report)
+     - 293 in the ninth pass
+     - 34,907 at placement
+     - ir.rst

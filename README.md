@@ -33,7 +33,7 @@ layout of commit da60369 unless the table says otherwise.
 | Clock insertion | 380 ps at most | 373.9 ps at SS, 243.6 ps at FF | `make checks`, 90b33b6 |
 | Clock skew | 60 ps at most | **74.5 ps at SS** (open), 48.3 ps at FF | `make checks`, 90b33b6 |
 | SLVT share | 32% of cells at most | 6.8% | `make checks`, 90b33b6 |
-| Static IR drop | 2.4% per rail at the virus power (3% at 1.25 times) | VDD 1.82%, VSS 1.43% over the whole steady window (SRAMs at the 2.5 mW estimate) | `make check-ir-drop`, 90b33b6 |
+| Static IR drop | 2.4% per rail at the virus power (3% at 1.25 times) | VDD 1.16%, VSS 1.19% at sign-off's feed points, 1.05% and 1.04% in the block's own check over the whole steady window (SRAMs at the 2.5 mW estimate) | sign-off IR and `make check-ir-drop`, 8930e61, runs/ir.rst |
 | Scan | eight chains balanced within one flop | 8 x 2,662 flops, a walking one through every chain | `make checks`, 90b33b6 |
 | Equivalence | routed netlist equal to the RTL | equivalent | CI flow and sign-off of 90b33b6 |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 90b33b6 |
