@@ -68,7 +68,8 @@
       "+test=calendar",
       "+test=resets",
       "+test=registers",
-      "+test=stall_wrap"
+      "+test=stall_wrap",
+      "+test=merge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -221,6 +221,26 @@ module pacer_tb;
   // counters read at the last quiet point
   longint counter_base[LANES][COUNTERS];
 
+  // merge rounds: segments that share one rate and a send base of 0 are
+  // ranked exactly by their length, others by their bounds of T
+  typedef struct {
+    longint handle;
+    int lane;
+    longint t_lo;
+    longint t_hi;
+    int rank;
+  } merge_entry_t;
+
+  typedef struct {
+    int count;
+    merge_entry_t slot[2];
+  } merge_pair_t;
+
+  bit merge_capture = 0;
+  int merge_rank[longint];
+  merge_pair_t merge_pairs[$];
+  int merge_checked = 0;
+
   // reporting
 
   function automatic void fail(string text);
@@ -825,6 +845,142 @@ module pacer_tb;
                             first.t_lo > second.t_hi))
     else fail($sformatf("cycle %0d: slot 0 (T from %0d) scheduled later than slot 1 (T up to %0d)",
                         cycle, first.t_lo / UNIT, second.t_hi / UNIT));
+    if (merge_capture && first.found) merge_record(first, rel_data[63:0], second, rel_data[127:64]);
+  endfunction
+
+  function automatic merge_entry_t merge_entry(release_t result, logic [63:0] desc);
+    merge_entry_t entry;
+    entry.handle = longint'(desc[38:0]);
+    entry.lane = int'(desc[63:53]) % LANES;
+    entry.t_lo = result.t_lo;
+    entry.t_hi = result.t_hi;
+    entry.rank = merge_rank.exists(entry.handle) ? merge_rank[entry.handle] : -1;
+    return entry;
+  endfunction
+
+  // a pair in which a round segment meets one from outside the round means
+  // that the round's segments were not all visible to the selection
+  function automatic void merge_record(release_t first, logic [63:0] first_desc, release_t second,
+                                       logic [63:0] second_desc);
+    merge_pair_t pair;
+    pair.count = second.found ? 2 : 1;
+    pair.slot[0] = merge_entry(first, first_desc);
+    if (second.found) pair.slot[1] = merge_entry(second, second_desc);
+    if (pair.slot[0].rank < 0 && (pair.count == 1 || pair.slot[1].rank < 0)) return;
+    if (pair.slot[0].rank < 0 || (pair.count == 2 && pair.slot[1].rank < 0)) begin
+      fail($sformatf("cycle %0d: merge round segment paired with one from outside the round", cycle));
+    end
+    merge_pairs.push_back(pair);
+  endfunction
+
+  // -1 when a is scheduled earlier than b, 0 when at the same time, 1 when
+  // later, 2 when the bench cannot tell
+  function automatic int merge_order(merge_entry_t a, merge_entry_t b);
+    if (a.rank >= 0 && b.rank >= 0) return (a.rank < b.rank) ? -1 : (a.rank > b.rank) ? 1 : 0;
+    if (a.t_hi < b.t_lo) return -1;
+    if (b.t_hi < a.t_lo) return 1;
+    return 2;
+  endfunction
+
+  // a goes ahead of b: earlier, or as early and from a lower lane
+  function automatic int merge_ahead(merge_entry_t a, merge_entry_t b);
+    int order;
+    order = merge_order(a, b);
+    if (order == 2) return 2;
+    if (order == 0) return (a.lane < b.lane) ? 1 : 0;
+    return (order < 0) ? 1 : 0;
+  endfunction
+
+  function automatic string merge_text(merge_pair_t pair);
+    string text;
+    text = "";
+    for (int k = 0; k < pair.count; k++) begin
+      text = {text, $sformatf(" %0h (lane %0d, length %0d)", pair.slot[k].handle, pair.slot[k].lane,
+                              pair.slot[k].rank)};
+    end
+    return text;
+  endfunction
+
+  // Replays the selection on the lane queues that the port showed, each in
+  // the order in which its lane pushed, with every segment of the round
+  // visible, and compares each pair with the one that left.
+  function automatic void merge_check(string round);
+    merge_entry_t queue[LANES][$];
+    merge_entry_t head;
+    merge_entry_t pick;
+    merge_pair_t expected;
+    int next[LANES];
+    int winner;
+    int ahead;
+    bit picked;
+    bit second;
+    bit unknown;
+    foreach (merge_pairs[p]) begin
+      for (int k = 0; k < merge_pairs[p].count; k++) begin
+        queue[merge_pairs[p].slot[k].lane].push_back(merge_pairs[p].slot[k]);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) next[lane] = 0;
+    foreach (merge_pairs[p]) begin
+      unknown = 0;
+      winner = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (next[lane] >= queue[lane].size()) continue;
+        if (winner < 0) begin
+          winner = lane;
+        end else begin
+          ahead = merge_ahead(queue[lane][next[lane]], queue[winner][next[winner]]);
+          if (ahead == 2) unknown = 1;
+          else if (ahead == 1) winner = lane;
+        end
+      end
+      head = queue[winner][next[winner]];
+      picked = 0;
+      second = 0;
+      if (next[winner] + 1 < queue[winner].size()) begin
+        pick = queue[winner][next[winner] + 1];
+        picked = 1;
+        second = 1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == winner || next[lane] >= queue[lane].size()) continue;
+        if (!picked) begin
+          pick = queue[lane][next[lane]];
+          picked = 1;
+          second = 0;
+        end else begin
+          ahead = merge_ahead(queue[lane][next[lane]], pick);
+          if (ahead == 2) unknown = 1;
+          else if (ahead == 1) begin
+            pick = queue[lane][next[lane]];
+            second = 0;
+          end
+        end
+      end
+      expected.count = picked ? 2 : 1;
+      expected.slot[0] = head;
+      if (picked) expected.slot[1] = pick;
+      if (picked && second) begin
+        ahead = merge_order(pick, head);
+        if (ahead == 2) unknown = 1;
+        else if (ahead < 0) begin
+          expected.slot[0] = pick;
+          expected.slot[1] = head;
+        end
+      end
+      if (unknown) begin
+        fail($sformatf("%s: the bench cannot order the segments of a pair it replays", round));
+        return;
+      end
+      if (expected.count != merge_pairs[p].count || expected.slot[0].handle != merge_pairs[p].slot[0].handle ||
+          (expected.count == 2 && expected.slot[1].handle != merge_pairs[p].slot[1].handle)) begin
+        fail($sformatf("%s: pair %0d left as%s, the merge should have chosen%s", round, p,
+                       merge_text(merge_pairs[p]), merge_text(expected)));
+        return;
+      end
+      merge_checked++;
+      for (int k = 0; k < merge_pairs[p].count; k++) next[merge_pairs[p].slot[k].lane]++;
+    end
   endfunction
 
   function automatic void sample_rate();
@@ -1823,6 +1979,149 @@ module pacer_tb;
     finish_run();
   endtask
 
+  // Each configuration puts a lane w ahead with a second segment that is
+  // later than the head of lane j and earlier than every other head, and the
+  // two straddle time x, a boundary of one time bit. A tie puts the second
+  // and that head at the same time, and "equal" gives every lane the same
+  // two times.
+  typedef struct {
+    int lane;
+    longint target;
+  } merge_plan_t;
+
+  function automatic void merge_config(ref merge_plan_t plan[$], input string kind, input int w, input int j,
+                                       input longint x);
+    merge_plan_t item;
+    longint offsets[4];
+    case (kind)
+      "tie": offsets = '{-48, 0, 0, 48};
+      "swap": offsets = '{-14, -3, 40, 72};
+      default: offsets = '{-48, 16, -16, 48};
+    endcase
+    if (kind == "equal") begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        item.lane = lane;
+        item.target = x;
+        plan.push_back(item);
+        item.target = x + 48;
+        plan.push_back(item);
+      end
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      item.lane = (k < 2) ? w : j;
+      item.target = x + offsets[k];
+      plan.push_back(item);
+    end
+  endfunction
+
+  task automatic wait_time(longint dut_cycle);
+    while (model.dut_lo(cycle) < dut_cycle) step(1);
+  endtask
+
+  typedef struct {
+    string kind;
+    int w;
+    int j;
+    longint x;
+  } merge_round_t;
+
+  task automatic run_merge();
+    merge_round_t configs[$];
+    merge_plan_t plan[$];
+    merge_plan_t round[$];
+    longint handles[$];
+    longint first_x;
+    longint last_x;
+    int used[LANES];
+    int length;
+    int conn;
+    int left;
+    longint start;
+    logic [63:0] desc;
+
+    watchdog = 30000;
+    start_run(16, 6);
+    set_window(4);
+
+    // two configurations a round, on four different lanes, every ordered
+    // pair of lanes once, then ties, four equal heads and a swapped pair
+    configs = '{'{"strict", 0, 3, 1280}, '{"strict", 1, 2, 1536},
+                '{"strict", 3, 0, 2048}, '{"strict", 2, 1, 2304},
+                '{"strict", 0, 2, 3072}, '{"strict", 1, 3, 3328},
+                '{"strict", 3, 1, 4096}, '{"strict", 2, 0, 4352},
+                '{"strict", 0, 1, 5120}, '{"strict", 2, 3, 5376},
+                '{"strict", 3, 2, 6144}, '{"strict", 1, 0, 6400},
+                '{"tie", 2, 1, 7168}, '{"tie", 0, 3, 7424},
+                '{"equal", 0, 0, 8192},
+                '{"swap", 3, 1, 9216}};
+
+    // one rate for every round segment and a send base of 0, so that T is
+    // the product of one gap and the length, ranked by the length alone
+    for (int lane = 0; lane < LANES; lane++) used[lane] = 0;
+    foreach (configs[i]) begin
+      plan.delete();
+      merge_config(plan, configs[i].kind, configs[i].w, configs[i].j, configs[i].x);
+      foreach (plan[k]) begin
+        conn = balanced_conn(plan[k].lane, used[plan[k].lane]);
+        used[plan[k].lane]++;
+        void'(push_rate(conn, 11200000, 0));
+      end
+    end
+    wait_queues(1000);
+    step(16);
+    for (int lane = 0; lane < LANES; lane++) used[lane] = 0;
+    foreach (configs[i]) begin
+      plan.delete();
+      merge_config(plan, configs[i].kind, configs[i].w, configs[i].j, configs[i].x);
+      foreach (plan[k]) begin
+        conn = balanced_conn(plan[k].lane, used[plan[k].lane]);
+        used[plan[k].lane]++;
+        length = int'((plan[k].target * 4 + 1) / 3);
+        desc = enqueue_one(conn, length);
+        merge_rank[longint'(desc[38:0])] = length;
+      end
+    end
+    wait_queues(1000);
+
+    // a round: rel_ready low, eight unpaced fillers fill the output and the
+    // pair buffer, the round's segments come due into the lane queues, and
+    // rel_ready rises
+    for (int i = 0; i < configs.size(); i += (configs[i].kind == "equal") ? 1 : 2) begin
+      first_x = configs[i].x;
+      last_x = (configs[i].kind == "equal" || i + 1 >= configs.size()) ? first_x : configs[i + 1].x;
+      wait_time(first_x - 300);
+      release_mode = 1;
+      step(2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_enq(make_desc(balanced_conn(lane, 120), 64), 1'b1, make_desc(balanced_conn(lane, 121), 64),
+                       1'b1, 0));
+      end
+      wait_queues(200);
+      wait_time(last_x + 140);
+      merge_pairs.delete();
+      merge_capture = 1;
+      release_mode = 0;
+      start = cycle;
+      do begin
+        step(4);
+        left = 0;
+        foreach (merge_rank[h]) if (model.live.exists(h)) begin
+          if (model.live[h].options[0].t_lo <= (last_x + 100) * UNIT) left++;
+        end
+      end while (left > 0 && cycle - start < 400);
+      step(8);
+      merge_capture = 0;
+      merge_check($sformatf("merge round at %0d", first_x));
+    end
+    $display("merge: %0d pairs replayed", merge_checked);
+    a_merge_replayed: assert (merge_checked >= 34)
+    else fail($sformatf("merge: only %0d pairs replayed", merge_checked));
+    drain(2000);
+    check_counters(0);
+    finish_run();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] previous;
@@ -2212,6 +2511,7 @@ module pacer_tb;
       "capacity": run_capacity();
       "calendar": run_calendar();
       "stall_wrap": run_stall_wrap();
+      "merge": run_merge();
       "resets": run_resets();
       "registers": run_registers();
       default: begin
