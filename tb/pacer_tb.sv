@@ -1487,6 +1487,34 @@ module pacer_tb;
     foreach (idle[i]) if (last_release[idle[i]] - start > count) count = int'(last_release[idle[i]] - start);
     $display("pacing: %0d connections idle for %0d cycles left at most %0d cycles after their enqueue",
              idle.size(), 5 * SCRUB_JUMP, count);
+
+    // Every idle base still trails by more than S, so each scrub writes its
+    // entry. A rate update and then an enqueue of one connection hold off the
+    // scrub of that index while the rewrite is in flight, and the scrub must
+    // then wait for the enqueue too. One such pair a lane every twelve
+    // cycles, to consecutive indices, lets the scrub pointer meet the pairs
+    // at every offset. With rel_ready low no pop takes a slot.
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (model.gap_now(conn).gap_hi > 0.0) void'(push_rate(conn, 0, 0));
+    end
+    wait_queues(200);
+    release_mode = 1;
+    step(16);
+    start = cycle + 8;
+    for (int index = 0; index < 256; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(lane_conn(lane, index), 0, start + 12 * index + 3 * lane));
+        void'(push_enq(make_desc(lane_conn(lane, index), 64), 1'b1, 64'd0, 1'b0, start + 12 * index + 3 * lane + 8));
+      end
+    end
+    wait_queues(4000);
+    step(100);
+    release_mode = 0;
+    model.late_floor = cycle;
+    model.late_extra = model.outstanding() / 2 + 64;
+    drain(4000);
+    model.late_floor = 0;
+    model.late_extra = 0;
     busy_scrub_check();
     check_counters(0);
     finish_run();
