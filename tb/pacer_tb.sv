@@ -1606,6 +1606,7 @@ module pacer_tb;
     int dups[$];
     int pairs[$];
     int first_round[$];
+    int deep[$];
     rate_item_t item;
     rate_item_t plan[$];
     enq_item_t enqueue;
@@ -1763,6 +1764,26 @@ module pacer_tb;
     // a third segment of each racing connection follows the new gap from either base
     step(16);
     foreach (race[i]) void'(enqueue_one(race[i], 1000));
+    drain(6000);
+
+    // A deep pending-gap file in each lane: six updates of one connection,
+    // whose rewrites wait for each other, then one update to each of twelve
+    // connections, which queue behind them. Each of the twelve has a fresh
+    // send base and must then follow its new rate.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 12; k++) deep.push_back(balanced_conn(lane, 111 + k));
+    end
+    foreach (deep[i]) void'(enqueue_one(deep[i], 64));
+    wait_queues(500);
+    while (model.outstanding() > 0) step(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 6; k++) void'(push_rate(balanced_conn(lane, 110), rate_for(2000, 1000), 0));
+      for (int k = 0; k < 12; k++) void'(push_rate(deep[12 * lane + k], rate_for(1500 + 40 * k, 64), 0));
+      wait_queues(300);
+      step(100);
+    end
+    step(16);
+    foreach (deep[i]) void'(enqueue_one(deep[i], 64));
     drain(6000);
 
     // K from 2^0 to 2^31, each with a rate and a length that make the product about 300 cycles
