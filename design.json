@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=registers",
       "+test=stall_wrap",
-      "+test=merge"
+      "+test=merge",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 # testbench, four-state check, unit benches and the bench part of sign-off
 
 BENCH_DIR := $(WORK)/bench
-BENCH_TESTS := workload line_rate pacing races capacity calendar resets registers stall_wrap merge
+BENCH_TESTS := workload line_rate pacing races capacity calendar resets registers stall_wrap merge boundaries
 MODELS := models/pacer_macro_fault_pkg.sv models/fakeram_256x64.v models/fakeram_256x128.v models/fakeregfile_128x64.v
 BENCH_SOURCES := $(RTL) $(MODELS) tb/pacer_model.sv tb/pacer_tb.sv
 CLOCK_NS := 0.952

@@ -2171,6 +2171,176 @@ module pacer_tb;
     finish_run();
   endtask
 
+  // A segment placed with its T one window past the reach of the calendar
+  // must go to the farthest bucket, never to the bucket being drained. Each
+  // lane holds eight such segments, each in a chain of its own, whose T lies
+  // 254 to 257 windows after its enqueue, so that one of them is exactly one
+  // window past the reach when its chain is first moved.
+  task automatic reach_edge();
+    int conns[$];
+    for (int number = 0; number < 8; number++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conns.push_back(balanced_conn(lane, number));
+        void'(push_rate(balanced_conn(lane, number), rate_for(255 * 16 + 8 * number, 1000), 0));
+      end
+    end
+    wait_queues(200);
+    step(16);
+    for (int number = 0; number < 8; number++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        loop_left[balanced_conn(lane, number)] = 1;
+        loop_length[balanced_conn(lane, number)] = 1000;
+        void'(enqueue_one(balanced_conn(lane, number), 64));
+      end
+      step(20);
+    end
+    wait_queues(200);
+    while (model.outstanding() > 0) step(64);
+  endtask
+
+  task automatic read_kind(int n, output longint values[LANES]);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, n), data);
+      values[lane] = longint'(data);
+    end
+  endtask
+
+  // Each phase moves the time base to shortly before time x, at which one
+  // time bit rises and every bit below it falls, and every lane then holds
+  // segments due on both sides of x: eight paced ones that were enqueued as
+  // their first segment left, three of them in the window that starts at x,
+  // and six unpaced ones enqueued in the cycles around x. Two of the paced ones have their rate repeated, which keeps T,
+  // one moves two windows later but stays before x, which places it again,
+  // and one moves earlier, which leaves a stale slot. The last phase crosses
+  // the wrap of the time base.
+  task automatic run_boundaries();
+    longint offsets[8];
+    longint stale_start[LANES];
+    longint stale_end[LANES];
+    longint reinsert_start[LANES];
+    longint reinsert_end[LANES];
+    longint half;
+    longint x;
+    longint now_dut;
+    longint last_x;
+    longint start;
+    int order[$];
+    int bit_number;
+    int phases;
+    int conn;
+
+    watchdog = 40000;
+    start_run(16, 6);
+    set_window(4);
+    model.late_mode = 1;
+    reach_edge();
+
+    offsets = '{-56, -24, -8, 4, 8, 12, 24, 56};
+    read_kind(STALE, stale_start);
+    read_kind(REINSERT, reinsert_start);
+    phases = 0;
+    last_x = model.now_estimate(cycle);
+
+    // bits 14 to 19 at their first rises that come after the time of the
+    // run, in time order, and every higher bit at its first rise
+    order = '{18, 14, 15, 16, 19, 17};
+    for (int bit_number = 20; bit_number <= 34; bit_number++) order.push_back(bit_number);
+    foreach (order[i]) begin
+      bit_number = order[i];
+      now_dut = model.now_estimate(cycle) + 1000;
+      half = 64'd1 << (bit_number - 5);
+      if (bit_number == 34) x = (now_dut / WRAP_CYCLES + 1) * WRAP_CYCLES;
+      else x = (now_dut / (2 * half)) * (2 * half) + half;
+      if (x < now_dut) x += 2 * half;
+      $display("boundaries: time bit %0d rises at cycle %0d, now %0d", bit_number, x, model.now_estimate(cycle));
+
+      // the paced rates, which put each second segment at its offset from x,
+      // since the first segments are scheduled about 270 cycles before x
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (offsets[k]) void'(push_rate(balanced_conn(lane, 20 + k), rate_for(270 + offsets[k], 1000), 0));
+      end
+      wait_queues(200);
+      step(16);
+
+      // moves of at most 2^27 cycles, each leaving every send base within half the wrap
+      reg_write(CTRL, 32'd0);
+      while (x - 450 - model.now_estimate(cycle) > (64'd1 << 27)) begin
+        time_load(model.now_estimate(cycle) + (64'd1 << 27));
+      end
+
+      // A move that leaves the bases of the last phase more than S behind
+      // waits for a scrub pass, which raises them before they would reach
+      // half the wrap at x.
+      if (x - last_x > (64'd1 << 27)) begin
+        time_load(x - 2000);
+        scrub_pass(4000);
+      end
+      time_load(x - 450);
+      reg_write(CTRL, 32'd1);
+      last_x = x;
+
+      // first segments at x - 300, each followed by its second as it leaves
+      wait_time(x - 300);
+      foreach (offsets[k]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          conn = balanced_conn(lane, 20 + k);
+          loop_left[conn] = 1;
+          loop_length[conn] = 1000;
+          void'(enqueue_one(conn, 64));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (offsets[k]) begin
+          conn = balanced_conn(lane, 20 + k);
+          while (loop_left[conn] != 0 || pending_enq[conn]) step(1);
+        end
+      end
+      step(8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(balanced_conn(lane, 20), rate_for(270 + offsets[0] + 40, 1000), 0));
+        void'(push_rate(balanced_conn(lane, 21), rate_for(270 + offsets[1], 1000), 0));
+        void'(push_rate(balanced_conn(lane, 22), rate_for(270 + offsets[2], 1000), 0));
+        void'(push_rate(balanced_conn(lane, 27), rate_for(270 + offsets[7] - 40, 1000), 0));
+      end
+      wait_time(x - 14);
+      for (int k = 0; k < 6; k++) begin
+        for (int lane = 0; lane < LANES; lane += 2) begin
+          void'(push_enq(make_desc(balanced_conn(lane, 40 + k), 64), 1'b1, make_desc(balanced_conn(lane + 1, 40 + k), 64),
+                         1'b1, cycle + 4 * k + lane / 2));
+        end
+      end
+      wait_queues(200);
+      start = cycle;
+      while (model.outstanding() > 0) begin
+        step(8);
+        if (cycle - start > 2000) begin
+          fail($sformatf("cycle %0d: %0d segments of the phase at time bit %0d still held after 2000 cycles", cycle,
+                         model.outstanding(), bit_number));
+          model.list_outstanding(8);
+          break;
+        end
+      end
+      step(32);
+      phases++;
+    end
+    read_kind(STALE, stale_end);
+    read_kind(REINSERT, reinsert_end);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("boundaries: lane %0d, %0d phases: %0d stale slots, %0d placed again", lane, phases,
+               delta(stale_end[lane], stale_start[lane]), delta(reinsert_end[lane], reinsert_start[lane]));
+      a_boundary_stale: assert (delta(stale_end[lane], stale_start[lane]) == phases)
+      else fail($sformatf("lane %0d: STALE grew by %0d in %0d phases with one copy each", lane,
+                          delta(stale_end[lane], stale_start[lane]), phases));
+      a_boundary_reinsert: assert (delta(reinsert_end[lane], reinsert_start[lane]) == phases)
+      else fail($sformatf("lane %0d: REINSERT grew by %0d in %0d phases with one slot moved later in place each",
+                          lane, delta(reinsert_end[lane], reinsert_start[lane]), phases));
+    end
+    drain(2000);
+    check_counters(0);
+    finish_run();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] previous;
@@ -2561,6 +2731,7 @@ module pacer_tb;
       "calendar": run_calendar();
       "stall_wrap": run_stall_wrap();
       "merge": run_merge();
+      "boundaries": run_boundaries();
       "resets": run_resets();
       "registers": run_registers();
       default: begin
