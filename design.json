@@ -68,7 +68,9 @@
       "+test=calendar",
       "+test=resets",
       "+test=registers",
-      "+test=stall_wrap"
+      "+test=stall_wrap",
+      "+test=merge",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

@@ -230,6 +230,26 @@ module pacer_tb;
   // set while the workload measures, from before its first snapshot to after its last
   bit measuring = 0;
 
+  // merge rounds: segments that share one rate and a send base of 0 are
+  // ranked exactly by their length, others by their bounds of T
+  typedef struct {
+    longint handle;
+    int lane;
+    longint t_lo;
+    longint t_hi;
+    int rank;
+  } merge_entry_t;
+
+  typedef struct {
+    int count;
+    merge_entry_t slot[2];
+  } merge_pair_t;
+
+  bit merge_capture = 0;
+  int merge_rank[longint];
+  merge_pair_t merge_pairs[$];
+  int merge_checked = 0;
+
   // reporting
 
   function automatic void fail(string text);
@@ -856,6 +876,142 @@ module pacer_tb;
                             first.t_lo > second.t_hi))
     else fail($sformatf("cycle %0d: slot 0 (T from %0d) scheduled later than slot 1 (T up to %0d)",
                         cycle, first.t_lo / UNIT, second.t_hi / UNIT));
+    if (merge_capture && first.found) merge_record(first, rel_data[63:0], second, rel_data[127:64]);
+  endfunction
+
+  function automatic merge_entry_t merge_entry(release_t result, logic [63:0] desc);
+    merge_entry_t entry;
+    entry.handle = longint'(desc[38:0]);
+    entry.lane = int'(desc[63:53]) % LANES;
+    entry.t_lo = result.t_lo;
+    entry.t_hi = result.t_hi;
+    entry.rank = merge_rank.exists(entry.handle) ? merge_rank[entry.handle] : -1;
+    return entry;
+  endfunction
+
+  // a pair in which a round segment meets one from outside the round means
+  // that the round's segments were not all visible to the selection
+  function automatic void merge_record(release_t first, logic [63:0] first_desc, release_t second,
+                                       logic [63:0] second_desc);
+    merge_pair_t pair;
+    pair.count = second.found ? 2 : 1;
+    pair.slot[0] = merge_entry(first, first_desc);
+    if (second.found) pair.slot[1] = merge_entry(second, second_desc);
+    if (pair.slot[0].rank < 0 && (pair.count == 1 || pair.slot[1].rank < 0)) return;
+    if (pair.slot[0].rank < 0 || (pair.count == 2 && pair.slot[1].rank < 0)) begin
+      fail($sformatf("cycle %0d: merge round segment paired with one from outside the round", cycle));
+    end
+    merge_pairs.push_back(pair);
+  endfunction
+
+  // -1 when a is scheduled earlier than b, 0 when at the same time, 1 when
+  // later, 2 when the bench cannot tell
+  function automatic int merge_order(merge_entry_t a, merge_entry_t b);
+    if (a.rank >= 0 && b.rank >= 0) return (a.rank < b.rank) ? -1 : (a.rank > b.rank) ? 1 : 0;
+    if (a.t_hi < b.t_lo) return -1;
+    if (b.t_hi < a.t_lo) return 1;
+    return 2;
+  endfunction
+
+  // a goes ahead of b: earlier, or as early and from a lower lane
+  function automatic int merge_ahead(merge_entry_t a, merge_entry_t b);
+    int order;
+    order = merge_order(a, b);
+    if (order == 2) return 2;
+    if (order == 0) return (a.lane < b.lane) ? 1 : 0;
+    return (order < 0) ? 1 : 0;
+  endfunction
+
+  function automatic string merge_text(merge_pair_t pair);
+    string text;
+    text = "";
+    for (int k = 0; k < pair.count; k++) begin
+      text = {text, $sformatf(" %0h (lane %0d, length %0d)", pair.slot[k].handle, pair.slot[k].lane,
+                              pair.slot[k].rank)};
+    end
+    return text;
+  endfunction
+
+  // Replays the selection on the lane queues that the port showed, each in
+  // the order in which its lane pushed, with every segment of the round
+  // visible, and compares each pair with the one that left.
+  function automatic void merge_check(string round);
+    merge_entry_t queue[LANES][$];
+    merge_entry_t head;
+    merge_entry_t pick;
+    merge_pair_t expected;
+    int next[LANES];
+    int winner;
+    int ahead;
+    bit picked;
+    bit second;
+    bit unknown;
+    foreach (merge_pairs[p]) begin
+      for (int k = 0; k < merge_pairs[p].count; k++) begin
+        queue[merge_pairs[p].slot[k].lane].push_back(merge_pairs[p].slot[k]);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) next[lane] = 0;
+    foreach (merge_pairs[p]) begin
+      unknown = 0;
+      winner = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (next[lane] >= queue[lane].size()) continue;
+        if (winner < 0) begin
+          winner = lane;
+        end else begin
+          ahead = merge_ahead(queue[lane][next[lane]], queue[winner][next[winner]]);
+          if (ahead == 2) unknown = 1;
+          else if (ahead == 1) winner = lane;
+        end
+      end
+      head = queue[winner][next[winner]];
+      picked = 0;
+      second = 0;
+      if (next[winner] + 1 < queue[winner].size()) begin
+        pick = queue[winner][next[winner] + 1];
+        picked = 1;
+        second = 1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == winner || next[lane] >= queue[lane].size()) continue;
+        if (!picked) begin
+          pick = queue[lane][next[lane]];
+          picked = 1;
+          second = 0;
+        end else begin
+          ahead = merge_ahead(queue[lane][next[lane]], pick);
+          if (ahead == 2) unknown = 1;
+          else if (ahead == 1) begin
+            pick = queue[lane][next[lane]];
+            second = 0;
+          end
+        end
+      end
+      expected.count = picked ? 2 : 1;
+      expected.slot[0] = head;
+      if (picked) expected.slot[1] = pick;
+      if (picked && second) begin
+        ahead = merge_order(pick, head);
+        if (ahead == 2) unknown = 1;
+        else if (ahead < 0) begin
+          expected.slot[0] = pick;
+          expected.slot[1] = head;
+        end
+      end
+      if (unknown) begin
+        fail($sformatf("%s: the bench cannot order the segments of a pair it replays", round));
+        return;
+      end
+      if (expected.count != merge_pairs[p].count || expected.slot[0].handle != merge_pairs[p].slot[0].handle ||
+          (expected.count == 2 && expected.slot[1].handle != merge_pairs[p].slot[1].handle)) begin
+        fail($sformatf("%s: pair %0d left as%s, the merge should have chosen%s", round, p,
+                       merge_text(merge_pairs[p]), merge_text(expected)));
+        return;
+      end
+      merge_checked++;
+      for (int k = 0; k < merge_pairs[p].count; k++) next[merge_pairs[p].slot[k].lane]++;
+    end
   endfunction
 
   function automatic void sample_rate();
@@ -1372,6 +1528,34 @@ module pacer_tb;
     foreach (idle[i]) if (last_release[idle[i]] - start > count) count = int'(last_release[idle[i]] - start);
     $display("pacing: %0d connections idle for %0d cycles left at most %0d cycles after their enqueue",
              idle.size(), 5 * SCRUB_JUMP, count);
+
+    // Every idle base still trails by more than S, so each scrub writes its
+    // entry. A rate update and then an enqueue of one connection hold off the
+    // scrub of that index while the rewrite is in flight, and the scrub must
+    // then wait for the enqueue too. One such pair a lane every twelve
+    // cycles, to consecutive indices, lets the scrub pointer meet the pairs
+    // at every offset. With rel_ready low no pop takes a slot.
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (model.gap_now(conn).gap_hi > 0.0) void'(push_rate(conn, 0, 0));
+    end
+    wait_queues(200);
+    release_mode = 1;
+    step(16);
+    start = cycle + 8;
+    for (int index = 0; index < 256; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(lane_conn(lane, index), 0, start + 12 * index + 3 * lane));
+        void'(push_enq(make_desc(lane_conn(lane, index), 64), 1'b1, 64'd0, 1'b0, start + 12 * index + 3 * lane + 8));
+      end
+    end
+    wait_queues(4000);
+    step(100);
+    release_mode = 0;
+    model.late_floor = cycle;
+    model.late_extra = model.outstanding() / 2 + 64;
+    drain(4000);
+    model.late_floor = 0;
+    model.late_extra = 0;
     busy_scrub_check();
     check_counters(0);
     finish_run();
@@ -1463,6 +1647,7 @@ module pacer_tb;
     int dups[$];
     int pairs[$];
     int first_round[$];
+    int deep[$];
     rate_item_t item;
     rate_item_t plan[$];
     enq_item_t enqueue;
@@ -1620,6 +1805,26 @@ module pacer_tb;
     // a third segment of each racing connection follows the new gap from either base
     step(16);
     foreach (race[i]) void'(enqueue_one(race[i], 1000));
+    drain(6000);
+
+    // A deep pending-gap file in each lane: six updates of one connection,
+    // whose rewrites wait for each other, then one update to each of twelve
+    // connections, which queue behind them. Each of the twelve has a fresh
+    // send base and must then follow its new rate.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 12; k++) deep.push_back(balanced_conn(lane, 111 + k));
+    end
+    foreach (deep[i]) void'(enqueue_one(deep[i], 64));
+    wait_queues(500);
+    while (model.outstanding() > 0) step(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 6; k++) void'(push_rate(balanced_conn(lane, 110), rate_for(2000, 1000), 0));
+      for (int k = 0; k < 12; k++) void'(push_rate(deep[12 * lane + k], rate_for(1500 + 40 * k, 64), 0));
+      wait_queues(300);
+      step(100);
+    end
+    step(16);
+    foreach (deep[i]) void'(enqueue_one(deep[i], 64));
     drain(6000);
 
     // K from 2^0 to 2^31, each with a rate and a length that make the product about 300 cycles
@@ -1859,6 +2064,319 @@ module pacer_tb;
     release_mode = 0;
     model.late_floor = cycle;
     model.late_extra = stalled / 2 + 64;
+    drain(2000);
+    check_counters(0);
+    finish_run();
+  endtask
+
+  // Each configuration puts a lane w ahead with a second segment that is
+  // later than the head of lane j and earlier than every other head, and the
+  // two straddle time x, a boundary of one time bit. A tie puts the second
+  // and that head at the same time, and "equal" gives every lane the same
+  // two times.
+  typedef struct {
+    int lane;
+    longint target;
+  } merge_plan_t;
+
+  function automatic void merge_config(ref merge_plan_t plan[$], input string kind, input int w, input int j,
+                                       input longint x);
+    merge_plan_t item;
+    longint offsets[4];
+    case (kind)
+      "tie": offsets = '{-48, 0, 0, 48};
+      "swap": offsets = '{-14, -3, 40, 72};
+      default: offsets = '{-48, 16, -16, 48};
+    endcase
+    if (kind == "equal") begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        item.lane = lane;
+        item.target = x;
+        plan.push_back(item);
+        item.target = x + 48;
+        plan.push_back(item);
+      end
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      item.lane = (k < 2) ? w : j;
+      item.target = x + offsets[k];
+      plan.push_back(item);
+    end
+  endfunction
+
+  task automatic wait_time(longint dut_cycle);
+    while (model.dut_lo(cycle) < dut_cycle) step(1);
+  endtask
+
+  typedef struct {
+    string kind;
+    int w;
+    int j;
+    longint x;
+  } merge_round_t;
+
+  task automatic run_merge();
+    merge_round_t configs[$];
+    merge_plan_t plan[$];
+    merge_plan_t round[$];
+    longint handles[$];
+    longint first_x;
+    longint last_x;
+    int used[LANES];
+    int length;
+    int conn;
+    int left;
+    longint start;
+    logic [63:0] desc;
+
+    watchdog = 30000;
+    start_run(16, 6);
+    set_window(4);
+
+    // two configurations a round, on four different lanes, every ordered
+    // pair of lanes once, then ties, four equal heads and a swapped pair
+    configs = '{'{"strict", 0, 3, 1280}, '{"strict", 1, 2, 1536},
+                '{"strict", 3, 0, 2048}, '{"strict", 2, 1, 2304},
+                '{"strict", 0, 2, 3072}, '{"strict", 1, 3, 3328},
+                '{"strict", 3, 1, 4096}, '{"strict", 2, 0, 4352},
+                '{"strict", 0, 1, 5120}, '{"strict", 2, 3, 5376},
+                '{"strict", 3, 2, 6144}, '{"strict", 1, 0, 6400},
+                '{"tie", 2, 1, 7168}, '{"tie", 0, 3, 7424},
+                '{"equal", 0, 0, 8192},
+                '{"swap", 3, 1, 9216}};
+
+    // one rate for every round segment and a send base of 0, so that T is
+    // the product of one gap and the length, ranked by the length alone
+    for (int lane = 0; lane < LANES; lane++) used[lane] = 0;
+    foreach (configs[i]) begin
+      plan.delete();
+      merge_config(plan, configs[i].kind, configs[i].w, configs[i].j, configs[i].x);
+      foreach (plan[k]) begin
+        conn = balanced_conn(plan[k].lane, used[plan[k].lane]);
+        used[plan[k].lane]++;
+        void'(push_rate(conn, 11200000, 0));
+      end
+    end
+    wait_queues(1000);
+    step(16);
+    for (int lane = 0; lane < LANES; lane++) used[lane] = 0;
+    foreach (configs[i]) begin
+      plan.delete();
+      merge_config(plan, configs[i].kind, configs[i].w, configs[i].j, configs[i].x);
+      foreach (plan[k]) begin
+        conn = balanced_conn(plan[k].lane, used[plan[k].lane]);
+        used[plan[k].lane]++;
+        length = int'((plan[k].target * 4 + 1) / 3);
+        desc = enqueue_one(conn, length);
+        merge_rank[longint'(desc[38:0])] = length;
+      end
+    end
+    wait_queues(1000);
+
+    // a round: rel_ready low, eight unpaced fillers fill the output and the
+    // pair buffer, the round's segments come due into the lane queues, and
+    // rel_ready rises
+    for (int i = 0; i < configs.size(); i += (configs[i].kind == "equal") ? 1 : 2) begin
+      first_x = configs[i].x;
+      last_x = (configs[i].kind == "equal" || i + 1 >= configs.size()) ? first_x : configs[i + 1].x;
+      wait_time(first_x - 300);
+      release_mode = 1;
+      step(2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_enq(make_desc(balanced_conn(lane, 120), 64), 1'b1, make_desc(balanced_conn(lane, 121), 64),
+                       1'b1, 0));
+      end
+      wait_queues(200);
+      wait_time(last_x + 140);
+      merge_pairs.delete();
+      merge_capture = 1;
+      release_mode = 0;
+      start = cycle;
+      do begin
+        step(4);
+        left = 0;
+        foreach (merge_rank[h]) if (model.live.exists(h)) begin
+          if (model.live[h].options[0].t_lo <= (last_x + 100) * UNIT) left++;
+        end
+      end while (left > 0 && cycle - start < 400);
+      step(8);
+      merge_capture = 0;
+      merge_check($sformatf("merge round at %0d", first_x));
+    end
+    $display("merge: %0d pairs replayed", merge_checked);
+    a_merge_replayed: assert (merge_checked >= 34)
+    else fail($sformatf("merge: only %0d pairs replayed", merge_checked));
+    drain(2000);
+    check_counters(0);
+    finish_run();
+  endtask
+
+  // A segment placed with its T one window past the reach of the calendar
+  // must go to the farthest bucket, never to the bucket being drained. Each
+  // lane holds eight such segments, each in a chain of its own, whose T lies
+  // 254 to 257 windows after its enqueue, so that one of them is exactly one
+  // window past the reach when its chain is first moved.
+  task automatic reach_edge();
+    int conns[$];
+    for (int number = 0; number < 8; number++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conns.push_back(balanced_conn(lane, number));
+        void'(push_rate(balanced_conn(lane, number), rate_for(255 * 16 + 8 * number, 1000), 0));
+      end
+    end
+    wait_queues(200);
+    step(16);
+    for (int number = 0; number < 8; number++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        loop_left[balanced_conn(lane, number)] = 1;
+        loop_length[balanced_conn(lane, number)] = 1000;
+        void'(enqueue_one(balanced_conn(lane, number), 64));
+      end
+      step(20);
+    end
+    wait_queues(200);
+    while (model.outstanding() > 0) step(64);
+  endtask
+
+  task automatic read_kind(int n, output longint values[LANES]);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, n), data);
+      values[lane] = longint'(data);
+    end
+  endtask
+
+  // Each phase moves the time base to shortly before time x, at which one
+  // time bit rises and every bit below it falls, and every lane then holds
+  // segments due on both sides of x: eight paced ones that were enqueued as
+  // their first segment left, three of them in the window that starts at x,
+  // and six unpaced ones enqueued in the cycles around x. Two of the paced ones have their rate repeated, which keeps T,
+  // one moves two windows later but stays before x, which places it again,
+  // and one moves earlier, which leaves a stale slot. The last phase crosses
+  // the wrap of the time base.
+  task automatic run_boundaries();
+    longint offsets[8];
+    longint stale_start[LANES];
+    longint stale_end[LANES];
+    longint reinsert_start[LANES];
+    longint reinsert_end[LANES];
+    longint half;
+    longint x;
+    longint now_dut;
+    longint last_x;
+    longint start;
+    int order[$];
+    int bit_number;
+    int phases;
+    int conn;
+
+    watchdog = 40000;
+    start_run(16, 6);
+    set_window(4);
+    model.late_mode = 1;
+    reach_edge();
+
+    offsets = '{-56, -24, -8, 4, 8, 12, 24, 56};
+    read_kind(STALE, stale_start);
+    read_kind(REINSERT, reinsert_start);
+    phases = 0;
+    last_x = model.now_estimate(cycle);
+
+    // bits 14 to 19 at their first rises that come after the time of the
+    // run, in time order, and every higher bit at its first rise
+    order = '{18, 14, 15, 16, 19, 17};
+    for (int bit_number = 20; bit_number <= 34; bit_number++) order.push_back(bit_number);
+    foreach (order[i]) begin
+      bit_number = order[i];
+      now_dut = model.now_estimate(cycle) + 1000;
+      half = 64'd1 << (bit_number - 5);
+      if (bit_number == 34) x = (now_dut / WRAP_CYCLES + 1) * WRAP_CYCLES;
+      else x = (now_dut / (2 * half)) * (2 * half) + half;
+      if (x < now_dut) x += 2 * half;
+      $display("boundaries: time bit %0d rises at cycle %0d, now %0d", bit_number, x, model.now_estimate(cycle));
+
+      // the paced rates, which put each second segment at its offset from x,
+      // since the first segments are scheduled about 270 cycles before x
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (offsets[k]) void'(push_rate(balanced_conn(lane, 20 + k), rate_for(270 + offsets[k], 1000), 0));
+      end
+      wait_queues(200);
+      step(16);
+
+      // moves of at most 2^27 cycles, each leaving every send base within half the wrap
+      reg_write(CTRL, 32'd0);
+      while (x - 450 - model.now_estimate(cycle) > (64'd1 << 27)) begin
+        time_load(model.now_estimate(cycle) + (64'd1 << 27));
+      end
+
+      // A move that leaves the bases of the last phase more than S behind
+      // waits for a scrub pass, which raises them before they would reach
+      // half the wrap at x.
+      if (x - last_x > (64'd1 << 27)) begin
+        time_load(x - 2000);
+        scrub_pass(4000);
+      end
+      time_load(x - 450);
+      reg_write(CTRL, 32'd1);
+      last_x = x;
+
+      // first segments at x - 300, each followed by its second as it leaves
+      wait_time(x - 300);
+      foreach (offsets[k]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          conn = balanced_conn(lane, 20 + k);
+          loop_left[conn] = 1;
+          loop_length[conn] = 1000;
+          void'(enqueue_one(conn, 64));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (offsets[k]) begin
+          conn = balanced_conn(lane, 20 + k);
+          while (loop_left[conn] != 0 || pending_enq[conn]) step(1);
+        end
+      end
+      step(8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(balanced_conn(lane, 20), rate_for(270 + offsets[0] + 40, 1000), 0));
+        void'(push_rate(balanced_conn(lane, 21), rate_for(270 + offsets[1], 1000), 0));
+        void'(push_rate(balanced_conn(lane, 22), rate_for(270 + offsets[2], 1000), 0));
+        void'(push_rate(balanced_conn(lane, 27), rate_for(270 + offsets[7] - 40, 1000), 0));
+      end
+      wait_time(x - 14);
+      for (int k = 0; k < 6; k++) begin
+        for (int lane = 0; lane < LANES; lane += 2) begin
+          void'(push_enq(make_desc(balanced_conn(lane, 40 + k), 64), 1'b1, make_desc(balanced_conn(lane + 1, 40 + k), 64),
+                         1'b1, cycle + 4 * k + lane / 2));
+        end
+      end
+      wait_queues(200);
+      start = cycle;
+      while (model.outstanding() > 0) begin
+        step(8);
+        if (cycle - start > 2000) begin
+          fail($sformatf("cycle %0d: %0d segments of the phase at time bit %0d still held after 2000 cycles", cycle,
+                         model.outstanding(), bit_number));
+          model.list_outstanding(8);
+          break;
+        end
+      end
+      step(32);
+      phases++;
+    end
+    read_kind(STALE, stale_end);
+    read_kind(REINSERT, reinsert_end);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("boundaries: lane %0d, %0d phases: %0d stale slots, %0d placed again", lane, phases,
+               delta(stale_end[lane], stale_start[lane]), delta(reinsert_end[lane], reinsert_start[lane]));
+      a_boundary_stale: assert (delta(stale_end[lane], stale_start[lane]) == phases)
+      else fail($sformatf("lane %0d: STALE grew by %0d in %0d phases with one copy each", lane,
+                          delta(stale_end[lane], stale_start[lane]), phases));
+      a_boundary_reinsert: assert (delta(reinsert_end[lane], reinsert_start[lane]) == phases)
+      else fail($sformatf("lane %0d: REINSERT grew by %0d in %0d phases with one slot moved later in place each",
+                          lane, delta(reinsert_end[lane], reinsert_start[lane]), phases));
+    end
     drain(2000);
     check_counters(0);
     finish_run();
@@ -2335,6 +2853,8 @@ module pacer_tb;
       "capacity": run_capacity();
       "calendar": run_calendar();
       "stall_wrap": run_stall_wrap();
+      "merge": run_merge();
+      "boundaries": run_boundaries();
       "resets": run_resets();
       "registers": run_registers();
       default: begin
