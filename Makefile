@@ -208,6 +208,7 @@ handoff: $(FINAL_GDS) $(MACRO_LEFS)
 	$(call handoff_step,fast,$(HANDOFF_VIEWS_SDC))
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_FROM)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(HANDOFF_FROM)/final.odb $(HANDOFF)/$(DESIGN).odb
 	@ls -l $(HANDOFF)
 
 # power-virus activity over the bench's steady window, the dump of the IR

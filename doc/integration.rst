@@ -29,6 +29,9 @@ view is written in a session of its own, with one corner's libraries loaded.
    * - File
      - View
      - Rests on
+   * - ``pacer.odb``
+     - the routed database after fill, for an ECO or a look at the layout
+     - the flow's final stage
    * - ``pacer.gds``
      - the layout merged with the kit's cell views
      - the flow's GDS, with the kit's fakeram abstracts as the SRAMs
