@@ -10,9 +10,9 @@ and the structure, floorplan and clocking in the block specification.
 
 The block is not signed off. The open items stand in the sign-off
 configuration's pending list, each with its figure. Unless a section says
-otherwise, the figures below come from the layout of commit 90b33b6 (RTL of
-da60369), either from its sign-off record or from ``make handoff``, ``make
-activity`` and ``make bist`` run on a snapshot of that layout.
+otherwise, the figures below come from the closing layout of commit 79f1ae9
+(RTL of 46a64ae), either from its sign-off record or from ``make handoff``,
+``make activity``, ``make bist`` and the project's checks run on it.
 
 Hand-off views
 --------------
@@ -75,8 +75,8 @@ have no logic.
 
 The SAIF names the instances and pins of ``pacer.v`` under the scope
 ``workload_dump/bench/dut``, which is given to a reader as its scope. It
-covers 487,632 of the netlist's 487,644 pins. The 12 left are unconnected
-outputs. The run record of the power-virus activity gives the window.
+covers all 507,127 pins of the netlist of 79f1ae9, over 10,790 ns of the
+workload run. The run record of the power-virus activity gives the window.
 
 Placement and pins
 ------------------
@@ -167,17 +167,17 @@ transition at the pin. They carry no on-chip variation.
      - TT
      - FF
    * - ``clk``
-     - 275 to 365 ps
-     - 217 to 289 ps
-     - 186 to 247 ps
+     - 286 to 349 ps
+     - 226 to 279 ps
+     - 192 to 241 ps
    * - ``reg_clk``
-     - 90 to 101 ps
-     - 72 to 81 ps
-     - 62 to 69 ps
+     - 129 to 149 ps
+     - 101 to 118 ps
+     - 86 to 102 ps
 
-The project's clock tree check measured 373.9 ps of insertion and 74.5 ps
-of skew on ``clk`` at SS, and 243.6 ps and 48.3 ps at FF, against limits of
-380 ps and 60 ps. The skew at SS is an open item. In function the two clocks
+The project's clock tree check measured 371.9 ps of insertion and 50.0 ps
+of skew on ``clk`` at SS, 290.7 ps and 45.4 ps at TT, and 247.1 ps and
+42.9 ps at FF, against limits of 380 ps and 60 ps. In function the two clocks
 meet only in the register handshake, which crosses through synchronizers.
 
 Port budgets
@@ -265,7 +265,7 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-the layout of 90b33b6 each holds 2,662 flops. Chains 0 and 1 each pass one
+the layout of 79f1ae9 each holds 2,799 flops. Chains 0 and 1 each pass one
 lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the bit for
 half a cycle and adds no shift. The chains are stitched by location after
 placement, so their order and lengths come with each layout, in the flow's
@@ -277,9 +277,8 @@ every clock gate, so gated flops shift. Change ``scan_in`` and sample
 ``scan_out`` at the falling edge. A bit leaves a chain as many falling edges
 after it entered as the chain has flops. The ASAP7 scan flop has only an
 inverted output, and timing repair left inverters on some chains, so a bit is
-inverted once for each flop and each inverter that it passes. In the layout
-of 90b33b6 every chain has an even count of both, so a bit leaves a chain as
-it entered. The project's scan shift check confirmed the lengths and the
+inverted once for each flop and each inverter that it passes. On the layout
+of 79f1ae9 the project's scan shift check confirmed the length and the
 parity of every chain with a walking one and a pseudo-random pattern.
 ``scan_en`` must be held at 0 in function.
 
@@ -305,7 +304,7 @@ register port:
 
 A start while the block is enabled or the lane is not empty is refused and
 sets ``REFUSED`` (bit 2), because the march destroys queued descriptors. On
-the routed netlist of 90b33b6, four marches of all lanes, with no fault and
+the routed netlist of 79f1ae9, four marches of all lanes, with no fault and
 with a stuck cell in each macro kind, read 0x02, 0x1A, 0xC2 and 0x22 in every
 byte, about 10,530 cycles after each start at a 500-cycle polling step (run
 record of the march test). That run used the project's behavioural SRAM
@@ -322,12 +321,12 @@ and the chip connects to the block only through the bumps.
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. Sign-off read 160.1 mW at the typical corner over the steady window
-of the virus, and a drop of 2.00% on VDD and 1.66% on VSS. At 1.25 times that
-power the block's own drop is 2.50% and 2.08%. In a hierarchy the drops of
+current. Sign-off read 162.5 mW at the typical corner over the steady window
+of the virus, and a drop of 1.14% on VDD and 1.18% on VSS. At 1.25 times that
+power the block's own drop is 1.43% and 1.47%. In a hierarchy the drops of
 the levels add, so the limit is shared between them. A chip that holds each
-rail to 3% from its supply to the block's cells therefore has 0.50% of VDD
-(3.5 mV at 0.70 V) and 0.92% of VSS for its package, bumps and any grid of
+rail to 3% from its supply to the block's cells therefore has 1.57% of VDD
+(11.0 mV at 0.70 V) and 1.53% of VSS for its package, bumps and any grid of
 its own, at 1.25 times the virus power.
 
 Estimates
@@ -338,7 +337,7 @@ Liberty views are typical only and carry no power, and the project simulates
 them with behavioural models of its own. These figures rest on them and are
 estimates:
 
-* The power of 160.1 mW counts each SRAM at 2.5 mW when active at
+* The power of 162.5 mW counts each SRAM at 2.5 mW when active at
   1.05 GHz. The IR drop and the share left to the chip follow from it.
 * Every SS and FF figure whose path passes through an SRAM or whose load
   includes an SRAM pin rests on the typical views, which serve every corner

@@ -428,16 +428,19 @@ tap net and each of the 900 gated nets alone, and the leaves spread over
 the builder's own tree on the same placement. The run record of the clock
 tree gives the comparison, so the trunk and H-tree are not used.
 
-As built, the trunk is a BUFx24 at the pin, a BUFx12 at (202, 143) um and a
-BUFx16f at (141, 86) um near the die centre, whose net splits into the four
-quadrants. Below it come three to five levels of BUFx16f and BUFx12, then
-the 1,104 clock gates (ICGx1 to ICGx5) and the leaf buffers (BUFx8). Paths
-are eight or nine cells deep. The tree holds 703 buffers (12 BUFx24, 56
-BUFx16f, 157 BUFx12 and 478 BUFx8, the SRAMs' own buffers among them) and
-about 58 mm of wire on the layout of commit 7853aba: 25 mm on M6 and M7,
-15 mm on M4 and M5, and 18 mm on M2 and M3, where the leaves reach their
-pins. The root net has double spacing. The smallest buffer, BUFx4, is left out, because leaf nets behind
-it came out 20 ps slower once routed than the builder had estimated.
+As built on the layout of commit 79f1ae9, the trunk is a BUFx24 at the pin
+(266, 180) um, a BUFx8 at (205, 142) um and a BUFx8 at (136, 81) um near the
+die centre, whose net splits into three branches of BUFx16f. Below them
+come further levels of BUFx16f, BUFx12 and BUFx24, then the 1,162 clock
+gates (ICGx1 to ICGx5) and the leaf buffers (BUFx8). The tree holds 1,222
+buffers (46 BUFx24, 134 BUFx16f, 70 BUFx12 and 972 BUFx8, the SRAMs' own
+buffers among them) and about 63 mm of wire: 26 mm on M6 and M7, 15 mm on
+M4 and M5, and 21 mm on M2 and M3, where the leaves reach their pins. The
+root net has double spacing. The smallest buffer, BUFx4, is left out,
+because leaf nets behind it came out 20 ps slower once routed than the
+builder had estimated. Leaf clusters are at most 30 um across, because a
+leaf that reached two registers 45 um from the rest gave them 67 ps of
+clock slew at TT.
 
 The builder balances the tree on estimates that follow the extraction
 rules. After the repairs of global routing, every net is routed afresh,
@@ -450,9 +453,9 @@ its leaf like fifty flops. Each SRAM therefore gets an SLVT buffer of its
 own beside its pins, fed from the ungated tree net whose arrival, with the
 buffer's delay, comes nearest the median flop arrival. Insertion and skew
 at every corner are measured by the project's clock tree script on every
-layout, against 380 ps and 60 ps. On the layout of commit 7853aba the
-late arrivals at SS span 325.7 to 374.0 ps over the 21,228 register and
-SRAM clock pins (skew 48.3 ps), and at FF 220.4 to 253.7 ps (33.3 ps).
+layout, against 380 ps and 60 ps. On the layout of commit 79f1ae9 the
+late arrivals of ``clk`` span 321.9 to 371.9 ps at SS (skew 50.0 ps), 245.3
+to 290.7 ps at TT (45.4 ps) and 204.2 to 247.1 ps at FF (42.9 ps).
 
 ``reg_clk`` enters on the south edge and clocks only the register port's
 capture and return registers and its synchronizers, about a hundred flops

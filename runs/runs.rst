@@ -174,3 +174,23 @@ Runs
      - 293 in the ninth pass
      - 34,907 at placement
      - ir.rst
+   * - clock tree on routed wires, repair after routing
+     - 7853aba (RTL da60369)
+     - GDS
+     - +11.9 (sign-off)
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 35,504 after repair
+     - closure.rst
+   * - closing sign-off
+     - 79f1ae9 (RTL 46a64ae)
+     - sign-off, SIGNOFF OPEN
+     - +30.3
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 18,256 cells, 71.0% of the core
+     - signoff_release.rst

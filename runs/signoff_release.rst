@@ -1,0 +1,108 @@
+Closing sign-off
+================
+
+The whole sign-off was run once on a clean checkout of commit 79f1ae9,
+with ``make signoff SIGNOFF_ARGS="--record -j 4"``. Make rebuilt synthesis
+and every layout stage from the committed files, and the sign-off command
+then judged the result. It took 76 minutes, of which about 5 were the flow.
+The figures it recorded are in ``signoff.csv``.
+
+Verdict
+-------
+
+The run ended SIGNOFF OPEN: 26 checks passed, and the only miss is the
+mutants check, which stands in the pending list. The block is therefore not
+signed off. The lock check had nothing to compare in the clean checkout,
+which has no copy of the locked files beside it. Run alone on the project's
+own checkout (``--only lock``), it passed 2 of 2 items.
+
+Lines of the report::
+
+    PASS  bench        15 of 15 items passed, 1349 s
+    PASS  coverage     3 of 3 items passed, 1529 s
+    PASS  equiv        6 of 6 items passed, 988 s
+    PASS  rtl          7 of 7 items passed, 2030 s
+    PASS  gatesim      22 of 22 items passed, 3203 s
+    PASS  crossings    5 of 5 items passed, 1066 s
+    PASS  power        4 of 4 items passed, 1796 s
+    PASS  ir           2 of 2 items passed, 2379 s
+    PASS  electrical   13 of 13 items passed, 1936 s
+    PASS  slack        36 of 36 items passed, 1945 s
+    PASS  clocks       16 of 16 items passed, 3069 s
+    PASS  drc          3 of 3 items passed, 3726 s
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 4168 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN pacer (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - setup slack, SS, func
+     - 30.3 ps
+     - 0
+   * - hold slack, FF
+     - 12.0 ps
+     - 0
+   * - clock latency and skew of ``clk``, SS (sign-off's measure)
+     - 329.6 ps, 49.5 ps
+     -
+   * - clock slew at the register pins, TT
+     - 35.1 ps
+     - 60 ps
+   * - static drop at the virus power, VDD and VSS
+     - 1.14% and 1.18% (8.24 mV)
+     - 2.4%
+   * - the same at 1.25 times the virus power
+     - 1.43% and 1.47%
+     - 3%
+   * - power of the virus window at TT
+     - 162.5 mW, 120.9 mW of it in the SRAMs by sign-off's count
+     -
+   * - throughput, ``+test=workload``
+     - 2.0000 operations a cycle
+     - at least 2.0
+   * - die area
+     - 52,363.8 um2
+     - at most 52,364
+   * - cells after synthesis, and placed with fill
+     - 102,702 and 124,275
+     -
+   * - coverage, lines and branches
+     - 99.6% and 99.5%
+     - 90%
+   * - mutants caught, over all modules and in control logic
+     - 25 of 30 and 16 of 20
+     - 85% and 70%
+
+The drop at 1.25 times the power is the measured drop scaled, since static
+drop is linear in current. The SRAM power rests on the specification's
+estimate of 2.5 mW a macro when active, since the macro views carry none.
+
+The project's own checks on the same layout (``make check-clock-tree``,
+``check-vt-mix``, ``check-scan-shift``, ``bist``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree, ``clk``, func
+     - insertion 371.9 ps and skew 50.0 ps at SS, 290.7 and 45.4 ps at TT,
+       247.1 and 42.9 ps at FF, against 380 ps and 60 ps
+   * - Vt mix
+     - SLVT 9.1% of cells, against 32%
+   * - scan shift
+     - eight chains of 2,799 flops, a walking one through each, 0 bits wrong
+   * - march test on the final netlist
+     - all 20 SRAMs pass; a stuck cell in each macro kind is reported at
+       its own macros (zero delay)
+
+The clock tree check ran in the functional mode only on this layout. The
+scan-shift mode's tree is the same, and its runs were not repeated.
