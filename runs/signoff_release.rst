@@ -106,3 +106,24 @@ The project's own checks on the same layout (``make check-clock-tree``,
 
 The clock tree check ran in the functional mode only on this layout. The
 scan-shift mode's tree is the same, and its runs were not repeated.
+
+Static drop
+-----------
+
+``make ir-map`` drew the maps below from the node voltages of this run, on
+the scale of the grid's run record (``IR_MAP_SCALE=14``). The worst places
+are still the bucket-table register files, now at 8.0 mV on VDD and 8.2 mV
+on VSS, and then the clock leaf buffers beside the column::
+
+  VDD  1. tile 110-120 x 160-170 um: 8.00 mV (1.14 %) at u_lane_0.u_bucket_table.u_macro
+       2. tile 110-120 x 70-80 um:   7.68 mV (1.10 %) at u_lane_2.u_bucket_table.u_macro
+       4. tile 100-110 x 70-80 um:   6.87 mV (0.98 %) at clkbuf_leaf_78_clk, 3 clock buffers and 2 gates
+  VSS  1. tile 110-120 x 120-130 um: 8.24 mV (1.18 %) at u_lane_1.u_bucket_table.u_macro
+
+.. figure:: ir_vdd_release.png
+
+   VDD drop of the closing layout, 0 to 14 mV.
+
+.. figure:: ir_vss_release.png
+
+   VSS drop of the closing layout, on the same scale.
