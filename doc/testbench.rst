@@ -253,11 +253,16 @@ can it use both flow-state macros of every lane.
        unpaced enqueues in 48 consecutive cycles, then 24 unpaced enqueues
        into each lane in turn at two a cycle, then 48 segments due 40 to 87
        cycles after a fresh send base. 480 unpaced segments with
-       ``rel_ready`` low, then ``rel_ready`` high.
+       ``rel_ready`` low, then ``rel_ready`` high. Last, two segments per
+       lane, 64 windows apart, each enqueued as its connection's previous
+       segment leaves with T about 310 windows later.
      - No segment lost or early after the stall, late bounds counted from
        the stall's end. None of the consecutive or burst enqueues waits a
        revolution (late bound). At least 285 descriptors in the first 150
-       cycles after ``rel_ready`` rises.
+       cycles after ``rel_ready`` rises. Each of the last segments is
+       placed in the reach bucket, moved there again one turn later and to
+       its own bucket on the next, so ``REINSERT`` grows by exactly 4 in
+       every lane, and each leaves within its late bound.
    * - ``resets``
      - The first reset at the minimum lengths from the power-up state.
        ``rst_n`` alone for 8 cycles in mid-traffic, with an enqueue, a rate

@@ -2026,8 +2026,51 @@ module pacer_tb;
     else fail($sformatf("%0d descriptors in 150 cycles with rel_ready high and segments due", count));
     drain(2000);
 
+    model.late_mode = 1;
+    far_moves();
     check_counters(0);
     finish_run();
+  endtask
+
+  // Segments between two and three turns of the calendar ahead, each enqueued
+  // as its connection's previous segment leaves. Each is placed in the reach
+  // bucket, moved to the reach bucket again when the pointer comes round, and
+  // moved to its own bucket on the next turn, so a lane counts two
+  // reinsertions a segment.
+  task automatic far_moves();
+    longint placed_start[LANES];
+    longint placed_end[LANES];
+    longint start;
+    int conn;
+
+    for (int n = 0; n < 2; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(balanced_conn(lane, 100 + n), rate_for(312 << model.window, 1000), 0));
+      end
+    end
+    wait_queues(200);
+    step(16);
+    read_kind(REINSERT, placed_start);
+
+    // two per lane, 64 windows apart
+    for (int n = 0; n < 2; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = balanced_conn(lane, 100 + n);
+        loop_left[conn] = 1;
+        loop_length[conn] = 1000;
+        void'(enqueue_one(conn, 64));
+      end
+      step(64 << model.window);
+    end
+    wait_queues(200);
+    start = cycle;
+    while (model.outstanding() > 0 && cycle - start < (400 << model.window)) step(64);
+    read_kind(REINSERT, placed_end);
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_far_moves: assert (delta(placed_end[lane], placed_start[lane]) == 4)
+      else fail($sformatf("lane %0d: REINSERT grew by %0d for two segments three turns ahead, expected 4",
+                          lane, delta(placed_end[lane], placed_start[lane])));
+    end
   endtask
 
   task automatic run_stall_wrap();
