@@ -1648,6 +1648,12 @@ module pacer_tb;
     int pairs[$];
     int first_round[$];
     int deep[$];
+    int ahead[$];
+    int target[$];
+    int shadowed[$];
+    int shadow[$];
+    longint stale_start[LANES];
+    longint stale_end[LANES];
     rate_item_t item;
     rate_item_t plan[$];
     enq_item_t enqueue;
@@ -1826,6 +1832,60 @@ module pacer_tb;
     step(16);
     foreach (deep[i]) void'(enqueue_one(deep[i], 64));
     drain(6000);
+
+    // In every lane, two pending gaps of one connection, slower then faster, wait behind
+    // another connection's entry, and the connection is enqueued 12 cycles after the
+    // faster one. Then a faster gap of a second connection waits in the same place when
+    // an update of an index one bit away arrives, and again the enqueue follows 12 cycles
+    // after. Each enqueue must take the faster gap, so the rewrites behind it find T
+    // unchanged and write the slot in place, and STALE must not grow.
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead.push_back(balanced_conn(lane, 36));
+      target.push_back(balanced_conn(lane, 33));
+      shadowed.push_back(balanced_conn(lane, 2));
+      shadow.push_back(balanced_conn(lane, 34));
+    end
+    foreach (shadowed[i]) void'(push_rate(shadowed[i], rate_for(1900, 1000), 0));
+    wait_queues(100);
+    step(16);
+    foreach (target[i]) void'(enqueue_one(target[i], 64));
+    foreach (shadowed[i]) void'(enqueue_one(shadowed[i], 64));
+    wait_queues(100);
+    while (model.outstanding() > 0) step(4);
+    read_kind(STALE, stale_start);
+    foreach (target[i]) begin
+      void'(push_rate(ahead[i], rate_for(2000, 1000), 0));
+      void'(push_rate(ahead[i], rate_for(2000, 1000), 0));
+      void'(push_rate(target[i], rate_for(1900, 1000), 0));
+      item.data = {11'(target[i]), 29'(rate_for(1000, 1000))};
+      item.at_cycle = 0;
+      item.tag = next_tag++;
+      item.follow_delay = 12;
+      item.follow_length = 1000;
+      item.strict = 0;
+      rate_q.push_back(item);
+    end
+    wait_queues(200);
+    step(40);
+    foreach (shadowed[i]) begin
+      void'(push_rate(ahead[i], rate_for(3000, 1000), 0));
+      void'(push_rate(ahead[i], rate_for(3000, 1000), 0));
+      item.data = {11'(shadowed[i]), 29'(rate_for(1000, 1000))};
+      item.at_cycle = 0;
+      item.tag = next_tag++;
+      item.follow_delay = 12;
+      item.follow_length = 1000;
+      item.strict = 0;
+      rate_q.push_back(item);
+      void'(push_rate(shadow[i], rate_for(4000, 1000), 0));
+    end
+    drain(4000);
+    read_kind(STALE, stale_end);
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_pending_stale: assert (stale_end[lane] == stale_start[lane])
+      else fail($sformatf("lane %0d: STALE grew by %0d over enqueues that follow the youngest pending gap",
+                          lane, delta(stale_end[lane], stale_start[lane])));
+    end
 
     // K from 2^0 to 2^31, each with a rate and a length that make the product about 300 cycles
     for (int bit_number = 0; bit_number < 32; bit_number++) begin
