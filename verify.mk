@@ -127,3 +127,23 @@ idle-slots-bad:
 	  else \
 	    echo "the probe stopped without judging tests/cases/snapshot_one_edge.patch"; exit 1; \
 	  fi
+
+# The races run must reject a pending-gap file that also marks an entry older
+# when the new index differs from it in bit 5 only. Enqueues then miss their
+# pending gap, and the rewrites that follow copy the segment, which STALE counts.
+OLDER_DIR := $(BENCH_DIR)/older_bit5
+
+.PHONY: races-bad
+races-bad:
+	@rm -rf $(OLDER_DIR) && mkdir -p $(OLDER_DIR)/rtl && cp rtl/*.sv $(OLDER_DIR)/rtl/
+	@patch -s -d $(OLDER_DIR) -p1 < tests/cases/gap_file_older_bit5.patch
+	@verilator --binary --timing -j 4 -Wno-fatal --top-module pacer_tb -Mdir $(OLDER_DIR)/obj \
+	  $(patsubst rtl/%,$(OLDER_DIR)/rtl/%,$(BENCH_SOURCES)) > $(OLDER_DIR)/build.log 2>&1 \
+	  || { tail -30 $(OLDER_DIR)/build.log; exit 1; }
+	@$(OLDER_DIR)/obj/Vpacer_tb +test=races +period_ns=$(CLOCK_NS) +verilator+error+limit+8 > $(OLDER_DIR)/races.log 2>&1; \
+	  grep -h 'STALE grew' $(OLDER_DIR)/races.log; \
+	  if grep -q 'STALE grew by .* youngest pending gap' $(OLDER_DIR)/races.log; then \
+	    echo "the races run rejected tests/cases/gap_file_older_bit5.patch as it should"; \
+	  else \
+	    echo "the races run did not reject tests/cases/gap_file_older_bit5.patch"; exit 1; \
+	  fi
