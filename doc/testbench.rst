@@ -226,15 +226,23 @@ can it use both flow-state macros of every lane.
        connection's segment comes due. Duplicates while held, two of one
        connection in one cycle, and both at once. Two updates of one
        connection in consecutive cycles in every lane, slower then faster and
-       faster then slower. Last, ``K`` from 2^0 to 2^31 with random lower
-       bits, and for each a connection of every lane with a rate and length
-       that give a product of about 300 cycles.
+       faster then slower. In every lane, two updates of one connection,
+       slower then faster, wait in the pending-gap file behind another
+       connection's entry, and an enqueue follows 12 cycles after the
+       faster one. Then a faster update of a second connection waits in the
+       same place when an update of an index one bit away arrives, again
+       with an enqueue 12 cycles later. Last, ``K`` from 2^0 to 2^31 with
+       random lower bits, and for each a connection of every lane with a
+       rate and length that give a product of about 300 cycles.
      - The twelve-cycle rule as an assertion: a segment enqueued 12 or more
        cycles after an update leaves within the bounds of the new gap. Every
        race outcome leaves within the bounds of a permitted order, and the
        next segment follows the new gap from either base. The rewrite of the
-       slower-then-faster pairs follows the faster rate. The segments paced
-       at each ``K`` leave within their bounds. ``DUPLICATE`` matches.
+       slower-then-faster pairs follows the faster rate. The enqueues behind
+       a pending-gap file take the faster gap, so the rewrites that follow
+       find T unchanged and write the slot in place, and ``STALE`` of every
+       lane does not grow. The segments paced at each ``K`` leave within
+       their bounds. ``DUPLICATE`` matches.
    * - ``capacity``
      - Every connection paced for a first segment due 8,000 to 10,016
        cycles after reset, and all 2,048 queued. Then 64 rises to 400 Gb/s
@@ -483,6 +491,12 @@ operations issued in the window, which must equal the snapshot's counts.
 ``make idle-slots-bad`` shows that comparison failing on a copy of the RTL
 in which every counter is taken at the capture edge. The sign-off bench
 never reaches inside the design, so the probe stays out of its file list.
+
+``make races-bad`` runs the races run on a copy of the RTL patched with
+``tests/cases/gap_file_older_bit5.patch``, in which a write to the
+pending-gap file also marks an entry older whose index differs from it in
+bit 5 only. In its run at commit 37effac, ``STALE`` grew by 1 in each of
+the four lanes, and the run ended in ``BENCH FAIL`` with four errors.
 
 The same file list runs in the four-state simulator (see ``tools/``), which
 also gives the design a random start state, in which the bench checks that

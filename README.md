@@ -69,6 +69,7 @@ SIGNOFF PASS signs the block off.
 | `make xcheck` | four-state runs, no control output unknown after reset |
 | `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
+| `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
 | `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
 | `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
