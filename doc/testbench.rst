@@ -253,11 +253,17 @@ can it use both flow-state macros of every lane.
        unpaced enqueues in 48 consecutive cycles, then 24 unpaced enqueues
        into each lane in turn at two a cycle, then 48 segments due 40 to 87
        cycles after a fresh send base. 480 unpaced segments with
-       ``rel_ready`` low, then ``rel_ready`` high.
+       ``rel_ready`` low, then ``rel_ready`` high. Last, at W = 5, time is
+       loaded to bucket 118, and with ``rel_ready`` low each lane takes 12
+       unpaced segments offered in bucket 124, one in bucket 126 and one in
+       bucket 26 of the next revolution. ``rel_ready`` rises in bucket 27, so the
+       search from bucket 126 wraps and only its part from bucket 0 can
+       find bucket 26.
      - No segment lost or early after the stall, late bounds counted from
        the stall's end. None of the consecutive or burst enqueues waits a
        revolution (late bound). At least 285 descriptors in the first 150
-       cycles after ``rel_ready`` rises.
+       cycles after ``rel_ready`` rises. Every lane's segment in bucket 26
+       has left by the late bound counted from the last rise.
    * - ``resets``
      - The first reset at the minimum lengths from the power-up state.
        ``rst_n`` alone for 8 cycles in mid-traffic, with an enqueue, a rate

@@ -2026,8 +2026,85 @@ module pacer_tb;
     else fail($sformatf("%0d descriptors in 150 cycles with rel_ready high and segments due", count));
     drain(2000);
 
+    wrapped_search();
     check_counters(0);
     finish_run();
+  endtask
+
+  // A stalled release port holds P behind bucket 127 while C passes it, so
+  // that once the port frees and bucket 126 is drained, the search from P
+  // wraps and only its part from bucket 0 finds the segment due in bucket 26.
+  // Every lane holds more due segments than its output queue and the merge
+  // take, so its engine keeps a chain and cannot move P on.
+  task automatic wrapped_search();
+    localparam int WINDOW_BITS = 5;
+    localparam int FILLERS = 12;
+    localparam longint WINDOW_CYCLES = 64'd1 << WINDOW_BITS;
+    longint revolution;
+    longint rise;
+    longint bound;
+    longint targets[LANES];
+    int held;
+    logic [63:0] desc;
+    logic [31:0] data;
+
+    // W = 5, with time moved to bucket 118 of a revolution
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    reg_write(WINDOW, 32'(WINDOW_BITS));
+    reg_read(WINDOW, data);
+    model.window = int'(data[4:0]);
+    revolution = (model.now_estimate(cycle) / (128 * WINDOW_CYCLES) + 2) * 128 * WINDOW_CYCLES;
+    time_load(revolution - 10 * WINDOW_CYCLES);
+    time_calibrate();
+    reg_write(CTRL, 32'd1);
+    model.late_mode = 1;
+
+    // unpaced segments fill the output with rel_ready low from bucket 124
+    wait_time(revolution - 4 * WINDOW_CYCLES);
+    release_mode = 1;
+    for (int i = 0; i < FILLERS; i++) begin
+      void'(push_enq(make_desc(balanced_conn(0, 100 + i), 64), 1'b1, make_desc(balanced_conn(1, 100 + i), 64),
+                     1'b1, 0));
+      void'(push_enq(make_desc(balanced_conn(2, 100 + i), 64), 1'b1, make_desc(balanced_conn(3, 100 + i), 64),
+                     1'b1, 0));
+    end
+    wait_queues(200);
+
+    // one more segment a lane in bucket 126, which the search keeps finding
+    wait_time(revolution - 2 * WINDOW_CYCLES + 4);
+    for (int lane = 0; lane < LANES; lane++) void'(enqueue_one(balanced_conn(lane, 120), 64));
+    wait_queues(200);
+
+    // The target is offered late in bucket 25, so that the lane, which
+    // schedules it a few cycles later and inserts it 8 cycles after that,
+    // puts it in bucket 26.
+    wait_time(revolution + 26 * WINDOW_CYCLES - 16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      desc = enqueue_one(balanced_conn(lane, 121), 64);
+      targets[lane] = longint'(desc[38:0]);
+    end
+    wait_queues(200);
+
+    // rel_ready rises early in bucket 27
+    wait_time(revolution + 27 * WINDOW_CYCLES + 4);
+    held = model.outstanding();
+    $display("calendar: %0d segments held with P behind bucket 127, rel_ready rises at time %0d..%0d", held,
+             model.dut_lo(cycle), model.dut_hi(cycle));
+    release_mode = 0;
+    rise = cycle;
+    model.late_floor = cycle;
+    model.late_extra = held / 2 + 64;
+    bound = held / 2 + 64 + LATE_ALLOWANCE;
+    while (cycle - rise < bound) step(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_wrapped_search: assert (!model.live.exists(targets[lane]))
+      else fail($sformatf("cycle %0d: lane %0d segment due in the window at time %0d still held %0d cycles after rel_ready rose",
+                          cycle, lane, revolution + 26 * WINDOW_CYCLES, bound));
+    end
+    drain(6000);
+    model.late_floor = 0;
+    model.late_extra = 0;
   endtask
 
   task automatic run_stall_wrap();
