@@ -241,11 +241,19 @@ can it use both flow-state macros of every lane.
        with no free slot, 64 falls to later times, and after the late
        segments leave, 32 rises with free slots. After the drain, every slot
        has been used once, and 32 unpaced segments a lane are enqueued in a
-       burst, which takes slots from the free list.
+       burst, which takes slots from the free list. Last, at W = 13 with C in
+       bucket 56, every lane is filled with 16 segments of 1 Mb/s beyond the
+       reach, each copied once so that the reach bucket 55 also holds 16
+       stale slots, and 480 segments about 12 windows on. Two unpaced updates
+       a lane then make two sweeps, all inside that window. Time is then
+       moved past the far segments in steps of 100 windows.
      - ``FREE_SLOTS`` is 0 in every lane with all queued. Each rise is taken
        within 200 cycles. A late rewrite leaves within 64 + 4,400 + 96 cycles
-       of its update (2,200 lane operations after its new time). ``LATE``
-       above 0, every segment leaves, counters.
+       of its update (2,200 lane operations after its new time). In the two
+       sweeps ``REINSERT`` grows by exactly 988 and ``STALE`` by 16 in each
+       lane (the first sweep pops all 512 entries, the second the 494 left),
+       and the unpaced segments leave in the first. ``LATE`` above 0, every
+       segment leaves, counters.
    * - ``calendar``
      - W = 4. 96 segments due over 2,900 cycles, then ``rel_ready`` low for
        2,600 cycles (more than 128 windows of 16 cycles), with 64 unpaced

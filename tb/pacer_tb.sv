@@ -1855,15 +1855,24 @@ module pacer_tb;
   endtask
 
   task automatic run_capacity();
-    logic [31:0] data;
     int rises[$];
     int falls[$];
     int copies[$];
+    int far[$];
+    int fill[$];
+    int late[$];
+    longint reinserted[LANES];
+    longint dropped[LANES];
+    longint previous;
+    longint lo;
+    longint hi;
+    longint latest;
+    logic [31:0] data;
     segment held;
     int tag;
     longint start;
 
-    watchdog = 30000;
+    watchdog = 40000;
     start_run(16, 6);
 
     // every connection paced so that its first segment is due after all are queued
@@ -1926,6 +1935,123 @@ module pacer_tb;
     end
     wait_queues(1000);
     drain(2000);
+
+    // In each lane, 16 connections at 1 Mb/s hold segments beyond the reach, and 480 hold
+    // 16,383-byte segments about 12 windows of 8,192 cycles on. Balanced indices 112 to 127
+    // stay idle, so every lane is full under either lane mapping.
+    model.late_mode = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 16; index++) far.push_back(balanced_conn(lane, index));
+    end
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if ((conn & 3) != ((conn >> 9) & 3)) fill.push_back(conn);
+    end
+    for (int index = 16; index < 112; index++) begin
+      for (int lane = 0; lane < LANES; lane++) fill.push_back(balanced_conn(lane, index));
+    end
+    foreach (far[i]) void'(push_rate(far[i], 1000, 0));
+    foreach (fill[i]) void'(push_rate(fill[i], rate_for(550000, 16383), 0));
+    wait_queues(3000);
+
+    // At W = 13 with C in bucket 56, the sweep range runs from bucket 57 past bucket 127 to
+    // the reach in bucket 55. The case keeps inside that window, so P and the reach stay put.
+    set_window(13);
+    reg_write(CTRL, 32'd0);
+    time_load(longint'(56) << 13);
+    reg_write(CTRL, 32'd1);
+
+    // each far segment is copied once, which leaves a stale slot in the reach bucket
+    foreach (far[i]) void'(enqueue_one(far[i], 1000));
+    wait_queues(500);
+    step(64);
+    for (int index = 0; index < 16; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(balanced_conn(lane, index), 2000, 0));
+        step(4);
+      end
+    end
+    wait_queues(500);
+    step(64);
+    for (int i = 0; i < fill.size(); i += 2) begin
+      void'(push_enq(make_desc(fill[i], 16383), 1'b1, make_desc(fill[i + 1], 16383), 1'b1, 0));
+    end
+    wait_queues(3000);
+    step(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      a_reach_full: assert (data == 0)
+      else fail($sformatf("lane %0d: FREE_SLOTS %0d with 496 segments and 16 stale slots", lane, data));
+      reg_read(counter_addr(lane, REINSERT), data);
+      reinserted[lane] = longint'(data);
+      reg_read(counter_addr(lane, STALE), data);
+      dropped[lane] = longint'(data);
+    end
+
+    // Two late rewrites a lane make two sweeps. The first pops all 512 entries and ends in the
+    // reach bucket, where it frees the stale slots and releases the two unpaced segments. The
+    // second finds the other 494 once each and ends at the reach with pops to spare.
+    for (int index = 0; index < 2; index++) begin
+      for (int lane = 0; lane < LANES; lane++) late.push_back(balanced_conn(lane, index));
+    end
+    foreach (late[i]) begin
+      tag = push_rate(late[i], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", late[i]));
+      held = model.held[late[i]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    start = cycle;
+    foreach (late[i]) begin
+      while (model.held[late[i]] != null && cycle - start < 3000) step(16);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      previous = -1;
+      forever begin
+        reg_read(counter_addr(lane, REINSERT), data);
+        if (longint'(data) == previous || cycle - start > 4000) break;
+        previous = longint'(data);
+      end
+      reg_read(counter_addr(lane, STALE), data);
+      $display("capacity: lane %0d placed %0d entries again and dropped %0d stale slots in two sweeps",
+               lane, delta(previous, reinserted[lane]), delta(longint'(data), dropped[lane]));
+      a_sweep_reinsert: assert (delta(previous, reinserted[lane]) == 2 * (480 + 16 - 2))
+      else fail($sformatf("lane %0d: REINSERT grew by %0d in two sweeps, expected %0d", lane,
+                          delta(previous, reinserted[lane]), 2 * (480 + 16 - 2)));
+      a_sweep_stale: assert (delta(longint'(data), dropped[lane]) == 16)
+      else fail($sformatf("lane %0d: STALE grew by %0d in two sweeps, expected 16", lane,
+                          delta(longint'(data), dropped[lane])));
+    end
+    $display("capacity: the sweeps were counted by time %0d cycles, inside the window of bucket 56 until %0d",
+             model.dut_hi(cycle), longint'(57) << 13);
+    if (model.dut_hi(cycle) >= (longint'(57) << 13)) begin
+      fail($sformatf("cycle %0d: the sweep case ran past the window of bucket 56", cycle));
+    end
+
+    // Time moves past the far segments in steps of 100 windows, so that P never lags C by a
+    // whole revolution, with rel_ready low while it is loaded.
+    latest = 0;
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (model.held[conn] != null) begin
+        model.segment_range(model.held[conn], lo, hi);
+        if (lo > latest) latest = lo;
+      end
+    end
+    release_mode = 1;
+    step(16);
+    while (model.now_estimate(cycle) < latest / UNIT + (longint'(2) << 13)) begin
+      reg_write(CTRL, 32'd0);
+      time_load(model.now_estimate(cycle) + (longint'(100) << 13));
+      reg_write(CTRL, 32'd1);
+      release_mode = 0;
+      step(1500);
+      release_mode = 1;
+      step(16);
+    end
+    release_mode = 0;
+    model.late_floor = cycle;
+    model.late_extra = model.outstanding() / 2 + 64;
+    drain(4000);
+    model.late_floor = 0;
+    model.late_extra = 0;
     check_counters(1);
     finish_run();
   endtask
