@@ -4,7 +4,10 @@ Mutants after the closing sign-off
 The closing sign-off of 79f1ae9 caught 25 of the 30 mutants drawn over all
 modules, one short of the 26 needed. The RTL has not changed since, so the
 draw stays the same, and each survivor was read in the flat mutated design
-that the sign-off writes, to find the cell that it changes.
+that the sign-off writes, to find the cell that it changes. Each was then
+run against the testbench with that design built once with every mutant
+switchable, which takes under a second a run. Four of the five survivors
+over all modules are now caught, each by a directed case in an existing run.
 
 Survivor 1: the bound of a move
 -------------------------------
@@ -48,11 +51,74 @@ The new part adds about 6,400 cycles to the run. The eleven runs of the
 sign-off's bench took 29.6 s together in the check below (calendar 2.0 s),
 against the 40 s that the bench is allowed.
 
-Check
------
+Survivor 2: the pending-gap file
+--------------------------------
 
-``signoff run signoff/pacer.toml --only design,bench,coverage,mutants`` on
-3420ae1, before the pending row was removed:
+Survivor 2 compares entry 1 of lane 2's pending-gap file against a new
+update's lane index with bit 5 of that index held at 0. Two cases follow.
+An index with bit 5 set, updated twice while its first entry is entry 1,
+keeps two current entries, and a lookup ORs their gaps. An update of such an
+index marks entry 1 older when entry 1 belongs to the index with bit 5
+clear, so that connection's enqueue misses its pending gap. The release time
+does not show either, since the rewrite that follows puts the segment back
+at the right T. What remains is the slot that the enqueue wrote at the wrong
+T, which the rewrite leaves stale. The ``races`` run now builds both cases
+in every lane, with the enqueue 12 cycles after the second update and gaps
+of 1,000 and 1,900 cycles per 1,000 bytes, and requires ``STALE`` not to
+grow over them, since an enqueue that takes the youngest pending gap is
+rewritten in place. With the survivor on, lane 2's ``STALE`` grows by 2.
+``make races-bad`` runs the same run on a copy of the RTL with the fault
+written in, and must see it fail.
+
+Survivor 28: the wrapped due search
+-----------------------------------
+
+The cell of survivor 28 decodes only bucket 26 (group 3, bucket 2 of the
+group) in the part of lane 3's due search after the wrap past bucket 127,
+and only while the search's last bucket is 27 to 31. The ``calendar`` run
+now ends at W = 5 with time loaded to bucket 118. With ``rel_ready`` low,
+each lane takes 12 unpaced segments in bucket 124 (more than its output and
+the merge hold, so the engine keeps a chain and the pointer stays behind),
+one in bucket 126 and one in bucket 26 of the next turn. ``rel_ready`` rises
+in bucket 27. Once bucket 126 is drained, only the part of the search from
+bucket 0 can find bucket 26. The segment there must leave within its late
+bound counted from the rise; with the survivor on, lane 3's stays held and
+the run fails. The wrapped-stall run written earlier on another branch
+placed the rise one window from the end of group 3, with too little margin.
+
+Survivor 4: the end of a wrapped sweep
+--------------------------------------
+
+The cell of survivor 4 decodes only bucket 55 in the part of lane 0's sweep
+search after the wrap, when bucket 55 is the bound, that is the reach
+bucket with the release pointer in bucket 56. The ``capacity`` run now ends
+at W = 13 with time loaded so that C is in bucket 56, every lane full: 16
+segments at 1 Mb/s beyond the reach, each rewritten while slots were free so
+that bucket 55 also holds 16 stale slots, and 480 segments about 12 windows
+on. Two unpaced updates a lane make two late rewrites and so two sweeps
+inside the window. By the lane chapter the first sweep pops all 512
+entries and the second the 494 left, so ``REINSERT`` must grow by exactly
+988 and ``STALE`` by 16 in every lane. With the survivor on, lane 0 reads
+958 and 0.
+
+The run then moves time past the far segments in steps of 100 windows. A
+single load of about 500 windows, tried first, left the far segments in the
+reach bucket unreleased for as long as the run waited, with the pointer
+settled on the new time. The interface chapter says only that held segments
+keep their scheduled times across a load, so a segment made overdue by a
+forward load may wait until the search comes round to its bucket, up to a
+turn of 128 windows (about a million cycles at W = 13). This was seen with a
+probe and not analysed further; it is listed here as an open question for
+the interface chapter, not as a checked behaviour.
+
+Checks
+------
+
+``signoff run signoff/pacer.toml --only design,bench,coverage,mutants`` was
+run on each case's own branch before the pending row was removed. Each
+showed both draws passing (26 of 30 and 16 of 20), with the one failing item
+"nothing fails under the pending row pacer:mutants: remove the row". On
+3420ae1, with the ``calendar`` case alone:
 
 .. code-block:: text
 
@@ -62,26 +128,21 @@ Check
    FAIL  mutants      2 of 3 items passed, 762 s
            fail pending/*: nothing fails under the pending row pacer:mutants: remove the row
 
-Both draws then pass: 26 of 30 over all modules and 16 of 20 in control
-logic. The row was removed in the next commit. The new part catches none of
-the other survivors (each was run against the extended ``calendar`` run
-alone).
+The whole sign-off of a clean checkout after all four cases is in the run
+record of the closing sign-off.
 
 Survivors left
 --------------
 
 These are weaknesses of the testbench, not proved equivalent:
 
-* 2: in lane 2's pending-gap file, bit 5 of the lane index stuck at 0 in the
-  compare that marks entry 1 as older when a later update of the same index
-  arrives.
-* 4: in lane 0's sweep search, bucket 8g + 7 left out of the part after the
-  wrap when it is the bound, so that a wrapped sweep can skip the reach
-  bucket.
 * 25 and 95 (control): in lane 0, two terms of the compare that stops the
-  sweep at the reach limit.
-* 28: in lane 3's due search, group 3 (buckets 24 to 31) left out of the part
-  after the wrap when the bound lies in it.
+  sweep at the reach limit (``earlier(reach_limit, sweep_next)``). With
+  either on, a sweep goes past the reach only while it has popped fewer than
+  512 entries. In the ``capacity`` case the first sweep reaches the limit
+  at exactly 512 pops. The second reaches it after 494 and should then go
+  on, yet ``REINSERT`` still reads 988 with survivor 25 on; why was not
+  found.
 * 101, 104 (control): the reset or clear of lane 2's sweep pending flag and
   sweep step count.
 * 109 (control): the march's bucket-table read enable of lane 2 stuck at 1.
