@@ -8,11 +8,13 @@ and its power grid takes M8 and M9, so no chip signal can be routed over it.
 The ports, formats and registers are defined in the interface specification,
 and the structure, floorplan and clocking in the block specification.
 
-The block is not signed off. The open items stand in the sign-off
-configuration's pending list, each with its figure. Unless a section says
-otherwise, the figures below come from the closing layout of commit 79f1ae9
-(RTL of 46a64ae), either from its sign-off record or from ``make handoff``,
-``make activity``, ``make bist`` and the project's checks run on it.
+The block is signed off: the whole sign-off of commit 0c705ce ended SIGNOFF
+PASS. Its routed layout is the same as that of commit 79f1ae9 (RTL of
+46a64ae). Unless a section says otherwise, the figures below come from that
+layout, either from its sign-off record or from ``make handoff``, ``make
+activity``, ``make bist`` and the project's checks run on it. One own item,
+idle lane slots in other seeds of the power-virus run, stays in the sign-off
+configuration's pending list.
 
 Hand-off views
 --------------

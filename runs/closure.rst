@@ -157,7 +157,7 @@ Closing sign-off
 ----------------
 
 The whole sign-off of a clean checkout of 79f1ae9 (run record of the closing
-sign-off) ended SIGNOFF OPEN with 26 checks passed. Every class above passes
+sign-off, section Earlier runs) ended SIGNOFF OPEN with 26 checks passed. Every class above passes
 there: electrical 13 of 13, crossings 5 of 5, clocks 16 of 16, slack 36 of
 36 (setup 30.3 ps, hold 12.0 ps), goals 2 of 2 (2.0000 operations a cycle,
 52,363.8 um2), IR 1.14% on VDD and 1.18% on VSS. The project's clock tree
@@ -201,3 +201,13 @@ directed run of the wrapped due search during a release stall was written
 and passes on the design, but caught none of the five (checked with
 ``--only design,bench,coverage,mutants`` on its own branch), and it is not
 part of this commit.
+
+Mutants and the last sign-off
+-----------------------------
+
+Directed cases in the ``calendar``, ``races`` and ``capacity`` runs then
+caught four of the five survivors (run record of the mutants). The whole
+sign-off of a clean checkout of 0c705ce ended SIGNOFF PASS with 27 checks
+passed, with 29 of 30 and 16 of 20 mutants caught, and the project's own
+checks passed on the same build (run record of the closing sign-off). Its
+routed layout is the one of 79f1ae9, so every other figure above stands.

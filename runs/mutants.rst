@@ -128,8 +128,9 @@ showed both draws passing (26 of 30 and 16 of 20), with the one failing item
    FAIL  mutants      2 of 3 items passed, 762 s
            fail pending/*: nothing fails under the pending row pacer:mutants: remove the row
 
-The whole sign-off of a clean checkout after all four cases is in the run
-record of the closing sign-off.
+The whole sign-off of a clean checkout of 0c705ce, with all four cases,
+caught 29 of 30 over all modules (96.7%) and 16 of 20 in control logic
+(80%), and ended SIGNOFF PASS (run record of the closing sign-off).
 
 Survivors left
 --------------

@@ -184,9 +184,29 @@ Runs
      - 0
      - 35,504 after repair
      - closure.rst
-   * - closing sign-off
+   * - sign-off of 79f1ae9
      - 79f1ae9 (RTL 46a64ae)
-     - sign-off, SIGNOFF OPEN
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +30.3
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 18,256 cells, 71.0% of the core
+     - signoff_release.rst
+   * - mutant cases, first of four
+     - 077db79 (RTL 46a64ae)
+     - sign-off, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +12.0
+     - not read
+     - 0
+     - 18,256 cells, 71.0% of the core
+     - mutants.rst
+   * - closing sign-off
+     - 0c705ce (RTL 46a64ae)
+     - sign-off, SIGNOFF PASS
      - +30.3
      - 0
      - +12.0

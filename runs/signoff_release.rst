@@ -1,39 +1,54 @@
 Closing sign-off
 ================
 
-The whole sign-off was run once on a clean checkout of commit 79f1ae9,
-with ``make signoff SIGNOFF_ARGS="--record -j 4"``. Make rebuilt synthesis
-and every layout stage from the committed files, and the sign-off command
-then judged the result. It took 76 minutes, of which about 5 were the flow.
-The figures it recorded are in ``signoff.csv``.
+The whole sign-off was run on a clean checkout of commit 0c705ce, with
+``make signoff SIGNOFF_ARGS="--record -j 4"``. Make rebuilt synthesis and
+every layout stage from the committed files, and the sign-off command then
+judged the result. It took 80 minutes, of which about 8 were the flow.
+The figures it recorded are in ``signoff.csv``, unchanged from the run of
+79f1ae9, since the routed layout is the same (its DEF is equal byte for
+byte) and the workload run did not change.
 
 Verdict
 -------
 
-The run ended SIGNOFF OPEN: 26 checks passed, and the only miss is the
-mutants check, which stands in the pending list. The block is therefore not
-signed off. The lock check had nothing to compare in the clean checkout,
-which has no copy of the locked files beside it. Run alone on the project's
-own checkout (``--only lock``), it passed 2 of 2 items.
+The run ended SIGNOFF PASS with 27 checks passed. The lock check had
+nothing to compare in the clean checkout, which has no copy of the locked
+files beside it. Run alone on the project's own checkout (``--only lock``),
+it passes 2 of 2 items.
 
 Lines of the report::
 
-    PASS  bench        15 of 15 items passed, 1349 s
-    PASS  coverage     3 of 3 items passed, 1529 s
-    PASS  equiv        6 of 6 items passed, 988 s
-    PASS  rtl          7 of 7 items passed, 2030 s
-    PASS  gatesim      22 of 22 items passed, 3203 s
-    PASS  crossings    5 of 5 items passed, 1066 s
-    PASS  power        4 of 4 items passed, 1796 s
-    PASS  ir           2 of 2 items passed, 2379 s
-    PASS  electrical   13 of 13 items passed, 1936 s
-    PASS  slack        36 of 36 items passed, 1945 s
-    PASS  clocks       16 of 16 items passed, 3069 s
-    PASS  drc          3 of 3 items passed, 3726 s
+    PASS  bench        15 of 15 items passed, 1600 s
+    PASS  coverage     3 of 3 items passed, 825 s
+    PASS  equiv        6 of 6 items passed, 628 s
+    PASS  rtl          7 of 7 items passed, 1622 s
+    PASS  gatesim      22 of 22 items passed, 3343 s
+    PASS  crossings    5 of 5 items passed, 481 s
+    PASS  power        4 of 4 items passed, 2060 s
+    PASS  ir           2 of 2 items passed, 2626 s
+    PASS  electrical   13 of 13 items passed, 1138 s
+    PASS  slack        36 of 36 items passed, 1151 s
+    PASS  clocks       16 of 16 items passed, 2407 s
+    PASS  drc          3 of 3 items passed, 4015 s
     PASS  goals        2 of 2 items passed, 0 s
-    OPEN  mutants      1 of 2 items passed, 4168 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-    SIGNOFF OPEN pacer (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 4331 s
+    SIGNOFF PASS pacer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The eleven bench runs took 38.5 s together in this run's bench, which ran
+beside the project's own checks and a CI run, against the 40 s that the
+bench is allowed. Alone, the same runs took 29.6 s (run record of the
+mutants).
+
+Earlier runs
+------------
+
+The same command on a clean checkout of 79f1ae9 ended SIGNOFF OPEN with 26
+checks passed: the mutants check caught 25 of 30 mutants over all modules,
+one short. The directed cases in the run record of the mutants followed. A
+run on 077db79, with the first of them alone, ended SIGNOFF PASS with 27
+checks passed and 26 of 30 mutants caught; the other three cases came after
+it.
 
 Figures
 -------
@@ -78,40 +93,50 @@ Figures
      - 99.6% and 99.5%
      - 90%
    * - mutants caught, over all modules and in control logic
-     - 25 of 30 and 16 of 20
+     - 29 of 30 and 16 of 20
      - 85% and 70%
 
 The drop at 1.25 times the power is the measured drop scaled, since static
 drop is linear in current. The SRAM power rests on the specification's
 estimate of 2.5 mW a macro when active, since the macro views carry none.
 
-The project's own checks on the same layout (``make check-clock-tree``,
-``check-vt-mix``, ``check-scan-shift``, ``bist``) read:
+The project's own checks ran on the same build of 0c705ce, with
+``make -k checks check-floorplan xcheck``, and all passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - clock tree, ``clk``, func
+   * - clock tree, ``clk``, both modes
      - insertion 371.9 ps and skew 50.0 ps at SS, 290.7 and 45.4 ps at TT,
        247.1 and 42.9 ps at FF, against 380 ps and 60 ps
+   * - clock tree, ``reg_clk``, both modes
+     - insertion 170.6 ps and skew 17.5 ps at SS, 109.2 and 13.5 ps at FF
    * - Vt mix
      - SLVT 9.1% of cells, against 32%
+   * - static drop, own script (hot-spot map only)
+     - 1.04% on VDD, 1.03% on VSS
    * - scan shift
      - eight chains of 2,799 flops, a walking one through each, 0 bits wrong
    * - march test on the final netlist
      - all 20 SRAMs pass; a stuck cell in each macro kind is reported at
        its own macros (zero delay)
+   * - floorplan and scan targets
+     - starting utilization 64.0% against 63%, 68.6% placed, macros,
+       channels, pin sides and chains as planned
+   * - four-state runs
+     - no control output unknown after reset in ``resets`` and ``registers``
 
-The clock tree check ran in the functional mode only on this layout. The
-scan-shift mode's tree is the same, and its runs were not repeated.
+The static drop that counts is sign-off's below; the project's own script
+reads lower and serves only to map the hot spots.
 
 Static drop
 -----------
 
-``make ir-map`` drew the maps below from the node voltages of this run, on
-the scale of the grid's run record (``IR_MAP_SCALE=14``). The worst places
+``make ir-map`` drew the maps below from the node voltages of the run of
+79f1ae9, whose layout this is, on the scale of the grid's run record
+(``IR_MAP_SCALE=14``). The worst places
 are still the bucket-table register files, now at 8.0 mV on VDD and 8.2 mV
 on VSS, and then the clock leaf buffers beside the column::
 

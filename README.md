@@ -11,10 +11,12 @@ router and an earliest-time merge.
 
 ![Routed layout](runs/routed.png)
 
-**The block is not signed off.** The closing sign-off of commit 79f1ae9
-ended SIGNOFF OPEN: 26 checks passed, and the mutants check caught 25 of 30
-mutants over all modules, one short of the 26 that it needs. That item
-stands in `signoff/pending` with its survivors.
+**The block is signed off.** The whole sign-off of a clean checkout of
+commit 0c705ce, `make signoff SIGNOFF_ARGS="--record -j 4"`, ended SIGNOFF
+PASS with 27 checks passed, and the project's own checks passed on the same
+layout (runs/signoff_release.rst). One own item stays open in
+`signoff/pending`: other seeds of the power-virus run than the one that
+sign-off judges leave a few lane slots idle.
 
 ## Status
 
@@ -24,7 +26,10 @@ and at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record of the throughput work). The outline is
 fixed at 280.260 x 186.840 um. Unless a row says otherwise, the figures come
 from the closing sign-off, run by `make signoff SIGNOFF_ARGS="--record -j 4"`
-on a clean checkout of commit 79f1ae9 (runs/signoff_release.rst).
+on a clean checkout of commit 0c705ce (runs/signoff_release.rst). Since
+79f1ae9 only the testbench, its bad cases, the hand-off target and documents
+changed, and the routed layout is the same as that of 79f1ae9, byte for
+byte in the DEF.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -33,18 +38,18 @@ on a clean checkout of commit 79f1ae9 (runs/signoff_release.rst).
 | Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | closing sign-off, `+test=workload` |
 | Size | about 80,000 cells | 102,702 cells, 22,392 registers | closing sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | closing sign-off, RTL freeze record |
-| Clock insertion | 380 ps at most, every corner | 371.9 ps at SS, 290.7 ps at TT, 247.1 ps at FF | `make check-clock-tree`, 79f1ae9 |
-| Clock skew | 60 ps at most | 50.0 ps at SS, 42.9 ps at FF (sign-off's own figure 49.5 ps) | `make check-clock-tree`, 79f1ae9 |
+| Clock insertion | 380 ps at most, every corner | 371.9 ps at SS, 290.7 ps at TT, 247.1 ps at FF | `make check-clock-tree`, 0c705ce |
+| Clock skew | 60 ps at most | 50.0 ps at SS, 42.9 ps at FF (sign-off's own figure 49.5 ps) | `make check-clock-tree`, 0c705ce |
 | Clock slew | sign-off's 60 ps at the register pins at TT | 35.1 ps | closing sign-off |
-| SLVT share | 32% of cells at most | 9.1% | `make check-vt-mix`, 79f1ae9 |
+| SLVT share | 32% of cells at most | 9.1% | `make check-vt-mix`, 0c705ce |
 | Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at 162.5 mW (1.43% and 1.47% at 1.25 times), SRAMs at the 2.5 mW estimate | closing sign-off |
-| Scan | eight chains, full scan | 8 x 2,799 flops, a walking one through every chain | `make check-scan-shift`, 79f1ae9 |
+| Scan | eight chains, full scan | 8 x 2,799 flops, a walking one through every chain | `make check-scan-shift`, 0c705ce |
 | Equivalence | routed netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 647 of 69,637 compare points rest on 20,000 random cycles | closing sign-off |
-| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 79f1ae9 |
+| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 0c705ce |
 | Router and DRC | no violations | 0 router violations, DRC 3 of 3 | closing sign-off |
 | Testbench | every run passes | 11 of 11 runs, coverage 99.6% of lines and 99.5% of branches | closing sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | **25 of 30** (open) and 16 of 20 | closing sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 26 checks passed, mutants open | closing sign-off, runs/signoff_release.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 16 of 20 | closing sign-off, runs/mutants.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | closing sign-off, runs/signoff_release.rst |
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
@@ -81,8 +86,8 @@ files. The test command is `bash .ci/run`, which runs `make ci`: the
 source checks of sign-off (testbench, coverage, mutants), the unit benches
 and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design. It took 24 minutes on a fresh clone of
-commit 79f1ae9.
+early sign-off of the placed design. It took 22 minutes on a fresh clone of
+commit 0c705ce.
 
 ## Documents
 
