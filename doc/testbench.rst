@@ -41,7 +41,8 @@ Scoreboard
 ----------
 
 Every descriptor carries a handle that is unique within the run, also across
-resets. A descriptor that leaves must have been accepted, must not have left
+resets. Handles are spread over all 39 bits, so that every bit of a
+descriptor takes both values on its way through the block. A descriptor that leaves must have been accepted, must not have left
 before, and must be unchanged. At the end of each run the bench stops its
 traffic, waits until every accepted segment has left and ``STATUS`` shows every
 lane empty, and then reads all 36 lane counters. Their sums must agree with
@@ -91,9 +92,11 @@ For each connection the model keeps bounds of its send base, and for each
 held segment a list of possible schedules, one for each gap that may apply.
 A schedule has a lower and an upper bound of ``T``.
 
-* The gap is ``K / R`` within 2^-10, with R clamped to 1,000 to 400,000,000
-  kb/s, 0 below 2^-7 and held below 2^24 at the top, and ``g x L`` is
-  truncated and capped at S.
+* The gap is the one that the reciprocal unit forms, bit for bit, as the
+  plan's reciprocal chapter gives it (seed table, one Newton-Raphson step,
+  rounding to the 16-bit format), with R clamped to 1,000 to 400,000,000
+  kb/s. ``g x L`` is truncated to whole units and capped at S, so a schedule
+  that the maximum with ``now`` does not decide is exact.
 * An enqueue uses the gap of the youngest update taken 12 or more cycles
   before it, and may use any update taken since.
 * A lane processes an enqueue or a rewrite between its acceptance and 64
@@ -194,7 +197,11 @@ can it use both flow-state macros of every lane.
      - ``enq_ready`` never low after 400 cycles of warm-up, fewer than 128
        segments held at any time, late bounds.
    * - ``pacing``
-     - 400 Gb/s connections with 64-byte segments at W = 8, each enqueued
+     - At W = 4, 160 first segments after reset at random rates and
+       lengths, half of them rescheduled by a second update, all due between
+       250,000 and 253,000 cycles, so that each T is exactly g x L. ``TIME``
+       is moved to 2,200 cycles (more than a turn of the calendar) before
+       the first. Then 400 Gb/s connections with 64-byte segments at W = 8, each enqueued
        again as it leaves, for 2,048 cycles. Then at W = 4: 400 Gb/s
        connections with 4,096-byte segments for 4,200 cycles beside sixteen
        1 Mb/s segments, whose T lies near 537,600 cycles, beyond the
@@ -207,7 +214,8 @@ can it use both flow-state macros of every lane.
        lane 0 hold segments due about 201,600 cycles on, and duplicates of
        them arrive at two a cycle, so that the lane does a duplicate in every
        slot for 66,250 cycles (53 common periods of the two clocks).
-     - More than two segments a window for the fast connections. A segment
+     - Each of the 160 exact schedules leaves in the window of its T and
+       within the late bound. More than two segments a window for the fast connections. A segment
        interval not shorter than the gap less 2^-10 and two windows. At most
        4 and at least one placement of far segments for each revolution of
        the calendar (``REINSERT``). The 1 Mb/s segments leave within the

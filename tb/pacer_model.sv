@@ -7,9 +7,6 @@ package pacer_model_pkg;
   localparam longint UNIT = 32;
   localparam longint SPAN = 64'd5 << 30;
   localparam longint WRAP_CYCLES = 64'd1 << 29;
-  localparam real GAP_TOLERANCE = 1.0 / 1024.0;
-  localparam real GAP_FLOOR = 1.0 / 128.0;
-  localparam real GAP_CEILING = 4095.0 * 4096.0;
   localparam longint K_RESET = 268800000;
   localparam int WINDOW_RESET = 8;
   localparam longint PROCESS_LAG = 64;
@@ -208,36 +205,71 @@ package pacer_model_pkg;
 
     // gap
 
-    function void gap_bounds(longint rate, output real lo, output real hi);
-      real clamped;
-      real gap;
-      if (rate == 0) begin
-        lo = 0.0;
-        hi = 0.0;
-        return;
+    // The gap as the reciprocal unit forms it: 16-bit mantissas, a seed from
+    // the 128-entry table, one Newton-Raphson step folded into the product with
+    // K, and the quotient rounded to the 11-bit mantissa.
+    function logic [15:0] gap_code(longint rate, longint k_value);
+      longint r;
+      longint kk;
+      int er;
+      int ek;
+      longint rm;
+      longint km;
+      longint seed;
+      longint error_term;
+      longint scaled;
+      longint quotient;
+      longint significand;
+      int e;
+      if (rate == 0 || k_value == 0) return '0;
+      r = (rate < 1000) ? 1000 : (rate > 400000000) ? 400000000 : rate;
+      kk = k_value;
+      er = 0;
+      ek = 0;
+      while ((r >> (er + 1)) != 0) er++;
+      while ((kk >> (ek + 1)) != 0) ek++;
+      rm = (er >= 15) ? r >> (er - 15) : r << (15 - er);
+      km = (ek >= 15) ? kk >> (ek - 15) : kk << (15 - ek);
+      seed = (2 * 262144 + 257 + 2 * ((rm >> 8) & 127)) / (2 * (257 + 2 * ((rm >> 8) & 127)));
+      error_term = ((longint'(1) << 25) - rm * seed) >>> 7;
+      scaled = (km * seed) >> 7;
+      quotient = ((scaled << 18) + scaled * error_term) >>> 18;
+      e = ek - er + 8;
+      if ((quotient >> 18) != 0) begin
+        significand = (quotient >> 7) + ((quotient >> 6) & 1);
+      end else begin
+        significand = (quotient >> 6) + ((quotient >> 5) & 1);
+        e--;
       end
-      clamped = real'(rate);
-      if (clamped < 1000.0) clamped = 1000.0;
-      if (clamped > 400000000.0) clamped = 400000000.0;
-      gap = real'(k) / clamped;
-      lo = gap * (1.0 - GAP_TOLERANCE);
-      hi = gap * (1.0 + GAP_TOLERANCE);
-      if (lo < GAP_FLOOR) lo = 0.0;
-      if (hi < GAP_FLOOR) hi = 0.0;
-      if (lo > GAP_CEILING) lo = GAP_CEILING;
-      if (hi > GAP_CEILING) hi = GAP_CEILING;
+      if (significand == 4096) begin
+        significand = 2048;
+        e++;
+      end
+      if (e <= 0) return '0;
+      return {5'(e), 11'(significand - 2048)};
     endfunction
 
+    function real gap_value(logic [15:0] code);
+      real value;
+      if (code[15:11] == 0) return 0.0;
+      value = 2048.0 + real'(code[10:0]);
+      for (int e = int'(code[15:11]); e > 19; e--) value = value * 2.0;
+      for (int e = int'(code[15:11]); e < 19; e++) value = value / 2.0;
+      return value;
+    endfunction
+
+    function void gap_bounds(longint rate, output real lo, output real hi);
+      lo = gap_value(gap_code(rate, k));
+      hi = lo;
+    endfunction
+
+    // g x L truncated to whole units and capped at S; the gap is exact, so
+    // both bounds take the same product
     function longint product(real gap, int length, bit upper);
       real exact;
-      longint whole;
-      exact = gap * real'(length);
-      if (upper) exact = $floor(exact + 1.0e-6);
-      else exact = $floor(exact - 1.0e-6);
-      if (exact < 0.0) exact = 0.0;
+      exact = $floor(gap * real'(length));
       if (exact > real'(SPAN)) return SPAN;
-      whole = longint'(exact);
-      return whole;
+      return longint'(exact);
     endfunction
 
     function option_t make_option(gap_t gap, longint now_lo, longint now_hi,

@@ -293,7 +293,8 @@ module pacer_tb;
     logic [63:0] desc;
     desc[63:53] = 11'(conn);
     desc[52:39] = 14'(length);
-    desc[38:0] = 39'(next_handle);
+    // handles spread over all 39 bits, one to one with the count
+    desc[38:0] = 39'(next_handle * 64'h5_DEEC_E66D) ^ 39'h55_AA33_CC0F;
     next_handle++;
     return desc;
   endfunction
@@ -1406,6 +1407,7 @@ module pacer_tb;
     watchdog = 180000;
     start_run(16, 6);
     model.late_mode = 1;
+    exact_schedules();
 
     // 400 Gb/s with 64-byte segments at the default window
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1559,6 +1561,64 @@ module pacer_tb;
     busy_scrub_check();
     check_counters(0);
     finish_run();
+  endtask
+
+  // First segments after reset (send base 0) at random rates and lengths, half of them
+  // rescheduled by a second update, all due some 250,000 cycles ahead, so that each
+  // schedule is B + g x L exactly. The time is then loaded to more than a turn of the
+  // calendar before the first, so every lane has placed them from its farthest bucket
+  // before they come due, and each must leave in its own window and on time.
+  task automatic exact_schedules();
+    localparam int PER_LANE = 40;
+    localparam longint FIRST_DUE = 250000;
+    localparam int SPREAD = 3000;
+    int conns[$];
+    int lengths[$];
+    int conn;
+    longint due_lo;
+    longint start;
+    segment held;
+
+    set_window(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < PER_LANE; i++) begin
+        conn = balanced_conn(lane, 20 + i);
+        conns.push_back(conn);
+        lengths.push_back($urandom_range(16383, 1000));
+        void'(push_rate(conn, rate_for(FIRST_DUE + $urandom_range(SPREAD), lengths[$]), 0));
+      end
+    end
+    wait_queues(400);
+    step(16);
+    foreach (conns[i]) void'(enqueue_one(conns[i], lengths[i]));
+    wait_queues(400);
+    step(16);
+    foreach (conns[i]) begin
+      if (i % 2 == 1) void'(push_rate(conns[i], rate_for(FIRST_DUE + $urandom_range(SPREAD), lengths[i]), 0));
+    end
+    wait_queues(400);
+    step(200);
+
+    due_lo = -1;
+    foreach (conns[i]) begin
+      held = model.held[conns[i]];
+      if (held == null || held.options.size() != 1 || held.options[0].t_hi - held.options[0].t_lo > 1) begin
+        fail($sformatf("connection %0d: the bench has no single schedule for its segment", conns[i]));
+      end else if (due_lo < 0 || held.options[0].t_lo < due_lo) begin
+        due_lo = held.options[0].t_lo;
+      end
+    end
+    reg_write(CTRL, 32'd0);
+    time_load(due_lo / UNIT - 2200);
+    reg_write(CTRL, 32'd1);
+    start = cycle;
+    while (model.outstanding() > 0 && cycle - start < 2200 + SPREAD + 400) step(16);
+    $display("pacing: %0d exact schedules, the last left %0d cycles after the time was loaded",
+             conns.size(), cycle - start);
+    drain(2000);
+    foreach (conns[i]) void'(push_rate(conns[i], 0, 0));
+    wait_queues(400);
+    set_window(8);
   endtask
 
   // shortest time after which both clocks have the same phase and the slot parity is kept
