@@ -10,9 +10,9 @@ Runs
      - WNS (ps)
      - TNS (ns)
      - Hold (ps)
-     - Overflow
+     - Overflow at the last global route
      - DRC
-     - Cell area (um2)
+     - Standard-cell area after placement (um2)
      - Record
    * - first synthesis
      - e28961a
@@ -22,7 +22,7 @@ Runs
      -
      -
      -
-     - 15,297
+     -
      - first_synthesis.rst
    * - first layout
      - e28961a
@@ -30,9 +30,9 @@ Runs
      - -56.5
      - -1.5
      - +6.5
+     - log not kept (run record: 0, 15,693 edges)
      - 0
-     - 0
-     - 36,076 at placement
+     - 18,099
      - first_layout.rst
    * - throughput
      - 9b66e97
@@ -50,9 +50,9 @@ Runs
      - -79.8
      - -7.4
      - +2.6
+     - log not kept
      - 0
-     - 0
-     - 37,132 after the tree
+     - not recorded
      - clock_tree.rst
    * - trunk and 16-tap H-tree
      - a630bba + work tree
@@ -60,9 +60,9 @@ Runs
      - -102.8
      - -101.7
      - +1.5
+     - not routed
      -
-     -
-     - 37,920 after the tree
+     - not recorded
      - clock_tree.rst
    * - builder's clock tree, SRAM buffers
      - a630bba + work tree
@@ -70,19 +70,19 @@ Runs
      - -105.4
      - -9.8
      - +2.9
+     - log not kept
      - 0
-     - 0
-     - 37,065 after the tree
+     - not recorded
      - clock_tree.rst
    * - CI flow on the frozen RTL
-     - b11624e
+     - 08ea130 (RTL b11624e)
      - detailed route
      - +60.4
      - 0.0
      - +8.5
+     - 0 (17,677 edges, 18,982 tracks)
      - 0
-     - 0
-     - 34,719 at placement
+     - 16,742
      - ci_flow.rst
    * - RTL freeze, placement
      - b11624e
@@ -90,9 +90,9 @@ Runs
      - 0.00
      - 0.00
      -
+     - not routed
      -
-     -
-     - 34,719
+     - 16,742
      - rtl_freeze.rst
    * - frozen layout, sign-off
      - 90b33b6 (RTL da60369)
@@ -100,9 +100,9 @@ Runs
      - met (slack 36 of 36)
      - 0.00
      - met
-     - not read (detailed route clean)
+     - 0 (21,391 edges, 25,528 tracks)
      - 0
-     - 34,732 at placement
+     - 16,755
      - signoff_final.rst
    * - scrub of a busy lane, unit bench
      - 735898f (RTL da60369)
@@ -152,7 +152,7 @@ Runs
      -
      -
      -
-     - 14,507 at synthesis
+     -
      - throughput.rst
    * - bucket-table straps, wider M8 and M9
      - 8930e61 (RTL da60369)
@@ -160,9 +160,9 @@ Runs
      - +31.5
      - 0
      - +9.3
-     - 20,729 (congestion report)
+     - 0 (22,166 edges, 28,556 tracks)
      - 0
-     - 35,618 final
+     - 16,849
      - ir.rst
    * - clock buffers padded by four sites
      - 8930e61 and padding (RTL da60369)
@@ -170,9 +170,9 @@ Runs
      - -118.4 at global routing
      -
      -
-     - 29,039 (congestion report)
+     - 0 (23,849 edges, 41,045 tracks)
      - 293 in the ninth pass
-     - 34,907 at placement
+     - 16,930
      - ir.rst
    * - clock tree on routed wires, repair after routing
      - 7853aba (RTL da60369)
@@ -180,9 +180,9 @@ Runs
      - +11.9 (sign-off)
      - 0
      - +9.3
-     - not read
+     - 0 (23,817 edges, 30,110 tracks)
      - 0
-     - 35,504 after repair
+     - 16,848
      - closure.rst
    * - sign-off of 79f1ae9
      - 79f1ae9 (RTL 46a64ae)
@@ -190,9 +190,9 @@ Runs
      - +30.3
      - 0
      - +12.0
-     - not read
+     - 0 (13,104 edges, 13,707 tracks)
      - 0
-     - 18,256 cells, 71.0% of the core
+     - 17,461
      - signoff_release.rst
    * - mutant cases, first of four
      - 077db79 (RTL 46a64ae)
@@ -200,9 +200,9 @@ Runs
      - +30.3
      - 0
      - +12.0
-     - not read
+     - 0 (13,104 edges, 13,707 tracks)
      - 0
-     - 18,256 cells, 71.0% of the core
+     - 17,461
      - mutants.rst
    * - closing sign-off
      - 0c705ce (RTL 46a64ae)
@@ -210,7 +210,38 @@ Runs
      - +30.3
      - 0
      - +12.0
-     - not read
+     - 0 (13,104 edges, 13,707 tracks)
      - 0
-     - 18,256 cells, 71.0% of the core
+     - 17,461
      - signoff_release.rst
+
+The overflow is the router's own figure at the end of the last global route
+of the run: the total overflow against the tracks, then the gcell edges whose
+use exceeds their adjusted capacity and the tracks by which they exceed it.
+The last global route is in the repair stage after detailed routing from
+7853aba on, in the scan-shift hold stage for 90b33b6 and the padded run, and
+in the global routing stage of the CI flow. Every routed run ended with no
+edge over its tracks. The congestion report that this column once summed
+lists only about 10,000 of the crowded edges, so its sum (20,729 and 29,039
+in earlier rows) is not the router's figure.
+
+The figures come from each run's own flow logs where they were kept: the
+sign-off builds of 79f1ae9, 077db79 and 0c705ce, which share one final DEF,
+the rebuild of 8930e61 for sign-off's IR check, whose final DEF equals that
+of the run, the logs kept with the padded run, and the build of 7853aba that
+the grid record used as its layout before. Two runs were rebuilt for this
+table through routing, each in a build folder of its own at four threads.
+The rebuild of 90b33b6 wrote a final DEF equal byte for byte to the one that
+its sign-off judged. The CI flow target first exists at 08ea130, and its
+rebuild gave the CI run's 99,067 cells, 34,719 um2 at placement, 118,989
+routed nets and the flow check's setup slack of 60.4 ps and hold slack of
+8.5 ps, so that row names 08ea130. No log of the first layout or of the three
+clock tree runs is left, and neither can be rebuilt: the first layout ran
+before the flow was committed, and the clock tree runs on a working tree.
+The first layout's record gives 15,693 edges over the adjusted capacity and
+none over the tracks.
+
+The area is the design area after detailed placement less the 17,977.3 um2
+of the 20 macros. Runs that stopped at synthesis have none, and their records
+give the synthesized cell area. The three clock tree runs recorded their area
+only after the tree.
