@@ -321,10 +321,53 @@ over the block's M9 straps of its rail. The grid's top layers are the M8 and
 M9 meshes, each of which gives at least a quarter of its area to each rail,
 and the chip connects to the block only through the bumps.
 
+The highest draw is the steady window of the power virus, where every lane
+rewrites back to back and all 20 SRAMs are accessed. Sign-off read 162.5 mW
+there at the typical corner, but that figure counts the SRAMs twice. The
+kit's SRAM Liberty views carry pin energies and leakage, 70.9 mW over the 20
+macros in that window, and the sign-off configuration adds the
+specification's estimate of 2.5 mW for each active macro, 50.0 mW, on top of
+them. A chip's power budget should count the SRAMs once, which gives 91.6 mW
+with the specification's estimate (below) and 112.5 mW with the Liberty
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, virus window at TT
+     - Sign-off (mW)
+     - Budget (mW)
+   * - clock network
+     - 12.95
+     - 12.95
+   * - sequential cells
+     - 16.70
+     - 16.70
+   * - combinational cells
+     - 11.93
+     - 11.93
+   * - SRAMs by their Liberty views (3.0 mW a RAM, 5.8 mW a register file)
+     - 70.95
+     -
+   * - SRAMs by the specification's estimate, 20 x 2.5 mW
+     - 50.00
+     - 50.00
+   * - total
+     - 162.53
+     - 91.58
+
+The logic's 41.58 mW includes 0.22 mW of leakage. Of the Liberty views'
+70.95 mW, 68.05 mW is pin energy, 2.58 mW leakage and 0.32 mW the switching
+of the SRAM outputs.
+
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. Sign-off read 162.5 mW at the typical corner over the steady window
-of the virus, and a drop of 1.14% on VDD and 1.18% on VSS. At 1.25 times that
+current. Sign-off read a drop of 1.14% on VDD and 1.18% on VSS with the
+162.5 mW, and the figures stand as signed off. They are conservative, because
+70.9 mW of that power (43.7%) is counted twice, and the worst nodes are the
+bucket-table register files, each counted there at 8.3 mW (5.8 mW by its
+Liberty view and 2.5 mW by the estimate). The drop with the SRAMs counted
+once was not run. At 1.25 times the signed-off
 power the block's own drop is 1.43% and 1.47%. In a hierarchy the drops of
 the levels add, so the limit is shared between them. A chip that holds each
 rail to 3% from its supply to the block's cells therefore has 1.57% of VDD
@@ -335,12 +378,12 @@ Estimates
 ---------
 
 The SRAMs are the kit's fakeram macros. Their LEF views are abstracts, their
-Liberty views are typical only and carry no power, and the project simulates
-them with behavioural models of its own. These figures rest on them and are
-estimates:
+Liberty views are typical only, and the project simulates them with
+behavioural models of its own. These figures rest on them and are estimates:
 
-* The power of 162.5 mW counts each SRAM at 2.5 mW when active at
-  1.05 GHz. The IR drop and the share left to the chip follow from it.
+* The SRAM power, both the Liberty views' pin energies and the
+  specification's 2.5 mW a macro. The IR drop and the share left to the
+  chip follow from it.
 * Every SS and FF figure whose path passes through an SRAM or whose load
   includes an SRAM pin rests on the typical views, which serve every corner
   with a 10% derate on the SRAMs' delays. The clock tree paths and the

@@ -78,7 +78,8 @@ Figures
      - 1.43% and 1.47%
      - 3%
    * - power of the virus window at TT
-     - 162.5 mW, 120.9 mW of it in the SRAMs by sign-off's count
+     - 162.5 mW by sign-off's count, which counts the SRAMs twice, and
+       91.6 mW with the SRAMs at the specification's estimate alone
      -
    * - throughput, ``+test=workload``
      - 2.0000 operations a cycle
@@ -97,8 +98,9 @@ Figures
      - 85% and 70%
 
 The drop at 1.25 times the power is the measured drop scaled, since static
-drop is linear in current. The SRAM power rests on the specification's
-estimate of 2.5 mW a macro when active, since the macro views carry none.
+drop is linear in current. The power and the drop are estimates, since the
+SRAM power rests on the kit's typical Liberty views and on the
+specification's estimate (section Power).
 
 The project's own checks ran on the same build of 0c705ce, with
 ``make -k checks check-floorplan xcheck``, and all passed:
@@ -152,3 +154,58 @@ on VSS, and then the clock leaf buffers beside the column::
 .. figure:: ir_vss_release.png
 
    VSS drop of the closing layout, on the same scale.
+
+Power
+-----
+
+Sign-off's power check read the virus window (1,879 to 12,319 ns of the
+workload run) at TT, and its figures in ``report.json`` are::
+
+    "power_mw": 162.53065748306216,
+    "internal_power_mw": 92.90029871358149,
+    "switching_power_mw": 16.836859485881046,
+    "leakage_power_mw": 2.7934988232226647,
+    "clock_power_mw": 12.949384169374412,
+    "sequential_power_mw": 16.700783427107126,
+    "combinational_power_mw": 11.932351752027413,
+    "macro_power_mw": 120.94813813455406,
+
+Internal, switching and leakage power add up to 112.53 mW, 50.00 mW short of
+the total. Those 50 mW are the 2.5 mW a macro that the configuration adds for
+each of the 20 SRAMs, all of them active in the window. The other 70.95 mW of
+the macro group come from the kit's SRAM Liberty views, which carry pin
+energies and leakage. The check's table of instances gives each RAM 2.97 to
+3.00 mW and each register file 5.80 to 5.81 mW, of which 68.05 mW in all is
+pin energy, 2.58 mW leakage and 0.32 mW the switching of the SRAM outputs.
+The drop analysis was fed with both counts, for example 5.49 mW for
+``u_lane_0.u_descriptor_0.u_macro`` (2.99 mW in the table) and 8.30 mW for
+``u_lane_0.u_bucket_table.u_macro`` (5.80 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Logic (mW)
+     - SRAMs (mW)
+     - Block (mW)
+   * - sign-off, Liberty views and the estimate
+     - 41.58
+     - 120.95
+     - 162.53
+   * - Liberty views alone
+     - 41.58
+     - 70.95
+     - 112.53
+   * - the specification's estimate alone
+     - 41.58
+     - 50.00
+     - 91.58
+
+The logic is the clock network (12.95 mW), the sequential cells (16.70 mW)
+and the combinational cells (11.93 mW), with 0.22 mW of leakage among them.
+The IR figures stand as signed off. They rest on 162.5 mW, of which 70.9 mW
+(43.7%) is counted twice, so they are conservative by that share of the
+current. The drop with the SRAMs counted once was not run. The double count
+also accounts for most of the gap between sign-off's power and that of the
+project's own IR check, which counts each SRAM once at 2.5 mW (88.4 mW against
+160.1 mW in the run record of the power-virus activity).

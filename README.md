@@ -42,7 +42,8 @@ byte in the DEF.
 | Clock skew | 60 ps at most | 50.0 ps at SS, 42.9 ps at FF (sign-off's own figure 49.5 ps) | `make check-clock-tree`, 0c705ce |
 | Clock slew | sign-off's 60 ps at the register pins at TT | 35.1 ps | closing sign-off |
 | SLVT share | 32% of cells at most | 9.1% | `make check-vt-mix`, 0c705ce |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at 162.5 mW (1.43% and 1.47% at 1.25 times), SRAMs at the 2.5 mW estimate | closing sign-off |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at sign-off's 162.5 mW (1.43% and 1.47% at 1.25 times), conservative, since that power counts the SRAMs twice | closing sign-off |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | 91.6 mW with the SRAMs at that estimate alone (logic 41.6 mW, SRAMs 50.0 mW), 162.5 mW by sign-off's count, which adds the SRAM Liberty views' 70.9 mW (integration notes, section Power) | closing sign-off |
 | Scan | eight chains, full scan | 8 x 2,799 flops, a walking one through every chain | `make check-scan-shift`, 0c705ce |
 | Equivalence | routed netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 647 of 69,637 compare points rest on 20,000 random cycles | closing sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 0c705ce |
