@@ -209,3 +209,117 @@ current. The drop with the SRAMs counted once was not run. The double count
 also accounts for most of the gap between sign-off's power and that of the
 project's own IR check, which counts each SRAM once at 2.5 mW (88.4 mW against
 160.1 mW in the run record of the power-virus activity).
+
+Worst paths
+-----------
+
+The five worst setup paths at SS in the functional mode, from sign-off's
+timing reports, all on ``clk``. Skew is the capture clock's arrival less the
+launch clock's at SS, before the common-path pessimism that the timer gives
+back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack (ps)
+     - Path
+   * - ``u_reset_sync.stage2``
+     - ``u_regport.u_request_sync.stage1``, D
+     - 30.3
+     - 21 cells: 7 inverters and buffers of the reset fanout (320 ps), the
+       reset gate (NOR2, 40 ps), 13 hold buffers (435 ps). Skew -48.0 ps,
+       24.3 ps given back.
+   * - ``u_lane_1.u_flow_state_0.u_macro``, rd_out[54]
+     - ``u_lane_1.u_descriptor_0.u_macro``, addr_in[7]
+     - 55.0
+     - 13 cells: SRAM read 240 ps, a buffer (52 ps), 10 logic levels
+       (357 ps), a buffer and a hold buffer (148 ps) into the address pin,
+       50 ps of SRAM setup. Skew -38.1 ps, 18.9 ps given back.
+   * - ``u_lane_1.base_floor[3]``
+     - ``u_lane_1.plan_held[1][12]``, D
+     - 63.0
+     - 17 cells: 15 logic levels (631 ps, with an AO332 driving 17 fF in
+       126 ps), 2 hold buffers (66 ps). Capture behind a clock gate, skew
+       -24.5 ps, 18.9 ps given back.
+   * - ``u_lane_2.u_pace_time.product_low[8]``
+     - ``u_lane_2.u_pace_time.span[17]``, D
+     - 86.0
+     - 18 cells: a carry chain of 7 full adders with two inverters and an
+       AO32 (396 ps), then 8 levels (282 ps) with an AND3 at a fanout of 20.
+       No buffers. Skew -50.1 ps, 33.3 ps given back.
+   * - ``u_lane_0.base_floor[3]``
+     - ``u_lane_0.plan_held[1][12]``, D
+     - 87.9
+     - 17 cells: 16 logic levels (622 ps), one hold buffer (35 ps). Capture
+       behind a clock gate, skew -39.5 ps, 18.9 ps given back.
+
+The worst hold path at FF is the same in both modes, a scan link between two
+flops under one clock gate. The report's lines::
+
+    Startpoint: u_lane_1.u_recip.seed_value[8]$_DFFE_PP_
+    Endpoint: u_lane_1.u_recip.seed_value[7]$_DFFE_PP_
+                                            0.0120   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Startpoint
+     - Endpoint
+     - Slack (ps)
+     - Path
+   * - function
+     - ``u_lane_1.u_recip.seed_value[8]``
+     - ``u_lane_1.u_recip.seed_value[7]``, SI
+     - 12.0
+     - no cell between the two flops, clock to output 24.3 ps. Skew
+       +31.0 ps behind ``clockgate$_1101``, 30.6 ps of it given back, 8 ps
+       of uncertainty and 4.1 ps of hold time.
+   * - scan shift
+     - ``u_lane_1.u_recip.seed_value[8]``
+     - ``u_lane_1.u_recip.seed_value[7]``, SI
+     - 12.0
+     - the same path and figures
+
+Known weakness
+--------------
+
+The worst setup path carries 13 hold buffers after the reset gate (9 BUFx2
+and 4 BUFx4, from ``hold29875`` on), 435 ps at SS of its 850 ps of data
+delay. All 13 came from the scan-shift hold stage of the flow. The shift
+constraints time ``clk`` and ``reg_clk`` together, so the timer checks hold
+at this D pin against the request flop ``u_regport.request`` on ``reg_clk``,
+whose clock arrives 181 ps earlier at SS (154.2 against 334.9 ps) and 124 ps
+earlier at FF. With ``scan_en`` high every scan flop takes its scan input,
+so no D pin captures during shift. The kit's scan flop carries a hold check
+at D with no condition beside those under a low scan enable, so holding
+``scan_en`` at 1 in the constraints does not remove it. The buffers
+therefore guard no transfer in scan shift, and on this path they cost setup
+margin in function.
+
+This is not fixed in this release. The constraints and the flow are as
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - hold buffers added in scan shift
+     - 1,132 at 66 endpoints, with 210 cells resized. The worst endpoint
+       before the repair was ``u_regport.access_wdata[0]``, D, at -164.0 ps
+     - the stage's log
+   * - hold buffers in the final layout (instances ``hold`` and a number)
+     - 8,872 (6,691 BUFx2, 2,181 BUFx4): 2,265 from the clock tree stage,
+       2,624 from global routing, 1,132 from scan shift, 2,851 from the
+       repair after routing
+     - final DEF and the DEF of each stage
+   * - on the worst setup path
+     - 13, 435 ps at SS
+     - sign-off's setup report, SS
+   * - hold slack at that D pin in scan shift
+     - 232.8 ps at SS, 70.9 ps at FF
+     - sign-off's timing, shift mode

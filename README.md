@@ -52,7 +52,16 @@ byte in the DEF.
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 16 of 20 | closing sign-off, runs/mutants.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | closing sign-off, runs/signoff_release.rst |
 
-Open items stand in `signoff/pending`, each with its figure and cause.
+## Open items
+
+Open items of sign-off stand in `signoff/pending`, each with its figure and
+cause. One known weakness is not fixed in this release. The scan-shift hold
+stage of the flow also repairs hold at the D pins of scan flops, although no
+D pin captures while `scan_en` is high. It added 1,132 hold buffers at 66
+endpoints (8,872 hold buffers in the final layout). Thirteen of them, 435 ps
+at SS, lie on the worst setup path, from `u_reset_sync.stage2` to the D pin
+of `u_regport.u_request_sync.stage1` (30.3 ps). The run record of the closing
+sign-off gives the figures, in its section Known weakness.
 
 ## Building
 
