@@ -531,9 +531,10 @@ power is analyzed. The virus is the workload run of the testbench, with every
 lane rewriting back to back and all 20 macros accessed, and its activity
 gives the power for the check.
 
-The power figures below are estimates, because the macro models carry no
-power. Each SRAM is counted at 2.5 mW when active at 1.05 GHz, 50 mW for the
-20. With the logic and the clock tree the block is expected to draw 110 to
+The power figures below are estimates. The specification counts each SRAM
+at 2.5 mW when active at 1.05 GHz, 50 mW for the 20. The kit's SRAM Liberty
+views carry pin energies as well, and sign-off adds the two, so its power
+figure counts the SRAMs twice (integration notes, section on power). With the logic and the clock tree the block is expected to draw 110 to
 140 mW, 2.5 to 3.2 W/mm2 over the core, and the grid is designed for that
 density from the first floorplan. The measured power and drop are recorded in
 the run records.

@@ -70,7 +70,9 @@ The project's IR check then ran on the same dump
 The worst drop on both rails is at a bucket-table macro, whose estimated
 2.5 mW does not depend on the window. The check took 9 min 55 s. Sign-off read
 160.1 mW and 2.00% and 1.66% on its own run. The gap between the two power
-figures was not examined in this run.
+figures was not examined in this run. It was read later from the closing
+sign-off's power report: sign-off adds the SRAM Liberty views' own power
+(70.95 mW) to the 2.5 mW estimate per macro, so it counts the SRAMs twice.
 
 ``make check-bad-activity`` gave the SAIF script a case that names only
 eight ports (``tests/cases/activity_bad.durations``), and it failed as it
