@@ -1580,6 +1580,17 @@ module pacer_tb;
     segment held;
 
     set_window(4);
+
+    // rates above the top of the range take the gap of 400 Gb/s
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(push_rate(balanced_conn(lane, 19), 400000001 + $urandom_range(136870910), 0));
+    end
+    wait_queues(400);
+    step(16);
+    for (int lane = 0; lane < LANES; lane++) void'(enqueue_one(balanced_conn(lane, 19), 16383));
+    drain(2000);
+    for (int lane = 0; lane < LANES; lane++) void'(push_rate(balanced_conn(lane, 19), 0, 0));
+
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < PER_LANE; i++) begin
         conn = balanced_conn(lane, 20 + i);
