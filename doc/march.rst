@@ -141,9 +141,22 @@ How a fault shows
 A cell stuck at either value is read back wrong in every background, because
 each element after the first reads the value written by the element before,
 and both values are written to every cell. The bit of that macro in ``fail``
-is then set. Transition and coupling faults between cells are found by the
-address order of March C-, but were not simulated, because the macro models
-inject only stuck-at cells.
+is then set. Transition faults, and coupling from a write of one word to a
+cell of another, are found by the address order of March C-. A short between
+two bits of one word is found only by a background in which the two bits
+differ, and bits whose numbers differ in bit 0, 1 or 3 differ only in
+background 1, 2 or 3.
+
+A read right after a write of the same word occurs only where element 5
+starts at word 0 and, in the 256-word macros, where element 3 starts at word
+255. A cell that returns its old value in the cycle after a write is found
+only there. A read that returns the right value and then inverts its cell is
+not found, because every read of a word is followed by a write of it before
+its next read.
+
+The macro models inject one stuck-at cell in every macro of one kind, or one
+cell with any of the faults above in every kind at once. The top-level
+testbench runs each of them in its registers run.
 
 Verification
 ------------

@@ -309,15 +309,26 @@ can it use both flow-state macros of every lane.
        to read-only and unmapped addresses, field widths, ``WINDOW`` and
        ``TIME`` writes while enabled and while disabled, ``WINDOW`` values
        out of range, ``TIME`` loaded 40 cycles before its wrap. March test
-       starts while enabled and with a segment held. A stuck cell at a
-       random word and bit in every macro of one kind, for each of the three
-       kinds, with the march test on all four lanes.
+       starts while enabled and with a segment held. Three march tests on
+       all four lanes, the first after reset, each with one faulty cell in
+       every macro kind at once: a short to another bit of its word that
+       only background 1, 2 or 3 sets apart; a coupling from a lower word
+       (flow state) or a higher word (bucket table), and a transition fault
+       (descriptor store); a slow write at word 0 (flow state and descriptor
+       store), and a read that inverts its cell (bucket table). Then a stuck
+       cell at a random word and bit in every macro of one kind, for each of
+       the three kinds, with the march test on all four lanes.
      - Reset values, read-only and unmapped behaviour, ``WINDOW`` held at 4
        and 16, ``REFUSED`` set and nothing else changed, ``BUSY`` after a
-       start, and ``FAIL`` bits exactly those of the faulty kind (``0x1A``,
-       ``0xC2`` or ``0x22`` in every lane byte), within 13,000 cycles. The
-       macros that are not faulty pass in each test, so every macro of every
-       lane is also shown to pass clean. Traffic after the march tests.
+       start. ``FAIL`` bits exactly those of the macros whose fault March C-
+       finds: ``0xFA``, ``0xFA`` and ``0xDA`` in every lane byte for the
+       three faulty cells, since no read of March C- follows another read of
+       the same word without a write between, and ``0x1A``, ``0xC2`` or
+       ``0x22`` for the stuck cells, within 13,000 cycles. ``DONE`` of the
+       first three is not seen less than 10,242 cycles after the request
+       that starts them. The macros that are not faulty pass in each stuck
+       cell test, so every macro of every lane is also shown to pass clean.
+       Traffic after the march tests.
        Snapshots: zeros after reset, the first capture's cycle count against
        the cycles since the core reset, writes to the shadow registers
        ignored, two captures under traffic whose counts lie between reads of

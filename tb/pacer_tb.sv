@@ -3023,6 +3023,8 @@ module pacer_tb;
     drain(3000);
     reg_write(CTRL, 32'd0);
 
+    march_faults();
+
     // a stuck cell in each macro kind, in every lane; the other macros must pass
     for (kind = 1; kind <= 3; kind++) begin
       pacer_macro_fault_pkg::fault_kind = kind;
@@ -3074,6 +3076,95 @@ module pacer_tb;
     check_counters(0);
     snapshot_check(0);
     finish_run();
+  endtask
+
+  // Faults that a stuck-at cell does not stand for, one in every macro kind at
+  // once. The first case is the first march test after reset, so that it sees
+  // the sequence of backgrounds from its reset state.
+  task automatic march_faults();
+    int width[4];
+    int words[4];
+    int aggressor;
+
+    watchdog += 3 * 12000;
+    width = '{0, 64, 128, 64};
+    words = '{0, 256, 256, 128};
+
+    // a short to a bit whose number differs in bit 0, 1 or 3, which only
+    // background 1, 2 or 3 sets apart
+    for (int kind = 1; kind <= 3; kind++) begin
+      pacer_macro_fault_pkg::cell_fault[kind] = pacer_macro_fault_pkg::CELL_SHORT;
+      pacer_macro_fault_pkg::cell_addr[kind] = int'($urandom_range(words[kind] - 1));
+      pacer_macro_fault_pkg::cell_bit[kind] = int'($urandom_range(width[kind] - 1));
+      pacer_macro_fault_pkg::aggressor_bit[kind] = pacer_macro_fault_pkg::cell_bit[kind] ^ (kind == 3 ? 8 : kind);
+    end
+    march_case("short in a word, backgrounds 1, 2, 3", 3'b111);
+
+    // A write that raises a bit sets the same bit of another word, a higher
+    // word in the flow-state macros and a lower one in the bucket table. A
+    // march that only writes and reads each background in rising order misses
+    // the first. The descriptor macros get a transition fault.
+    for (int kind = 1; kind <= 3; kind++) begin
+      pacer_macro_fault_pkg::cell_fault[kind] = pacer_macro_fault_pkg::CELL_COUPLING;
+      pacer_macro_fault_pkg::cell_bit[kind] = int'($urandom_range(width[kind] - 1));
+      pacer_macro_fault_pkg::cell_value[kind] = 1'($urandom_range(1));
+      aggressor = int'($urandom_range(1, words[kind] - 2));
+      pacer_macro_fault_pkg::aggressor_addr[kind] = aggressor;
+      pacer_macro_fault_pkg::cell_addr[kind] = (kind == 1) ? int'($urandom_range(aggressor + 1, words[kind] - 1))
+                                                           : int'($urandom_range(aggressor - 1));
+    end
+    pacer_macro_fault_pkg::cell_fault[2] = pacer_macro_fault_pkg::CELL_TRANSITION;
+    march_case("coupling up, transition, coupling down", 3'b111);
+
+    // A read right after a write of the same word comes only where element 5
+    // starts at word 0, and in the 256-word macros also where element 3
+    // starts at word 255. A read that inverts its cell is not found, because
+    // every read of a word is followed by a write of it before the next read.
+    for (int kind = 1; kind <= 3; kind++) begin
+      pacer_macro_fault_pkg::cell_fault[kind] = pacer_macro_fault_pkg::CELL_SLOW_WRITE;
+      pacer_macro_fault_pkg::cell_addr[kind] = 0;
+      pacer_macro_fault_pkg::cell_bit[kind] = int'($urandom_range(width[kind] - 1));
+    end
+    pacer_macro_fault_pkg::cell_fault[3] = pacer_macro_fault_pkg::CELL_READ_FLIP;
+    pacer_macro_fault_pkg::cell_addr[3] = int'($urandom_range(words[3] - 1));
+    march_case("slow write at word 0, read flip", 3'b011);
+  endtask
+
+  // one march test of every lane, from its start to the FAIL bits of the
+  // macro kinds in found
+  task automatic march_case(string what, logic [3:1] found);
+    localparam longint MARCH_CYCLES = 10242;
+    logic [31:0] data;
+    logic [7:0] expected;
+    longint request;
+    int lanes_done;
+
+    expected = 8'h02 | (found[1] ? 8'h18 : 8'h00) | (found[2] ? 8'hC0 : 8'h00) | (found[3] ? 8'h20 : 8'h00);
+    reg_write(BIST_CTRL, 32'hF);
+    request = reg_req_cycle;
+    step(9500);
+    forever begin
+      reg_read(BIST_STATUS, data);
+      lanes_done = 0;
+      for (int lane = 0; lane < LANES; lane++) if (data[lane * 8 + 1] && !data[lane * 8]) lanes_done++;
+      if (lanes_done != 0 && reg_ack_cycle - request < MARCH_CYCLES) begin
+        fail($sformatf("%s: march test done %0d cycles after its start: BIST_STATUS %08h", what,
+                       reg_ack_cycle - request, data));
+        break;
+      end
+      if (lanes_done == LANES) break;
+      if (cycle - request > 13000) begin
+        fail($sformatf("%s: march test not done after %0d cycles: BIST_STATUS %08h", what, cycle - request, data));
+        break;
+      end
+      step(100);
+    end
+
+    for (int kind = 1; kind <= 3; kind++) pacer_macro_fault_pkg::cell_fault[kind] = pacer_macro_fault_pkg::CELL_GOOD;
+    $display("registers: %s: BIST_STATUS %08h after %0d cycles", what, data, cycle - request);
+    a_march_case: assert (data == {4{expected}})
+    else fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, data, {4{expected}}));
+    wait_status(32'h0000_0F0F, 2000);
   endtask
 
   // Under traffic a capture must lie between two reads of the live counters.
