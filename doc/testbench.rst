@@ -197,11 +197,12 @@ can it use both flow-state macros of every lane.
      - ``enq_ready`` never low after 400 cycles of warm-up, fewer than 128
        segments held at any time, late bounds.
    * - ``pacing``
-     - At W = 4, 160 first segments after reset at random rates and
-       lengths, half of them rescheduled by a second update, all due between
-       250,000 and 253,000 cycles, so that each T is exactly g x L. ``TIME``
-       is moved to 2,200 cycles (more than a turn of the calendar) before
-       the first. Then 400 Gb/s connections with 64-byte segments at W = 8, each enqueued
+     - At W = 4, 4 segments at rates above 400,000,000 kb/s, then 320 first
+       segments after reset at random rates and lengths, half of them
+       rescheduled by a second update, all due between 400,000 and 403,000
+       cycles, so that each T is exactly g x L. ``TIME`` is moved to 3,000
+       cycles (more than a turn of the calendar and the placements that
+       follow) before the first. Then 400 Gb/s connections with 64-byte segments at W = 8, each enqueued
        again as it leaves, for 2,048 cycles. Then at W = 4: 400 Gb/s
        connections with 4,096-byte segments for 4,200 cycles beside sixteen
        1 Mb/s segments, whose T lies near 537,600 cycles, beyond the
@@ -214,7 +215,7 @@ can it use both flow-state macros of every lane.
        lane 0 hold segments due about 201,600 cycles on, and duplicates of
        them arrive at two a cycle, so that the lane does a duplicate in every
        slot for 66,250 cycles (53 common periods of the two clocks).
-     - Each of the 160 exact schedules leaves in the window of its T and
+     - Each of the 320 exact schedules leaves in the window of its T and
        within the late bound. More than two segments a window for the fast connections. A segment
        interval not shorter than the gap less 2^-10 and two windows. At most
        4 and at least one placement of far segments for each revolution of

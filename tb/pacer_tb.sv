@@ -1564,13 +1564,13 @@ module pacer_tb;
   endtask
 
   // First segments after reset (send base 0) at random rates and lengths, half of them
-  // rescheduled by a second update, all due some 250,000 cycles ahead, so that each
+  // rescheduled by a second update, all due some 400,000 cycles ahead, so that each
   // schedule is B + g x L exactly. The time is then loaded to more than a turn of the
   // calendar before the first, so every lane has placed them from its farthest bucket
   // before they come due, and each must leave in its own window and on time.
   task automatic exact_schedules();
-    localparam int PER_LANE = 40;
-    localparam longint FIRST_DUE = 250000;
+    localparam int PER_LANE = 80;
+    localparam longint FIRST_DUE = 400000;
     localparam int SPREAD = 3000;
     int conns[$];
     int lengths[$];
@@ -1585,7 +1585,7 @@ module pacer_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       void'(push_rate(balanced_conn(lane, 19), 400000001 + $urandom_range(136870910), 0));
     end
-    wait_queues(400);
+    wait_queues(2000);
     step(16);
     for (int lane = 0; lane < LANES; lane++) void'(enqueue_one(balanced_conn(lane, 19), 16383));
     drain(2000);
@@ -1599,15 +1599,15 @@ module pacer_tb;
         void'(push_rate(conn, rate_for(FIRST_DUE + $urandom_range(SPREAD), lengths[$]), 0));
       end
     end
-    wait_queues(400);
+    wait_queues(2000);
     step(16);
     foreach (conns[i]) void'(enqueue_one(conns[i], lengths[i]));
-    wait_queues(400);
+    wait_queues(2000);
     step(16);
     foreach (conns[i]) begin
       if (i % 2 == 1) void'(push_rate(conns[i], rate_for(FIRST_DUE + $urandom_range(SPREAD), lengths[i]), 0));
     end
-    wait_queues(400);
+    wait_queues(2000);
     step(200);
 
     due_lo = -1;
@@ -1620,15 +1620,15 @@ module pacer_tb;
       end
     end
     reg_write(CTRL, 32'd0);
-    time_load(due_lo / UNIT - 2200);
+    time_load(due_lo / UNIT - 3000);
     reg_write(CTRL, 32'd1);
     start = cycle;
-    while (model.outstanding() > 0 && cycle - start < 2200 + SPREAD + 400) step(16);
+    while (model.outstanding() > 0 && cycle - start < 3000 + SPREAD + 400) step(16);
     $display("pacing: %0d exact schedules, the last left %0d cycles after the time was loaded",
              conns.size(), cycle - start);
     drain(2000);
     foreach (conns[i]) void'(push_rate(conns[i], 0, 0));
-    wait_queues(400);
+    wait_queues(2000);
     set_window(8);
   endtask
 
