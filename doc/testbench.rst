@@ -271,12 +271,22 @@ can it use both flow-state macros of every lane.
        cycles after a fresh send base. 480 unpaced segments with
        ``rel_ready`` low, then ``rel_ready`` high. Then two segments per
        lane, 64 windows apart, each enqueued as its connection's previous
-       segment leaves with T about 310 windows later. Last, at W = 5, time
+       segment leaves with T about 310 windows later. Then, at W = 5, time
        is loaded to bucket 118, and with ``rel_ready`` low each lane takes
        12 unpaced segments offered in bucket 124, one in bucket 126 and one
        in bucket 26 of the next revolution. ``rel_ready`` rises in bucket
        27, so the search from bucket 126 wraps and only its part from
-       bucket 0 can find bucket 26.
+       bucket 0 can find bucket 26. Two more rounds at W = 4 hold P near
+       bucket 120 with ``rel_ready`` low while each lane takes one unpaced
+       segment in a bucket of the next revolution (13, 42, 71 and 96 by
+       lane, then 66, 40, 23 and 104), so that only the part of the search
+       from bucket 0 holds a due segment. The second round stalls until C
+       is about 132 windows past P, and each lane takes 24 more unpaced
+       segments over the last six windows, which are placed in the reach
+       bucket or just before it. Last, at W = 13 with C early in bucket
+       120, every lane is filled with 511 segments about ten windows ahead
+       and one in bucket 121 to 124 by lane, and that one gets an unpaced
+       update.
      - No segment lost or early after the stall, late bounds counted from
        the stall's end. None of the consecutive or burst enqueues waits a
        revolution (late bound). At least 285 descriptors in the first 150
@@ -285,7 +295,29 @@ can it use both flow-state macros of every lane.
        later and to its own bucket on the next, so ``REINSERT`` grows by
        exactly 4 in every lane, and each leaves within its late bound.
        Every lane's segment in bucket 26 has left by the late bound counted
-       from the last rise.
+       from the last rise, and so has the lane's segment of each later
+       round. No segment of the second round's last windows leaves before
+       the round's segment of its lane. ``FREE_SLOTS`` is 0 in every lane
+       when full, and the updated segment leaves within 64 + 4,400 + 96
+       cycles of its update, although its bucket comes due only some 7,000
+       cycles later.
+   * - ``boundaries``
+     - W = 4. Eight segments a lane placed 254 to 257 windows ahead, each
+       in a chain of its own. Then a phase at the first rise of each time
+       bit from 14 to 19 after the run's time, and of every higher bit up
+       to the wrap, with ``TIME`` loaded shortly before the rise x. In
+       each phase every lane holds eight segments from 56 cycles before x
+       to 56 after, each enqueued as its connection's previous one leaves.
+       Rate updates keep two of them, move one two windows later but still
+       before x, and one earlier. Six unpaced segments a lane are enqueued
+       in the cycles around x. Then for each time bit from 11 to 33 one
+       segment a lane is scheduled about 40 cycles before the bit's rise
+       and moved in place by a rate update to 24 cycles after it, so that
+       the lane compares its new T with the next window across the rise.
+     - Every phase's segments leave within their late bounds and none
+       early. ``STALE`` and ``REINSERT`` each grow by exactly one a phase
+       in every lane. Each segment moved across a rise leaves no earlier
+       than the window of its new time.
    * - ``resets``
      - The first reset at the minimum lengths from the power-up state.
        ``rst_n`` alone for 8 cycles in mid-traffic, with an enqueue, a rate
@@ -365,9 +397,16 @@ Release stall over half the wrap
        ones, then ``rel_ready`` low, the block disabled and ``TIME`` moved
        forward five times by 2^26 cycles (10 x 2^30 units in all), with a
        scrub pass after each move. Then the block is enabled and
-       ``rel_ready`` rises.
+       ``rel_ready`` rises. After the drain, 16 unpaced segments a lane, at
+       connections spread over the lane, are held with ``rel_ready`` low
+       while ``TIME`` is moved, with a scrub pass after each move, until
+       their T lies 2^24 units behind now - S. ``TIME`` is then moved by
+       2^31 units and by 2^30 - 2^23 units, the second standing for the
+       longest time between two scrubs of a connection, and ``rel_ready``
+       rises at once.
      - Every segment leaves within the late bound counted from the end of the
-       stall (review row 23).
+       stall (review row 23). In the second stall this holds only if the
+       scrub after the last small move raised every T to now - S.
 
 ``stall_wrap`` failed on the RTL of the freeze. Once ``rel_ready`` rose, 40
 of the 64 segments had not left after 2,000 cycles. Probed inside the

@@ -2215,6 +2215,8 @@ module pacer_tb;
     model.late_mode = 1;
     far_moves();
     wrapped_search();
+    lower_search();
+    sweep_near();
     check_counters(0);
     finish_run();
   endtask
@@ -2336,6 +2338,210 @@ module pacer_tb;
     model.late_extra = 0;
   endtask
 
+  // Two rounds at W = 4 in which a stalled release port holds P near bucket
+  // 120 while C passes bucket 127, and each lane then holds one due segment
+  // in the part of the due search that starts from bucket 0, a lane in each
+  // quarter of the map and at odd and even buckets. A search of that part
+  // that misses the bucket or names its neighbour moves P past the segment,
+  // which then waits a revolution. The second round stalls until C is about
+  // 132 windows past P. Segments taken in its last windows are placed in the
+  // reach bucket or just before it, so each must leave after the target of
+  // its lane.
+  task automatic lower_search();
+    localparam int FILLERS = 12;
+    localparam int LATE_COMERS = 24;
+    localparam longint WINDOW_CYCLES = 16;
+    int buckets[2][LANES] = '{'{42, 71, 96, 13}, '{66, 40, 23, 104}};
+    longint targets[LANES];
+    longint late_comers[LANES][$];
+    longint revolution;
+    longint rise;
+    longint bound;
+    int order[$];
+    int last;
+    int held;
+    bit reported[LANES];
+    logic [63:0] desc;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] data;
+
+    watchdog += 12000;
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    reg_write(WINDOW, 32'd4);
+    reg_read(WINDOW, data);
+    model.window = int'(data[4:0]);
+    model.late_mode = 1;
+
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        reg_write(CTRL, 32'd0);
+        wait_status(32'h0000_0F00, 2000);
+      end
+      revolution = (model.now_estimate(cycle) / (128 * WINDOW_CYCLES) + 2) * 128 * WINDOW_CYCLES;
+      time_load(revolution - 24 * WINDOW_CYCLES);
+      reg_write(CTRL, 32'd1);
+
+      // Unpaced fillers from bucket 120 fill the output with rel_ready low.
+      // An enqueue is inserted about 30 cycles after the bench offers it.
+      wait_time(revolution - 8 * WINDOW_CYCLES - 24);
+      release_mode = 1;
+      for (int i = 0; i < FILLERS; i++) begin
+        void'(push_enq(make_desc(balanced_conn(0, 100 + i), 64), 1'b1, make_desc(balanced_conn(1, 100 + i), 64),
+                       1'b1, 0));
+        void'(push_enq(make_desc(balanced_conn(2, 100 + i), 64), 1'b1, make_desc(balanced_conn(3, 100 + i), 64),
+                       1'b1, 0));
+      end
+      wait_queues(200);
+
+      // targets in bucket order
+      order.delete();
+      for (int lane = 0; lane < LANES; lane++) order.push_back(lane);
+      order.sort(lane) with (buckets[round][lane]);
+      last = 0;
+      foreach (order[k]) begin
+        wait_time(revolution + buckets[round][order[k]] * WINDOW_CYCLES - 24);
+        desc = enqueue_one(balanced_conn(order[k], 120 + round), 64);
+        targets[order[k]] = longint'(desc[38:0]);
+        if (buckets[round][order[k]] > last) last = buckets[round][order[k]];
+      end
+      wait_queues(200);
+
+      // late comers, one a lane every four cycles from window P + 126 on
+      for (int lane = 0; lane < LANES; lane++) late_comers[lane].delete();
+      if (round == 1) begin
+        wait_time(revolution + 118 * WINDOW_CYCLES - 24);
+        for (int j = 0; j < LATE_COMERS; j++) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            first = make_desc(balanced_conn(2 * pair, 76 + j), 64);
+            second = make_desc(balanced_conn(2 * pair + 1, 76 + j), 64);
+            void'(push_enq(first, 1'b1, second, 1'b1, cycle + 4 * j + 2 * pair));
+            late_comers[2 * pair].push_back(longint'(first[38:0]));
+            late_comers[2 * pair + 1].push_back(longint'(second[38:0]));
+          end
+        end
+        wait_queues(200);
+        last = 124;
+      end
+
+      wait_time(revolution + (last + 1) * WINDOW_CYCLES + 4);
+      held = model.outstanding();
+      $display("calendar: round %0d of the lower search, %0d segments held, rel_ready rises at time %0d..%0d",
+               round, held, model.dut_lo(cycle), model.dut_hi(cycle));
+      release_mode = 0;
+      rise = cycle;
+      model.late_floor = cycle;
+      model.late_extra = held / 2 + 64;
+      bound = held / 2 + 64 + LATE_ALLOWANCE;
+      for (int lane = 0; lane < LANES; lane++) reported[lane] = 0;
+      while (cycle - rise < bound) begin
+        step(1);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (reported[lane] || !model.live.exists(targets[lane])) continue;
+          foreach (late_comers[lane][j]) begin
+            if (!model.live.exists(late_comers[lane][j])) begin
+              fail($sformatf("cycle %0d: lane %0d segment taken at the reach left before the segment due in bucket %0d",
+                             cycle, lane, buckets[round][lane]));
+              reported[lane] = 1;
+              break;
+            end
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        a_lower_search: assert (!model.live.exists(targets[lane]))
+        else fail($sformatf("cycle %0d: lane %0d segment due in bucket %0d still held %0d cycles after rel_ready rose",
+                            cycle, lane, buckets[round][lane], bound));
+      end
+      drain(4000);
+      model.late_floor = 0;
+      model.late_extra = 0;
+    end
+  endtask
+
+  // At W = 13, with C early in the window of bucket 120, every lane holds
+  // 511 segments about ten windows ahead and one in bucket C + 1 to C + 4 by
+  // lane. An unpaced update of that one finds no free slot, so the sweep that
+  // follows must release it within 2,200 operations, long before its bucket
+  // comes due.
+  task automatic sweep_near();
+    localparam int WINDOW_BITS = 13;
+    localparam longint WINDOW_CYCLES = 64'd1 << WINDOW_BITS;
+    longint window_start;
+    longint cycles;
+    longint start;
+    int near[LANES];
+    int tag;
+    int conn;
+    segment held;
+    logic [31:0] data;
+
+    watchdog += 12000;
+    model.late_mode = 0;
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    reg_write(WINDOW, 32'(WINDOW_BITS));
+    reg_read(WINDOW, data);
+    model.window = int'(data[4:0]);
+    window_start = (model.now_estimate(cycle) / (128 * WINDOW_CYCLES) + 1) * 128 * WINDOW_CYCLES + 120 * WINDOW_CYCLES;
+    time_load(window_start - 2600);
+    reg_write(CTRL, 32'd1);
+
+    // rates from each send base to the segment's place
+    for (int lane = 0; lane < LANES; lane++) near[lane] = lane_conn(lane, 511);
+    for (int index = 0; index < LANE_SLOTS; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = lane_conn(lane, index);
+        if (conn == near[lane]) cycles = window_start + (lane + 1) * WINDOW_CYCLES + WINDOW_CYCLES / 2;
+        else cycles = window_start + 10 * WINDOW_CYCLES;
+        cycles -= model.base_hi[conn] / UNIT;
+        void'(push_rate(conn, rate_for(cycles, 1000), 0));
+      end
+    end
+    wait_queues(3000);
+
+    // the near segment first, then the rest, inside the window of bucket 120
+    wait_time(window_start + 4);
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      void'(push_enq(make_desc(near[lane], 1000), 1'b1, make_desc(near[lane + 1], 1000), 1'b1, 0));
+    end
+    for (int index = 0; index < LANE_SLOTS - 1; index++) begin
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        void'(push_enq(make_desc(lane_conn(lane, index), 1000), 1'b1, make_desc(lane_conn(lane + 1, index), 1000),
+                       1'b1, 0));
+      end
+    end
+    wait_queues(3000);
+    step(32);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      a_near_full: assert (data == 0)
+      else fail($sformatf("lane %0d: FREE_SLOTS %0d with 512 segments held", lane, data));
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      tag = push_rate(near[lane], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", near[lane]));
+      held = model.held[near[lane]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    $display("calendar: late rewrites in full lanes at time %0d, bucket 121 due at %0d", model.dut_hi(cycle),
+             window_start + WINDOW_CYCLES);
+    start = cycle;
+    foreach (near[lane]) begin
+      while (model.held[near[lane]] != null && cycle - start < PROCESS_LAG + 2 * LATE_OPERATIONS) step(16);
+    end
+
+    // time moves past the rest with rel_ready low, since the bench takes the
+    // new time only at the acknowledge of the load
+    release_mode = 1;
+    reg_write(CTRL, 32'd0);
+    time_load(window_start + 16 * WINDOW_CYCLES);
+    reg_write(CTRL, 32'd1);
+    drain(4000);
+  endtask
+
   task automatic run_stall_wrap();
     int stalled;
 
@@ -2371,8 +2577,70 @@ module pacer_tb;
     model.late_floor = cycle;
     model.late_extra = stalled / 2 + 64;
     drain(2000);
+    scrub_budget();
     check_counters(0);
     finish_run();
+  endtask
+
+  // Held segments are moved by loads until their T lies 2^24 units behind
+  // now - S, so the next scrub of each connection raises it to now - S.
+  // Time then moves by a load of 2^31 units and one of 2^30 units less 2^23,
+  // which stands in for the 2^25 cycles that may pass between two scrubs of
+  // a connection, and rel_ready rises at once. Every segment must still be
+  // due then. One whose T was not raised lies more than half the wrap behind
+  // and would look later than now.
+  task automatic scrub_budget();
+    localparam longint BLOCK_CYCLES = 64'd1 << 21;
+    longint target;
+    longint latest;
+    longint lo;
+    longint hi;
+    int conns[$];
+    int stalled;
+
+    watchdog += 12000;
+
+    // unpaced segments early in a block of 2^26 units, at indices spread over the lane
+    reg_write(CTRL, 32'd0);
+    time_load((model.now_estimate(cycle) / BLOCK_CYCLES + 1) * BLOCK_CYCLES + 16);
+    reg_write(CTRL, 32'd1);
+    release_mode = 1;
+    for (int k = 0; k < 16; k++) begin
+      for (int lane = 0; lane < LANES; lane++) conns.push_back(lane_conn(lane, 32 * k + 5));
+    end
+    for (int i = 0; i < conns.size(); i += 2) begin
+      void'(push_enq(make_desc(conns[i], 64), 1'b1, make_desc(conns[i + 1], 64), 1'b1, 0));
+    end
+    wait_queues(500);
+    step(32);
+    latest = 0;
+    foreach (conns[i]) begin
+      if (model.held[conns[i]] != null) begin
+        model.segment_range(model.held[conns[i]], lo, hi);
+        if (hi > latest) latest = hi;
+      end
+    end
+
+    // loads of at most 2^31 units, each followed by a scrub pass
+    reg_write(CTRL, 32'd0);
+    target = latest / UNIT + SPAN / UNIT + (64'd1 << 19);
+    while (model.now_estimate(cycle) < target) begin
+      if (target - model.now_estimate(cycle) > SCRUB_JUMP) time_load(model.now_estimate(cycle) + SCRUB_JUMP);
+      else time_load(target);
+      scrub_pass(12000);
+    end
+
+    time_load(model.now_estimate(cycle) + SCRUB_JUMP);
+    time_load(model.now_estimate(cycle) + SCRUB_JUMP / 2 - (64'd1 << 18));
+    stalled = model.outstanding();
+    $display("stall_wrap: %0d segments held 2^33 - 2^23 units past their last scrub", stalled);
+    release_mode = 0;
+    model.late_floor = cycle;
+    model.late_extra = stalled / 2 + 64;
+    reg_write(CTRL, 32'd1);
+    drain(2000);
+    model.late_floor = 0;
+    model.late_extra = 0;
   endtask
 
   // Each configuration puts a lane w ahead with a second segment that is
@@ -2683,9 +2951,75 @@ module pacer_tb;
       else fail($sformatf("lane %0d: REINSERT grew by %0d in %0d phases with one slot moved later in place each",
                           lane, delta(reinsert_end[lane], reinsert_start[lane]), phases));
     end
+    crossing_phases();
     drain(2000);
     check_counters(0);
     finish_run();
+  endtask
+
+  // For each time bit from 11 to 33, one segment a lane is scheduled about
+  // 40 cycles before time x, where the bit rises, and a rate update then
+  // moves it in place to 24 cycles after x. The lane pops it when its old
+  // window comes due and compares the new T with the next window across the
+  // rising bit. It must place it again and release it no earlier than the
+  // window of x + 24.
+  task automatic crossing_phases();
+    localparam int FIRST_BIT = 11;
+    localparam int LAST_BIT = 33;
+    longint half;
+    longint x;
+    longint last_x;
+    longint now_dut;
+    longint start;
+    int conn;
+
+    watchdog += 20000;
+    last_x = model.now_estimate(cycle);
+    for (int bit_number = FIRST_BIT; bit_number <= LAST_BIT; bit_number++) begin
+      half = 64'd1 << (bit_number - 5);
+      now_dut = model.now_estimate(cycle) + 500;
+      x = (now_dut / (2 * half)) * (2 * half) + half;
+      if (x < now_dut) x += 2 * half;
+
+      for (int lane = 0; lane < LANES; lane++) void'(push_rate(balanced_conn(lane, 30), rate_for(182, 1000), 0));
+      wait_queues(200);
+
+      // the same moves as the phases above, and none for a rise close ahead
+      if (x - 450 - model.now_estimate(cycle) > 200) begin
+        reg_write(CTRL, 32'd0);
+        while (x - 450 - model.now_estimate(cycle) > (64'd1 << 27)) begin
+          time_load(model.now_estimate(cycle) + (64'd1 << 27));
+        end
+        if (x - last_x > (64'd1 << 27)) begin
+          time_load(x - 2000);
+          scrub_pass(4000);
+        end
+        time_load(x - 450);
+        reg_write(CTRL, 32'd1);
+      end
+      last_x = x;
+
+      wait_time(x - 250);
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = balanced_conn(lane, 30);
+        loop_left[conn] = 1;
+        loop_length[conn] = 1000;
+        void'(enqueue_one(conn, 64));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = balanced_conn(lane, 30);
+        while (loop_left[conn] != 0 || pending_enq[conn]) step(1);
+      end
+      step(8);
+      for (int lane = 0; lane < LANES; lane++) void'(push_rate(balanced_conn(lane, 30), rate_for(246, 1000), 0));
+      wait_queues(200);
+
+      start = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = balanced_conn(lane, 30);
+        while (model.held[conn] != null && cycle - start < 1000) step(4);
+      end
+    end
   endtask
 
   task automatic run_resets();
