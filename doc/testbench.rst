@@ -254,14 +254,36 @@ can it use both flow-state macros of every lane.
        reach, each copied once so that the reach bucket 55 also holds 16
        stale slots, and 480 segments about 12 windows on. Two unpaced updates
        a lane then make two sweeps, all inside that window. Time is then
-       moved past the far segments in steps of 100 windows.
+       moved past the far segments in steps of 100 windows. Three sweep
+       cases follow, each after a core reset. At W = 11 every lane holds
+       unpaced segments due in window 1,994 with ``rel_ready`` low, and the
+       reach bucket of window 1,995 holds 1 Mb/s segments, their copies and
+       stale slots, with one single due copy in window 1,995. An unpaced
+       update a lane is late, and time is loaded to window 2,121, so the
+       sweep's first search runs with the release pointer 126 windows behind
+       C and covers C + 1 alone. The window puts the reach and the sweep
+       position across a multiple of 2^27 units and ends the sweep at an
+       even reach. Then a march test of lane 2, started at a fixed phase of
+       the two clocks after a reset, after which lane 2 is filled with 512
+       paced segments and makes its first sweep before window 128, and a
+       core reset in the middle of that sweep. Last, at W = 8 with C near
+       window 257, every lane sweeps segments in windows 268 to 376, three
+       of them in bucket 12 with buckets 13 to 15 empty, behind a blocked
+       unpaced chain.
      - ``FREE_SLOTS`` is 0 in every lane with all queued. Each rise is taken
        within 200 cycles. A late rewrite leaves within 64 + 4,400 + 96 cycles
        of its update (2,200 lane operations after its new time). In the two
        sweeps ``REINSERT`` grows by exactly 988 and ``STALE`` by 16 in each
        lane (the first sweep pops all 512 entries, the second the 494 left),
        and the unpaced segments leave in the first. ``LATE`` above 0, every
-       segment leaves, counters.
+       segment leaves, counters. In the sweep from the lagging pointer
+       ``REINSERT`` grows by exactly twice the live entries of the reach
+       bucket, which are placed in the new reach and once more there,
+       ``STALE`` by 49 and ``LATE`` by 1. In the last case ``REINSERT``
+       grows by 8 and ``STALE`` by 12. The late segments of all three leave
+       within the late bound, counted from the rise of ``rel_ready`` where
+       it was low, and every segment of the last case leaves after an
+       unpaced update.
    * - ``calendar``
      - W = 4. 96 segments due over 2,900 cycles, then ``rel_ready`` low for
        2,600 cycles (more than 128 windows of 16 cycles), with 64 unpaced

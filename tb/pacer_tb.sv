@@ -2113,7 +2113,398 @@ module pacer_tb;
     model.late_floor = 0;
     model.late_extra = 0;
     check_counters(1);
+    sweep_lag();
+    sweep_after_march();
+    sweep_layout();
     finish_run();
+  endtask
+
+  // connections whose lane differs between the two mappings, 384 in every lane under either
+  function automatic void unbalanced_conns(ref int conns[$]);
+    conns.delete();
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if ((conn & 3) != ((conn >> 9) & 3)) conns.push_back(conn);
+    end
+  endfunction
+
+  task automatic load_time_disabled(longint full);
+    reg_write(CTRL, 32'd0);
+    time_load(full);
+    reg_write(CTRL, 32'd1);
+  endtask
+
+  // With rel_ready low, unpaced 64-byte segments of bulk are all due at once. The few that
+  // reach the merge before it stops free their slots, and as many spare connections of the
+  // lane then take them, so that no slot is free.
+  task automatic fill_blocked(int bulk[$], int spare[LANES][$]);
+    logic [31:0] data;
+    int free[LANES];
+    for (int i = 0; i + 1 < bulk.size(); i += 2) begin
+      void'(push_enq(make_desc(bulk[i], 64), 1'b1, make_desc(bulk[i + 1], 64), 1'b1, 0));
+    end
+    if (bulk.size() % 2 == 1) void'(enqueue_one(bulk[bulk.size() - 1], 64));
+    wait_queues(3000);
+    step(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      free[lane] = int'(data);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (free[lane] > spare[lane].size()) begin
+        fail($sformatf("lane %0d: %0d slots free with rel_ready low, more than its %0d spare connections",
+                       lane, free[lane], spare[lane].size()));
+        free[lane] = spare[lane].size();
+      end
+      for (int k = 0; k < free[lane]; k++) void'(enqueue_one(spare[lane][k], 64));
+    end
+    wait_queues(500);
+    step(32);
+  endtask
+
+  // Polls REINSERT of every lane until it stops growing, then reads STALE and LATE.
+  task automatic read_sweep_counts(longint limit, output longint reinserted[LANES],
+                                   output longint dropped[LANES], output longint late[LANES]);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reinserted[lane] = -1;
+      forever begin
+        reg_read(counter_addr(lane, REINSERT), data);
+        if (longint'(data) == reinserted[lane] || cycle - start > limit) break;
+        reinserted[lane] = longint'(data);
+      end
+      reg_read(counter_addr(lane, STALE), data);
+      dropped[lane] = longint'(data);
+      reg_read(counter_addr(lane, LATE), data);
+      late[lane] = longint'(data);
+    end
+  endtask
+
+  task automatic wait_left(int conns[$], int limit, string what);
+    longint start;
+    start = cycle;
+    foreach (conns[i]) begin
+      while (model.held[conns[i]] != null) begin
+        if (cycle - start > limit) begin
+          fail($sformatf("cycle %0d: %s of connection %0d still held after %0d cycles", cycle, what,
+                         conns[i], limit));
+          return;
+        end
+        step(16);
+      end
+    end
+  endtask
+
+  // The sweep's first search runs with the release pointer 126 windows behind C, so that it
+  // covers only C + 1, which is also the reach P + 127. With rel_ready low, unpaced segments
+  // are held due in bucket p - 1. With C in window p, rel_ready rises for 40 cycles, so that
+  // each lane takes the table's chain of them and P follows C to p. The reach bucket p + 127
+  // then takes 1 Mb/s segments, oldest first: three that are copied eight times, six of which
+  // the first is later made late, three more copied eight times, and one that an unpaced
+  // update copies alone into bucket p. Spare ones then take every free slot, and time is
+  // loaded to p + 126 before rel_ready rises again. The single copy in bucket p is the last
+  // due chain, so the first search still has pointer p. The reach bucket ends in the late
+  // segment and three stale slots, so the last placement into the new reach C + 127 (bucket
+  // 72) falls in the cycle in which the sweep takes that bucket. Every live entry is placed
+  // twice and the 49 stale slots are dropped. With W = 11 and p = 1995 the reach and the
+  // sweep position first straddle a multiple of 2^27 units, and the last reach, 2,248
+  // windows, is even, so the sweep ends where the reach and the window after it differ in
+  // bit 16 alone.
+  task automatic sweep_lag();
+    int early[LANES][$];
+    int later[LANES][$];
+    int far[LANES][$];
+    int spare[LANES][$];
+    int alone[$];
+    int lates[$];
+    int bulk[$];
+    int topup[LANES];
+    longint reinserted[LANES];
+    longint dropped[LANES];
+    longint late[LANES];
+    logic [31:0] data;
+    longint pointer;
+    longint rate;
+    int tag;
+    segment held;
+
+    watchdog = cycle + 20000;
+    core_reset(8);
+    wait_ready(2000);
+    time_calibrate();
+    set_window(11);
+
+    unbalanced_conns(bulk);
+    for (int index = 68; index < 128; index++) begin
+      for (int lane = 0; lane < LANES; lane++) bulk.push_back(balanced_conn(lane, index));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 3; index++) early[lane].push_back(balanced_conn(lane, index));
+      for (int index = 3; index < 9; index++) far[lane].push_back(balanced_conn(lane, index));
+      for (int index = 9; index < 12; index++) later[lane].push_back(balanced_conn(lane, index));
+      for (int index = 13; index < 68; index++) spare[lane].push_back(balanced_conn(lane, index));
+      alone.push_back(balanced_conn(lane, 12));
+      lates.push_back(far[lane][0]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (early[lane][i]) void'(push_rate(early[lane][i], 1000, 0));
+      foreach (far[lane][i]) void'(push_rate(far[lane][i], 1000, 0));
+      foreach (later[lane][i]) void'(push_rate(later[lane][i], 1000, 0));
+      foreach (spare[lane][i]) void'(push_rate(spare[lane][i], 1000, 0));
+      void'(push_rate(alone[lane], 1000, 0));
+    end
+    wait_queues(2000);
+
+    // due chain in bucket p - 1
+    pointer = 1995;
+    load_time_disabled((pointer - 1) << 11);
+    release_mode = 1;
+    for (int i = 0; i + 1 < bulk.size(); i += 2) begin
+      void'(push_enq(make_desc(bulk[i], 64), 1'b1, make_desc(bulk[i + 1], 64), 1'b1, 0));
+    end
+    wait_queues(3000);
+    if (model.dut_hi(cycle) + 64 >= (pointer << 11)) begin
+      fail($sformatf("cycle %0d: the unpaced segments ran past window %0d", cycle, pointer - 1));
+    end
+    while (model.dut_lo(cycle) < (pointer << 11)) step(8);
+    release_mode = 0;
+    step(40);
+    release_mode = 1;
+    step(16);
+
+    // reach bucket p + 127, oldest first
+    for (int lane = 0; lane < LANES; lane++) foreach (early[lane][i]) void'(enqueue_one(early[lane][i], 1000));
+    for (int lane = 0; lane < LANES; lane++) foreach (far[lane][i]) void'(enqueue_one(far[lane][i], 1000));
+    for (int lane = 0; lane < LANES; lane++) foreach (later[lane][i]) void'(enqueue_one(later[lane][i], 1000));
+    for (int lane = 0; lane < LANES; lane++) void'(enqueue_one(alone[lane], 1000));
+    wait_queues(200);
+    step(32);
+
+    // each round waits for the one before, since a rewrite takes the youngest pending gap
+    for (int round = 1; round <= 8; round++) begin
+      rate = 1000 + 90 * round;
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (early[lane][i]) void'(push_rate(early[lane][i], rate, 0));
+        foreach (later[lane][i]) void'(push_rate(later[lane][i], rate, 0));
+      end
+      wait_queues(200);
+      step(40);
+    end
+    foreach (alone[i]) void'(push_rate(alone[i], 0, 0));
+    wait_queues(200);
+    step(24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      topup[lane] = int'(data);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (topup[lane] > spare[lane].size()) begin
+        fail($sformatf("lane %0d: %0d slots free, more than its %0d spare connections", lane, topup[lane],
+                       spare[lane].size()));
+        topup[lane] = spare[lane].size();
+      end
+      for (int k = 0; k < topup[lane]; k++) void'(enqueue_one(spare[lane][k], 1000));
+    end
+    wait_queues(500);
+    step(32);
+    foreach (lates[i]) begin
+      tag = push_rate(lates[i], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", lates[i]));
+    end
+    step(16);
+    if (model.dut_hi(cycle) >= ((pointer + 1) << 11)) begin
+      fail($sformatf("cycle %0d: the reach bucket was filled after window %0d", cycle, pointer));
+    end
+
+    // late bounds count from the rise of rel_ready
+    load_time_disabled((pointer + 126) << 11);
+    release_mode = 0;
+    foreach (lates[i]) begin
+      held = model.held[lates[i]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    wait_left(lates, 5000, "late segment");
+    if (model.dut_hi(cycle) + 256 >= ((pointer + 127) << 11)) begin
+      fail($sformatf("cycle %0d: the late segments left too close to the end of window %0d", cycle,
+                     pointer + 126));
+    end
+    read_sweep_counts(3000, reinserted, dropped, late);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("capacity: lane %0d swept from a pointer 126 windows behind: placed %0d again, dropped %0d stale slots, %0d late",
+               lane, reinserted[lane], dropped[lane], late[lane]);
+      a_lag_reinsert: assert (reinserted[lane] == 2 * (11 + topup[lane]))
+      else fail($sformatf("lane %0d: REINSERT %0d after the sweep from a lagging pointer, expected %0d", lane,
+                          reinserted[lane], 2 * (11 + topup[lane])));
+      a_lag_stale: assert (dropped[lane] == 49)
+      else fail($sformatf("lane %0d: STALE %0d after the sweep from a lagging pointer, expected 49", lane,
+                          dropped[lane]));
+      a_lag_late: assert (late[lane] == 1)
+      else fail($sformatf("lane %0d: LATE %0d, expected 1", lane, late[lane]));
+    end
+  endtask
+
+  // A march test of lane 2 ends with a flow-state clear. Before time reaches window 128,
+  // lane 2 is filled with paced segments under either mapping, and the late one of its
+  // first sweep is due alone in window 80, ahead of the others in windows 85 to 124 and
+  // the reach bucket. The core is reset once it has left, with the sweep still going.
+  task automatic sweep_after_march();
+    int conns[$];
+    int lates[$];
+    logic [31:0] data;
+    longint start;
+    segment held;
+    int tag;
+
+    // The march must end its flow-state clear in a cycle between issue cycles. That depends
+    // on the phase of the register clock against the reset, so the reset is aligned to the
+    // common period of the two clocks and the start is written a fixed time after it.
+    watchdog = cycle + 21500;
+    @(posedge reg_clk);
+    while ($realtime - common_period() * $floor($realtime / common_period()) >= 5.0) @(posedge reg_clk);
+    @(tick);
+    core_reset(8);
+    wait_ready(2000);
+    time_calibrate();
+    reg_write(CTRL, 32'd0);
+    step(4);
+    reg_write(BIST_CTRL, 32'h4);
+    start = cycle;
+    forever begin
+      step(500);
+      reg_read(BIST_STATUS, data);
+      if (data[17] && !data[16]) break;
+      if (cycle - start > 13000) begin
+        fail($sformatf("march test of lane 2 not done after %0d cycles: BIST_STATUS %08h", cycle - start, data));
+        break;
+      end
+    end
+    wait_status(32'h0000_0F0F, 2000);
+    model.flow_state_clear();
+    reg_write(CTRL, 32'd1);
+
+    for (int index = 0; index < 128; index++) conns.push_back(balanced_conn(2, index));
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (((conn & 3) == 2) != (((conn >> 9) & 3) == 2)) conns.push_back(conn);
+    end
+    lates.push_back(conns[0]);
+    foreach (conns[i]) begin
+      if (i == 0) void'(push_rate(conns[i], rate_for(80 * 256 + 128, 1000), 0));
+      else if (i < 5) void'(push_rate(conns[i], 1000, 0));
+      else void'(push_rate(conns[i], rate_for((85 + i % 40) * 256 + 128, 1000), 0));
+    end
+    wait_queues(3000);
+    step(16);
+    for (int i = 0; i < conns.size(); i += 2) begin
+      void'(push_enq(make_desc(conns[i], 1000), 1'b1, make_desc(conns[i + 1], 1000), 1'b1, 0));
+    end
+    wait_queues(3000);
+    step(64);
+    reg_read(counter_addr(2, FREE_SLOTS), data);
+    a_march_full: assert (data == 0)
+    else fail($sformatf("lane 2: FREE_SLOTS %0d with 512 paced segments", data));
+
+    tag = push_rate(lates[0], 0, 0);
+    wait_accepted(tag, 200, "unpaced update in a full lane after a march test");
+    held = model.held[lates[0]];
+    if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    wait_left(lates, 10000, "late segment");
+    step(100);
+    reg_read(counter_addr(2, REINSERT), data);
+    $display("capacity: lane 2 had placed %0d entries again when the core was reset", data);
+    if (data == 0 || data >= 511) fail($sformatf("lane 2: REINSERT %0d, the reset missed the sweep", data));
+    core_reset(8);
+  endtask
+
+  // After a reset in the middle of a sweep, with W = 8 and time loaded to window 250, each
+  // lane holds three segments in window 268 (bucket 12, nothing in 13 to 15), a late one in
+  // 290, two in 300, two in 330, one copied twelve times from 376 down to 352, and a blocked
+  // unpaced chain. Time is loaded to window 257 before rel_ready rises. The sweep runs from
+  // C + 1 below bucket 12, with C + 1 and the reach both in windows 256 to 511.
+  task automatic sweep_layout();
+    int layout[LANES][$];
+    int spare[LANES][$];
+    int lates[$];
+    int bulk[$];
+    int windows[$];
+    longint reinserted[LANES];
+    longint dropped[LANES];
+    longint late[LANES];
+    segment held;
+    int tag;
+
+    watchdog = cycle + 12000;
+    wait_ready(2000);
+    time_calibrate();
+    load_time_disabled(longint'(250) << 8);
+
+    windows = '{268, 268, 268, 290, 300, 300, 330, 330, 376};
+    unbalanced_conns(bulk);
+    for (int index = 9; index < 116; index++) begin
+      for (int lane = 0; lane < LANES; lane++) bulk.push_back(balanced_conn(lane, index));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 9; index++) layout[lane].push_back(balanced_conn(lane, index));
+      for (int index = 116; index < 128; index++) spare[lane].push_back(balanced_conn(lane, index));
+      lates.push_back(layout[lane][3]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (layout[lane][i]) void'(push_rate(layout[lane][i], rate_for(windows[i] * 256 + 128, 1000), 0));
+    end
+    wait_queues(500);
+    step(16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (layout[lane][i]) void'(enqueue_one(layout[lane][i], 1000));
+    end
+    wait_queues(500);
+    step(48);
+
+    // twelve copies two windows apart leave twelve stale slots
+    for (int copy = 1; copy <= 12; copy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(push_rate(layout[lane][8], rate_for((376 - 2 * copy) * 256 + 128, 1000), 0));
+      end
+      wait_queues(100);
+      step(40);
+    end
+
+    release_mode = 1;
+    step(4);
+    fill_blocked(bulk, spare);
+    foreach (lates[i]) begin
+      tag = push_rate(lates[i], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", lates[i]));
+    end
+    step(16);
+    load_time_disabled(longint'(257) << 8);
+    release_mode = 0;
+    foreach (lates[i]) begin
+      held = model.held[lates[i]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    wait_left(lates, 6000, "late segment");
+    read_sweep_counts(3000, reinserted, dropped, late);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("capacity: lane %0d swept the layout: placed %0d again, dropped %0d stale slots",
+               lane, reinserted[lane], dropped[lane]);
+      a_layout_reinsert: assert (reinserted[lane] == 8)
+      else fail($sformatf("lane %0d: REINSERT %0d after the layout sweep, expected 8", lane, reinserted[lane]));
+      a_layout_stale: assert (dropped[lane] == 12)
+      else fail($sformatf("lane %0d: STALE %0d after the layout sweep, expected 12", lane, dropped[lane]));
+    end
+    if (model.dut_hi(cycle) >= (longint'(268) << 8)) begin
+      fail($sformatf("cycle %0d: the layout sweep was counted after window 268 began", cycle));
+    end
+
+    // unpaced updates copy the rest to now, and every one must leave
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (layout[lane][i]) if (i != 3) void'(push_rate(layout[lane][i], 0, 0));
+    end
+    wait_queues(200);
+    while (model.outstanding() > 0 && cycle < watchdog - 1000) step(16);
+    a_layout_left: assert (model.outstanding() == 0)
+    else fail($sformatf("cycle %0d: %0d layout segments still held after unpaced updates", cycle,
+                        model.outstanding()));
   endtask
 
   task automatic run_calendar();
