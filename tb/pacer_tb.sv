@@ -1381,8 +1381,124 @@ module pacer_tb;
     a_line_rate_backlog: assert (most < 128)
     else fail($sformatf("%0d segments held at line rate: the release side does not keep up", most));
     drain(4000);
+    line_rate_fill();
     check_counters(0);
     finish_run();
+  endtask
+
+  // Segments of the lanes in turn, two of one lane a cycle, of the next
+  // connections of each lane by the plan's mapping.
+  function automatic void fill_lanes(int count[LANES], ref int next[LANES]);
+    int left[LANES];
+    int busy;
+    logic [63:0] first;
+    for (int lane = 0; lane < LANES; lane++) left[lane] = count[lane];
+    do begin
+      busy = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (left[lane] == 0) continue;
+        busy = 1;
+        first = make_desc(lane_conn(lane, next[lane] % LANE_SLOTS), 1000);
+        if (left[lane] >= 2) begin
+          void'(push_enq(first, 1'b1, make_desc(lane_conn(lane, (next[lane] + 1) % LANE_SLOTS), 1000), 1'b1, 0));
+          next[lane] += 2;
+          left[lane] -= 2;
+        end else begin
+          void'(push_enq(first, 1'b1, 64'd0, 1'b0, 0));
+          next[lane]++;
+          left[lane]--;
+        end
+      end
+    end while (busy);
+  endfunction
+
+  task automatic expect_free(int value[LANES], string what);
+    longint free[LANES];
+    read_kind(FREE_SLOTS, free);
+    for (int lane = 0; lane < LANES; lane++) begin
+      a_free_slots: assert (free[lane] == value[lane])
+      else fail($sformatf("lane %0d: FREE_SLOTS %0d %s, expected %0d", lane, free[lane], what, value[lane]));
+    end
+  endtask
+
+  // Every connection takes a segment due at one time about 7,000 cycles on,
+  // with a rate set from its send base, which fills lane 0 to its last slot
+  // and the other lanes to one short of it. FREE_SLOTS must fall by exactly
+  // one for each segment. Twelve more enqueues of lane 0, which can only be
+  // duplicates, then wait for a slot, its router queue fills, and enq_ready
+  // stays low for every lane, also for an enqueue of lane 1, which has a
+  // slot. The connections of the twelve are due 600 cycles later than the
+  // rest, so that their segments are still held when the lane takes the
+  // duplicates. Once the segments have left, with every slot used once, traffic
+  // with rel_ready high in one cycle of four takes slots from the free list
+  // of every lane while the lanes release.
+  task automatic line_rate_fill();
+    int count[LANES];
+    int next[LANES];
+    longint target;
+    longint base;
+    int conn;
+    int low;
+
+    watchdog = cycle + 20000;
+    model.late_mode = 0;
+    target = model.now_estimate(cycle) + 7000;
+    for (int index = 0; index < LANE_SLOTS; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = lane_conn(lane, index);
+        base = (model.base_lo[conn] + model.base_hi[conn]) / (2 * UNIT);
+        void'(push_rate(conn, rate_for(target - base + ((lane == 0 && index < 12) ? 600 : 0), 1000), 0));
+      end
+    end
+    wait_queues(5000);
+    step(16);
+
+    for (int lane = 0; lane < LANES; lane++) next[lane] = 0;
+    count = '{256, 256, 256, 256};
+    fill_lanes(count, next);
+    wait_queues(2000);
+    step(64);
+    expect_free('{256, 256, 256, 256}, "after 256 segments");
+    count = '{255, 255, 255, 255};
+    fill_lanes(count, next);
+    wait_queues(2000);
+    step(64);
+    expect_free('{1, 1, 1, 1}, "after 511 segments");
+    count = '{1, 0, 0, 0};
+    fill_lanes(count, next);
+    wait_queues(200);
+    step(64);
+    expect_free('{0, 1, 1, 1}, "after the last slot of lane 0");
+
+    // lane 0 over its slots, then a segment of lane 1
+    count = '{12, 0, 0, 0};
+    fill_lanes(count, next);
+    count = '{0, 1, 0, 0};
+    fill_lanes(count, next);
+    step(100);
+    low = 0;
+    repeat (300) begin
+      step(1);
+      if (enq_ready === 1'b0) low++;
+    end
+    a_full_lane_ready: assert (low == 300 && enq_q.size() > 0)
+    else fail($sformatf("enq_ready high in %0d of 300 cycles with lane 0 full, %0d enqueues waiting", 300 - low,
+                        enq_q.size()));
+    expect_free('{0, 1, 1, 1}, "while enqueues wait");
+
+    while (model.dut_lo(cycle) < target + 600) step(50);
+    wait_queues(3000);
+    drain(6000);
+
+    // slots from the free list while releasing
+    set_window(4);
+    traffic = LINE_RATE_TRAFFIC;
+    enq_per_cycle = 0.6;
+    rate_per_cycle = 0.0;
+    release_percent = 25;
+    release_mode = 2;
+    step(1500);
+    drain(4000);
   endtask
 
   task automatic run_pacing();
@@ -1910,8 +2026,97 @@ module pacer_tb;
     end
     reg_write(K, 32'(K_RESET));
     drain(4000);
+    races_enqueue_sweep();
+    races_gap_depth();
     check_counters(0);
     finish_run();
+  endtask
+
+  // An enqueue that reaches its lane while the rewrite of an update of the
+  // same connection is still on its way must take the new gap, and so must
+  // the connection's next segment. In each round every lane takes an update
+  // of an unpaced connection with a recent send base, and the enqueue
+  // follows 8 to 26 cycles after it, so that over the rounds it meets the
+  // rewrite at every stage.
+  task automatic races_enqueue_sweep();
+    int indices[$];
+    int conns[LANES];
+    longint first[$];
+    rate_item_t item;
+    logic [63:0] desc;
+
+    indices = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16, 17, 18, 19, 24, 25, 26, 27};
+    foreach (indices[i]) begin
+      first.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        conns[lane] = balanced_conn(lane, indices[i]);
+        desc = enqueue_one(conns[lane], 64);
+        first.push_back(longint'(desc[38:0]));
+      end
+      wait_queues(100);
+      while (near_live(first) > 0) step(2);
+      step(4);
+      for (int lane = 0; lane < LANES; lane++) begin
+        loop_left[conns[lane]] = 1;
+        loop_length[conns[lane]] = 1000;
+        item.data = {11'(conns[lane]), 29'(rate_for(600, 1000))};
+        item.at_cycle = 0;
+        item.tag = next_tag++;
+        item.follow_delay = 8 + i;
+        item.follow_length = 1000;
+        item.strict = 0;
+        rate_q.push_back(item);
+      end
+      wait_queues(200);
+      step(16);
+    end
+    drain(4000);
+  endtask
+
+  // The pending-gap file of each lane filled to its depth. Its head belongs
+  // to a connection whose rewrites wait for each other and for duplicates of
+  // it that arrive without a pause, so that the updates of twenty other
+  // connections queue up behind it. Each of these holds a segment, which its
+  // rewrite must move to the new gap.
+  task automatic races_gap_depth();
+    int indices[$];
+    int head[LANES];
+    int conns[$];
+    rate_item_t item;
+
+    indices = '{42, 43, 44, 45, 46, 47, 48, 49, 51, 52, 53, 54, 55, 56, 57, 58, 59, 92, 93, 94};
+    for (int lane = 0; lane < LANES; lane++) begin
+      head[lane] = balanced_conn(lane, 28);
+      conns.push_back(head[lane]);
+      foreach (indices[i]) conns.push_back(balanced_conn(lane, indices[i]));
+    end
+
+    // recent send bases, then segments about 3,000 cycles on
+    foreach (conns[i]) void'(enqueue_one(conns[i], 64));
+    wait_queues(200);
+    while (model.outstanding() > 0) step(4);
+    foreach (conns[i]) void'(push_rate(conns[i], rate_for(3000, 1000), 0));
+    wait_queues(400);
+    step(16);
+    foreach (conns[i]) void'(enqueue_one(conns[i], 1000));
+    wait_queues(200);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 30; k++) void'(enqueue_one(head[lane], 64));
+      for (int k = 0; k < 8; k++) void'(push_rate(head[lane], rate_for(3000, 1000), 0));
+      foreach (indices[i]) begin
+        item.data = {11'(balanced_conn(lane, indices[i])), 29'(rate_for(2000, 1000))};
+        item.at_cycle = 0;
+        item.tag = next_tag++;
+        item.follow_delay = 0;
+        item.follow_length = 0;
+        item.strict = 1;
+        rate_q.push_back(item);
+      end
+      wait_queues(1000);
+      step(100);
+    end
+    drain(6000);
   endtask
 
   task automatic run_capacity();
@@ -2514,8 +2719,285 @@ module pacer_tb;
     a_merge_replayed: assert (merge_checked >= 34)
     else fail($sformatf("merge: only %0d pairs replayed", merge_checked));
     drain(2000);
+    merge_near();
+    merge_stream();
+    drain(2000);
     check_counters(0);
     finish_run();
+  endtask
+
+  // One rate whose gap lies between 1 and 2 units a byte puts lengths one
+  // apart one or two units apart in T, as long as every segment starts from
+  // a send base of 0. The length then ranks T exactly. Such a T is below 768
+  // cycles, so each group of rounds starts with TIME loaded to 0 and uses
+  // connections, fillers included, that have taken no segment since the
+  // reset.
+  localparam longint NEAR_RATE = 179200000;
+  localparam longint NEAR_LAST = 760;
+  localparam int NEAR_FIRST_INDEX = 24;
+  // lengths this far apart put T in different windows of 16 cycles
+  localparam int NEAR_WINDOW = 350;
+
+  typedef struct {
+    int count;
+    int lane[5];
+    int offset[5];
+  } near_round_t;
+
+  int near_next[LANES];
+
+  // indices 120 and 121 are the fillers of the merge run
+  function automatic int near_conn(int lane);
+    int conn;
+    if (near_next[lane] >= 120) fail($sformatf("merge: no connection of lane %0d left without a segment", lane));
+    conn = balanced_conn(lane, near_next[lane]);
+    near_next[lane]++;
+    return conn;
+  endfunction
+
+  function automatic void near_add(ref near_round_t rounds[$], input int count, input int lanes[5],
+                                   input int offsets[5]);
+    near_round_t round;
+    round.count = count;
+    round.lane = lanes;
+    round.offset = offsets;
+    rounds.push_back(round);
+  endfunction
+
+  // length that puts T at about the given cycle
+  function automatic int near_length(longint at_cycle);
+    return int'(at_cycle * 64 / 3);
+  endfunction
+
+  function automatic longint near_span(near_round_t round);
+    return round.offset[round.count - 1] * 3 / 64 + 1;
+  endfunction
+
+  task automatic near_group(ref int fillers[LANES][2]);
+    reg_write(CTRL, 32'd0);
+    time_load(0);
+    reg_write(CTRL, 32'd1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fillers[lane][0] = near_conn(lane);
+      fillers[lane][1] = near_conn(lane);
+    end
+  endtask
+
+  function automatic int near_live(longint handles[$]);
+    int count;
+    count = 0;
+    foreach (handles[i]) if (model.live.exists(handles[i])) count++;
+    return count;
+  endfunction
+
+  // Near rounds keep their own record of the pairs that leave. A filler left
+  // in a lane queue when rel_ready rises can leave beside a segment of the
+  // round, so fillers are recorded too, ranked ahead of the round in the
+  // order in which they leave, which is the order of their T.
+  bit near_capture = 0;
+  int near_fillers = 0;
+
+  function automatic merge_entry_t near_entry(logic [63:0] desc);
+    merge_entry_t entry;
+    entry.handle = longint'(desc[38:0]);
+    entry.lane = int'(desc[63:53]) % LANES;
+    entry.t_lo = 0;
+    entry.t_hi = 0;
+    if (merge_rank.exists(entry.handle)) begin
+      entry.rank = merge_rank[entry.handle];
+    end else begin
+      entry.rank = near_fillers;
+      near_fillers++;
+    end
+    return entry;
+  endfunction
+
+  always @(posedge clk) begin
+    merge_pair_t pair;
+    if (near_capture && rel_ready === 1'b1 && rel_valid[0] === 1'b1) begin
+      pair.count = (rel_valid[1] === 1'b1) ? 2 : 1;
+      pair.slot[0] = near_entry(rel_data[63:0]);
+      if (pair.count == 2) pair.slot[1] = near_entry(rel_data[127:64]);
+      if (merge_rank.exists(pair.slot[0].handle) || (pair.count == 2 && merge_rank.exists(pair.slot[1].handle))) begin
+        merge_pairs.push_back(pair);
+      end
+    end
+  end
+
+  // Rounds as in the merge run, with T a few units apart. A lane finds the
+  // segments of one window in an order that the specification leaves free,
+  // so the two segments of one lane lie in different windows. Heads alone
+  // come in four lane orders that put every ordered pair of lanes next to
+  // each other, and in two orders a window apart. Then for every ordered
+  // pair of lanes w and j, w holds a head and a second in the next window,
+  // where the head of j follows the second, or comes just before it, and
+  // the heads of the other two lanes follow.
+  task automatic merge_near();
+    near_round_t rounds[$];
+    near_round_t group[$];
+    longint group_x[$];
+    longint handles[$];
+    int round_of[$];
+    int fillers[LANES][2];
+    int others[$];
+    int conns[$];
+    int lengths[$];
+    longint round_handles[$];
+    longint x;
+    longint span;
+    longint start;
+    int next_round;
+    int checked;
+    logic [63:0] desc;
+
+    near_add(rounds, 4, '{0, 1, 2, 3, 0}, '{0, 1, 2, 3, 0});
+    near_add(rounds, 4, '{3, 2, 1, 0, 0}, '{0, 1, 2, 3, 0});
+    near_add(rounds, 4, '{1, 3, 0, 2, 0}, '{0, 1, 2, 3, 0});
+    near_add(rounds, 4, '{2, 0, 3, 1, 0}, '{0, 1, 2, 3, 0});
+    near_add(rounds, 4, '{0, 1, 2, 3, 0}, '{0, 341, 682, 1023, 0});
+    near_add(rounds, 4, '{3, 2, 1, 0, 0}, '{0, 341, 682, 1023, 0});
+    for (int w = 0; w < LANES; w++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (j == w) continue;
+        others.delete();
+        for (int k = 0; k < LANES; k++) if (k != w && k != j) others.push_back(k);
+        near_add(rounds, 5, '{w, w, j, others[0], others[1]},
+                 '{0, NEAR_WINDOW, NEAR_WINDOW + 1, NEAR_WINDOW + 2, NEAR_WINDOW + 3});
+        near_add(rounds, 5, '{w, j, w, others[0], others[1]},
+                 '{0, NEAR_WINDOW, NEAR_WINDOW + 1, NEAR_WINDOW + 2, NEAR_WINDOW + 3});
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) near_next[lane] = NEAR_FIRST_INDEX;
+    checked = merge_checked;
+    next_round = 0;
+    while (next_round < rounds.size()) begin
+      near_group(fillers);
+
+      // as many rounds as fit below NEAR_LAST
+      group.delete();
+      group_x.delete();
+      x = model.now_estimate(cycle) + 200;
+      while (next_round < rounds.size()) begin
+        span = near_span(rounds[next_round]);
+        if (x + span > NEAR_LAST) break;
+        group.push_back(rounds[next_round]);
+        group_x.push_back(x);
+        x += 170 + span;
+        next_round++;
+      end
+
+      conns.delete();
+      lengths.delete();
+      round_of.delete();
+      foreach (group[r]) begin
+        for (int k = 0; k < group[r].count; k++) begin
+          conns.push_back(near_conn(group[r].lane[k]));
+          lengths.push_back(near_length(group_x[r]) + group[r].offset[k]);
+          round_of.push_back(r);
+        end
+      end
+      foreach (conns[i]) void'(push_rate(conns[i], NEAR_RATE, 0));
+      wait_queues(200);
+      step(16);
+      handles.delete();
+      foreach (conns[i]) begin
+        desc = enqueue_one(conns[i], lengths[i]);
+        merge_rank[longint'(desc[38:0])] = lengths[i];
+        handles.push_back(longint'(desc[38:0]));
+      end
+      wait_queues(200);
+
+      foreach (group[r]) begin
+        span = near_span(group[r]);
+        round_handles.delete();
+        foreach (handles[i]) if (round_of[i] == r) round_handles.push_back(handles[i]);
+        wait_time(group_x[r] - 80);
+        release_mode = 1;
+        step(2);
+        for (int lane = 0; lane < LANES; lane++) begin
+          void'(push_enq(make_desc(fillers[lane][0], 64), 1'b1, make_desc(fillers[lane][1], 64), 1'b1, 0));
+        end
+        wait_queues(200);
+        wait_time(group_x[r] + span + 40);
+        merge_pairs.delete();
+        near_fillers = 0;
+        near_capture = 1;
+        release_mode = 0;
+        start = cycle;
+        while (near_live(round_handles) > 0 && cycle - start < 300) step(4);
+        step(8);
+        near_capture = 0;
+        merge_check($sformatf("near round at %0d", group_x[r]));
+      end
+    end
+    $display("merge: %0d near rounds, %0d pairs replayed", rounds.size(), merge_checked - checked);
+  endtask
+
+  // Each lane in turn releases 24 segments a few units apart in one window,
+  // with rel_ready high in one cycle of seven. The pair buffer then stays
+  // full, and the lane's output queue fills between the cycles in which the
+  // merge takes a pair from it, with a third entry and a fourth arriving
+  // around the take. Slot 0 of every pair must not be scheduled later than
+  // slot 1.
+  localparam int STREAM_SEGMENTS = 24;
+  localparam int STREAM_PERIOD = 7;
+
+  task automatic merge_stream();
+    int fillers[LANES][2];
+    int conns[2][STREAM_SEGMENTS];
+    longint handles[2][$];
+    longint at_cycle[2];
+    longint start;
+    int pairs;
+    int lane;
+    logic [63:0] desc;
+
+    pairs = 0;
+    for (int group = 0; group < 2; group++) begin
+      near_group(fillers);
+      for (int i = 0; i < 2; i++) begin
+        lane = 2 * group + i;
+        handles[i].delete();
+        for (int k = 0; k < STREAM_SEGMENTS; k++) begin
+          conns[i][k] = near_conn(lane);
+          void'(push_rate(conns[i][k], NEAR_RATE, 0));
+        end
+      end
+      wait_queues(200);
+      step(16);
+      for (int i = 0; i < 2; i++) begin
+        at_cycle[i] = model.now_estimate(cycle) + 150 + 200 * i;
+        for (int k = 0; k < STREAM_SEGMENTS; k++) begin
+          desc = enqueue_one(conns[i][k], near_length(at_cycle[i]) + k);
+          merge_rank[longint'(desc[38:0])] = near_length(at_cycle[i]) + k;
+          handles[i].push_back(longint'(desc[38:0]));
+        end
+      end
+      wait_queues(200);
+
+      merge_pairs.delete();
+      merge_capture = 1;
+      for (int i = 0; i < 2; i++) begin
+        wait_time(at_cycle[i] - 20);
+        start = cycle;
+        while (near_live(handles[i]) > 0 && cycle - start < 400) begin
+          release_mode = 0;
+          step(1);
+          release_mode = 1;
+          step(STREAM_PERIOD - 1);
+        end
+        release_mode = 0;
+      end
+      merge_capture = 0;
+      foreach (merge_pairs[p]) begin
+        if (merge_pairs[p].count < 2) continue;
+        pairs++;
+        a_stream_order: assert (merge_pairs[p].slot[0].rank <= merge_pairs[p].slot[1].rank)
+        else fail($sformatf("merge stream: pair%s leaves slot 0 later than slot 1", merge_text(merge_pairs[p])));
+      end
+    end
+    $display("merge: %0d stream pairs", pairs);
   endtask
 
   // A segment placed with its T one window past the reach of the calendar
