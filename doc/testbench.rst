@@ -193,9 +193,21 @@ can it use both flow-state macros of every lane.
      - W = 8. 64-byte segments at 0.567 a cycle on average over 512
        connections, a quarter of them at 400 or 100 Gb/s and the rest
        unpaced, with 0.2 rate updates a cycle (unpaced, 50, 100, 200 and
-       400 Gb/s) on top, for 8,000 cycles.
+       400 Gb/s) on top, for 8,000 cycles. After the drain, every
+       connection takes a segment due at one time about 7,000 cycles on,
+       with a rate set from its send base, which fills lane 0 to its last
+       slot and the other lanes to one short of it. Twelve more enqueues of
+       lane 0, duplicates by necessity, and then one of lane 1 follow. Once
+       all have left, so that every slot has been used, W = 4 and 0.6
+       unpaced enqueues a cycle for 1,500 cycles with ``rel_ready`` high in
+       one cycle of four, which takes slots from the free lists while the
+       lanes release.
      - ``enq_ready`` never low after 400 cycles of warm-up, fewer than 128
-       segments held at any time, late bounds.
+       segments held at any time, late bounds. ``FREE_SLOTS`` falls by
+       exactly one for each segment (256, then 1 in every lane, then 0 in
+       lane 0). The thirteenth enqueue of lane 0 waits for a slot, and
+       ``enq_ready`` stays low for 300 cycles with the lane 1 enqueue still
+       waiting. Every segment leaves, and the duplicates are counted.
    * - ``pacing``
      - At W = 4, 4 segments at rates above 400,000,000 kb/s, then 320 first
        segments after reset at random rates and lengths, half of them
@@ -242,7 +254,15 @@ can it use both flow-state macros of every lane.
        same place when an update of an index one bit away arrives, again
        with an enqueue 12 cycles later. Last, ``K`` from 2^0 to 2^31 with
        random lower bits, and for each a connection of every lane with a
-       rate and length that give a product of about 300 cycles.
+       rate and length that give a product of about 300 cycles. Then in 19
+       rounds an update of an unpaced connection of every lane with a
+       recent send base, followed by its enqueue 8 to 26 cycles later, so
+       that the enqueue meets the rewrite at every stage of the lane. Last,
+       the pending-gap file of each lane in turn is filled to its depth:
+       eight updates of one connection that holds a segment, whose rewrites
+       wait for each other and for 30 duplicates of it, and behind them
+       updates of 20 other connections that hold segments, each to a
+       faster rate.
      - The twelve-cycle rule as an assertion: a segment enqueued 12 or more
        cycles after an update leaves within the bounds of the new gap. Every
        race outcome leaves within the bounds of a permitted order, and the
@@ -251,7 +271,10 @@ can it use both flow-state macros of every lane.
        a pending-gap file take the faster gap, so the rewrites that follow
        find T unchanged and write the slot in place, and ``STALE`` of every
        lane does not grow. The segments paced at each ``K`` leave within
-       their bounds. ``DUPLICATE`` matches.
+       their bounds. ``DUPLICATE`` matches. The swept enqueues and the next
+       segment of each of their connections follow the new gap. Every
+       segment behind the full pending-gap file leaves within the bounds of
+       its new rate.
    * - ``capacity``
      - Every connection paced for a first segment due 8,000 to 10,016
        cycles after reset, and all 2,048 queued. Then 64 rises to 400 Gb/s
@@ -457,6 +480,45 @@ design, lane 0 issued a chain move in every slot from the fourth move on
 of each queued slot after the third move, but the bucket table's earliest
 window and the release pointer were not raised and wrapped. The run passes
 since the fix of review row 25.
+
+Merge order
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``merge``
+     - W = 4. Rounds of segments that share one rate and a send base of 0,
+       so that their lengths rank T exactly. In each round ``rel_ready`` is
+       low while eight unpaced fillers fill the output and the pair buffer
+       and the round comes due into the lane queues, and then rises. The
+       first rounds put T tens of cycles apart: for every ordered pair of
+       lanes, the head of one between the head and the second of the other,
+       then ties of a second and a head, four equal heads, and a second
+       ahead of its own head. Then,
+       with a gap of 1.5 units a byte, so that lengths one apart give T one
+       or two units apart, 30 rounds: heads alone in four lane orders that
+       put every ordered pair of lanes next to each other, and in two a
+       window apart, and for every ordered pair of lanes one lane's head
+       and second a window apart with the other lane's head just after the
+       second, or just before it, and the other two lanes after them. Each
+       group of such rounds starts with ``TIME`` loaded to 0 and takes
+       connections that have held no segment. Last, each lane in turn
+       releases 24 segments a few units apart with ``rel_ready`` high in one
+       cycle of seven.
+     - Each round is replayed on the lane queues that the port showed, with
+       every segment of the round visible, and every pair must match: the
+       earliest head first, ties to the lower lane, slot 1 the earliest of
+       the other heads and the winner's second. In the last part, slot 0 of
+       every pair is not scheduled later than slot 1. Every segment leaves
+       and the counters match.
+
+A lane finds the segments of one window in an order that the
+specification leaves free, so where a replay depends on it, the two
+segments of one lane lie in different windows.
 
 Scrub of a busy lane
 --------------------
