@@ -1,3 +1,175 @@
+Mutants on other draws
+======================
+
+The draw of sign-off's mutants check depends on its seed. The closing
+sign-off's default draw was caught at 29 of 30 and 16 of 20, but the draws of
+``--seed 1``, ``2`` and ``3``, run with ``signoff run signoff/pacer.toml
+--only mutants --seed N`` on commit 7099454, showed the testbench weaker in
+general. The release bars are 85% over all modules and 70% in control logic.
+
+The testbench was strengthened by checks that catch a class of faults,
+written from the specification:
+
+* The reference model forms each gap bit for bit as the plan's reciprocal
+  chapter gives it, in place of K / R within 2^-10, and the ``pacing`` run
+  holds 320 first segments after reset, due 400,000 cycles on, to their
+  exact windows. An error of one bit in the gap, the pending-gap data or the
+  send-time product then moves a release by more than a window.
+* Handles are spread over all 39 bits, so every descriptor bit takes both
+  values through the router and the store.
+* ``merge`` orders heads and seconds of every pair of lanes on ties and on T
+  one or two units apart. ``resets`` and ``registers`` access the register
+  port right after each reset. ``line_rate`` fills a lane to its last free
+  slot, and ``races`` updates connections that use every entry of a lane's
+  pending-gap file.
+* ``calendar``, ``stall_wrap`` and ``boundaries`` place due segments in every
+  part of the wrapped due search, cross time bits 11 to 33 with a rewrite,
+  and move time so that a queued T is raised by the scrub at the limit.
+* ``capacity`` runs sweeps with the release pointer 126 windows behind, with
+  a bucket-table write in the cycle that the sweep takes the bucket, after a
+  march test and across a core reset.
+* ``registers`` runs three march tests on faulty cells that a stuck-at cell
+  does not stand for (shorts inside a word, coupling between words,
+  transition faults, a slow write, a read that inverts the cell), through
+  new fault kinds of the macro models, and holds the march to its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Over all modules, 7099454 (sign-off)
+     - Over all modules, 016a77d
+     - Control logic, 7099454 (sign-off)
+     - Control logic, 016a77d
+   * - default
+     - 29 of 30
+     - 30 of 30
+     - 16 of 20
+     - 19 of 20
+   * - seed 1
+     - 18 of 30 (60%)
+     - 27 of 30 (90%)
+     - 18 of 20
+     - 19 of 20
+   * - seed 2
+     - 21 of 30 (70%)
+     - 26 of 30 (87%)
+     - 16 of 20
+     - 18 of 20
+   * - seed 3
+     - 24 of 30 (80%)
+     - 30 of 30
+     - 13 of 20 (65%)
+     - 18 of 20
+
+The figures of 016a77d come from the project's own fast loop: the flat
+mutated design that sign-off writes for each draw, compiled once with the
+testbench and every mutant switchable, each survivor of the earlier run
+then run through all eleven runs (the same plusargs and seed as sign-off).
+Mutants that the earlier run had caught were not run again, and the
+testbench of 016a77d is the one of the release. The default draw's figures
+are confirmed by the release run (runs/signoff_release.rst). Sign-off's own
+run of seed 1 on the release testbench is recorded there too where it
+finished; seeds 2 and 3 were not run again through sign-off.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Reason
+   * - default
+     - 104 (control)
+     - lane 2, ``sweep_steps`` not reset
+     - equivalent: it is read only while ``sweep_active`` is set, and every
+       rise of ``sweep_active`` writes it to 0 in the same edge
+   * - seed 1
+     - 24
+     - lane 1, ``sweep_ahead``, equality of bit 7 stuck at 1
+     - equivalent: every window value has bits 8:0 at 0 (W is at least 4),
+       so that equality is always 1
+   * - seed 1
+     - 28
+     - lane 1, ``stale_4``, a term of bit 8 stuck at 1
+     - not reached: the scrub misses a raise only when T has passed now - S
+       by less than 512 units, and the next scrub raises it. It shows only
+       when time moves by more than 2^33 - S - 511 units between two scrubs
+       of one connection, next to the design's own limit of 2^33 - S
+   * - seed 1
+     - 13
+     - ``u_regport.done``, reset condition stuck at 0
+     - not caught by the reset cases; not analysed to the end
+   * - seed 1
+     - 96 (control)
+     - lane 2, ``pipeline_busy``, a stage valid stuck at 0
+     - not analysed to the end
+   * - seed 2
+     - 1
+     - lane 3, ``fresh_none``, bit 2 of the fresh-slot count stuck at 0
+     - not caught by the full-lane case; not analysed to the end
+   * - seed 2
+     - 3
+     - lane 2, ``insert_floor`` bit 5 stuck at 0
+     - equivalent: the fraction bits of a time are 0, so the floor moves by
+       32 units inside one 64-unit block, in one window, and every compare
+       that uses it names the same bucket
+   * - seed 2
+     - 22
+     - lane 0, ``reach_limit`` bit 5 inverted in an equality
+     - equivalent: bits 5 and below of both operands are 0, and that
+       equality only passes on borrows of bits 0 to 4, which are 0
+   * - seed 2
+     - 30
+     - lane 1, ``bucket_6``, reach against floor, bit 9
+     - not reached: it acts only at W = 4 with C exactly P + 127 windows, on
+       a placement whose time lies in the last 8 cycles of a window, and
+       then changes only the order against other due segments
+   * - seed 2
+     - 98 (control)
+     - lane 0, ``list_ready``, ``!enqueue_read_due`` stuck at 1
+     - not analysed to the end
+   * - seed 2
+     - 100 (control)
+     - lane 1, ``due_2``, equality of ``next_window`` bit 9 stuck at 0
+     - equivalent: at W of 5 and more bit 9 of a window value is 0, and at
+       W = 4 bits 8:0 are 0, so no borrow reaches it
+   * - seed 3
+     - 95 (control)
+     - lane 3, ``enq_ready``, ``lane_run`` stuck at 1
+     - not analysed to the end
+   * - seed 3
+     - 101 (control)
+     - ``u_regport.reg_rdata``, load condition inverted
+     - not analysed to the end
+
+The equivalences above were reasoned from the RTL and the mutated design,
+not proved by a tool.
+
+Faults found on the way
+-----------------------
+
+Two design faults showed in cases written for this work. They are not fixed
+in release 1.0 and the cases that show them are kept out of the runs:
+
+* A scrub releases a segment scheduled far ahead. The scrub compares T with
+  now - S modulo 2^34, so a T more than 2^33 - S units (about 1.0e8 cycles)
+  ahead of now compares as older and is raised to now - S, after which the
+  pop releases it. T can lie up to S (1.68e8 cycles) ahead, so a 1 Mb/s
+  connection with segments of more than about 12,000 bytes is affected. At
+  W = 4, a 16,383-byte segment enqueued at time 572 cycles with T =
+  137,482,808 left at time 2,601.
+* A forward load of ``TIME`` can leave held segments waiting up to a turn
+  of the calendar. This is the subject of the ECO after release 1.0.
+
+The testbench's runs took 56 s together in sign-off's bench check on a
+loaded machine (the check notes that over 40 s slows gate simulation and
+mutants), against 38 s before these cases. Sign-off judged the bench all
+the same, but the runs are above the time that the bench should take.
+
 Mutants after the closing sign-off
 ==================================
 
