@@ -212,3 +212,15 @@ the flow. The table records coverage, not results.
        each scrub also raises the earliest window of one bucket, and the
        move-or-pop choice is taken once per chain.
      - ``stall_wrap``
+   * - 26
+     - A forward load of ``TIME`` by two windows or more, with a lane idle,
+       sets P to the new C on a search that ended at the old C. Segments in
+       the windows passed over, the reach bucket among them, wait until C
+       comes round to their bucket, up to 128 windows (about 1 ms at
+       W = 13).
+     - serious
+     - P follows C only after a search that reached C. When a backward load
+       leaves C behind P, P drops to C, and a search bounded before it finds
+       nothing.
+     - ``stall_wrap`` (loads of ``TIME`` at W = 4, 13 and 16, failed on
+       release 1.0)

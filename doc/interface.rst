@@ -170,6 +170,17 @@ The ``TIME`` register reads the time base and can load it while the block is
 disabled, to align the time bases of several pacers or to advance time in a
 test. Held segments keep their scheduled times across such a load.
 
+A load that moves time forward by at most 2^26 cycles makes every held
+segment whose T it passes due at once. From the cycle in which
+``CTRL.ENABLE`` is written 1 again, these segments leave as the due segments
+do after a release stall that ends in that cycle, in the merge's order, and
+none waits for its lane's calendar to come round to it. After a load that
+moves time back by at most 2^26 cycles, every held segment keeps its T and
+none leaves before the start of the window that contains it. A larger load
+is made only while every lane is empty. Release 1.0 does not meet this rule,
+because in it a forward load of two windows or more can hold a segment for up
+to 128 windows.
+
 The gap of a connection is the time that one byte occupies at its rate, in
 time units per byte.
 

@@ -215,12 +215,19 @@ is not later than C.
 
 The release pointer P is a full window. Every window before P has been
 drained. P never passes C. When a search finds nothing due, P is set to C in
-the next issue cycle, so while nothing is due it follows C.
+the next issue cycle, so while nothing is due it follows C. This holds only for
+a search that reached C. That is a search over all 128 buckets, or one that
+ended in the bucket of C or the bucket before it while C is fewer than 128
+windows past P. The search of an issue cycle was bounded two cycles earlier,
+so after a forward load of the ``TIME`` register it still ends at the old C.
+P then stays where it is, and the next search covers the windows that the
+load passed. The end of each search and whether it covered every bucket are
+held from its issue cycle to the next for this check.
 
 P must never lag C by half the wrap, or it would compare as later than C.
 While a stalled release port holds P back, P is raised in every cycle between
 issue cycles in which time bits 33:31 of C minus those of P, modulo 8, are 3
-or more. Bits 33:31 of P are then set to those of C minus 2, and bits 30:0
+or 4. Bits 33:31 of P are then set to those of C minus 2, and bits 30:0
 are kept. A cycle of 128 windows is at most 2^28 units, so P keeps its
 bucket, and C - P stays between 2^31 and 3 x 2^31 units, far more than 128
 windows. Every bucket is due before and after the raise, so no search result
@@ -228,7 +235,16 @@ changes, and entries of the windows that P skips are found in their buckets
 as before. A window that P takes from a search is raised in the same way, since
 the search may have started from P before a raise. Because C - P stays below
 3 x 2^31 units, a load of the ``TIME`` register that moves time forward by no
-more than 2^31 units (2^26 cycles) keeps P within half the wrap.
+more than 2^31 units (2^26 cycles) keeps P within half the wrap. The
+difference of bits 33:31 then stays below 5, and a larger one means that P is
+ahead of C.
+
+A backward load of ``TIME`` can leave C behind P. P is then set to C in the
+next issue cycle, and a search whose bounds were taken while C was behind P
+finds nothing, so that no window beyond C is taken from the map. Each entry
+keeps its bucket. A chain whose bucket comes due before its earliest window is
+moved, and a slot that is popped before its T is placed again, so nothing
+leaves early.
 
 Between issue cycles the release engine searches the occupancy map from
 bucket P over the due windows P to min(C, P + 127). A second search covers

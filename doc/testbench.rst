@@ -111,7 +111,9 @@ A segment must not leave before the start of the window that contains the
 lowest lower bound of its schedules. Where the run is not backlogged, it must
 also leave no more than 96 cycles after the upper bound of one of them. After
 a stall of ``rel_ready`` the late bound is counted from the end of the stall,
-plus half the segments held and 64 cycles. When a segment leaves, the send
+plus half the segments held and 64 cycles. After a load of ``TIME`` it is
+counted in the same way from the cycle in which ``CTRL.ENABLE`` is written 1
+again. When a segment leaves, the send
 base of its connection takes the bounds of the schedules it may have followed,
 capped at the end of the window in which it left.
 
@@ -369,13 +371,23 @@ Release stall over half the wrap
      - Drives
      - Checks
    * - ``stall_wrap``
-     - W = 4. 32 paced segments due 1,000 to 1,500 cycles on and 32 unpaced
+     - First, loads of ``TIME`` at W = 4, 13 and 16, backward by 1 and 128
+       windows and then forward by 1, 127, 128, 129 and 500 windows and by
+       2^26 cycles. Before each load every lane but one (two at W = 16)
+       takes a segment in the reach bucket, one beyond the reach, and one
+       that a rate rise copies into the windows that the load passes, which
+       leaves a stale slot in the reach bucket. ``rel_ready`` is low from the
+       disable to the enable, and an unpaced segment enters every lane after
+       the enable. Time then goes back to where it was.
+       Then W = 4. 32 paced segments due 1,000 to 1,500 cycles on and 32 unpaced
        ones, then ``rel_ready`` low, the block disabled and ``TIME`` moved
        forward five times by 2^26 cycles (10 x 2^30 units in all), with a
        scrub pass after each move. Then the block is enabled and
        ``rel_ready`` rises.
-     - Every segment leaves within the late bound counted from the end of the
-       stall (review row 23).
+     - Every segment whose T a load has passed, and every unpaced one, leaves
+       within the late bound counted from the enable, as after a stall, and
+       none leaves early (review row 26). Every segment leaves within the
+       late bound counted from the end of the stall (review row 23).
 
 ``stall_wrap`` failed on the RTL of the freeze. Once ``rel_ready`` rose, 40
 of the 64 segments had not left after 2,000 cycles. Probed inside the
@@ -384,6 +396,17 @@ design, lane 0 issued a chain move in every slot from the fourth move on
 of each queued slot after the third move, but the bucket table's earliest
 window and the release pointer were not raised and wrapped. The run passes
 since the fix of review row 25.
+
+The loads of ``TIME`` failed on release 1.0 (run with the error limit raised,
+seed 1). The backward loads and the forward loads of one window passed. At
+W = 4 the load of 127 windows left four segments of lanes 1 and 2 held
+240 cycles after the enable, 30 and 51 windows past their T, and the loads
+of 128 and 129 windows left 16 each, up to 354 windows late. At W = 13 the
+load of 127 windows left two segments of lane 2, one of them 63 windows
+late, and at W = 16 the loads of 128 and 129 windows left lane 1 holding
+segments up to 192 windows past their T. Lane 1 was still not empty at the
+end, and the run stopped at its watchdog. With the ECO patch of the release
+engine every case passes.
 
 Scrub of a busy lane
 --------------------
