@@ -247,3 +247,87 @@ clean:
 	rm -rf $(BUILD) $(SYNTH) $(STAMPS) $(LOGS)
 include verify.mk
 include checks/checks.mk
+
+# functional ECO on the release's routed layout
+# the patches in eco/ are applied to copies of rtl/ and tb/, the copy is
+# synthesized as the release was, and the changed cones are replaced in the
+# release's routed database
+include tools/eco.mk
+
+ECO := $(WORK)/eco
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(ECO)/src
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
+ECO_START := $(BUILD)/12_eco
+
+.PHONY: eco eco-except signoff-eco
+
+eco: $(ECO)/final.gds $(ECO)/reports/eco_figures.txt
+
+$(STAMPS)/eco_sources.sha: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	$(call hash_inputs,$(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*)) design.json)
+
+$(ECO)/design.json: $(STAMPS)/eco_sources.sha
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	sed -e 's|"rtl/|"$(ECO_SOURCES)/rtl/|' -e 's|"tb/|"$(ECO_SOURCES)/tb/|' design.json > $@
+
+$(STAMPS)/eco_synth.sha: $(ECO)/design.json FORCE
+	$(call hash_inputs,$(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk tools/eco.mk)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(LOGS)
+	$(ECO_SYNTHESIS) $(ECO)/synth $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1 || { tail -30 $(LOGS)/eco_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/eco_synth.log || true
+
+# registers, clock gates and macro pins whose cones the patch changes, and
+# the gates that replace those cones
+ECO_VIEWS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(MACRO_LEFS)
+ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*))
+
+$(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/12_eco.sha FORCE
+	$(call hash_inputs,flow/eco_cones.py $(ECO_NETLIST) $(STAMPS)/eco_synth.sha $(STAMPS)/12_eco.sha)
+
+$(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(ECO_START).odb
+	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_START).def $@ \
+	  $(addprefix --lef ,$(ECO_VIEWS)) $(addprefix --liberty ,$(ECO_LIBERTY)) > $(ECO)/cones.txt || { cat $(ECO)/cones.txt; exit 1; }
+	@head -2 $(ECO)/cones.txt; tail -1 $(ECO)/cones.txt
+
+# ECO layout stages: name, script, previous stage, settings sections, the
+# previous file, other scripts that the stage sources
+define eco_stage
+$(STAMPS)/eco_$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
+	$$(call hash_inputs,flow/$(2).tcl flow/common.tcl tools/estimates.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/eco.mk $(6) $(STAMPS)/$(3).sha,$(4))
+
+$(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
+	@mkdir -p $(LOGS) $(ECO)/reports
+	BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/cones.tcl \
+	  $(ECO_LAYOUT) flow/$(2).tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,12_function,eco_function,eco_cones,clocks routing,$(ECO)/cones.tcl))
+$(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing,$(ECO)/12_function.odb,tools/eco_repair.tcl))
+$(eval $(call eco_stage,13_final,final,eco_12_eco,fill,$(ECO)/12_eco.odb))
+
+$(STAMPS)/eco_gds.sha: $(STAMPS)/eco_13_final.sha FORCE
+	$(call hash_inputs,flow/gds.py $(STAMPS)/eco_13_final.sha)
+
+$(ECO)/final.gds: $(STAMPS)/eco_gds.sha | $(ECO)/13_final.odb
+	BUILD_DIR=$(ECO) klayout -zz -r flow/gds.py > $(LOGS)/eco_gds.log 2>&1 || { tail -30 $(LOGS)/eco_gds.log; exit 1; }
+
+# what the ECO changed against the release's routed layout, fill left out
+$(ECO)/reports/eco_figures.txt: $(ECO)/12_eco.odb
+	python3 flow/eco_figures.py $(ECO_START).def $(ECO)/12_eco.def > $@
+	@head -6 $@
+
+# the except list of [frozen] in signoff/pacer_eco.toml: the removed cells,
+# and the added registers, which the clock tree gains
+eco-except: $(ECO)/reports/eco_figures.txt
+	@awk '$$1 == "removed" || $$1 == "added_register" {printf "  \"%s\",\n", $$2}' $<
+
+signoff-eco: eco
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS)

@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Cones of two synthesized netlists compared, and the ECO that replaces those that changed."""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+import zlib
+from collections import defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+BUFFER = re.compile(r"^(BUF|HB\d)")
+CLOCK_PINS = {"CLK", "clk"}
+
+
+def function(master):
+    base = re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+    return re.sub(r"x[0-9p]+[a-z]*$", "", base)
+
+
+def register_name(name):
+    return re.sub(r"\$_[A-Za-z0-9_]*$", "", name)
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return pins
+
+
+def read_liberty_functions(paths):
+    """Output functions of the combinational cells, as Python expressions."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = compile_function(match.group(1))
+    return functions
+
+
+def compile_function(text):
+    tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[()!*+^&|']", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def expression():
+        parts = [product()]
+        while peek() in ("+", "|"):
+            take()
+            parts.append(product())
+        return "(" + " | ".join(parts) + ")"
+
+    def product():
+        parts = [exclusive()]
+        while peek() not in (None, ")", "+", "|"):
+            if peek() in ("*", "&"):
+                take()
+            parts.append(exclusive())
+        return "(" + " & ".join(parts) + ")"
+
+    def exclusive():
+        parts = [factor()]
+        while peek() == "^":
+            take()
+            parts.append(factor())
+        return "(" + " ^ ".join(parts) + ")"
+
+    def factor():
+        token = take()
+        if token == "!":
+            value = "(mask ^ " + factor() + ")"
+        elif token == "(":
+            value = expression()
+            take()
+        elif token == "0":
+            value = "0"
+        elif token == "1":
+            value = "mask"
+        else:
+            value = f"pins[{token!r}]"
+        while peek() == "'":
+            take()
+            value = "(mask ^ " + value + ")"
+        return value
+
+    source = expression()
+    return eval("lambda pins, mask: " + source)
+
+
+def unescape(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+class Netlist:
+    def __init__(self, path, lef_pins):
+        self.inputs = set()
+        self.outputs = set()
+        self.masters = {}
+        self.pins = defaultdict(dict)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.read(path, lef_pins)
+
+    def read(self, path, lef_pins):
+        text = open(path).read()
+        body = text[text.index(";") + 1:]
+        for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+            for name in names.split(","):
+                name = unescape(name)
+                bits = [name]
+                if width:
+                    high, low = map(int, width[1:-1].split(":"))
+                    bits = [f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1)]
+                (self.inputs if direction == "input" else self.outputs).update(bits)
+        for name in self.inputs:
+            self.driver[name] = ("port", name)
+        instance = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+\s|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", re.M | re.S)
+        connection = re.compile(r"\.([\w\[\]]+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
+        for master, name, body in instance.findall(body):
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = unescape(name)
+            directions = lef_pins.get(master)
+            if directions is None:
+                sys.exit(f"eco_cones: no LEF view of {master} ({name})")
+            self.masters[name] = master
+            for pin, net in connection.findall(body):
+                if net.startswith("{"):
+                    parts = [unescape(part) for part in net[1:-1].split(",")]
+                    bits = [(f"{pin}[{len(parts) - 1 - i}]", part) for i, part in enumerate(parts)]
+                else:
+                    bits = [(pin, unescape(net))]
+                for bit, net in bits:
+                    if not net:
+                        continue
+                    self.pins[name][bit] = net
+                    if directions.get(bit) == "OUTPUT":
+                        self.driver[net] = (name, bit)
+                    else:
+                        self.loads[net].append((name, bit))
+
+    def kind(self, name):
+        master = self.masters[name]
+        if master.startswith("ICG"):
+            return "gate_clock"
+        if SEQUENTIAL.match(master):
+            return "register"
+        if master.startswith("fake"):
+            return "macro"
+        return "logic"
+
+
+class Cones:
+    """Structural identity of nets, shared by both netlists."""
+
+    def __init__(self):
+        self.table = {}
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def identify(self, netlist, lef_pins):
+        ids = {}
+        clock_gates = {}
+        for name in netlist.masters:
+            if netlist.kind(name) == "gate_clock":
+                output = netlist.pins[name].get("GCLK")
+                loads = sorted(register_name(load) for load, _ in netlist.loads.get(output, []))
+                clock_gates[name] = tuple(loads)
+        self.clock_gates = clock_gates
+
+        def leaf(net):
+            source = netlist.driver.get(net)
+            if source is None:
+                return self.intern(("undriven",))
+            if source[0] == "port":
+                return self.intern(("port", source[1]))
+            name, pin = source
+            kind = netlist.kind(name)
+            if kind == "gate_clock":
+                return self.intern(("gate_clock", clock_gates[name]))
+            if kind != "logic":
+                return self.intern(("cell", register_name(name), pin))
+            return None
+
+        for start in list(netlist.driver):
+            if start in ids:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in ids:
+                    stack.pop()
+                    continue
+                value = leaf(net)
+                if value is not None:
+                    ids[net] = value
+                    stack.pop()
+                    continue
+                name, pin = netlist.driver[net]
+                master = netlist.masters[name]
+                inputs = [(p, n) for p, n in netlist.pins[name].items() if lef_pins[master].get(p) == "INPUT"]
+                waiting = [n for _, n in inputs if n not in ids]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                stack.pop()
+                if BUFFER.match(master):
+                    ids[net] = ids[inputs[0][1]]
+                else:
+                    ids[net] = self.intern(("logic", function(master), pin, tuple(sorted((p, ids[n]) for p, n in inputs))))
+        return ids
+
+
+def simulate(netlist, lef_pins, functions, width):
+    """Values of every net under the same random values of the leaves."""
+    mask = (1 << width) - 1
+    values = {}
+
+    def leaf(net):
+        source = netlist.driver.get(net)
+        if source is None:
+            return 0
+        if source[0] == "port":
+            key = "port " + source[1]
+        else:
+            name, pin = source
+            if netlist.kind(name) == "logic":
+                return None
+            key = register_name(name) + "/" + pin
+        # a third of the patterns each at one density in eight, a half and
+        # seven in eight, so that wide compares also see equal words
+        draw = random.Random(zlib.crc32(key.encode()))
+        third = width // 3
+        sparse = draw.getrandbits(third) & draw.getrandbits(third) & draw.getrandbits(third)
+        dense = draw.getrandbits(third) | draw.getrandbits(third) | draw.getrandbits(third)
+        return sparse | dense << third | draw.getrandbits(width - 2 * third) << 2 * third
+
+    for start in list(netlist.driver):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            value = leaf(net)
+            if value is not None:
+                values[net] = value
+                stack.pop()
+                continue
+            name, pin = netlist.driver[net]
+            master = netlist.masters[name]
+            inputs = {p: n for p, n in netlist.pins[name].items() if lef_pins[master].get(p) == "INPUT"}
+            waiting = [n for n in inputs.values() if n not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            function = functions.get(master, {}).get(pin)
+            if function is None:
+                sys.exit(f"eco_cones: no function for {master}/{pin}")
+            values[net] = function({p: values[n] for p, n in inputs.items()}, mask)
+    return values
+
+
+def endpoints(netlist, ids, clock_gates, lef_pins):
+    """Every cone end: key -> identity of the net that feeds it."""
+    ends = {}
+    for name, master in netlist.masters.items():
+        kind = netlist.kind(name)
+        if kind == "logic":
+            continue
+        owner = ("gate_clock", clock_gates[name]) if kind == "gate_clock" else (kind, register_name(name))
+        for pin, net in netlist.pins[name].items():
+            if lef_pins[master].get(pin) != "INPUT":
+                continue
+            ends[owner + (pin,)] = (name, pin, ids.get(net, -1), net)
+    for port in netlist.outputs:
+        # an output port's net may be driven straight from a register
+        driver = netlist.driver.get(port)
+        ends[("port", port, "")] = (port, "", ids.get(port, -1) if driver else -1, port)
+    return ends
+
+
+def read_def_cells(path):
+    cells = {}
+    with open(path) as layout:
+        inside = False
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("- "):
+                words = line.split()
+                cells[words[1].replace("\\", "")] = words[2]
+    return cells
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("release", help="synthesized netlist of the release")
+    parser.add_argument("patched", help="synthesized netlist of the patched RTL")
+    parser.add_argument("layout", help="DEF of the release's routed database")
+    parser.add_argument("plan", help="Tcl file of the edit")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--prefix", default="eco_")
+    args = parser.parse_args()
+
+    lef_pins = read_lef_pins(args.lef)
+    old = Netlist(args.release, lef_pins)
+    new = Netlist(args.patched, lef_pins)
+    cones = Cones()
+    old_ids = cones.identify(old, lef_pins)
+    old_gates = cones.clock_gates
+    new_ids = cones.identify(new, lef_pins)
+    new_gates = cones.clock_gates
+    old_ends = endpoints(old, old_ids, old_gates, lef_pins)
+    new_ends = endpoints(new, new_ids, new_gates, lef_pins)
+    layout = read_def_cells(args.layout)
+
+    # cells of the release that the layout still has, with their function
+    def in_layout(name):
+        master = layout.get(name)
+        if master is None:
+            return False
+        return old.kind(name) != "logic" or function(master) == function(old.masters[name])
+
+    # nets of the release by identity, with a source that the layout holds
+    sources = defaultdict(list)
+    for net, value in old_ids.items():
+        source = old.driver.get(net)
+        if source is None:
+            continue
+        if source[0] == "port":
+            sources[value].append(("port", source[1]))
+        elif in_layout(source[0]):
+            sources[value].append(("pin", source[0], source[1]))
+    for value in sources:
+        sources[value].sort(key=lambda ref: (ref[0] != "port", BUFFER.match(old.masters.get(ref[1], "")) is not None, ref))
+
+    # Synthesis draws the cells anew after any change of the text, so cones
+    # that differ in form are simulated on the same random leaf values, and
+    # only those whose values differ are replaced.
+    reshaped = [key for key in new_ends if key in old_ends and new_ends[key][2] != old_ends[key][2]]
+    functions = read_liberty_functions(args.liberty)
+    old_values = simulate(old, lef_pins, functions, args.patterns)
+    new_values = simulate(new, lef_pins, functions, args.patterns)
+    changed = sorted(key for key in reshaped if old_values.get(old_ends[key][3], 0) != new_values.get(new_ends[key][3], 0))
+    added = sorted(key for key in new_ends if key not in old_ends)
+    removed = sorted(key for key in old_ends if key not in new_ends)
+
+    problems = []
+    for key in changed:
+        if key[0] == "port":
+            problems.append(f"output port {key[1]} changed its cone")
+        elif key[-1] in CLOCK_PINS and key[0] != "gate_clock":
+            problems.append(f"{key[1]} changed its clock or clock gate")
+    if [key for key in added if key[0] in ("gate_clock", "macro", "port")]:
+        problems.append("a clock gate, macro or port was added: " + " ".join(str(key) for key in added if key[0] != "register"))
+
+    cells = []
+    cell_pins = []
+    made = {}
+    nets_made = {}
+    new_registers = sorted({key[1] for key in added if key[0] == "register"})
+    new_register_cells = {}
+    for name, master in new.masters.items():
+        if new.kind(name) == "register" and register_name(name) in new_registers:
+            new_register_cells[name] = master
+
+    def realize(net):
+        value = new_ids.get(net)
+        if value is not None and sources.get(value):
+            return sources[value][0]
+        source = new.driver.get(net)
+        if source is None:
+            problems.append(f"net {net} of the patched netlist has no driver")
+            return ("none",)
+        if source[0] == "port":
+            return ("port", source[1])
+        name, pin = source
+        if name in new_register_cells:
+            return ("new", net_for(name, pin))
+        if new.kind(name) != "logic":
+            problems.append(f"{name}/{pin} of the patched netlist is not in the layout")
+            return ("none",)
+        master = new.masters[name]
+        if BUFFER.match(master):
+            input_net = next(n for p, n in new.pins[name].items() if lef_pins[master].get(p) == "INPUT")
+            return realize(input_net)
+        build(name)
+        return ("new", net_for(name, pin))
+
+    def net_for(name, pin):
+        key = (name, pin)
+        if key not in nets_made:
+            nets_made[key] = f"{args.prefix}net_{len(nets_made) + 1}"
+        return nets_made[key]
+
+    def build(name):
+        if name in made:
+            return
+        master = new.masters[name]
+        made[name] = f"{args.prefix}cell_{len(made) + 1}"
+        cells.append((made[name], master, name))
+        for pin, net in sorted(new.pins[name].items()):
+            if lef_pins[master].get(pin) == "OUTPUT":
+                if new.loads.get(net) or net in new.outputs:
+                    cell_pins.append((made[name], pin, ("new", net_for(name, pin))))
+            else:
+                cell_pins.append((made[name], pin, realize(net)))
+
+    edits = []
+    for key in changed:
+        if key[0] == "port":
+            continue
+        name, pin = new_ends[key][:2]
+        old_name = old_ends[key][0]
+        if old_name not in layout:
+            problems.append(f"{old_name} of the release is not in the layout")
+            continue
+        edits.append((old_name, pin, realize(new.pins[name][pin])))
+
+    # registers that the patch adds are built like gates, and placed with them
+    for name in sorted(new_register_cells):
+        made[name] = name
+        master = new_register_cells[name]
+        cells.append((name, master, name))
+        for pin, net in sorted(new.pins[name].items()):
+            if lef_pins[master].get(pin) == "OUTPUT":
+                cell_pins.append((name, pin, ("new", net_for(name, pin))))
+            elif pin in CLOCK_PINS:
+                clock_source = new.driver.get(net)
+                if clock_source and clock_source[0] != "port" and new.kind(clock_source[0]) == "gate_clock":
+                    group = new_gates[clock_source[0]]
+                    matches = [gate for gate, loads in old_gates.items() if set(loads) & set(group)]
+                    if not matches:
+                        problems.append(f"new register {name} has a clock gate that the release lacks")
+                        continue
+                    cell_pins.append((name, pin, ("pin", matches[0], "GCLK")))
+                else:
+                    cell_pins.append((name, pin, realize(net)))
+            else:
+                cell_pins.append((name, pin, realize(net)))
+
+    with open(args.plan, "w") as plan:
+        def write_list(variable, rows):
+            plan.write(f"set {variable} {{\n")
+            for row in rows:
+                plan.write("  {" + " ".join(tcl_word(word) if isinstance(word, str) else "{" + " ".join(tcl_word(w) for w in word) + "}" for word in row) + "}\n")
+            plan.write("}\n")
+
+        write_list("eco_changed_pins", edits)
+        write_list("eco_new_cells", [(cell, master) for cell, master, _ in cells])
+        write_list("eco_new_nets", [(net,) for net in nets_made.values()])
+        write_list("eco_cell_pins", cell_pins)
+        write_list("eco_new_registers", [(name,) for name in new_registers])
+        write_list("eco_removed_registers", [(key[1],) for key in removed if key[0] == "register" and key[-1] == "D"])
+
+    changed_owners = sorted({key[1] if key[0] != "gate_clock" else old_ends[key][0] for key in changed})
+    print(f"eco_cones: {len(old.masters)} cells in the release's netlist, {len(new.masters)} in the patched one")
+    print(f"eco_cones: {len(reshaped)} cone ends differ in form, {len(changed)} of them in function "
+          f"over {args.patterns} random patterns, on {len(changed_owners)} cells")
+    for owner in changed_owners:
+        print(f"  changed {owner}")
+    print(f"eco_cones: {len(cells)} new cells, {len(nets_made)} new nets, {len(new_registers)} new registers, "
+          f"{len([k for k in removed if k[0] == 'register' and k[-1] == 'D'])} registers removed")
+    for name in new_registers:
+        print(f"  new register {name}")
+    if problems:
+        for problem in problems:
+            print(f"eco_cones: {problem}", file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
