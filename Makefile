@@ -305,7 +305,7 @@ $(STAMPS)/eco_$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
 
 $(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
 	@mkdir -p $(LOGS) $(ECO)/reports
-	BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/cones.tcl \
+	BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/cones.tcl ECO_CHAINS=$(BUILD)/scan_chains.txt \
 	  $(ECO_LAYOUT) flow/$(2).tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
 endef
 

@@ -457,6 +457,24 @@ def main():
             else:
                 cell_pins.append((made[name], pin, realize(net)))
 
+    register_clocks = []
+
+    def clock_identity(netlist, gates, net):
+        source = netlist.driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "port":
+            return source
+        return gates.get(source[0], source)
+
+    # a clock gate of the patched netlist may also clock the new registers
+    def same_clock(old_source, new_source):
+        if isinstance(old_source, tuple) and old_source and old_source[0] == "port":
+            return old_source == new_source
+        if old_source is None or new_source is None or new_source[0] == "port":
+            return False
+        return bool(set(old_source) & set(new_source))
+
     edits = []
     for key in changed:
         if key[0] == "port":
@@ -468,25 +486,32 @@ def main():
             continue
         edits.append((old_name, pin, realize(new.pins[name][pin])))
 
-    # registers that the patch adds are built like gates, and placed with them
+    # registers that the patch adds are built like gates, and placed with
+    # them, as scan twins like every flop of the release
     for name in sorted(new_register_cells):
         made[name] = name
         master = new_register_cells[name]
-        cells.append((name, master, name))
+        twin = re.match(r"^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$", master)
+        if not twin:
+            problems.append(f"new register {name} ({master}) has no scan twin")
+            continue
+        cells.append((name, f"SDF{twin.group(1)}x{twin.group(2)}_{twin.group(3)}", name))
         for pin, net in sorted(new.pins[name].items()):
             if lef_pins[master].get(pin) == "OUTPUT":
                 cell_pins.append((name, pin, ("new", net_for(name, pin))))
             elif pin in CLOCK_PINS:
-                clock_source = new.driver.get(net)
-                if clock_source and clock_source[0] != "port" and new.kind(clock_source[0]) == "gate_clock":
-                    group = new_gates[clock_source[0]]
-                    matches = [gate for gate, loads in old_gates.items() if set(loads) & set(group)]
-                    if not matches:
-                        problems.append(f"new register {name} has a clock gate that the release lacks")
-                        continue
-                    cell_pins.append((name, pin, ("pin", matches[0], "GCLK")))
-                else:
-                    cell_pins.append((name, pin, realize(net)))
+                # the layout gives the clock of the nearest register on the
+                # same clock and in the same module
+                source = clock_identity(new, new_gates, net)
+                module = name.rsplit(".", 1)[0] if "." in name else ""
+                peers = sorted(other for other in old.masters
+                               if old.kind(other) == "register" and other in layout
+                               and other.startswith(module)
+                               and same_clock(clock_identity(old, old_gates, old.pins[other].get(pin)), source))
+                if not peers:
+                    problems.append(f"new register {name} has a clock that no register of the release has")
+                    continue
+                register_clocks.append((name, pin, peers[:200]))
             else:
                 cell_pins.append((name, pin, realize(net)))
 
@@ -501,7 +526,7 @@ def main():
         write_list("eco_new_cells", [(cell, master) for cell, master, _ in cells])
         write_list("eco_new_nets", [(net,) for net in nets_made.values()])
         write_list("eco_cell_pins", cell_pins)
-        write_list("eco_new_registers", [(name,) for name in new_registers])
+        write_list("eco_new_registers", register_clocks)
         write_list("eco_removed_registers", [(key[1],) for key in removed if key[0] == "register" and key[-1] == "D"])
 
     changed_owners = sorted({key[1] if key[0] != "gate_clock" else old_ends[key][0] for key in changed})

@@ -191,6 +191,74 @@ foreach pass {1 2 3 4} {
   }
 }
 
+# new registers take the clock net of the nearest register on the same
+# clock, and a place in the nearest chain that has not grown yet, after a
+# flop whose successor it reaches directly, so the chains stay balanced
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+if {[llength $eco_new_registers] > 0} {
+  set chains {}
+  set channel [open $::env(ECO_CHAINS)]
+  while {[gets $channel line] >= 0} {
+    lassign $line word index
+    dict set chains $index [lrange $line 2 end]
+  }
+  close $channel
+}
+set grown {}
+foreach row $eco_new_registers {
+  lassign $row name pin peers
+  set register [$block findInst $name]
+  set nearest ""
+  foreach peer $peers {
+    set other [$block findInst $peer]
+    if {$nearest eq "" || [distance $register $other] < [distance $register $nearest]} {
+      set nearest $other
+    }
+  }
+  [$register findITerm $pin] connect [[$nearest findITerm $pin] getNet]
+
+  set best ""
+  dict for {index flops} $chains {
+    if {[lsearch -exact $grown $index] >= 0} {
+      continue
+    }
+    foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      set before [$block findInst [string map {\\ ""} $flop]]
+      set after [$block findInst [string map {\\ ""} $next]]
+      if {[$before findITerm QN] eq "NULL" || [$after findITerm SI] eq "NULL"} {
+        continue
+      }
+      set link [[$after findITerm SI] getNet]
+      if {$link ne [[$before findITerm QN] getNet]} {
+        continue
+      }
+      set length [distance $register $before]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $index $before $after]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no scan chain can take $name"
+  }
+  lassign $best length index before after
+  lappend grown $index
+  set link [[$after findITerm SI] getNet]
+  [$after findITerm SI] disconnect
+  [$register findITerm SI] connect $link
+  [$after findITerm SI] connect [[$register findITerm QN] getNet]
+  [$register findITerm SE] connect [[$before findITerm SE] getNet]
+  foreach net [list $link [[$register findITerm QN] getNet] [[$before findITerm SE] getNet] [[$register findITerm $pin] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  puts $report "chained $name into chain $index after [$before getName]"
+}
+
 # legal places for the new cells alone
 # every other cell is locked while the placer runs and placed again after
 set held {}
