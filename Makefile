@@ -309,7 +309,7 @@ $(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
 	  $(ECO_LAYOUT) flow/$(2).tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,12_function,eco_function,eco_cones,clocks routing,$(ECO)/cones.tcl))
+$(eval $(call eco_stage,12_function,eco_function,eco_cones,clocks routing,$(ECO)/cones.tcl,tools/eco_repair.tcl))
 $(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing,$(ECO)/12_function.odb,tools/eco_repair.tcl))
 $(eval $(call eco_stage,13_final,final,eco_12_eco,fill,$(ECO)/12_eco.odb))
 

@@ -250,6 +250,16 @@ class Cones:
         return ids
 
 
+def leaf_value(key, width):
+    # a third of the patterns each at one density in eight, a half and
+    # seven in eight, so that wide compares also see equal words
+    draw = random.Random(zlib.crc32(key.encode()))
+    third = width // 3
+    sparse = draw.getrandbits(third) & draw.getrandbits(third) & draw.getrandbits(third)
+    dense = draw.getrandbits(third) | draw.getrandbits(third) | draw.getrandbits(third)
+    return sparse | dense << third | draw.getrandbits(width - 2 * third) << 2 * third
+
+
 def simulate(netlist, lef_pins, functions, width):
     """Values of every net under the same random values of the leaves."""
     mask = (1 << width) - 1
@@ -266,13 +276,7 @@ def simulate(netlist, lef_pins, functions, width):
             if netlist.kind(name) == "logic":
                 return None
             key = register_name(name) + "/" + pin
-        # a third of the patterns each at one density in eight, a half and
-        # seven in eight, so that wide compares also see equal words
-        draw = random.Random(zlib.crc32(key.encode()))
-        third = width // 3
-        sparse = draw.getrandbits(third) & draw.getrandbits(third) & draw.getrandbits(third)
-        dense = draw.getrandbits(third) | draw.getrandbits(third) | draw.getrandbits(third)
-        return sparse | dense << third | draw.getrandbits(width - 2 * third) << 2 * third
+        return leaf_value(key, width)
 
     for start in list(netlist.driver):
         stack = [start]
@@ -392,7 +396,32 @@ def main():
     functions = read_liberty_functions(args.liberty)
     old_values = simulate(old, lef_pins, functions, args.patterns)
     new_values = simulate(new, lef_pins, functions, args.patterns)
-    changed = sorted(key for key in reshaped if old_values.get(old_ends[key][3], 0) != new_values.get(new_ends[key][3], 0))
+    mask = (1 << args.patterns) - 1
+
+    # A register takes D when its clock gate passes the clock, so registers
+    # are compared by the value that they take, which synthesis may split
+    # between the gate's enable and D in another way.
+    def clocking(netlist, values, gates, name):
+        source = netlist.driver.get(netlist.pins[name].get("CLK"))
+        if source is None or source[0] == "port":
+            return None, mask, None
+        pins = netlist.pins[source[0]]
+        enable = values.get(pins.get("ENA"), 0) | values.get(pins.get("SE"), 0)
+        return gates[source[0]], enable, pins.get("ENA")
+
+    def taken(netlist, values, gates, name):
+        enable = clocking(netlist, values, gates, name)[1]
+        held = mask ^ leaf_value(register_name(name) + "/QN", args.patterns)
+        return (enable & values.get(netlist.pins[name].get("D"), 0)) | (mask & ~enable & held)
+
+    def differs(key):
+        if key[0] == "register":
+            return taken(old, old_values, old_gates, old_ends[key][0]) != taken(new, new_values, new_gates, new_ends[key][0])
+        return old_values.get(old_ends[key][3], 0) != new_values.get(new_ends[key][3], 0)
+
+    registers = [key for key in new_ends if key in old_ends and key[0] == "register" and key[-1] == "D"]
+    others = [key for key in reshaped if key[0] != "register"]
+    changed = sorted(key for key in set(registers + others) if differs(key))
     added = sorted(key for key in new_ends if key not in old_ends)
     removed = sorted(key for key in old_ends if key not in new_ends)
 
@@ -400,10 +429,8 @@ def main():
     for key in changed:
         if key[0] == "port":
             problems.append(f"output port {key[1]} changed its cone")
-        elif key[-1] in CLOCK_PINS and key[0] != "gate_clock":
-            problems.append(f"{key[1]} changed its clock or clock gate")
-    if [key for key in added if key[0] in ("gate_clock", "macro", "port")]:
-        problems.append("a clock gate, macro or port was added: " + " ".join(str(key) for key in added if key[0] != "register"))
+    if [key for key in added if key[0] in ("macro", "port")]:
+        problems.append("a macro or port was added: " + " ".join(str(key) for key in added if key[0] in ("macro", "port")))
 
     cells = []
     cell_pins = []
@@ -415,10 +442,24 @@ def main():
         if new.kind(name) == "register" and register_name(name) in new_registers:
             new_register_cells[name] = master
 
+    # Nets of the release with the same values stand in for new nets, as
+    # synthesis builds the same function in other forms. Values that are
+    # almost constant tell too little and are left out. The ECO's
+    # equivalence check proves the result.
+    by_value = {}
+    for net, value in old_values.items():
+        ones = bin(value).count("1")
+        if args.patterns // 100 < ones < args.patterns - args.patterns // 100:
+            source = old.driver.get(net)
+            if source is not None and (source[0] == "port" or in_layout(source[0])):
+                by_value.setdefault(value, ("port", source[1]) if source[0] == "port" else ("pin", source[0], source[1]))
+
     def realize(net):
         value = new_ids.get(net)
         if value is not None and sources.get(value):
             return sources[value][0]
+        if new_values.get(net) in by_value:
+            return by_value[new_values[net]]
         source = new.driver.get(net)
         if source is None:
             problems.append(f"net {net} of the patched netlist has no driver")
@@ -459,23 +500,37 @@ def main():
 
     register_clocks = []
 
-    def clock_identity(netlist, gates, net):
-        source = netlist.driver.get(net)
-        if source is None:
-            return None
-        if source[0] == "port":
-            return source
-        return gates.get(source[0], source)
+    # Where the patch gates the clock of a register that the release clocks
+    # freely, the enable goes into D (D = enable ? data : Q), so that the
+    # clock tree stays as built.
+    inverted = {}
 
-    # a clock gate of the patched netlist may also clock the new registers
-    def same_clock(old_source, new_source):
-        if isinstance(old_source, tuple) and old_source and old_source[0] == "port":
-            return old_source == new_source
-        if old_source is None or new_source is None or new_source[0] == "port":
-            return False
-        return bool(set(old_source) & set(new_source))
+    def inverter(reference):
+        if reference not in inverted:
+            cell = f"{args.prefix}cell_{len(made) + 1}"
+            made[("inverter", reference)] = cell
+            inverted[reference] = ("new", net_for(cell, "Y"))
+            cells.append((cell, "INVx1_ASAP7_75t_R", cell))
+            cell_pins.append((cell, "A", reference))
+            cell_pins.append((cell, "Y", inverted[reference]))
+        return inverted[reference]
+
+    def hold_in_data(held_output, enable_net, data_net):
+        enable = realize(enable_net)
+        data = realize(data_net)
+        cell = f"{args.prefix}cell_{len(made) + 1}"
+        made[("hold", cell)] = cell
+        output = ("new", net_for(cell, "Y"))
+        cells.append((cell, "AO22x1_ASAP7_75t_R", cell))
+        cell_pins.append((cell, "A1", enable))
+        cell_pins.append((cell, "A2", data))
+        cell_pins.append((cell, "B1", inverter(enable)))
+        cell_pins.append((cell, "B2", inverter(held_output)))
+        cell_pins.append((cell, "Y", output))
+        return output
 
     edits = []
+    gated = []
     for key in changed:
         if key[0] == "port":
             continue
@@ -484,7 +539,18 @@ def main():
         if old_name not in layout:
             problems.append(f"{old_name} of the release is not in the layout")
             continue
-        edits.append((old_name, pin, realize(new.pins[name][pin])))
+        if key[0] != "register":
+            edits.append((old_name, pin, realize(new.pins[name][pin])))
+            continue
+        old_group, old_enable, _ = clocking(old, old_values, old_gates, old_name)
+        new_group, new_enable, enable_net = clocking(new, new_values, new_gates, name)
+        if old_enable == new_enable or (old_group is not None and old_group == new_group):
+            edits.append((old_name, pin, realize(new.pins[name][pin])))
+        elif old_group is None:
+            edits.append((old_name, pin, hold_in_data(("pin", old_name, "QN"), enable_net, new.pins[name][pin])))
+            gated.append(old_name)
+        else:
+            problems.append(f"{register_name(old_name)} moves to another clock gate")
 
     # registers that the patch adds are built like gates, and placed with
     # them, as scan twins like every flop of the release
@@ -500,18 +566,23 @@ def main():
             if lef_pins[master].get(pin) == "OUTPUT":
                 cell_pins.append((name, pin, ("new", net_for(name, pin))))
             elif pin in CLOCK_PINS:
-                # the layout gives the clock of the nearest register on the
-                # same clock and in the same module
-                source = clock_identity(new, new_gates, net)
+                # the clock net of the nearest register of the same module
+                # that the release clocks freely from the same port
+                source = new.driver.get(net)
+                if clocking(new, new_values, new_gates, name)[0] is not None:
+                    source = new.driver.get(new.pins[source[0]].get("CLK"))
                 module = name.rsplit(".", 1)[0] if "." in name else ""
                 peers = sorted(other for other in old.masters
-                               if old.kind(other) == "register" and other in layout
-                               and other.startswith(module)
-                               and same_clock(clock_identity(old, old_gates, old.pins[other].get(pin)), source))
+                               if old.kind(other) == "register" and other in layout and other.startswith(module)
+                               and old.driver.get(old.pins[other].get(pin)) == source)
                 if not peers:
                     problems.append(f"new register {name} has a clock that no register of the release has")
                     continue
                 register_clocks.append((name, pin, peers[:200]))
+            elif pin == "D" and clocking(new, new_values, new_gates, name)[0] is not None:
+                enable_net = clocking(new, new_values, new_gates, name)[2]
+                cell_pins.append((name, pin, hold_in_data(("new", net_for(name, "QN")), enable_net, net)))
+                gated.append(name)
             else:
                 cell_pins.append((name, pin, realize(net)))
 
@@ -539,6 +610,8 @@ def main():
           f"{len([k for k in removed if k[0] == 'register' and k[-1] == 'D'])} registers removed")
     for name in new_registers:
         print(f"  new register {name}")
+    for name in gated:
+        print(f"  enable in D of {name}")
     if problems:
         for problem in problems:
             print(f"eco_cones: {problem}", file=sys.stderr)

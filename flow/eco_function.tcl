@@ -300,6 +300,25 @@ close $report
 puts "eco: $rerouted nets to route"
 
 global_route -end_incremental
+
+# repair of the new logic on global routes, with the release's cells held
+estimate_parasitics -global_routing
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source tools/eco_repair.tcl
+repair_eco_global
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $build/reports/eco_route_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top

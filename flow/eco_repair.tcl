@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 source tools/eco_repair.tcl
+repair_eco_routed
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
