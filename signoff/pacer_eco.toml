@@ -12,6 +12,8 @@ synth = "$work/eco/synth/pacer.v"
 def = "$work/eco/final.def"
 gds = "$work/eco/final.gds"
 
+# the release's routed layout before fill; the except list is what make
+# eco-except prints, and is made anew when the patches change
 [frozen]
 start = "$work/pacer/12_eco.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
