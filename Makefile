@@ -289,11 +289,14 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 ECO_VIEWS := $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(MACRO_LEFS)
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*))
 
-$(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/12_eco.sha FORCE
-	$(call hash_inputs,flow/eco_cones.py $(ECO_NETLIST) $(STAMPS)/eco_synth.sha $(STAMPS)/12_eco.sha)
+# the release's routed netlist is compared, because the repairs of layout
+# rebuild logic under the names that synthesis gave, and the scan enable is
+# held low as in functional mode
+$(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha FORCE
+	$(call hash_inputs,flow/eco_cones.py $(ECO_NETLIST) $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha)
 
-$(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(ECO_START).odb
-	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_START).def $@ \
+$(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(BUILD)/13_final.odb
+	python3 flow/eco_cones.py $(BUILD)/final.v $(ECO_NETLIST) $(ECO_START).def $@ --zero scan_en \
 	  $(addprefix --lef ,$(ECO_VIEWS)) $(addprefix --liberty ,$(ECO_LIBERTY)) > $(ECO)/cones.txt || { cat $(ECO)/cones.txt; exit 1; }
 	@head -2 $(ECO)/cones.txt; tail -1 $(ECO)/cones.txt
 

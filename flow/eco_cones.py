@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cones of two synthesized netlists compared, and the ECO that replaces those that changed."""
+"""Cones of the release's routed netlist and the patched synthesized one compared, and the ECO that replaces those that changed."""
 
 import argparse
 import gzip
@@ -200,11 +200,19 @@ class Cones:
     def identify(self, netlist, lef_pins):
         ids = {}
         clock_gates = {}
+        # a clock gate goes by the registers that it clocks, through the
+        # buffers of a clock tree
         for name in netlist.masters:
             if netlist.kind(name) == "gate_clock":
-                output = netlist.pins[name].get("GCLK")
-                loads = sorted(register_name(load) for load, _ in netlist.loads.get(output, []))
-                clock_gates[name] = tuple(loads)
+                registers = []
+                nets = [netlist.pins[name].get("GCLK")]
+                while nets:
+                    for load, _ in netlist.loads.get(nets.pop(), []):
+                        if BUFFER.match(netlist.masters[load]):
+                            nets.append(netlist.pins[load].get("Y"))
+                        else:
+                            registers.append(register_name(load))
+                clock_gates[name] = tuple(sorted(registers))
         self.clock_gates = clock_gates
 
         def leaf(net):
@@ -260,7 +268,7 @@ def leaf_value(key, width):
     return sparse | dense << third | draw.getrandbits(width - 2 * third) << 2 * third
 
 
-def simulate(netlist, lef_pins, functions, width):
+def simulate(netlist, lef_pins, functions, width, zero):
     """Values of every net under the same random values of the leaves."""
     mask = (1 << width) - 1
     values = {}
@@ -270,6 +278,8 @@ def simulate(netlist, lef_pins, functions, width):
         if source is None:
             return 0
         if source[0] == "port":
+            if source[1] in zero:
+                return 0
             key = "port " + source[1]
         else:
             name, pin = source
@@ -347,7 +357,7 @@ def tcl_word(text):
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser()
-    parser.add_argument("release", help="synthesized netlist of the release")
+    parser.add_argument("release", help="routed netlist of the release")
     parser.add_argument("patched", help="synthesized netlist of the patched RTL")
     parser.add_argument("layout", help="DEF of the release's routed database")
     parser.add_argument("plan", help="Tcl file of the edit")
@@ -355,6 +365,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--zero", action="append", default=[], help="input port held at 0, such as a scan enable")
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
@@ -394,8 +405,8 @@ def main():
     # only those whose values differ are replaced.
     reshaped = [key for key in new_ends if key in old_ends and new_ends[key][2] != old_ends[key][2]]
     functions = read_liberty_functions(args.liberty)
-    old_values = simulate(old, lef_pins, functions, args.patterns)
-    new_values = simulate(new, lef_pins, functions, args.patterns)
+    old_values = simulate(old, lef_pins, functions, args.patterns, args.zero)
+    new_values = simulate(new, lef_pins, functions, args.patterns, args.zero)
     mask = (1 << args.patterns) - 1
 
     # A register takes D when its clock gate passes the clock, so registers
@@ -403,11 +414,21 @@ def main():
     # between the gate's enable and D in another way.
     def clocking(netlist, values, gates, name):
         source = netlist.driver.get(netlist.pins[name].get("CLK"))
+        # through the buffers of a clock tree
+        while source and source[0] != "port" and BUFFER.match(netlist.masters[source[0]]):
+            source = netlist.driver.get(netlist.pins[source[0]].get("A"))
         if source is None or source[0] == "port":
             return None, mask, None
         pins = netlist.pins[source[0]]
         enable = values.get(pins.get("ENA"), 0) | values.get(pins.get("SE"), 0)
         return gates[source[0]], enable, pins.get("ENA")
+
+    def clock_port(netlist, net):
+        source = netlist.driver.get(net)
+        while source and source[0] != "port":
+            master = netlist.masters[source[0]]
+            source = netlist.driver.get(netlist.pins[source[0]].get("CLK" if master.startswith("ICG") else "A"))
+        return source
 
     def taken(netlist, values, gates, name):
         enable = clocking(netlist, values, gates, name)[1]
@@ -568,13 +589,12 @@ def main():
             elif pin in CLOCK_PINS:
                 # the clock net of the nearest register of the same module
                 # that the release clocks freely from the same port
-                source = new.driver.get(net)
-                if clocking(new, new_values, new_gates, name)[0] is not None:
-                    source = new.driver.get(new.pins[source[0]].get("CLK"))
+                source = clock_port(new, net)
                 module = name.rsplit(".", 1)[0] if "." in name else ""
                 peers = sorted(other for other in old.masters
                                if old.kind(other) == "register" and other in layout and other.startswith(module)
-                               and old.driver.get(old.pins[other].get(pin)) == source)
+                               and old.pins[other].get(pin) and clocking(old, old_values, old_gates, other)[0] is None
+                               and clock_port(old, old.pins[other][pin]) == source)
                 if not peers:
                     problems.append(f"new register {name} has a clock that no register of the release has")
                     continue
