@@ -224,3 +224,15 @@ the flow. The table records coverage, not results.
        nothing.
      - ``stall_wrap`` (loads of ``TIME`` at W = 4, 13 and 16, failed on
        release 1.0)
+   * - 27
+     - The scrub compares a queued T with now - S modulo 2^34, so a T more
+       than 2^33 - S units (about 1.0e8 cycles) ahead of now compares as
+       older, is raised to now - S and is released at once. T may lie up to
+       S ahead, so a 1 Mb/s connection with segments over about 12,000 bytes
+       leaves early (a 16,383-byte segment due at 137,482,808 cycles left at
+       2,601).
+     - serious
+     - none yet: open in release 1.0 and not part of its ECO
+     - none in the runs; a directed case written for the capacity run showed
+       it and was kept out
+
