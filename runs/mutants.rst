@@ -68,9 +68,16 @@ testbench and every mutant switchable, each survivor of the earlier run
 then run through all eleven runs (the same plusargs and seed as sign-off).
 Mutants that the earlier run had caught were not run again, and the
 testbench of 016a77d is the one of the release. The default draw's figures
-are confirmed by the release run (runs/signoff_release.rst). Sign-off's own
-run of seed 1 on the release testbench is recorded there too where it
-finished; seeds 2 and 3 were not run again through sign-off.
+are confirmed by the mutants check of CI on 9b6a4a7 (30 of 30, 19 of 20,
+survivor 104 alone). Sign-off's own run of seed 1 on the release testbench
+(``--only mutants --seed 1``, 834 s at three cores) gave the same verdicts
+as the fast loop::
+
+   PASS  mutants      2 of 2 items passed, 834 s
+   all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   survivors 13, 24, 28 (all) and 96 (control)
+
 
 Survivors
 ---------
