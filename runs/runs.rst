@@ -214,6 +214,36 @@ Runs
      - 0
      - 17,461
      - signoff_release.rst
+   * - DRC on four more window draws
+     - 0c705ce (RTL 46a64ae)
+     - DRC, seeds 1 to 4
+     -
+     -
+     -
+     -
+     - 0 in each draw
+     -
+     - drc_seeds.rst
+   * - release 1.0
+     - 9b6a4a7 (RTL 46a64ae)
+     - sign-off with the release bars, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +12.0
+     - 0 (13,104 edges, 13,707 tracks)
+     - 0
+     - 17,461
+     - signoff_release.rst
+   * - ECO of release 1.0
+     - 9b6a4a7 and the ECO patch
+     - ECO stage to GDS, partial sign-off (frozen, placement, routing, timing)
+     - +48.9
+     - 0
+     - +12.0
+     - not read
+     - not run
+     - not read
+     - eco_time_load.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

@@ -1,3 +1,41 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 9b6a4a7. A clean clone of it was placed beside the
+locked limits, so that the lock check compares, and ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` rebuilt synthesis and every layout stage
+and ran the sign-off command with the release bars. It took 3,012 s (50
+minutes) on a machine shared with a CI run and a mutant run. The rebuilt
+final DEF is equal byte for byte to that of 79f1ae9, so every layout figure
+below stands as recorded. The figures of ``signoff.csv`` were not written
+again: the only one that moved, ``bench_cycles``, went from 17,977 to
+17,814 with the new testbench, inside the record check's band.
+
+Lines of the report::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 369 s
+    PASS  bench        15 of 15 items passed, 370 s
+            note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+    PASS  equiv        6 of 6 items passed, 1065 s
+    PASS  gatesim      22 of 22 items passed, 1915 s
+    PASS  ir           2 of 2 items passed, 1958 s
+    PASS  slack        36 of 36 items passed, 795 s
+    PASS  clocks       16 of 16 items passed, 2052 s
+    PASS  routing      6 of 6 items passed, 2089 s
+    PASS  drc          3 of 3 items passed, 2338 s
+    PASS  mutants      2 of 2 items passed, 2492 s
+            note: survivor 104 (control): ... sweep_steps
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pacer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants check caught 30 of 30 over all modules and 19 of 20 in control
+logic. Coverage was 99.86% of lines (1,377 of 1,379) and 99.64% of branches
+(547 of 549). The bench runs took 61 s together in this run, over the 40 s
+that the bench should take; this is listed as open. CI (``bash .ci/run``)
+passed on fresh clones of 9b6a4a7 (24 minutes) and of the later commit
+0ad762f that adds the ECO work and records (23 minutes).
+
 Closing sign-off
 ================
 

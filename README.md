@@ -11,12 +11,16 @@ router and an earliest-time merge.
 
 ![Routed layout](runs/routed.png)
 
-**The block is signed off.** The whole sign-off of a clean checkout of
-commit 0c705ce, `make signoff SIGNOFF_ARGS="--record -j 4"`, ended SIGNOFF
-PASS with 27 checks passed, and the project's own checks passed on the same
-layout (runs/signoff_release.rst). One own item stays open in
-`signoff/pending`: other seeds of the power-virus run than the one that
-sign-off judges leave a few lane slots idle.
+**Release 1.0 is commit 9b6a4a7.** The release run, `make signoff
+SIGNOFF_ARGS="--release -j 8"` on a clean checkout of that commit placed
+beside the locked limits, ended SIGNOFF PASS with 29 checks passed
+(runs/signoff_release.rst). The block was signed off before at 0c705ce, and
+release 1.0 changes only the testbench, its macro models and documents, so
+its routed layout is that of 79f1ae9, byte for byte in the DEF. Closed in
+release 1.0: every target in the table below, the mutant bars on the
+default draw and on the draws of seeds 1 to 3, and DRC on four more window
+draws. Open: the items under Open items below, and the ECO that follows the
+release (release 1.1 is not cut).
 
 ## Status
 
@@ -24,38 +28,59 @@ The RTL was frozen at commit b11624e and changed twice since: at da60369,
 for a fault that a failing test showed (review row 25 in the review table),
 and at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record of the throughput work). The outline is
-fixed at 280.260 x 186.840 um. Unless a row says otherwise, the figures come
-from the closing sign-off, run by `make signoff SIGNOFF_ARGS="--record -j 4"`
-on a clean checkout of commit 0c705ce (runs/signoff_release.rst). Since
-79f1ae9 only the testbench, its bad cases, the hand-off target and documents
-changed, and the routed layout is the same as that of 79f1ae9, byte for
-byte in the DEF.
+fixed at 280.260 x 186.840 um. Since 79f1ae9 only the testbench, its macro
+models, its bad cases, the hand-off target and documents changed, and the
+routed layout that the release run rebuilt is the same as that of 79f1ae9,
+byte for byte in the DEF. The layout figures of the table were read in the
+closing sign-off of 0c705ce (runs/signoff_release.rst), and the release run
+of 9b6a4a7 gave the same; rows marked 0c705ce come from the project's own
+checks on that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 30.3 ps | closing sign-off |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 12.0 ps | closing sign-off |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 30.3 ps | closing sign-off and release run |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 12.0 ps | closing sign-off and release run |
 | Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | closing sign-off, `+test=workload` |
-| Size | about 80,000 cells | 102,702 cells, 22,392 registers | closing sign-off |
+| Size | about 80,000 cells | 102,702 cells, 22,392 registers | closing sign-off and release run |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | closing sign-off, RTL freeze record |
 | Clock insertion | 380 ps at most, every corner | 371.9 ps at SS, 290.7 ps at TT, 247.1 ps at FF | `make check-clock-tree`, 0c705ce |
 | Clock skew | 60 ps at most | 50.0 ps at SS, 42.9 ps at FF (sign-off's own figure 49.5 ps) | `make check-clock-tree`, 0c705ce |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 35.1 ps | closing sign-off |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 35.1 ps | closing sign-off and release run |
 | SLVT share | 32% of cells at most | 9.1% | `make check-vt-mix`, 0c705ce |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at sign-off's 162.5 mW (1.43% and 1.47% at 1.25 times), conservative, since that power counts the SRAMs twice | closing sign-off |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | 91.6 mW with the SRAMs at that estimate alone (logic 41.6 mW, SRAMs 50.0 mW), 162.5 mW by sign-off's count, which adds the SRAM Liberty views' 70.9 mW (integration notes, section Power) | closing sign-off |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at sign-off's 162.5 mW (1.43% and 1.47% at 1.25 times), conservative, since that power counts the SRAMs twice | closing sign-off and release run |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | 91.6 mW with the SRAMs at that estimate alone (logic 41.6 mW, SRAMs 50.0 mW), 162.5 mW by sign-off's count, which adds the SRAM Liberty views' 70.9 mW (integration notes, section Power) | closing sign-off and release run |
 | Scan | eight chains, full scan | 8 x 2,799 flops, a walking one through every chain | `make check-scan-shift`, 0c705ce |
-| Equivalence | routed netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 647 of 69,637 compare points rest on 20,000 random cycles | closing sign-off |
+| Equivalence | routed netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 647 of 69,637 compare points rest on 20,000 random cycles | closing sign-off and release run |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 0c705ce |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 | closing sign-off |
-| Testbench | every run passes | 11 of 11 runs, coverage 99.6% of lines and 99.5% of branches | closing sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 16 of 20 | closing sign-off, runs/mutants.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | closing sign-off, runs/signoff_release.rst |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 | closing sign-off and release run |
+| Testbench | every run passes | 11 of 11 runs, coverage 99.86% of lines and 99.64% of branches | release run, 9b6a4a7 |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 30 of 30 and 19 of 20; seed 1 27 of 30 and 19 of 20 (sign-off); seeds 2 and 3 26 and 30 of 30, 18 and 18 of 20 (own fast loop) | release run and runs/mutants.rst |
+| DRC windows | no marker in any window | 0 violations in each of five draws, 303 of 551 windows reached | runs/drc_seeds.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run, runs/signoff_release.rst |
 
 ## Open items
 
 Open items of sign-off stand in `signoff/pending`, each with its figure and
-cause. One known weakness is not fixed in this release. The scan-shift hold
+cause; the one row left is the project's own (idle lane slots in other seeds
+of the power-virus run). These faults and weaknesses are known and not fixed
+in release 1.0:
+
+* A forward load of `TIME` by two windows or more can leave held segments
+  waiting up to a turn of the calendar, about 1 ms at W = 13 (review row
+  26). The ECO after release 1.0 fixes it (runs/eco_time_load.rst). Its
+  layout passed the frozen, placement, routing and timing checks of its own
+  sign-off configuration, but equivalence is not proved and the whole ECO
+  sign-off was not run, so release 1.1 is not cut.
+* The scrub releases a segment scheduled more than about 1.0e8 cycles ahead,
+  which a 1 Mb/s connection with segments over about 12,000 bytes reaches
+  (review row 27). Not fixed and not in the ECO.
+* The eleven testbench runs take 56 to 59 s together in sign-off's bench
+  check on a loaded machine, over the 40 s that it asks for.
+* Mutants that survive on the four draws are listed with their reasons in
+  runs/mutants.rst; six of them were not analysed to the end.
+* 248 of the 551 DRC windows were not in any draw (runs/drc_seeds.rst).
+
+One more weakness of the layout is not fixed in this release. The scan-shift hold
 stage of the flow also repairs hold at the D pins of scan flops, although no
 D pin captures while `scan_en` is high. It added 1,132 hold buffers at 66
 endpoints (8,872 hold buffers in the final layout). Thirteen of them, 435 ps
@@ -89,6 +114,8 @@ SIGNOFF PASS signs the block off.
 | `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
+| `make eco` | the ECO after release 1.0: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the release's routed database, in `build/eco/` |
+| `make signoff-eco` | the ECO's sign-off (`signoff/pacer_eco.toml`) |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache elsewhere, and every result is rebuilt from the committed
@@ -96,8 +123,8 @@ files. The test command is `bash .ci/run`, which runs `make ci`: the
 source checks of sign-off (testbench, coverage, mutants), the unit benches
 and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design. It took 22 minutes on a fresh clone of
-commit 0c705ce.
+early sign-off of the placed design. It took 24 minutes on a fresh clone of
+commit 9b6a4a7.
 
 ## Documents
 
