@@ -78,6 +78,17 @@ as the fast loop::
    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
    survivors 13, 24, 28 (all) and 96 (control)
 
+Sign-off's runs of seeds 2 and 3 on the release testbench (``--seed 2``,
+585 s, and ``--seed 3``, 460 s, six cores each) gave the fast loop's
+verdicts too::
+
+   seed 2  all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+           control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+           survivors 1, 3, 22, 30 (all) and 98, 100 (control)
+   seed 3  all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+           control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+           survivors 95 and 101 (control)
+
 
 Survivors
 ---------

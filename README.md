@@ -54,7 +54,7 @@ checks on that layout.
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 0c705ce |
 | Router and DRC | no violations | 0 router violations, DRC 3 of 3 | closing sign-off and release run |
 | Testbench | every run passes | 11 of 11 runs, coverage 99.86% of lines and 99.64% of branches | release run, 9b6a4a7 |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 30 of 30 and 19 of 20; seed 1 27 of 30 and 19 of 20 (sign-off); seeds 2 and 3 26 and 30 of 30, 18 and 18 of 20 (own fast loop) | release run and runs/mutants.rst |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 30 of 30 and 19 of 20; seed 1 27 of 30 and 19 of 20; seed 2 26 of 30 and 18 of 20; seed 3 30 of 30 and 18 of 20 | release run, and sign-off's mutants check with seeds 1 to 3 (runs/mutants.rst) |
 | DRC windows | no marker in any window | 0 violations in each of five draws, 303 of 551 windows reached | runs/drc_seeds.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run, runs/signoff_release.rst |
 
