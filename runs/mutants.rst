@@ -120,15 +120,22 @@ Survivors
    * - seed 1
      - 13
      - ``u_regport.done``, reset condition stuck at 0
-     - not caught by the reset cases; not analysed to the end
+     - equivalent at the ports: ``done`` still falls in the reset, one cycle
+       later, with ``request_seen``. An access performed in the reset's
+       first cycle is then acknowledged at once with the value from before
+       the reset, which is the outcome "performed before the reset takes
+       effect" that the interface chapter allows
    * - seed 1
      - 96 (control)
      - lane 2, ``pipeline_busy``, a stage valid stuck at 0
-     - not analysed to the end
+     - equivalent at the ports: it can only start a march one cycle early,
+       when a scrub sits alone at stage 5, and that scrub is dropped at the
+       same edge either way; only BUSY and DONE move by one core cycle
    * - seed 2
      - 1
      - lane 3, ``fresh_none``, bit 2 of the fresh-slot count stuck at 0
-     - not caught by the full-lane case; not analysed to the end
+     - equivalent: the fresh-slot count never exceeds 512, and the
+       mutated compare differs only at 516
    * - seed 2
      - 3
      - lane 2, ``insert_floor`` bit 5 stuck at 0
@@ -149,7 +156,9 @@ Survivors
    * - seed 2
      - 98 (control)
      - lane 0, ``list_ready``, ``!enqueue_read_due`` stuck at 1
-     - not analysed to the end
+     - equivalent: that signal is high only in the non-issue cycle after an
+       enqueue takes a list slot, when no refill can start, and in the next
+       issue cycle ``read_in_flight`` holds ``list_ready`` low anyway
    * - seed 2
      - 100 (control)
      - lane 1, ``due_2``, equality of ``next_window`` bit 9 stuck at 0
@@ -158,14 +167,20 @@ Survivors
    * - seed 3
      - 95 (control)
      - lane 3, ``enq_ready``, ``lane_run`` stuck at 1
-     - not analysed to the end
+     - equivalent at the ports: ``lane_run`` is low only in reset, in the
+       flow-state clear and in a march, and the lane's router queue is empty
+       in all three
    * - seed 3
      - 101 (control)
      - ``u_regport.reg_rdata``, load condition inverted
-     - not analysed to the end
+     - equivalent at the ports: ``result`` never changes while ``reg_ack``
+       is high, so ``reg_rdata`` differs only while ``reg_ack`` is low,
+       where the interface chapter gives it no meaning
 
 The equivalences above were reasoned from the RTL and the mutated design,
-not proved by a tool.
+and those of the register port, the slot list and the lane control were
+backed by probes inside the RTL over all eleven runs (not committed); none
+was proved by a tool.
 
 Faults found on the way
 -----------------------

@@ -77,7 +77,7 @@ in release 1.0:
 * The eleven testbench runs take 56 to 59 s together in sign-off's bench
   check on a loaded machine, over the 40 s that it asks for.
 * Mutants that survive on the four draws are listed with their reasons in
-  runs/mutants.rst; six of them were not analysed to the end.
+  runs/mutants.rst; the equivalences there are reasoned, not proved.
 * 248 of the 551 DRC windows were not in any draw (runs/drc_seeds.rst).
 
 One more weakness of the layout is not fixed in this release. The scan-shift hold
