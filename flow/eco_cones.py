@@ -258,17 +258,20 @@ class Cones:
         return ids
 
 
-def leaf_value(key, width):
+CHECK_DRAW = "check "
+
+
+def leaf_value(key, width, draw_name=""):
     # a third of the patterns each at one density in eight, a half and
     # seven in eight, so that wide compares also see equal words
-    draw = random.Random(zlib.crc32(key.encode()))
+    draw = random.Random(zlib.crc32((draw_name + key).encode()))
     third = width // 3
     sparse = draw.getrandbits(third) & draw.getrandbits(third) & draw.getrandbits(third)
     dense = draw.getrandbits(third) | draw.getrandbits(third) | draw.getrandbits(third)
     return sparse | dense << third | draw.getrandbits(width - 2 * third) << 2 * third
 
 
-def simulate(netlist, lef_pins, functions, width, zero):
+def simulate(netlist, lef_pins, functions, width, zero, draw_name=""):
     """Values of every net under the same random values of the leaves."""
     mask = (1 << width) - 1
     values = {}
@@ -286,7 +289,7 @@ def simulate(netlist, lef_pins, functions, width, zero):
             if netlist.kind(name) == "logic":
                 return None
             key = register_name(name) + "/" + pin
-        return leaf_value(key, width)
+        return leaf_value(key, width, draw_name)
 
     for start in list(netlist.driver):
         stack = [start]
@@ -409,6 +412,12 @@ def main():
     new_values = simulate(new, lef_pins, functions, args.patterns, args.zero)
     mask = (1 << args.patterns) - 1
 
+    # A second draw of the leaves confirms every match of values. A first
+    # ECO of this kind reused two nets whose values agreed on one draw only,
+    # and the equivalence check of sign-off found the register behind them.
+    old_check = simulate(old, lef_pins, functions, args.patterns, args.zero, CHECK_DRAW)
+    new_check = simulate(new, lef_pins, functions, args.patterns, args.zero, CHECK_DRAW)
+
     # A register takes D when its clock gate passes the clock, so registers
     # are compared by the value that they take, which synthesis may split
     # between the gate's enable and D in another way.
@@ -430,15 +439,20 @@ def main():
             source = netlist.driver.get(netlist.pins[source[0]].get("CLK" if master.startswith("ICG") else "A"))
         return source
 
-    def taken(netlist, values, gates, name):
+    def taken(netlist, values, gates, name, draw_name=""):
         enable = clocking(netlist, values, gates, name)[1]
-        held = mask ^ leaf_value(register_name(name) + "/QN", args.patterns)
+        held = mask ^ leaf_value(register_name(name) + "/QN", args.patterns, draw_name)
         return (enable & values.get(netlist.pins[name].get("D"), 0)) | (mask & ~enable & held)
 
     def differs(key):
-        if key[0] == "register":
-            return taken(old, old_values, old_gates, old_ends[key][0]) != taken(new, new_values, new_gates, new_ends[key][0])
-        return old_values.get(old_ends[key][3], 0) != new_values.get(new_ends[key][3], 0)
+        for old_set, new_set, draw_name in ((old_values, new_values, ""), (old_check, new_check, CHECK_DRAW)):
+            if key[0] == "register":
+                if (taken(old, old_set, old_gates, old_ends[key][0], draw_name)
+                        != taken(new, new_set, new_gates, new_ends[key][0], draw_name)):
+                    return True
+            elif old_set.get(old_ends[key][3], 0) != new_set.get(new_ends[key][3], 0):
+                return True
+        return False
 
     registers = [key for key in new_ends if key in old_ends and key[0] == "register" and key[-1] == "D"]
     others = [key for key in reshaped if key[0] != "register"]
@@ -473,14 +487,16 @@ def main():
         if args.patterns // 100 < ones < args.patterns - args.patterns // 100:
             source = old.driver.get(net)
             if source is not None and (source[0] == "port" or in_layout(source[0])):
-                by_value.setdefault(value, ("port", source[1]) if source[0] == "port" else ("pin", source[0], source[1]))
+                by_value.setdefault((value, old_check.get(net)),
+                                    ("port", source[1]) if source[0] == "port" else ("pin", source[0], source[1]))
 
     def realize(net):
         value = new_ids.get(net)
         if value is not None and sources.get(value):
             return sources[value][0]
-        if new_values.get(net) in by_value:
-            return by_value[new_values[net]]
+        match = (new_values.get(net), new_check.get(net))
+        if match in by_value:
+            return by_value[match]
         source = new.driver.get(net)
         if source is None:
             problems.append(f"net {net} of the patched netlist has no driver")
@@ -550,6 +566,54 @@ def main():
         cell_pins.append((cell, "Y", output))
         return output
 
+    # Synthesis splits the registers of one enable among clock gates in
+    # another way after a change. A gate of the release keeps its registers
+    # when one of their new enables covers all the others, on both draws. The
+    # gate takes that enable, each register takes its new D, and a register
+    # with a narrower enable holds its value through D.
+    old_by_register = {register_name(n): n for n in old.masters if old.kind(n) == "register"}
+    new_by_register = {register_name(n): n for n in new.masters if new.kind(n) == "register"}
+    gate_edits = {}
+    regated = []
+
+    def gate_cell(netlist, name):
+        source = netlist.driver.get(netlist.pins[name].get("CLK"))
+        while source and source[0] != "port" and BUFFER.match(netlist.masters[source[0]]):
+            source = netlist.driver.get(netlist.pins[source[0]].get("A"))
+        return None if source is None or source[0] == "port" else source[0]
+
+    def regate(old_name):
+        gate = gate_cell(old, old_name)
+        if gate in gate_edits:
+            return True
+        if gate is None or gate not in layout:
+            return False
+        members = []
+        for member in old_gates[gate]:
+            partner = new_by_register.get(member)
+            if partner is None or member not in old_by_register or "D" not in new.pins[partner]:
+                return False
+            enable = (clocking(new, new_values, new_gates, partner)[1], clocking(new, new_check, new_gates, partner)[1])
+            members.append((old_by_register[member], partner, enable, clocking(new, new_values, new_gates, partner)[2]))
+        union = (0, 0)
+        for _, _, enable, _ in members:
+            union = (union[0] | enable[0], union[1] | enable[1])
+        covering = [m for m in members if m[2] == union and m[3] is not None]
+        if not covering:
+            return False
+        rows = [(gate, "ENA", realize(covering[0][3]))]
+        for member, partner, enable, enable_net in members:
+            if enable == union:
+                rows.append((member, "D", realize(new.pins[partner]["D"])))
+            elif enable_net is not None:
+                rows.append((member, "D", hold_in_data(("pin", member, "QN"), enable_net, new.pins[partner]["D"])))
+                gated.append(member)
+            else:
+                return False
+        gate_edits[gate] = rows
+        regated.append(gate)
+        return True
+
     edits = []
     gated = []
     for key in changed:
@@ -570,8 +634,14 @@ def main():
         elif old_group is None:
             edits.append((old_name, pin, hold_in_data(("pin", old_name, "QN"), enable_net, new.pins[name][pin])))
             gated.append(old_name)
+        elif regate(old_name):
+            continue
         else:
             problems.append(f"{register_name(old_name)} moves to another clock gate")
+    # a regated register may have had its D edited already
+    for rows in gate_edits.values():
+        edits.extend(rows)
+    edits = list({(cell, pin): (cell, pin, net) for cell, pin, net in edits}.values())
 
     # registers that the patch adds are built like gates, and placed with
     # them, as scan twins like every flop of the release
@@ -623,7 +693,7 @@ def main():
     changed_owners = sorted({key[1] if key[0] != "gate_clock" else old_ends[key][0] for key in changed})
     print(f"eco_cones: {len(old.masters)} cells in the release's netlist, {len(new.masters)} in the patched one")
     print(f"eco_cones: {len(reshaped)} cone ends differ in form, {len(changed)} of them in function "
-          f"over {args.patterns} random patterns, on {len(changed_owners)} cells")
+          f"over two draws of {args.patterns} random patterns, on {len(changed_owners)} cells")
     for owner in changed_owners:
         print(f"  changed {owner}")
     print(f"eco_cones: {len(cells)} new cells, {len(nets_made)} new nets, {len(new_registers)} new registers, "
@@ -632,6 +702,8 @@ def main():
         print(f"  new register {name}")
     for name in gated:
         print(f"  enable in D of {name}")
+    for name in regated:
+        print(f"  new enable of the clock gate {name}")
     if problems:
         for problem in problems:
             print(f"eco_cones: {problem}", file=sys.stderr)
