@@ -1,8 +1,6 @@
-diff --git a/rtl/pacer_release_engine.sv b/rtl/pacer_release_engine.sv
-index a1c5f38..0b451bf 100644
 --- a/rtl/pacer_release_engine.sv
 +++ b/rtl/pacer_release_engine.sv
-@@ -100,7 +100,10 @@ module pacer_release_engine
+@@ -100,7 +100,10 @@
    logic                sweep_wraps;
    logic                sweep_room;
    logic [TIME_W-1:0]   lag;
@@ -13,7 +11,7 @@ index a1c5f38..0b451bf 100644
    logic                sweep_ahead;
    logic [BUCKET_W-1:0] due_first;
    logic [BUCKET_W-1:0] due_last;
-@@ -108,9 +111,11 @@ module pacer_release_engine
+@@ -108,9 +111,11 @@
    logic [BUCKET_W-1:0] sweep_last;
    logic                sweep_wrap;
  
@@ -27,7 +25,7 @@ index a1c5f38..0b451bf 100644
    assign due_first = release_bucket;
    assign due_last = lagging ? release_bucket - 1'b1 : now_bucket;
  
-@@ -126,8 +131,8 @@ module pacer_release_engine
+@@ -126,8 +131,8 @@
      due_base <= release_window;
      due_start <= due_first;
      due_upper <= (due_last < due_first) ? BUCKET_W'(BUCKETS - 1) : due_last;
@@ -37,7 +35,7 @@ index a1c5f38..0b451bf 100644
      sweep_base <= sweep_ahead ? sweep_next : next_window;
      sweep_first <= sweep_from;
      sweep_upper <= sweep_wrap ? BUCKET_W'(BUCKETS - 1) : sweep_last;
-@@ -136,6 +141,15 @@ module pacer_release_engine
+@@ -136,6 +141,15 @@
      sweep_room <= !earlier(reach_limit, sweep_next) && !earlier(reach_limit, next_window);
    end
  
@@ -53,7 +51,7 @@ index a1c5f38..0b451bf 100644
    // Buckets between a search's start and the release pointer are empty, so a
    // search from the pointer of the cycle before finds the same bucket.
    logic [BUCKETS-1:0]  search_map;
-@@ -221,16 +235,17 @@ module pacer_release_engine
+@@ -221,16 +235,28 @@
    logic [BUCKET_W-1:0] sweep_pending_bucket;
  
    // While a stalled release port holds P back, P is raised by whole cycles of
@@ -71,10 +69,21 @@ index a1c5f38..0b451bf 100644
                         - (due_pending ? due_pending_window[TIME_W-1 -: 3] : release_window[TIME_W-1 -: 3]);
 -  assign pointer_raise = pointer_lag[2] || (pointer_lag[1] && pointer_lag[0]);
 +  assign pointer_raise = pointer_lag == 3'd3 || pointer_lag == 3'd4;
++
++  // After a forward load of TIME, or in a long release stall, C can lead P by
++  // many turns of 128 windows. While P trails C by two turns or more, a
++  // window taken into P is moved to the turn two before C's. Its bucket and
++  // more than one turn of lag are kept, so every bucket stays due and nothing
++  // is passed over, and the search does not go round once for every turn.
++  logic [TIME_W-1:0]   two_turns_back;
++  logic                turns_raise;
++
++  assign two_turns_back = (now_window - (cycle_length << 1)) & cycle_mask;
++  assign turns_raise = !behind && (lag & (cycle_mask << 1)) != '0;
  
    // chain as seen in this cycle
    bucket_word_t      loaded_word;
-@@ -294,6 +309,15 @@ module pacer_release_engine
+@@ -294,6 +320,15 @@
                        && (!sweep_found || sweep_steps >= (SLOT_W+1)'(SLOTS));
    assign bt_read_bucket = take_due ? due_bucket : sweep_bucket;
  
@@ -90,7 +99,7 @@ index a1c5f38..0b451bf 100644
    // head fetch between issue cycles
    assign fetch_request = !issue_cycle && (current_count != '0) && !cache_valid && !fetch_in_flight;
    assign fetch_slot = current_head;
-@@ -348,7 +372,7 @@ module pacer_release_engine
+@@ -348,7 +383,7 @@
        end
        due_pending <= take_due;
        sweep_pending <= take_sweep;
@@ -99,7 +108,7 @@ index a1c5f38..0b451bf 100644
          release_window <= now_window;
          release_bucket <= now_bucket;
        end
-@@ -395,7 +419,7 @@ module pacer_release_engine
+@@ -395,11 +430,11 @@
          fetch_in_flight <= 1'b1;
        end
  
@@ -108,3 +117,8 @@ index a1c5f38..0b451bf 100644
        sweep_found <= sweep_hit && sweep_room;
        clear_valid <= 1'b0;
        if (due_pending) begin
+-        release_window <= due_pending_window;
++        release_window <= turns_raise ? (two_turns_back | (due_pending_window & ~cycle_mask)) : due_pending_window;
+         release_bucket <= due_pending_bucket;
+       end
+       if (pointer_raise) begin

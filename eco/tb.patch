@@ -1,8 +1,6 @@
-diff --git a/tb/pacer_model.sv b/tb/pacer_model.sv
-index 77b1fb0..9ee0c0a 100644
 --- a/tb/pacer_model.sv
 +++ b/tb/pacer_model.sv
-@@ -203,6 +203,14 @@ package pacer_model_pkg;
+@@ -203,6 +203,14 @@
        end
      endfunction
  
@@ -17,11 +15,9 @@ index 77b1fb0..9ee0c0a 100644
      // gap
  
      // The gap as the reciprocal unit forms it: 16-bit mantissas, a seed from
-diff --git a/tb/pacer_tb.sv b/tb/pacer_tb.sv
-index ff5e9a2..a77175e 100644
 --- a/tb/pacer_tb.sv
 +++ b/tb/pacer_tb.sv
-@@ -2401,6 +2401,7 @@ module pacer_tb;
+@@ -3214,6 +3214,7 @@
  
      watchdog = 30000;
      start_run(16, 6);
@@ -29,8 +25,8 @@ index ff5e9a2..a77175e 100644
      set_window(4);
  
      // held segments with rel_ready low while time moves by more than half the wrap
-@@ -2435,6 +2436,133 @@ module pacer_tb;
-     finish_run();
+@@ -3310,6 +3311,133 @@
+     model.late_extra = 0;
    endtask
  
 +  // Loads of TIME with segments held, at W = 4, 13 and 16. Before each load
