@@ -291,9 +291,10 @@ ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_n
 
 # the release's routed netlist is compared, because the repairs of layout
 # rebuild logic under the names that synthesis gave, and the scan enable is
-# held low as in functional mode
+# held low as in functional mode; the netlist is not hashed here, since its
+# stamp covers its inputs and it does not exist yet in an empty build folder
 $(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha FORCE
-	$(call hash_inputs,flow/eco_cones.py $(ECO_NETLIST) $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha)
+	$(call hash_inputs,flow/eco_cones.py $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha)
 
 $(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(BUILD)/13_final.odb
 	python3 flow/eco_cones.py $(BUILD)/final.v $(ECO_NETLIST) $(ECO_START).def $@ --zero scan_en \
@@ -334,3 +335,71 @@ eco-except: $(ECO)/reports/eco_figures.txt
 
 signoff-eco: eco
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS)
+
+# the project's own checks on the ECO layout and the patched sources, each
+# in folders of their own
+ECO_CHECKS := $(WORK)/checks_eco
+ECO_TB := $(ECO_SOURCES)/tb/pacer_model.sv $(ECO_SOURCES)/tb/pacer_tb.sv
+ECO_BENCH := $(WORK)/bench_eco
+
+.PHONY: ci-eco handoff-eco eco-checks eco-bench eco-release-cases
+
+# the release's chains, each grown by the flops that the ECO chained into it
+$(ECO)/reports/scan_chains.txt: $(ECO)/13_final.odb
+	awk 'FNR == NR { if ($$1 == "chained") grown[$$5]++; next } \
+	  $$1 == "chain" { number = $$2; sub(":", "", number); $$3 += grown[number] } { print }' \
+	  $(ECO)/reports/eco_cells.txt $(BUILD)/reports/scan_chains.txt > $@
+	@cat $@
+
+eco-checks: eco $(ECO)/reports/scan_chains.txt
+	@failed=""; \
+	for target in check-clock-tree check-vt-mix check-scan-shift; do \
+	  $(MAKE) --no-print-directory $$target CHECK_DEF=$(ECO)/final.def CHECK_CHAINS=$(ECO)/reports/scan_chains.txt \
+	    CHECKS=$(ECO_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	mkdir -p $(ECO_CHECKS); echo "floorplan and scan targets of $(ECO)/final.def"; \
+	CHECK_DEF=$(ECO)/final.def CHECK_CHAINS=$(ECO)/reports/scan_chains.txt \
+	  openroad -no_init -exit checks/floorplan.tcl > $(ECO_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan"; \
+	grep -e '^ok' -e '^FAIL' -e '^info' -e 'checks' $(ECO_CHECKS)/floorplan.log; \
+	$(MAKE) --no-print-directory bist BIST_NETLIST=$(ECO)/final.v BIST=$(WORK)/bist_eco CHECKS=$(ECO_CHECKS) \
+	  || failed="$$failed bist"; \
+	$(MAKE) --no-print-directory xcheck BENCH_DIR=$(ECO_BENCH) BENCH_SOURCES="$(ECO_RTL) $(MODELS) $(ECO_TB)" \
+	  || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# continuous integration of the ECO: the stage on the release's routed
+# database, the load cases on the release's RTL, and the sign-off bench of
+# the patched sources
+ci-eco:
+	@start=$$(date +%s); failed=""; \
+	  $(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	  $(MAKE) --no-print-directory eco-release-cases || failed="$$failed eco-release-cases"; \
+	  signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out $(WORK)/signoff_eco_bench \
+	    || failed="$$failed signoff-eco-bench"; \
+	  echo "ci-eco took $$(( $$(date +%s) - start )) s"; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# views for chip integration from the ECO's final database
+handoff-eco: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO) HANDOFF=$(WORK)/handoff_eco \
+	  HANDOFF_VIEWS_SDC=$(WORK)/handoff_eco_views.sdc LOGS=$(LOGS)/handoff_eco
+
+# every run of the patched testbench on the patched RTL
+eco-bench: $(ECO)/design.json
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_SOURCES="$(ECO_RTL) $(MODELS) $(ECO_TB)"
+
+# the load cases must fail on the release's RTL
+eco-release-cases: $(ECO)/design.json
+	@mkdir -p $(WORK)/bench_eco_release
+	@$(SIMULATE) $(RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=stall_wrap +period_ns=$(CLOCK_NS) \
+	  > $(WORK)/bench_eco_release/stall_wrap.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(WORK)/bench_eco_release/stall_wrap.log; then \
+	  echo "the load cases passed on the release's RTL"; exit 1; \
+	elif grep -qx 'BENCH FAIL' $(WORK)/bench_eco_release/stall_wrap.log; then \
+	  grep -m 5 'still held' $(WORK)/bench_eco_release/stall_wrap.log; \
+	  echo "the load cases fail on the release's RTL as they should"; \
+	else \
+	  tail -5 $(WORK)/bench_eco_release/stall_wrap.log; \
+	  echo "the load cases stopped without a verdict on the release's RTL"; exit 1; \
+	fi
+
