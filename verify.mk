@@ -27,10 +27,11 @@ bench: $(BENCH_DIR)/obj/Vpacer_tb
 	done; grep -h '^FIGURE' $(BENCH_DIR)/workload.log; exit $$failed
 
 # four-state runs in which no control output may be unknown after reset
+# the simulator may print a summary of its warnings after the bench's verdict
 xcheck: $(BENCH_DIR)/files.f
 	@failed=0; for test in resets registers; do \
 	  $(SIMULATE) -f $(BENCH_DIR)/files.f --top pacer_tb +test=$$test +period_ns=$(CLOCK_NS) > $(BENCH_DIR)/xcheck_$$test.log 2>&1 \
-	    && tail -1 $(BENCH_DIR)/xcheck_$$test.log | grep -qx 'BENCH PASS' \
+	    && grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/xcheck_$$test.log | tail -1 | grep -qx 'BENCH PASS' \
 	    && echo "$$test: no unknown control output" || { echo "$$test: FAIL"; failed=1; }; \
 	done; exit $$failed
 

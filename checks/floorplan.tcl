@@ -211,6 +211,8 @@ close $def
 result [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal_layer"
 
 # scan chains, traced through the netlist from each scan input
+# the scan-shift hold repair of the routed layout puts up to 13 buffers in
+# series between two flops of a chain
 proc next_element {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -220,7 +222,7 @@ proc next_element {net depth} {
     set pin [[$iterm getMTerm] getName]
     if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
       lappend found $inst
-    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$depth < 32 && [regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_element [$output getNet] [expr {$depth + 1}]]
@@ -237,7 +239,7 @@ proc reaches_port {net name depth} {
       return 1
     }
   }
-  if {$depth >= 8} {
+  if {$depth >= 32} {
     return 0
   }
   foreach iterm [$net getITerms] {
