@@ -80,6 +80,26 @@ REMAP = {
     "OA331": {"OAI22": 1, "NOR2": 3, "INV": 3},
     "AO332": {"AOI22": 1, "NAND2": 4, "INV": 2},
     "OA332": {"OAI22": 1, "NOR2": 4, "INV": 2},
+    "AO222": {"AOI22": 1, "NAND2": 2, "INV": 2},
+    "OA222": {"OAI22": 1, "NOR2": 2, "INV": 2},
+    "AOI211": {"AOI22": 1, "NOR2": 1},
+    "OAI211": {"OAI22": 1, "NAND2": 1},
+    "AOI221": {"AOI22": 1, "NOR2": 1},
+    "OAI221": {"OAI22": 1, "NAND2": 1},
+    "AOI222": {"AOI22": 1, "NAND2": 1, "NOR2": 1},
+    "OAI222": {"OAI22": 1, "NOR2": 1, "NAND2": 1},
+    "AO31": {"AOI22": 1, "NAND2": 1, "INV": 1},
+    "OA31": {"OAI22": 1, "NOR2": 1, "INV": 1},
+    "AOI31": {"AOI22": 1, "NAND2": 1},
+    "OAI31": {"OAI22": 1, "NOR2": 1},
+    "AOI32": {"AOI22": 1, "NAND2": 1, "INV": 1},
+    "OAI32": {"OAI22": 1, "NOR2": 1, "INV": 1},
+    "AOI33": {"AOI22": 1, "NAND2": 2, "INV": 2},
+    "OAI33": {"OAI22": 1, "NOR2": 2, "INV": 2},
+    "AO322": {"AOI22": 1, "NAND2": 3, "INV": 2},
+    "OA322": {"OAI22": 1, "NOR2": 3, "INV": 2},
+    "TIEHI": {"TIEHI": 1},
+    "TIELO": {"TIELO": 1},
     "XOR2": {"XOR2": 1},
     "XNOR2": {"XOR2": 1, "INV": 1},
     "MAJ": {"AOI22": 1, "NOR2": 1, "INV": 2},
@@ -581,8 +601,8 @@ def main():
         for kind, count in REMAP[base].items():
             need[cell["lane"]][kind] += count
     for lane in lanes:
-        need[lane]["TIEHI"] = 1
-        need[lane]["TIELO"] = 1
+        need[lane]["TIEHI"] = max(need[lane]["TIEHI"], 1)
+        need[lane]["TIELO"] = max(need[lane]["TIELO"], 1)
     allotment = {kind: max(need[lane][kind] for lane in lanes) for kind in kinds}
 
     print("Spare kinds needed, remapped by class")
