@@ -221,7 +221,9 @@ the flow. The table records coverage, not results.
      - serious
      - P follows C only after a search that reached C. When a backward load
        leaves C behind P, P drops to C, and a search bounded before it finds
-       nothing.
+       nothing. While P trails C by two turns or more, a window taken into P
+       moves to the turn two before C's, so that P does not take one chain
+       per turn to catch up.
      - ``stall_wrap`` (loads of ``TIME`` at W = 4, 13 and 16, failed on
        release 1.0)
    * - 27

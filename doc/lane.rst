@@ -224,6 +224,16 @@ P then stays where it is, and the next search covers the windows that the
 load passed. The end of each search and whether it covered every bucket are
 held from its issue cycle to the next for this check.
 
+A forward load by many turns of 128 windows leaves P that many turns behind
+C. Every bucket is then due, and each window that a search finds lies within
+one turn after P, so taking found windows one at a time would move P forward
+by at most a turn per chain. While C - P is two turns or more, a window taken
+into P is therefore moved to the turn two before the turn of C, with its
+bucket and every bit below the turn kept. C - P stays above one turn, so every
+bucket stays due and no window is passed over, and P comes within two turns of
+C with the first chain that it takes. A window found from a base older than
+such a move is moved in the same way as it is taken.
+
 P must never lag C by half the wrap, or it would compare as later than C.
 While a stalled release port holds P back, P is raised in every cycle between
 issue cycles in which time bits 33:31 of C minus those of P, modulo 8, are 3

@@ -494,16 +494,24 @@ of each queued slot after the third move, but the bucket table's earliest
 window and the release pointer were not raised and wrapped. The run passes
 since the fix of review row 25.
 
-The loads of ``TIME`` failed on release 1.0 (run with the error limit raised,
-seed 1). The backward loads and the forward loads of one window passed. At
-W = 4 the load of 127 windows left four segments of lanes 1 and 2 held
-240 cycles after the enable, 30 and 51 windows past their T, and the loads
-of 128 and 129 windows left 16 each, up to 354 windows late. At W = 13 the
-load of 127 windows left two segments of lane 2, one of them 63 windows
-late, and at W = 16 the loads of 128 and 129 windows left lane 1 holding
-segments up to 192 windows past their T. Lane 1 was still not empty at the
-end, and the run stopped at its watchdog. With the ECO patch of the release
-engine every case passes.
+The loads of ``TIME`` fail on release 1.0, and ``make eco-release-cases``
+runs them there with the simulator and expects the failure. In a run with the
+error limit raised (seed 1), the backward loads and the forward loads of one
+window passed. At W = 4 the load of 127 windows left one segment of lane 2
+held 240 cycles after the enable, 32 windows past its T. The loads of 128
+and 129 windows left 8 and 7 segments of lanes 1 to 3, 15 to 198 windows
+past their T, the load of 500 windows left 3, up to 569 windows late, and
+the load of 2^26 cycles left one segment of lane 3. At W = 13 and W = 16 the
+load of 127 windows left 4 segments each, up to 63 windows late. With the
+ECO patch of the release engine every case passes.
+
+The exact schedules of the pacing run also show the fault that the ECO
+fixes. Time is loaded forward by about 395,000 cycles there, about 190 turns
+at W = 4. On release 1.0 the run passes at seed 1 in sign-off's bench, but
+with the simulator 17 of 20 seeds (all but 1, 6 and 10) left segments up
+to 1,367 cycles after their latest T. A first version of the ECO, which let
+P take found windows one turn at a time, failed the run at seed 1 in
+sign-off's bench. With the ECO patch all 20 seeds pass.
 
 Merge order
 -----------

@@ -16,7 +16,9 @@ simulation and synthesis read the copy.
      - ``pacer_release_engine.sv`` only. The release pointer follows the
        time base only after a search that reached it, drops to the time base
        when a backward load of ``TIME`` leaves it ahead, and takes nothing
-       from a search bounded before such a drop (review row 26).
+       from a search bounded before such a drop. While it trails the time
+       base by two turns of 128 windows or more, a window taken into it
+       moves to the turn two before the time base's (review row 26).
    * - ``tb.patch``
      - Two new tasks after ``run_stall_wrap`` (``time_loads`` and
        ``time_load_case``), called once at the start of ``run_stall_wrap``,

@@ -18,14 +18,17 @@ The cases are in ``eco/tb.patch``: at the start of ``stall_wrap``, loads of
 ``TIME`` back by 1 and 128 windows and forward by 1, 127, 128, 129 and 500
 windows and by 2^26 cycles, at W = 4, 13 and 16, with a segment in the reach
 bucket, one beyond the reach and a stale copy in every lane but the empty
-ones. Run on the RTL of release 1.0 with the error limit raised (seed 1):
+ones. ``make eco-release-cases`` runs them on the RTL of release 1.0 with the
+simulator and passes only if the run ends BENCH FAIL. With the standard
+error limit it stops at cycle 4,832. Run once more with the error limit
+raised in a copy of the model (seed 1):
 
 .. list-table::
    :header-rows: 1
 
    * - W
      - Load (windows)
-     - Segments still held after the enable
+     - Segments still held 232 to 244 cycles after the enable
      - Lanes
      - Windows past T
    * - 4
@@ -35,33 +38,46 @@ ones. Run on the RTL of release 1.0 with the error limit raised (seed 1):
      -
    * - 4
      - 127
-     - 4, held 240 cycles
-     - 1, 2
-     - 30 to 51
+     - 1
+     - 2
+     - 32
    * - 4
      - 128 / 129
-     - 16 / 16
-     - 1, 2
-     - up to 213 / 354
+     - 8 / 7
+     - 1, 2, 3 / 1, 2
+     - 15 to 196 / 16 to 198
    * - 4
      - 500
-     - 10
-     - 1, 2
-     - 450 to 727
+     - 3
+     - 2
+     - 451 to 569
+   * - 4
+     - 2^22 (2^26 cycles)
+     - 1
+     - 3
+     - 4,194,019
    * - 13
-     - 127 / 128
-     - 2 / 1
-     - 2 / 0
-     - up to 63 / 0
+     - 127
+     - 4
+     - 2, 3
+     - 0 to 63
    * - 16
-     - 128 / 129
-     - 5 / 6
-     - 0, 1 / 1
-     - up to 125 / 192
+     - 127
+     - 4
+     - 0, 1
+     - 0 to 63
 
-Lane 1 never became empty (``STATUS`` read 0x0d0f) and the run stopped at
-its watchdog. With the standard error limit the run ends BENCH FAIL at cycle
-2,760, after the loads of 127 and 128 windows at W = 4.
+The run ended BENCH FAIL with 29 errors. The first line of the standard
+run::
+
+   ERROR: tb/pacer_model.sv:97: cycle 2466: W = 4, load of 127 windows: lane 2 connection 1130
+   (T 3448) still held 240 cycles after the enable, time 3973
+
+The pacing run of the release testbench shows the same fault at a larger
+load. Its exact schedules are held with time loaded forward by about
+395,000 cycles, about 190 turns of 128 windows at W = 4. Release 1.0 passes
+it at seed 1 in sign-off's bench, but with the simulator 17 of 20 seeds (all
+but 1, 6 and 10) left segments late, up to 1,367 cycles after their latest T.
 
 Diagnosis
 ---------
@@ -76,18 +92,43 @@ future windows and waited until C came round to them, up to 128 windows.
 A backward load could leave P ahead of C when a stale result was taken;
 this part was found by reading the RTL, and no case failed on it.
 
+A first version of the change let P follow C only after a search that
+reached C. It passed the load cases, but it failed the pacing run in
+sign-off's bench (seed 1, a segment left 107 cycles after its latest T).
+After a load by many turns every bucket is due, and each window that a
+search finds lies within one turn after P. A probe of lane 3 showed P moving
+up by about 100 windows for each chain taken, most of them far chains moved
+again and again, while C led by 24,500 windows. It took about 3,300 cycles
+to catch up.
+
 Change
 ------
 
-``eco/rtl.patch`` changes ``pacer_release_engine.sv`` only. P follows C
-after an empty search only if that search covered all 128 buckets or ended
-in C's bucket or the one before it. When C is behind P, P drops to C, and a
-search bounded before the drop finds nothing. The pointer raise fires only
-for a difference of 3 or 4 in time bits 33:31. Registers whose next state
-changes: ``release_window``, ``release_bucket``, ``due_found``,
-``due_lower``, and two new flops per lane, ``due_all`` and ``due_behind``.
-The estimate before the layout was about 40 cells a lane. All eleven runs
-pass on the patched RTL with the patched testbench.
+``eco/rtl.patch`` changes ``pacer_release_engine.sv`` only.
+
+* P follows C after an empty search only if that search covered all 128
+  buckets or ended in C's bucket or the one before it.
+* When C is behind P, P drops to C, and a search bounded before the drop
+  finds nothing. The pointer raise of a long stall fires only for a
+  difference of 3 or 4 in time bits 33:31.
+* While P trails C by two turns or more, a window taken into P moves to the
+  turn two before C's, with its bucket kept, so C - P stays above one turn
+  and every bucket stays due.
+
+Registers whose next state changes (the cone step's list): ``release_window``,
+``release_bucket``, ``due_found``, ``due_lower``, ``due_upper`` and
+``due_wraps`` in each lane, the enables of the four clock gates of each
+lane's release pointer, and two new flops per lane, ``due_all`` and
+``due_behind``. With the patch all eleven runs pass in
+sign-off's bench, the load cases pass, and the pacing run passes on all 20
+seeds of the simulator.
+
+Two versions of the third step were dropped. A raise of P by half its turns
+in every cycle between issue cycles met the runs, but its condition reached
+the clock gates of the release pointer 84 ps late at SS. Raising a found
+window against its own lag added a second 34-bit subtractor per lane, and
+with 2,780 new cells the ECO's detailed route stopped with 12,958
+violations.
 
 ECO on the routed database
 --------------------------
@@ -95,72 +136,27 @@ ECO on the routed database
 ``make eco`` applies the patches to copies in the build folder,
 resynthesizes the copy as the release was synthesized, and runs the ECO
 stage on the release's repaired routed database (``12_eco``). Registers are
-compared by simulating both netlists on 4,096 random patterns with
-``scan_en`` at 0: a register is changed when the value that it takes
-through its clock gate differs. The old side is the release's routed
-netlist, because the repairs of the layout rebuilt logic under the names
-that synthesis gave. The changed cones are copied in with an ``eco_``
-prefix, nets of the release with equal values are reused, dead gates and
-their repair buffers are removed, and new cells are placed with every
-release cell locked. The touched nets are routed, the new logic is repaired
-on global routes and then on extracted wires with release cells locked, and
-the layout is filled and written as GDS. The eight new flops are scan flops
-on the clock leaf of a nearby register, one in each chain (2,800 flops a
+compared by simulating both netlists on two independent draws of 4,096
+random patterns with ``scan_en`` at 0: a register is changed when the value
+that it takes through its clock gate differs. The old side is the release's
+routed netlist, because the repairs of the layout rebuilt logic under the
+names that synthesis gave. The changed cones are copied in with an ``eco_``
+prefix, and nets of the release whose values agree on both draws are
+reused. A first ECO reused two nets that agreed on one draw only, and
+sign-off's equivalence check found the register behind them
+(``u_lane_0.u_release_engine.due_found``). Where synthesis of a patched RTL
+splits the registers of one enable among clock gates in another way, a
+clock gate of the release keeps its registers and takes the new enable
+when that enable covers all of theirs, and a register with a narrower
+enable holds its value through D. One of the dropped versions needed this;
+the final patch keeps the release's grouping, and its 16 changed clock gates
+take new enables as cone ends. Dead gates and their repair
+buffers are removed, and new cells are placed with every release cell
+locked. The touched nets are routed, the new logic is repaired on global
+routes and then on extracted wires with release cells locked, and the
+layout is filled and written as GDS. The eight new flops are scan flops on
+the clock leaf of a nearby register, one in each chain (2,800 flops a
 chain). ``signoff/pacer_eco.toml`` is the ECO's sign-off configuration.
-
-Figures of the ECO stage on the real patch, from partial sign-off runs in a
-separate build of the ECO branch:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - ECO
-   * - cells added / removed / moved / resized
-     -
-     - 822 (8 flops) / 342 / 0 / 0
-   * - nets rerouted (sign-off's count)
-     -
-     - 2,275
-   * - worst setup slack, SS / TT / FF
-     - 30.3 / 204 / 271 ps
-     - 48.9 / 204 / 270 ps
-   * - worst hold slack, SS / TT / FF
-     - 31 / 20 / 12.0 ps
-     - 31 / 20 / 12.0 ps
-   * - frozen, placement, routing
-     -
-     - 6 of 6, 4 of 4, 6 of 6 items passed
-   * - slack, corners, parasitics, electrical
-     -
-     - 36 of 36, 11 of 11, 3 of 3, 13 of 13 items passed
-
-::
-
-   PASS  frozen       6 of 6 items passed, 274 s
-   PASS  routing      6 of 6 items passed, 1086 s
-   PASS  slack        36 of 36 items passed, 1122 s
-   figures: period_ns=0.952 setup_slack_ns=0.048945 hold_slack_ns=0.011977
-
-Not done
---------
-
-Release 1.1 has not been cut. Still open:
-
-* Equivalence of the ECO netlist is not proved. The equivalence tool ended
-  inconclusive twice (1,428 registers without a partner), and the ECO
-  netlist is matched to the patched synthesis only by the random
-  simulation above.
-* The whole ECO sign-off (``make signoff-eco``) was not run, nor its
-  equivalence, gate simulation, DRC, LVS, IR and bench checks, nor the
-  project's own checks on the ECO layout, nor the mutant bars on the
-  patched testbench.
-* The testbench patch was made on an earlier testbench. It still applies to
-  the release's testbench, with offsets, but it was not run there.
-* CI does not yet build the ECO stage.
-* Spare cells that would have made the change metal-only were not worked
-  out.
-* The ``[frozen]`` except list of ``signoff/pacer_eco.toml`` follows the
-  current patch and must be written again (``make eco-except``) if the patch
-  changes.
+Its bounds on the change were set from the cone plan of the patch (1,432
+new cells and 2,866 nets to route) after a run of the stage, with the
+margins that the first patch's bounds used.
