@@ -160,3 +160,148 @@ chain). ``signoff/pacer_eco.toml`` is the ECO's sign-off configuration.
 Its bounds on the change were set from the cone plan of the patch (1,432
 new cells and 2,866 nets to route) after a run of the stage, with the
 margins that the first patch's bounds used.
+
+Sign-off of the ECO
+-------------------
+
+``make signoff-eco`` ran the whole ECO configuration on the build of
+commit ac40f22 (eight threads). Every check passed but ``record``, which
+found no row of the configuration in ``runs/signoff.csv``: 28 checks passed,
+and lock, antenna, rebuilt, levels and faults had nothing to judge outside
+a checkout beside the locked limits. A second whole run with ``--record``
+wrote the rows. Lines of the first run::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed, 914 s
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for pacer_eco: run once with --record, and commit it
+
+Equivalence: all 22,400 registers' next states, clocks and resets, 165
+outputs and 2,296 macro inputs of the ECO's final netlist were proved equal
+to the resynthesized patched netlist. Against the patched RTL, 646 of 69,661
+compare points rest on 64 random runs of 20,000 cycles, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - ECO
+   * - cells added / removed / moved / resized
+     -
+     - 1,985 (8 registers) / 598 / 0 / 0
+   * - nets rerouted (sign-off's count)
+     -
+     - 5,337
+   * - bounds of the change (goals)
+     -
+     - 2,200 / 650 / 0 / -, 6,000 nets
+   * - worst setup slack, func, SS / TT / FF
+     - 30.3 / 204.3 / 270.8 ps
+     - 38.6 / 205.1 / 270.6 ps
+   * - worst setup slack, shift, SS / TT / FF
+     - 854.8 / 890.4 / 906.5 ps
+     - 854.8 / 890.4 / 906.5 ps
+   * - worst hold slack, both modes, SS / TT / FF
+     - 30.7 / 20.3 / 12.0 ps
+     - 30.9 / 20.3 / 12.0 ps
+   * - static drop, VDD / VSS
+     - 1.14 / 1.18 % at 162.5 mW
+     - 1.15 / 1.18 % at 164.6 mW
+   * - standard-cell area
+     - 18,256 um2
+     - 18,406 um2
+   * - testbench, coverage of lines / branches
+     - 11 of 11, 99.86 / 99.64 %
+     - 11 of 11 with the load cases, 99.86 / 99.64 %
+   * - DRC, default draw of windows
+     - 0
+     - 0 (111 of 551 windows)
+
+Mutant bars
+-----------
+
+Sign-off's mutants check on the ECO configuration, on the patched sources
+and testbench, held both bars on the four draws that release 1.0 met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0
+     - ECO
+     - ECO survivors
+   * - default
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 6; 104
+   * - seed 1
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 13, 24, 28; 96
+   * - seed 2
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 1, 3, 22, 30; 98, 100
+   * - seed 3
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 95, 101
+
+The survivors of seeds 1 to 3 and mutant 104 of the default draw are those
+of release 1.0, with the reasons in the mutant record. Mutant 6 of the
+default draw (bit 4 of ``cycle_length`` inverted in lane 3, which makes a
+found window of the next turn, and P with it, half a cycle late) is new.
+On release 1.0 the ``boundaries`` run catches it by the growth of the
+``REINSERT`` counter. A probe with the same change in all four lanes showed
+``boundaries``, ``pacing`` and ``stall_wrap`` passing on the ECO, while on
+release 1.0 ``boundaries`` and ``stall_wrap`` failed. No test that catches it
+on the ECO has been written, and it is listed as a miss.
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-checks`` ran the project's checks on the ECO's final DEF and
+netlist and on the patched sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock insertion and skew, both modes, SS / TT / FF
+     - pass: ``clk`` 371.9 / 290.7 / 247.1 ps insertion, 49.2 / 45.4 / 42.9 ps
+       skew; ``reg_clk`` 170.6 / 130.4 / 109.2 ps, 17.5 / 14.8 / 13.5 ps
+   * - Vt mix
+     - pass, SLVT 9.1 % of 125,677 cells
+   * - scan shift
+     - pass, a walking one through eight chains of 2,800 flops
+   * - march test on the ECO's final netlist
+     - pass, 20 macros, and a stuck cell in each macro kind reported
+   * - floorplan and scan targets
+     - pass after the chain tracer was deepened (see below)
+   * - four-state runs (``resets``, ``registers``)
+     - pass after the verdict parse was mended (see below)
+
+The first run of these checks failed two of them without a fault of the
+ECO. The floorplan check traced chain 4 only to ``u_reset_sync.stage2``
+(2,571 flops), because its tracer followed at most eight buffers and the
+scan-shift hold repair puts 13 in series there; the same check on release
+1.0's final DEF failed in the same place, and both pass with a limit of 32.
+The four-state runs ended BENCH PASS, but the check read the last line of
+the log, which was the simulator's warning summary; it now reads the
+bench's last verdict line, and a log that ends BENCH FAIL before such a
+summary still fails. ``make eco-release-cases`` runs the load cases on
+release 1.0's RTL and passes only when they fail there.
+
+Not done
+--------
+
+* Mutant 6 of the default draw survives on the ECO (above).
+* The ECO is a base-layer change. The spare cells that would have made it
+  metal-only are worked out in the spare-cell record, as an estimate.

@@ -1,6 +1,10 @@
 Mutants on other draws
 ======================
 
+The ECO after release 1.0 was held to the same bars on the same four draws
+with its patched sources and testbench. Its figures and its one new
+survivor are in the ECO record, section Mutant bars.
+
 The draw of sign-off's mutants check depends on its seed. The closing
 sign-off's default draw was caught at 29 of 30 and 16 of 20, but the draws of
 ``--seed 1``, ``2`` and ``3``, run with ``signoff run signoff/pacer.toml

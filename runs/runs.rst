@@ -234,8 +234,8 @@ Runs
      - 0
      - 17,461
      - signoff_release.rst
-   * - ECO of release 1.0
-     - 9b6a4a7 and the ECO patch
+   * - ECO of release 1.0, first patch
+     - 9b6a4a7 and the first ECO patch
      - ECO stage to GDS, partial sign-off (frozen, placement, routing, timing)
      - +48.9
      - 0
@@ -243,6 +243,16 @@ Runs
      - not read
      - not run
      - not read
+     - eco_time_load.rst
+   * - ECO of release 1.0
+     - 9b6a4a7 and the ECO patch of ac40f22
+     - whole ECO sign-off, 28 checks passed, record rows missing
+     - +38.6
+     - 0
+     - +12.0
+     - 624 tracks over the adjusted capacity after the ECO's incremental route
+     - 0
+     - 18,637
      - eco_time_load.rst
 
 The overflow is the router's own figure at the end of the last global route
