@@ -255,13 +255,19 @@ and testbench, held both bars on the four draws that release 1.0 met:
 
 The survivors of seeds 1 to 3 and mutant 104 of the default draw are those
 of release 1.0, with the reasons in the mutant record. Mutant 6 of the
-default draw (bit 4 of ``cycle_length`` inverted in lane 3, which makes a
-found window of the next turn, and P with it, half a cycle late) is new.
-On release 1.0 the ``boundaries`` run catches it by the growth of the
-``REINSERT`` counter. A probe with the same change in all four lanes showed
-``boundaries``, ``pacing`` and ``stall_wrap`` passing on the ECO, while on
-release 1.0 ``boundaries`` and ``stall_wrap`` failed. No test that catches it
-on the ECO has been written, and it is listed as a miss.
+default draw (bit 4 of ``cycle_length`` inverted in lane 3) is new. It makes
+a found window of the next turn 16 units late, and in the ``boundaries`` run
+it sets P to C's window plus 16 units, ahead of C. Release 1.0 then takes C
+as lagging P by almost the whole wrap, and the run catches the mutant by the
+growth of the ``REINSERT`` counter. The ECO takes a P ahead of C as after a
+backward load of ``TIME`` and drops P to C in the next issue cycle. A probe
+with the change in all four lanes saw P set ahead of C 66 times in
+``boundaries`` on the ECO (134 times on release 1.0), and ``boundaries``,
+``pacing`` and ``stall_wrap`` passed on the ECO, while ``boundaries`` and
+``stall_wrap`` failed on release 1.0. What is left of the mutant on the ECO
+is one issue cycle with P 16 units ahead, whose search finds nothing. It is
+argued equivalent at the ports from this probe, not proved, and no test
+that catches it was found; it is listed as a miss.
 
 Own checks on the ECO layout
 ----------------------------
@@ -302,6 +308,7 @@ release 1.0's RTL and passes only when they fail there.
 Not done
 --------
 
-* Mutant 6 of the default draw survives on the ECO (above).
+* Mutant 6 of the default draw survives on the ECO (above), argued
+  equivalent at the ports, not proved.
 * The ECO is a base-layer change. The spare cells that would have made it
   metal-only are worked out in the spare-cell record, as an estimate.
