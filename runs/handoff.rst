@@ -71,3 +71,33 @@ derates (checked at SS only).
 
 Not checked: the views in a chip's own floorplan and timing, the GDS against
 the LEF, and timing of the ``pacer`` cell against flat timing of the block.
+
+Hand-off views of the ECO
+-------------------------
+
+``make handoff-eco`` runs the same six sessions on the ECO's final database
+(``build/eco``) and writes the views to ``build/handoff_eco``. It ran on the
+build of the ECO's sign-off (commit bf5537c). The abstract keeps the
+release's outline and pins: 280.26 x 186.84 um and 410 pins (408 signal
+pins and the two supplies), as the ECO's frozen check requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``pacer.lef``
+     - 70 KB
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - 1.0 MB each
+   * - ``pacer_slow.spef`` and the two others
+     - 190 MB each
+   * - ``pacer.v``, ``pacer_supply.v``
+     - 21 MB, 28 MB
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - 174 KB, 176 KB
+   * - ``pacer.gds``, ``pacer.odb``
+     - 187 MB, 291 MB
+
+The ECO's views were not read back in a timer or compared with release 1.0's
+beyond the outline and the pin count.
