@@ -179,7 +179,7 @@ moves time back by at most 2^26 cycles, every held segment keeps its T and
 none leaves before the start of the window that contains it. A larger load
 is made only while every lane is empty. Release 1.0 does not meet this rule,
 because in it a forward load of two windows or more can hold a segment for up
-to 128 windows.
+to 128 windows. Release 1.1 meets it.
 
 The gap of a connection is the time that one byte occupies at its rate, in
 time units per byte.
