@@ -305,6 +305,10 @@ bench's last verdict line, and a log that ends BENCH FAIL before such a
 summary still fails. ``make eco-release-cases`` runs the load cases on
 release 1.0's RTL and passes only when they fail there.
 
+The picture ``eco_routed.png`` is the ECO's routed layout before fill, drawn
+by ``make picture PICTURE_STAGE=12_eco BUILD_DIR=build/eco`` on the ECO's
+sign-off build and scaled to 800 pixels.
+
 Not done
 --------
 

@@ -254,6 +254,16 @@ Runs
      - 0
      - 18,637
      - eco_time_load.rst
+   * - release 1.1
+     - ae74879 (release 1.0 and the ECO patch)
+     - ECO sign-off with the release bars, SIGNOFF PASS
+     - +38.6
+     - 0
+     - +12.0
+     - as the ECO run (final DEF equal)
+     - 0
+     - 18,637
+     - signoff_release.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

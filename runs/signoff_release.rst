@@ -1,3 +1,40 @@
+Release 1.1
+===========
+
+Release 1.1 is commit ae74879, the ECO of release 1.0 (ECO record). A clean
+clone of it was placed beside the locked limits, and ``make signoff-eco
+SIGNOFF_ARGS="--release -j 8"`` rebuilt synthesis and every layout stage of
+release 1.0, the resynthesis of the patched RTL and the ECO stage, and ran
+the sign-off command on the ECO configuration with the release bars. It took
+2,656 s (44 minutes). The rebuilt final DEF of release 1.0 is equal byte for
+byte to that of release 1.0's release run, and the ECO's final DEF is equal
+byte for byte to that of the ECO's sign-off build, so the figures of the ECO
+record stand.
+
+Lines of the report::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 268 s
+            note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 375 s
+    PASS  frozen       6 of 6 items passed, 419 s
+    PASS  slack        36 of 36 items passed, 580 s
+    PASS  equiv        6 of 6 items passed, 702 s
+    PASS  rtl          7 of 7 items passed, 1605 s
+    PASS  routing      6 of 6 items passed, 1798 s
+    PASS  ir           2 of 2 items passed, 1818 s
+    PASS  gatesim      22 of 22 items passed, 1908 s
+    PASS  drc          3 of 3 items passed, 2078 s
+    PASS  mutants      2 of 2 items passed, 2139 s
+            note: survivor 6 (all): ... cycle_length
+            note: survivor 104 (control): ... sweep_steps
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pacer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``bash .ci/run``) passed on a fresh clone of 65dbdc0, whose sources
+equal those of ae74879, in 26 minutes; its ECO part took 396 s.
+
 Release 1.0
 ===========
 

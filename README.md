@@ -11,16 +11,25 @@ router and an earliest-time merge.
 
 ![Routed layout](runs/routed.png)
 
+**Release 1.1 is commit ae74879.** It is release 1.0 with the functional
+ECO of review row 26, made on release 1.0's routed database: after a forward
+load of `TIME`, segments whose time the load passed now leave within the late
+bound of a release stall, where release 1.0 could hold them up to a turn of
+the calendar (runs/eco_time_load.rst). The release run, `make signoff-eco
+SIGNOFF_ARGS="--release -j 8"` on a clean checkout placed beside the locked
+limits, ended SIGNOFF PASS with 30 checks passed in 44 minutes (runs/signoff_release.rst,
+section Release 1.1). Its figures against release 1.0 are in the section
+Release 1.1 below.
+
 **Release 1.0 is commit 9b6a4a7.** The release run, `make signoff
 SIGNOFF_ARGS="--release -j 8"` on a clean checkout of that commit placed
 beside the locked limits, ended SIGNOFF PASS with 29 checks passed
 (runs/signoff_release.rst). The block was signed off before at 0c705ce, and
 release 1.0 changes only the testbench, its macro models and documents, so
-its routed layout is that of 79f1ae9, byte for byte in the DEF. Closed in
-release 1.0: every target in the table below, the mutant bars on the
-default draw and on the draws of seeds 1 to 3, and DRC on four more window
-draws. Open: the items under Open items below, and the ECO that follows the
-release (release 1.1 is not cut).
+its routed layout is that of 79f1ae9, byte for byte in the DEF. Release 1.0
+stays buildable as it was: `make` and `make signoff` rebuild and judge it
+from the same RTL, testbench, constraints and flow, and the ECO lives in
+patches and a stage of its own.
 
 ## Status
 
@@ -58,35 +67,79 @@ checks on that layout.
 | DRC windows | no marker in any window | 0 violations in each of five draws, 303 of 551 windows reached | runs/drc_seeds.rst |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run, runs/signoff_release.rst |
 
+## Release 1.1
+
+Release 1.1 is the ECO of release 1.0 on its routed database
+(runs/eco_time_load.rst). The patch changes the release engine of each lane
+only: its release pointer follows the time base only after a search that
+reached it, drops to the time base when a backward load leaves it ahead, and
+moves a taken window to two turns before the time base while it trails by
+more. The RTL and testbench changes are patches in `eco/`, which the build
+applies to copies. Release 1.0 is rebuilt and judged as before by `make` and
+`make signoff`. The figures of release 1.1 come from the ECO's whole sign-off
+run on the build of ac40f22 and the release run; those of release 1.0 from
+its release run.
+
+![Routed layout of the ECO, before fill](runs/eco_routed.png)
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Held segments after a forward load of `TIME` | up to 569 windows late in the load cases; exact schedules late on 17 of 20 seeds of the simulator | every load case and all 20 seeds within their bounds |
+| Change on the routed database | | 1,985 cells added (8 registers), 598 removed, none moved or resized, 5,337 nets rerouted, within the bounds of 2,200, 650, 0 and 6,000 |
+| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps |
+| Worst hold slack, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps |
+| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW |
+| Standard-cell area | 18,256 um2 | 18,406 um2 |
+| Equivalence | final netlist proved equal to the synthesized one | ECO netlist proved equal to the resynthesized patched netlist on all 22,400 registers |
+| Clock insertion and skew at SS (own check) | 371.9 ps, 50.0 ps | 371.9 ps, 49.2 ps |
+| SLVT share | 9.1 % | 9.1 % |
+| Scan | 8 x 2,799 flops | 8 x 2,800 flops, walking one through each |
+| March test on the final netlist | 20 of 20 | 20 of 20 |
+| Testbench, coverage | 11 of 11 runs, 99.86 % lines, 99.64 % branches | 11 of 11 runs with the load cases, 99.86 %, 99.64 % |
+| Mutants, default / seed 1 / seed 2 / seed 3 | 30+19, 27+19, 26+18, 30+18 of 30+20 | 29+19, 27+19, 26+18, 30+18 of 30+20 |
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (the ECO configuration adds frozen) |
+
 ## Open items
 
 Open items of sign-off stand in `signoff/pending`, each with its figure and
 cause; the one row left is the project's own (idle lane slots in other seeds
 of the power-virus run). These faults and weaknesses are known and not fixed
-in release 1.0:
+in release 1.1:
 
-* A forward load of `TIME` by two windows or more can leave held segments
-  waiting up to a turn of the calendar, about 1 ms at W = 13 (review row
-  26). The ECO after release 1.0 fixes it (runs/eco_time_load.rst). Its
-  layout passed the frozen, placement, routing and timing checks of its own
-  sign-off configuration, but equivalence is not proved and the whole ECO
-  sign-off was not run, so release 1.1 is not cut.
 * The scrub releases a segment scheduled more than about 1.0e8 cycles ahead,
   which a 1 Mb/s connection with segments over about 12,000 bytes reaches
   (review row 27). Not fixed and not in the ECO.
-* The eleven testbench runs take 56 to 59 s together in sign-off's bench
+* The eleven testbench runs take 56 to 60 s together in sign-off's bench
   check on a loaded machine, over the 40 s that it asks for.
 * Mutants that survive on the four draws are listed with their reasons in
-  runs/mutants.rst; the equivalences there are reasoned, not proved.
-* 248 of the 551 DRC windows were not in any draw (runs/drc_seeds.rst).
+  runs/mutants.rst and, for the ECO's new survivor 6, in the ECO record; the
+  equivalences there are reasoned, not proved.
+* 248 of the 551 DRC windows were not in any draw of release 1.0
+  (runs/drc_seeds.rst), and the ECO was checked on the default draw only.
+* The `calendar` run, with the project's simulator at seed 1, gives 276
+  descriptors in the first 150 cycles after a long stall on both releases,
+  below its bound of 285; sign-off's bench gives 288. The bound holds for
+  one draw and not for the other, and the cause was not traced.
+* The ECO is a base-layer change; the spare cells that would have made it
+  metal-only are an estimate (runs/eco_spare_cells.rst).
 
-One more weakness of the layout is not fixed in this release. The scan-shift hold
+Fixed in release 1.1: the overdue segments after a forward load of `TIME`
+(review row 26), which also left the exact schedules of the pacing run late
+on most seeds of the simulator in release 1.0. Two of the project's own checks
+were mended on the way: the floorplan check now traces a chain through the
+13 hold buffers in series on chain 4 of the routed layout, and the four-state
+runs read the bench's verdict before the simulator's warning summary; both
+had failed on release 1.0's routed layout and sources without a fault of
+the design.
+
+One more weakness of the layout is not fixed. The scan-shift hold
 stage of the flow also repairs hold at the D pins of scan flops, although no
 D pin captures while `scan_en` is high. It added 1,132 hold buffers at 66
-endpoints (8,872 hold buffers in the final layout). Thirteen of them, 435 ps
-at SS, lie on the worst setup path, from `u_reset_sync.stage2` to the D pin
-of `u_regport.u_request_sync.stage1` (30.3 ps). The run record of the closing
-sign-off gives the figures, in its section Known weakness.
+endpoints (8,872 hold buffers in the final layout of release 1.0). Thirteen
+of them, 435 ps at SS, lie on the worst setup path of release 1.0, from
+`u_reset_sync.stage2` to the D pin of `u_regport.u_request_sync.stage1`
+(30.3 ps). The run record of the closing sign-off gives the figures, in its
+section Known weakness.
 
 ## Building
 
@@ -116,6 +169,9 @@ SIGNOFF PASS signs the block off.
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
 | `make eco` | the ECO after release 1.0: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the release's routed database, in `build/eco/` |
 | `make signoff-eco` | the ECO's sign-off (`signoff/pacer_eco.toml`) |
+| `make eco-checks` | the project's own checks on the ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
+| `make eco-release-cases` | the load cases of the ECO's testbench on release 1.0's RTL, which must fail |
+| `make handoff-eco` | the hand-off views from the ECO's final database, in `build/handoff_eco/` |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache elsewhere, and every result is rebuilt from the committed
@@ -123,8 +179,10 @@ files. The test command is `bash .ci/run`, which runs `make ci`: the
 source checks of sign-off (testbench, coverage, mutants), the unit benches
 and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design. It took 24 minutes on a fresh clone of
-commit 9b6a4a7.
+early sign-off of the placed design, and last the ECO: its stage on the
+routed database, the load cases on release 1.0's RTL, and sign-off's
+testbench and coverage checks of the patched sources. It took 26 minutes
+on a fresh clone of commit 65dbdc0, whose sources are those of release 1.1.
 
 ## Documents
 
