@@ -84,7 +84,7 @@ its release run.
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Held segments after a forward load of `TIME` | up to 569 windows late in the load cases; exact schedules late on 17 of 20 seeds of the simulator | every load case and all 20 seeds within their bounds |
+| Held segments after a forward load of `TIME` | held past the enable in 7 of the 24 load cases, up to 569 windows past their T below the largest load; exact schedules late on 17 of 20 seeds of the simulator | every load case and all 20 seeds within their bounds |
 | Change on the routed database | | 1,985 cells added (8 registers), 598 removed, none moved or resized, 5,337 nets rerouted, within the bounds of 2,200, 650, 0 and 6,000 |
 | Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps |
 | Worst hold slack, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps |
