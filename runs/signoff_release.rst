@@ -35,6 +35,14 @@ Lines of the report::
 CI (``bash .ci/run``) passed on a fresh clone of 65dbdc0, whose sources
 equal those of ae74879, in 26 minutes; its ECO part took 396 s.
 
+Release 1.0 stays signed off on the same checkout. After the ECO's run,
+``make signoff SIGNOFF_ARGS="--release -j 8"`` judged release 1.0's
+configuration on the rebuilt layout and ended ``SIGNOFF PASS pacer: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in
+2,071 s, with its record check 19 of 19. A first try of it stopped when
+the disk of the machine ran full, with checks ending in errors, and was run
+again after space was freed.
+
 Release 1.0
 ===========
 

@@ -29,7 +29,9 @@ release 1.0 changes only the testbench, its macro models and documents, so
 its routed layout is that of 79f1ae9, byte for byte in the DEF. Release 1.0
 stays buildable as it was: `make` and `make signoff` rebuild and judge it
 from the same RTL, testbench, constraints and flow, and the ECO lives in
-patches and a stage of its own.
+patches and a stage of its own. On the release checkout of release 1.1 the
+rebuilt final DEF of release 1.0 equals its release run's byte for byte,
+and its configuration ended SIGNOFF PASS again with 29 checks passed.
 
 ## Status
 
