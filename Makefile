@@ -248,10 +248,10 @@ clean:
 include verify.mk
 include checks/checks.mk
 
-# functional ECO on the release's routed layout
+# functional ECO on the release's routed layout, for the next change
 # the patches in eco/ are applied to copies of rtl/ and tb/, the copy is
 # synthesized as the release was, and the changed cones are replaced in the
-# release's routed database
+# release's routed database; eco/ holds no patch while no change is open
 include tools/eco.mk
 
 ECO := $(WORK)/eco
@@ -261,7 +261,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 ECO_START := $(BUILD)/12_eco
 
-.PHONY: eco eco-except signoff-eco
+.PHONY: eco eco-except
 
 eco: $(ECO)/final.gds $(ECO)/reports/eco_figures.txt
 
@@ -328,13 +328,10 @@ $(ECO)/reports/eco_figures.txt: $(ECO)/12_eco.odb
 	python3 flow/eco_figures.py $(ECO_START).def $(ECO)/12_eco.def > $@
 	@head -6 $@
 
-# the except list of [frozen] in signoff/pacer_eco.toml: the removed cells,
-# and the added registers, which the clock tree gains
+# the except list of [frozen] in the ECO's sign-off configuration: the
+# removed cells, and the added registers, which the clock tree gains
 eco-except: $(ECO)/reports/eco_figures.txt
 	@awk '$$1 == "removed" || $$1 == "added_register" {printf "  \"%s\",\n", $$2}' $<
-
-signoff-eco: eco
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS)
 
 # the project's own checks on the ECO layout and the patched sources, each
 # in folders of their own
@@ -342,7 +339,7 @@ ECO_CHECKS := $(WORK)/checks_eco
 ECO_TB := $(ECO_SOURCES)/tb/pacer_model.sv $(ECO_SOURCES)/tb/pacer_tb.sv
 ECO_BENCH := $(WORK)/bench_eco
 
-.PHONY: ci-eco handoff-eco eco-checks eco-bench eco-release-cases
+.PHONY: handoff-eco eco-checks eco-bench
 
 # the release's chains, each grown by the flops that the ECO chained into it
 $(ECO)/reports/scan_chains.txt: $(ECO)/13_final.odb
@@ -367,18 +364,6 @@ eco-checks: eco $(ECO)/reports/scan_chains.txt
 	  || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# continuous integration of the ECO: the stage on the release's routed
-# database, the load cases on the release's RTL, and the sign-off bench of
-# the patched sources
-ci-eco:
-	@start=$$(date +%s); failed=""; \
-	  $(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	  $(MAKE) --no-print-directory eco-release-cases || failed="$$failed eco-release-cases"; \
-	  signoff run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out $(WORK)/signoff_eco_bench \
-	    || failed="$$failed signoff-eco-bench"; \
-	  echo "ci-eco took $$(( $$(date +%s) - start )) s"; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
 # views for chip integration from the ECO's final database
 handoff-eco: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO) HANDOFF=$(WORK)/handoff_eco \
@@ -387,19 +372,3 @@ handoff-eco: eco
 # every run of the patched testbench on the patched RTL
 eco-bench: $(ECO)/design.json
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_SOURCES="$(ECO_RTL) $(MODELS) $(ECO_TB)"
-
-# the load cases must fail on the release's RTL
-eco-release-cases: $(ECO)/design.json
-	@mkdir -p $(WORK)/bench_eco_release
-	@$(SIMULATE) $(RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=stall_wrap +period_ns=$(CLOCK_NS) \
-	  > $(WORK)/bench_eco_release/stall_wrap.log 2>&1; \
-	if grep -qx 'BENCH PASS' $(WORK)/bench_eco_release/stall_wrap.log; then \
-	  echo "the load cases passed on the release's RTL"; exit 1; \
-	elif grep -qx 'BENCH FAIL' $(WORK)/bench_eco_release/stall_wrap.log; then \
-	  grep -m 5 'still held' $(WORK)/bench_eco_release/stall_wrap.log; \
-	  echo "the load cases fail on the release's RTL as they should"; \
-	else \
-	  tail -5 $(WORK)/bench_eco_release/stall_wrap.log; \
-	  echo "the load cases stopped without a verdict on the release's RTL"; exit 1; \
-	fi
-

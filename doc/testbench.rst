@@ -494,8 +494,9 @@ of each queued slot after the third move, but the bucket table's earliest
 window and the release pointer were not raised and wrapped. The run passes
 since the fix of review row 25.
 
-The loads of ``TIME`` fail on release 1.0, and ``make eco-release-cases``
-runs them there with the simulator and expects the failure. In a run with the
+The loads of ``TIME`` fail on release 1.0; release 1.1's CI ran them there
+with the simulator and expected the failure (``make eco-release-cases`` at
+commit ae74879). In a run with the
 error limit raised (seed 1), the backward loads and the forward loads of one
 window passed. At W = 4 the load of 127 windows left one segment of lane 2
 held 240 cycles after the enable, 32 windows past its T. The loads of 128

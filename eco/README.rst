@@ -1,28 +1,24 @@
-ECO of release 1.0
-==================
+Functional ECO on a release's routed layout
+===========================================
 
-Release 1.0 is frozen, so its RTL and testbench stay as they are and the ECO
-changes them by patches. Each patch is the difference against the release's
-files. Make copies ``rtl/`` and ``tb/`` into the build folder and applies both
-patches there with ``patch -p1`` from the top of the copy, and the ECO's
-simulation and synthesis read the copy.
+A frozen release keeps its RTL and testbench as they are, and a functional
+ECO changes them by patches placed here, each the difference against the
+release's files. ``make eco`` copies ``rtl/`` and ``tb/`` into the build
+folder, applies every patch here with ``patch -p1`` from the top of the copy,
+synthesizes the copy as the release was synthesized, and takes the changed
+cones into the release's routed database (flow/eco_cones.py,
+flow/eco_function.tcl, flow/eco_repair.tcl). ``make eco-checks`` and ``make
+handoff-eco`` then run the project's own checks and write the hand-off views
+from the ECO's database. A change writes its own sign-off configuration, with
+the bounds of its ``[frozen]`` check; ``make eco-except`` prints that check's
+except list.
 
-.. list-table::
-   :header-rows: 1
+No change is open, so this folder holds no patch and ``make eco`` stops with
+"no patch in eco/".
 
-   * - Patch
-     - Change
-   * - ``rtl.patch``
-     - ``pacer_release_engine.sv`` only. The release pointer follows the
-       time base only after a search that reached it, drops to the time base
-       when a backward load of ``TIME`` leaves it ahead, and takes nothing
-       from a search bounded before such a drop. While it trails the time
-       base by two turns of 128 windows or more, a window taken into it
-       moves to the turn two before the time base's (review row 26).
-   * - ``tb.patch``
-     - Two new tasks after ``run_stall_wrap`` (``time_loads`` and
-       ``time_load_case``), called once at the start of ``run_stall_wrap``,
-       which load ``TIME`` backward and forward at W = 4, 13 and 16 with
-       segments held. The reference model gains ``time_resumed``, the late
-       bound after a load. Nothing else in the testbench changes, so the
-       patch can be made again on a later testbench.
+Release 1.1 (commit ae74879) was such an ECO of release 1.0 (commit 9b6a4a7):
+its two patches, the release engine's change of review row 26 and the load
+cases of ``TIME`` in the testbench, are folded into ``rtl/`` and ``tb/`` since
+then, and its sign-off configuration and the CI step that ran its load cases
+on release 1.0's RTL are left at that commit. The record of that ECO is the
+run record of the ECO of the TIME load.

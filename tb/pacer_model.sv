@@ -203,6 +203,14 @@ package pacer_model_pkg;
       end
     endfunction
 
+    // A load that moves time forward makes the segments whose time it passes
+    // due at once, and they leave as after a release stall that ends when
+    // the block is enabled again.
+    function void time_resumed(longint cycle);
+      late_floor = cycle;
+      late_extra = outstanding() / 2 + 64;
+    endfunction
+
     // gap
 
     // The gap as the reciprocal unit forms it: 16-bit mantissas, a seed from

@@ -11,6 +11,19 @@ router and an earliest-time merge.
 
 ![Routed layout](runs/routed.png)
 
+**Head** holds release 1.1's function: the ECO's patches to the RTL and
+testbench are folded into `rtl/` and `tb/`, and the testbench is that of
+release 1.1, which the locked files now hold. Head's `make` lays the block out
+anew from this RTL with release 1.0's flow; that layout is not yet signed off.
+
+Each release is rebuilt from its own commit on a clean checkout placed beside
+the locked files of its time:
+
+| Release | Commit | Rebuild and sign-off |
+|---|---|---|
+| 1.0 | 9b6a4a7 | `make signoff SIGNOFF_ARGS="--release -j 8"` |
+| 1.1 | ae74879 | `make signoff-eco SIGNOFF_ARGS="--release -j 8"` (builds release 1.0's layout, then the ECO on it) |
+
 **Release 1.1 is commit ae74879.** It is release 1.0 with the functional
 ECO of review row 26, made on release 1.0's routed database: after a forward
 load of `TIME`, segments whose time the load passed now leave within the late
@@ -169,11 +182,9 @@ SIGNOFF PASS signs the block off.
 | `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
-| `make eco` | the ECO after release 1.0: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the release's routed database, in `build/eco/` |
-| `make signoff-eco` | the ECO's sign-off (`signoff/pacer_eco.toml`) |
-| `make eco-checks` | the project's own checks on the ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
-| `make eco-release-cases` | the load cases of the ECO's testbench on release 1.0's RTL, which must fail |
-| `make handoff-eco` | the hand-off views from the ECO's final database, in `build/handoff_eco/` |
+| `make eco` | a functional ECO on the routed layout: the patches in `eco/` (none while no change is open) applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the routed database, in `build/eco/` |
+| `make eco-checks` | the project's own checks on an ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
+| `make handoff-eco` | the hand-off views from an ECO's final database, in `build/handoff_eco/` |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache elsewhere, and every result is rebuilt from the committed
@@ -181,10 +192,10 @@ files. The test command is `bash .ci/run`, which runs `make ci`: the
 source checks of sign-off (testbench, coverage, mutants), the unit benches
 and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design, and last the ECO: its stage on the
-routed database, the load cases on release 1.0's RTL, and sign-off's
-testbench and coverage checks of the patched sources. It took 26 minutes
-on a fresh clone of commit 65dbdc0, whose sources are those of release 1.1.
+early sign-off of the placed design. Release 1.1's CI also ran the ECO's
+stage, the load cases on release 1.0's RTL and the patched sources' bench;
+it took 26 minutes on a fresh clone of commit 65dbdc0. Since the patches are
+folded, that step is left at release 1.1's commit.
 
 ## Documents
 
