@@ -1,0 +1,146 @@
+Release 1.2: new layout of release 1.1's function
+================================================
+
+Release 1.2 lays the block out again from the RTL of release 1.1 (the ECO of
+review row 26 folded into ``rtl/``). Outline, pins, macro placement and
+orientation stay as released. The job removes the hold buffers that the
+layout added where no hold check of sign-off needs them, and places spare
+cells for a metal-only change.
+
+Census of release 1.1's hold buffers
+------------------------------------
+
+Method
+~~~~~~
+
+``checks/hold_census.tcl`` read release 1.1's final layout (the DEF of the
+ECO's sign-off build, equal to that of its release run) with sign-off's
+extracted parasitics of the release run at SS and FF, once in each mode with
+the sign-off constraints of that mode. A hold buffer is a cell that the hold
+repair named (``hold`` and a number), checked to be a buffer. Each was
+followed through the buffers after it to the pins that it delays. Where a
+buffer reaches a gate, the pin that it protects is the end of the worst hold
+path through it in function (``find_timing_paths -through``). The worst hold
+and setup slack of all paths through each buffer came from the timer at the
+buffer's output. ``checks/hold_census.py`` then sorted the buffers:
+
+* a pin of an SRAM is an SRAM input;
+* an SI pin is a scan-in link, inside one clock or between ``clk`` and
+  ``reg_clk`` by the clocks of the registers at both ends, as the timer
+  gives them, or from a scan input port;
+* a D pin is timed in function when a hold path reaches it in function and
+  the worst hold path through the buffer in shift is not 20 ps or more below
+  that in function; otherwise it is a synchronizer input (first stage of a
+  synchronizer) or a D pin timed only in scan shift.
+
+A buffer that serves pins of several classes counts in the first class of the
+table. The stage that added each buffer is the first of release 1.0's stage
+databases that holds it (release 1.1's ECO added no hold buffer). Power is
+sign-off's own power per instance at the virus window, from the release run
+of release 1.1.
+
+Commands (``S`` is sign-off's parasitics folder of the run, ``P`` the build
+folder of release 1.0's layout stages)::
+
+   CENSUS_DEF=build/eco/final.def CENSUS_MODE=func CENSUS_SPEF_SS=$S/SS.spef CENSUS_SPEF_FF=$S/FF.spef \
+     CENSUS_OUT=r11_func.tsv openroad -no_init -no_splash -threads 4 -exit checks/hold_census.tcl
+   (the same with CENSUS_MODE=shift)
+   python3 checks/hold_census.py r11_func.tsv r11_shift.tsv --stage cts=$P/10_cts.def \
+     --stage global_route=$P/11_global_route.def --stage shift=$P/11_shift_hold.def \
+     --stage routed=$P/12_eco.def --power signoff/pacer_eco/power/instances.tsv
+
+Table
+~~~~~
+
+8,872 hold buffers (6,691 BUFx2 and 2,181 BUFx4, all RVT), 710.4 um2 and
+0.614 mW at the virus window (1.4 % of the logic power of 43.54 mW).
+Slacks are in ps. The worst hold slack is that of the worst hold path through
+the class's buffers in the mode that times it, and the setup slack that of
+the worst setup path through them.
+
+=====================================  =======  ========  ======  =====  ====  ======  =====  ======  =========  ==========  ===========  ===========
+Class                                  Buffers  End pins  um2     uW     CTS   Global  Shift  Routed  Most at a  Worst hold  Func setup   Shift setup
+                                                                                route                  pin
+=====================================  =======  ========  ======  =====  ====  ======  =====  ======  =========  ==========  ===========  ===========
+SRAM input pins                        249      207       20.43   66.0   179   24      28     18      2          21.1        55.7         9,103.7
+scan-in links inside one clock         6,955    5,916     545.13  408.2  1,727 2,211   367    2,650   4          15.2        38.6         9,714.6
+scan-in links between clk and reg_clk  0        0         0       0      0     0       0      0       -          -           -            -
+scan-in links from a scan input port   3        1         0.28    0.0    0     0       3      0       3          -           432.2        -
+scan-in links through logic            8        6         0.67    1.0    1     5       1      1       2          26.4        676.5        -
+D pins timed only in scan shift        602      49        55.96   0.2    0     0       602    0       14         (a)         311.9        -
+D pins timed in function               1,038    681       86.43   138.3  357   385     114    182     4          15.4        61.0         6,713.4
+synchronizer inputs                    13       1         1.06    0.1    0     0       13     0       13         70.5        81.2         9,129.2
+other pins timed in function           4        4         0.41    0.0    0     0       4      0       1          -           336.3        -
+total                                  8,872              710.37  613.7  2,264 2,625   1,132  2,851
+=====================================  =======  ========  ======  =====  ====  ======  =====  ======  =========  ==========  ===========  ===========
+
+(a) The timer of the census passes no clock edge through a clock gate whose
+test enable is held high, so in shift it leaves the registers behind the
+gates of the register port untimed, and these D pins show no hold path.
+Sign-off times them. The D pins of the class are all registers of the
+register port (``u_regport.access_*``) fed from ``reg_clk`` registers.
+
+Causes
+~~~~~~
+
+* **Padding after routing and on scan links.** The routed repair found no
+  hold miss and still added 2,851 buffers. The layout tool's repair pads every
+  end that meets the margin narrowly, against coupling, which no limit asks
+  for (its log: "3262 endpoints meet hold too narrowly for coupling and
+  variation. They are padded"). The same padding runs in every hold repair
+  of the flow. It explains the slack left behind. The median worst hold slack
+  through a scan-link buffer is 27 to 30 ps at every stage, where one BUFx2
+  gives about 10 ps and sign-off needs 0, and the repair aimed at 10 ps. The
+  global-route stage added 2,595 buffers for 320 ends below the margin.
+* **Scan shift.** The shift stage found 66 ends below the margin and added
+  1,132 buffers, 615 of them at 50 D pins: registers of the register port
+  and the first stage of the request synchronizer, fed from the other clock.
+  Both clocks come from the tester in phase in shift, so those paths are
+  timed there, with ``reg_clk`` arriving 181 ps before ``clk`` at SS. But a
+  scan flop never captures D while ``scan_en`` is high. The kit's scan flop
+  carries its hold check at D whatever SE is, and the shift constraints did
+  not take it off. The 13 buffers at the synchronizer sit on release 1.0's
+  worst setup path (``u_reset_sync.stage2`` to
+  ``u_regport.u_request_sync.stage1/D``, 30.3 ps).
+* **A scan-link buffer on a function path.** Release 1.1's worst setup path
+  (38.6 ps at SS) runs through ``hold32715``, a scan-link buffer that the
+  repair put on the output of ``u_lane_1.u_release_engine.release_window[1]``
+  ahead of both the next flop's SI and the function logic
+  (``rebuffer9517``).
+* **SRAM inputs.** The macros need 50 ps of hold at every pin. Their 249
+  buffers, most from the clock tree stage, leave 21 ps or more.
+* No scan link changes clock without a lockup latch, so no buffer serves a
+  link between ``clk`` and ``reg_clk``. The arrival of ``reg_clk`` against
+  ``clk`` matters only for the D pins above.
+
+Plan
+~~~~
+
+The plan was written, from the census alone, before the first layout run
+with the fixes.
+
+* Shift constraints take the hold check off the D pin of every scan flop, by
+  pin query, in shift only. The scan-shift simulation asserts that every
+  scan flop takes SI at every shift edge.
+* Every hold repair of the flow (clock tree, global route, scan shift and the
+  routed repair) repairs only the ends that miss the margin of 10 ps and pads
+  none that meet it.
+* Chain order, lockup latches, the arrival of ``reg_clk`` and the macros'
+  clock arrival stay as they are, since the census gives them no buffers
+  beyond the two fixes above.
+
+=====================================================  ===========  ======
+Figure                                                 Release 1.1  Plan
+=====================================================  ===========  ======
+hold buffers                                           8,872        3,000
+hold buffers at D pins timed only in scan shift        602          0
+standard-cell area without spares (um2)                18,406       17,950
+logic power at the virus window (mW)                   43.54        43.10
+worst setup slack at SS in function (ps)               38.6         40
+=====================================================  ===========  ======
+
+The plan keeps about the 2,263 buffers that release 1.0's clock tree stage added
+for 1,804 ends below the margin at placement estimates, about 400 from global
+routing for its 320 ends, and about 150 from the shift stage and 50 after
+routing. The area falls by the buffers that go (about 0.08 um2 each), and the
+logic power by their share of the census's power.
