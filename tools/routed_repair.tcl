@@ -8,4 +8,4 @@ set routing [list -bottom_routing_layer $bottom -top_routing_layer $top -output_
 repair_clock_tree -max_skew $clock_skew_limit -route_args $routing -extract_args $extraction
 
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
-  -route_args $routing -extract_args $extraction
+  -hold_args {-hold_missed_only} -route_args $routing -extract_args $extraction
