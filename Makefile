@@ -65,7 +65,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # previous database, other scripts that the stage sources
 define layout_stage
 $(STAMPS)/$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
-	$$(call hash_inputs,flow/$(2).tcl $(6) flow/common.tcl tools/estimates.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/tools.mk $(STAMPS)/$(3).sha,$(4))
+	$$(call hash_inputs,flow/$(2).tcl $(6) flow/common.tcl tools/estimates.tcl tools/hold_repair.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/tools.mk $(STAMPS)/$(3).sha,$(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sha | $(5)
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -305,7 +305,7 @@ $(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(BUILD)/13_final.odb
 # previous file, other scripts that the stage sources
 define eco_stage
 $(STAMPS)/eco_$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
-	$$(call hash_inputs,flow/$(2).tcl flow/common.tcl tools/estimates.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/eco.mk $(6) $(STAMPS)/$(3).sha,$(4))
+	$$(call hash_inputs,flow/$(2).tcl flow/common.tcl tools/estimates.tcl tools/hold_repair.tcl $(CONSTRAINTS) $(MACRO_LEFS) tools/eco.mk $(6) $(STAMPS)/$(3).sha,$(4))
 
 $(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
 	@mkdir -p $(LOGS) $(ECO)/reports

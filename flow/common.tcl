@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/hold_repair.tcl
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)

@@ -160,7 +160,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 
