@@ -14,13 +14,13 @@ CELL_MODELS := $(sort $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CHE
 BENCH := tb/pacer_model.sv tb/pacer_tb.sv
 
 .PHONY: checks checks-bad check-clock-tree check-vt-mix check-ir-drop check-scan-shift \
-  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift bist check-bad-bist \
-  ir-map check-bad-ir-map
+  check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture bist \
+  check-bad-bist ir-map check-bad-ir-map
 
 checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist
 
-checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-bist check-bad-activity \
-  check-bad-ir-map
+checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture \
+  check-bad-bist check-bad-activity check-bad-ir-map
 
 # a check writes its log, which is shown without the tool's banner and notes
 define run_check
@@ -88,11 +88,17 @@ $(CHECKS)/cells/cells_%.v:
 gate-simulation:
 	@test -n "$(filter-out +nospecify,$(GATE_SIMULATION))" || { echo "GATE_SIMULATION names no simulator"; exit 1; }
 
-# scan shift through every chain
+# scan shift through every chain, with every scan flop checked to take SI
+# the check taps each flop by its name in a flat netlist, so a hand-made case
+# with generate loops is flattened first
+SCAN_BENCH := tests/scan/scan_flop_check.sv tests/scan/scan_shift_tb.sv
+YOSYS := yosys -q
+
 check-scan-shift: gate-simulation $(CHECKS)/netlist/pacer.v $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
 	@test -r $(CHECK_CHAINS) || { echo "cannot read $(CHECK_CHAINS)"; exit 1; }
+	@tclsh checks/scan_flops.tcl $(CHECKS)/netlist/pacer.v $(CHECKS)/netlist/scan_flops.sv
 	$(call run_check,$(CHECKS)/scan_shift.log,$(GATE_SIMULATION) --top-module scan_shift_tb \
-	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/netlist/pacer.v tests/scan/scan_shift_tb.sv \
+	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/netlist/pacer.v $(CHECKS)/netlist/scan_flops.sv $(SCAN_BENCH) \
 	  $$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' $(CHECK_CHAINS)) \
 	  $$(cat $(CHECKS)/netlist/pacer.inverters))
 
@@ -101,9 +107,28 @@ check-bad-scan-shift: gate-simulation $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/
 
 .PHONY: check-bad-scan-shift-run
 check-bad-scan-shift-run:
+	@mkdir -p $(CHECKS)/bad
+	@$(YOSYS) -p 'read_verilog -sv tests/cases/scan_shift_bad.v; hierarchy -top pacer; proc; flatten; opt_clean' \
+	  -p 'write_verilog -noattr $(CHECKS)/bad/scan_shift_bad.v'
+	@tclsh checks/scan_flops.tcl $(CHECKS)/bad/scan_shift_bad.v $(CHECKS)/bad/scan_shift_flops.sv
 	$(call run_check,$(CHECKS)/bad/scan_shift.log,$(GATE_SIMULATION) --top-module scan_shift_tb \
-	  $(MACRO_MODELS) $(CELL_MODELS) tests/cases/scan_shift_bad.v tests/scan/scan_shift_tb.sv \
+	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/bad/scan_shift_bad.v $(CHECKS)/bad/scan_shift_flops.sv $(SCAN_BENCH) \
 	  $$(cat tests/cases/scan_shift_bad.args))
+
+# the case shifts its data intact, so only the check at the flops can fail,
+# and its verdict line is required to tell that failure from any other
+check-bad-scan-capture: gate-simulation $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
+	$(call expect_failure,check-bad-scan-capture-run)
+	@grep -q 'scan capture: FAIL' $(CHECKS)/bad/check-bad-scan-capture-run.out \
+	  || { echo "check-bad-scan-capture-run failed without the verdict of the check at the flops"; exit 1; }
+
+.PHONY: check-bad-scan-capture-run
+check-bad-scan-capture-run:
+	@mkdir -p $(CHECKS)/bad
+	@tclsh checks/scan_flops.tcl tests/cases/scan_capture_bad.v $(CHECKS)/bad/scan_capture_flops.sv
+	$(call run_check,$(CHECKS)/bad/scan_capture.log,$(GATE_SIMULATION) --top-module scan_shift_tb \
+	  $(MACRO_MODELS) $(CELL_MODELS) tests/cases/scan_capture_bad.v $(CHECKS)/bad/scan_capture_flops.sv $(SCAN_BENCH) \
+	  $$(cat tests/cases/scan_capture_bad.args))
 
 # static IR drop at the power virus
 # the workload runs once on the netlist to pass and to find its steady

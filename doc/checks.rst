@@ -35,7 +35,8 @@ missed, and stops with an error when an input is missing or cannot be read.
      - ``check-ir-drop``
    * - ``tests/scan/scan_shift_tb.sv``
      - netlist of the layout, chain lengths from the stitching report
-     - every chain as long as stitched, every bit out intact
+     - every chain as long as stitched, every bit out intact, every scan
+       flop takes SI with SE at 1 at every shift edge
      - ``check-scan-shift``
    * - ``tests/bist/bist_tb.sv``
      - final netlist, macro models with a stuck cell
@@ -222,6 +223,42 @@ inverter on the chain, and the parity is the sum of the two counts, modulo 2.
 A lockup latch from the ``reg_clk`` flops to the ``clk`` flops holds the bit
 for half a cycle and adds no shift.
 
+The bench also checks every scan flop (``SDFHx1`` to ``SDFHx4`` of each
+flavour) at every rising edge while ``scan_en`` is 1. SE must be 1 before the
+edge, and QN after the edge must be the inverse of SI before it. This check
+is the written reason for the shift mode's exception at the D pins of the
+scan flops. Beside its arcs for SE at 0, the kit's Liberty gives D a setup
+and a hold check without a condition, but a flop with SE at 1 takes SI
+whatever D is, so D need not be timed in shift. The shifted data alone
+cannot show this, since a flop with SE at 0 whose D carries the same value
+as SI passes them on intact.
+
+``checks/scan_flops.tcl`` reads the flat netlist and writes, into the build
+folder, a module that taps SE, SI and QN of every scan flop by its escaped
+instance name and holds the names for the report. The bench samples the taps
+a quarter period before each rising edge, when the inputs changed at the
+falling edge have settled, and compares QN at the next sample, one edge
+later. A flop whose SI and QN are both unknown passes, as before the first
+flush. The bench names the first ten flops that fail, with the edge and the
+values, and counts every flop that fails at least once. The script stops
+with an error at a scan flop cell that it does not know and at a netlist
+that is not one flat module. The number of listed flops must equal the sum
+of the stitched chain lengths, so a flop left off the chains fails the run.
+The lockup latches are covered by the shifted data only.
+
+On the final layout of release 1.1 (``build/eco/final.def``, as ``make
+eco-checks`` reads it) the run gave:
+
+.. code-block:: text
+
+   chain 0: 2800 flops, walking one after 2800 shifts, 0 of 3312 pattern bits wrong
+   scan capture: pass, 22400 scan flops took their scan input with SE high at each of 14530 shift edges
+   scan shift: pass
+
+The other seven chains gave the same line as chain 0. With four threads the
+simulation took about 17 s, against about 3 s without the flop check, and
+the whole target, with the netlist and the flop list, took 24 s.
+
 
 March test on the final netlist
 ===============================
@@ -298,6 +335,11 @@ error on that case does not count as a rejection.
      - ``scan_shift_bad.v`` and ``scan_shift_bad.args``
      - eight chains of four flops in which chain 5 bypasses a flop and a
        flop of chain 6 has its scan enable tied low
+   * - ``check-bad-scan-capture``
+     - ``scan_capture_bad.v`` and ``scan_capture_bad.args``
+     - eight chains of two flops in which a flop of chain 3 has its scan
+       enable tied low and its D on its SI net, so the shifted data are
+       intact and only the flop check fails
    * - ``check-bad-bist``
      - ``bist_bad.args``
      - a cell of a flow-state macro is stuck, and the bench expects the
@@ -311,4 +353,7 @@ error on that case does not count as a rejection.
      - the 20 macros and ten clock cells of a layout, with node voltages
        that lack the bucket-table macro of lane 2
 
-``make checks-bad`` runs the seven.
+``scan_shift_bad.v`` is built with generate loops, and the target flattens
+it with Yosys before the flop list is written. ``check-bad-scan-capture``
+passes only when the log carries the verdict line of the flop check.
+``make checks-bad`` runs the eight.

@@ -52,6 +52,42 @@ module scan_shift_tb;
     end
   end
 
+  // scan flops taking SI
+  // the shift mode drops the timing checks at D of the scan flops, because
+  // every scan flop takes SI while scan_en is high, and this check shows it
+  // at every rising edge on taps of SE, SI and QN written from the netlist
+  // the samples fall a quarter period before each rising edge, when the
+  // inputs changed at the falling edge have settled
+  scan_flops flops ();
+
+  localparam int REPORTED_FLOPS = 10;
+
+  event sample;
+  int checked_edges = 0;
+  int failed_flops = 0;
+
+  initial begin
+    logic shifting;
+    shifting = 1'b0;
+    #(PERIOD / 4.0);
+    forever begin
+      if (shifting) begin
+        checked_edges++;
+      end
+      -> sample;
+      shifting = scan_en === 1'b1;
+      #(PERIOD);
+    end
+  end
+
+  function automatic void flop_failed(int index, logic se, logic si, logic qn);
+    failed_flops++;
+    if (failed_flops <= REPORTED_FLOPS) begin
+      $error("flop %s missed its scan input at shift edge %0d: SE %b and SI %b before the edge, QN %b after it",
+             flops.names[index], checked_edges, se, si, qn);
+    end
+  endfunction
+
   int length [CHAINS];
   int inverters [CHAINS];
   int longest = 0;
@@ -171,6 +207,29 @@ module scan_shift_tb;
                  wrong[chain], pattern_length);
         errors += wrong[chain];
       end
+    end
+
+    // the check of the last edge comes a quarter period after the last shift
+    @(sample);
+    #(PERIOD / 4.0);
+    begin
+      int stitched;
+      stitched = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        stitched += length[chain];
+      end
+      if (flops.FLOPS != stitched) begin
+        $error("the netlist has %0d scan flops, the chains %0d", flops.FLOPS, stitched);
+        errors++;
+      end
+      if (failed_flops) begin
+        $error("scan capture: FAIL, %0d of %0d scan flops missed their scan input, %0d shift edges checked",
+               failed_flops, flops.FLOPS, checked_edges);
+      end else begin
+        $display("scan capture: pass, %0d scan flops took their scan input with SE high at each of %0d shift edges",
+                 flops.FLOPS, checked_edges);
+      end
+      errors += failed_flops;
     end
 
     if (errors) begin
