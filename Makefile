@@ -80,7 +80,7 @@ $(eval $(call layout_stage,5_pdn,pdn,4_taps,,$(BUILD)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,5_pdn,,$(BUILD)/5_pdn.odb))
 $(eval $(call layout_stage,7_global_place,global_place,6_scan,placement routing,$(BUILD)/6_scan.odb))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place,placement,$(BUILD)/7_global_place.odb))
-$(eval $(call layout_stage,9_place,detail_place,8_scan_stitch,placement routing,$(BUILD)/8_scan_stitch.odb))
+$(eval $(call layout_stage,9_place,detail_place,8_scan_stitch,placement routing spares,$(BUILD)/8_scan_stitch.odb,flow/spares.tcl))
 
 $(eval $(call layout_stage,10_cts,cts,9_place,clocks routing,$(BUILD)/9_place.odb))
 $(eval $(call layout_stage,11_global_route,global_route,10_cts,clocks routing,$(BUILD)/10_cts.odb))
@@ -117,13 +117,27 @@ check-floorplan: $(BUILD)/9_place.odb $(MACRO_LEFS)
 	CHECK_DEF=$(BUILD)/5_pdn.def openroad -no_init -exit checks/floorplan.tcl
 	CHECK_DEF=$(BUILD)/9_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit checks/floorplan.tcl
 
-# the checks must reject these hand-made layouts
-check-bad: check-flow-bad $(MACRO_LEFS)
+# the checks must reject these hand-made layouts, and the placed layout with
+# a spare flop put on a chain or a flop taken off one
+check-bad: check-flow-bad check-bad-spares $(MACRO_LEFS)
 	@if CHECK_DEF=tests/cases/bad_floorplan.def openroad -no_init -exit checks/floorplan.tcl; then \
 	  echo "the check passed a floorplan that breaks the targets"; exit 1; \
 	else \
 	  echo "the check rejected tests/cases/bad_floorplan.def as it should"; \
 	fi
+
+.PHONY: check-bad-spares
+check-bad-spares: $(BUILD)/9_place.odb $(MACRO_LEFS)
+	@for case in spare_on_chain flop_off_chain; do \
+	  if CHECK_DEF=$(BUILD)/9_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt CHECK_CASE=tests/cases/$$case.tcl \
+	    openroad -no_init -exit checks/floorplan.tcl > $(LOGS)/floorplan_$$case.log 2>&1; then \
+	    echo "the check passed the placed layout with tests/cases/$$case.tcl"; exit 1; \
+	  elif grep -q -e '^FAIL.*on a chain' $(LOGS)/floorplan_$$case.log; then \
+	    grep '^FAIL' $(LOGS)/floorplan_$$case.log; echo "the check rejected the placed layout with tests/cases/$$case.tcl as it should"; \
+	  else \
+	    tail -5 $(LOGS)/floorplan_$$case.log; echo "the check stopped without judging tests/cases/$$case.tcl"; exit 1; \
+	  fi; \
+	done
 
 # results of the flow on the routed layout
 # the output leaves out the timer's notes and the list of library cells

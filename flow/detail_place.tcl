@@ -1,6 +1,7 @@
 source flow/common.tcl
 
 open_stage 8_scan_stitch
+source flow/spares.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

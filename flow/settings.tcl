@@ -38,6 +38,37 @@ set place_density 0.68
 set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_R
 
+# spares
+# each lane carries the allotment for a change of its release engine over
+# that engine's registers, and the cells of a wider scrub compare over the
+# scrub's registers and its floor of now - S
+set spare_prefix spare_
+set spare_pitch 14.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_engine_registers {u_release_engine.*}
+set spare_engine_cells {
+  SDFHx1_ASAP7_75t_R     2
+  INVx1_ASAP7_75t_R    496
+  BUFx3_ASAP7_75t_R    170
+  NAND2xp5_ASAP7_75t_R 229
+  NOR2xp67_ASAP7_75t_R 125
+  AOI22xp5_ASAP7_75t_R 177
+  OAI22xp5_ASAP7_75t_R  45
+  XOR2xp5_ASAP7_75t_R   74
+  TIEHIx1_ASAP7_75t_R    6
+  TIELOx1_ASAP7_75t_R    1
+}
+set spare_scrub_registers {scrub_* base_floor*}
+set spare_scrub_cells {
+  INVx1_ASAP7_75t_R     70
+  BUFx3_ASAP7_75t_R     93
+  NAND2xp5_ASAP7_75t_R 116
+  NOR2xp67_ASAP7_75t_R  51
+  AOI22xp5_ASAP7_75t_R  30
+  OAI22xp5_ASAP7_75t_R  57
+  XOR2xp5_ASAP7_75t_R  100
+}
+
 # clocks
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
