@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the router's wires load some nets more than global routing foretold, which
 # left a pin over its slew limit and the clock tree wider than built; each
 # round is routed and extracted again, and a round that loses is undone
+set setup_margin $routed_setup_margin
 source tools/routed_repair.tcl
 
 # reports

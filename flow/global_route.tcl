@@ -11,7 +11,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+
+# no hold repair on global routes
+# hold buffers added here against these estimates were left with a median
+# of 40 ps of hold slack on the routed wires, where the margin is 10, so hold
+# waits for the shift stage and the repair after routing
 detailed_placement
 global_route -end_incremental
 

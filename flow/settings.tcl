@@ -79,6 +79,10 @@ set clock_skew_limit 40
 set clock_cluster_span 30
 set hold_margin 10
 set setup_margin 20
+# on the routed wires the repair aims further, so that sign-off keeps at
+# least release 1.1's 38.6 ps at SS; a trial reached it with no hold buffer
+# more
+set routed_setup_margin 50
 
 # fill
 set fill_cells {
