@@ -17,10 +17,10 @@ BENCH := tb/pacer_model.sv tb/pacer_tb.sv
   check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture bist \
   check-bad-bist ir-map check-bad-ir-map
 
-checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist
+checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist hold-census
 
 checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture \
-  check-bad-bist check-bad-activity check-bad-ir-map
+  check-bad-bist check-bad-activity check-bad-ir-map check-bad-hold-census
 
 # a check writes its log, which is shown without the tool's banner and notes
 define run_check
@@ -214,3 +214,38 @@ bist-run: gate-simulation $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v $
 # a run that expects the stuck cell in another macro than the one that has it
 check-bad-bist: $(if $(filter $(BUILD)/final.v,$(BIST_NETLIST)),$(BUILD)/13_final.odb)
 	$(call expect_failure,bist-run,BIST_ARGS="$$(cat tests/cases/bist_bad.args)" BIST=$(BIST)/bad)
+
+# hold buffers of the layout by the pin that each protects
+# no buffer may serve a D pin that only scan shift times, and the count must
+# stay under release 1.1's 8,872; sign-off's power per instance is added
+# where CENSUS_POWER names it
+CENSUS := $(CHECKS)/census
+CENSUS_SPEF ?= $(BUILD)/final.spef
+CENSUS_STAGES := cts=$(BUILD)/10_cts.def global_route=$(BUILD)/11_global_route.def \
+  shift=$(BUILD)/11_shift_hold.def routed=$(BUILD)/12_eco.def
+CENSUS_POWER ?=
+CENSUS_LIMITS := --most 8871 --forbid shift_only --forbid synchronizer
+
+.PHONY: hold-census check-bad-hold-census
+hold-census: $(MACRO_LEFS)
+	@mkdir -p $(CENSUS)
+	@for mode in func shift; do \
+	  CENSUS_DEF=$(CHECK_DEF) CENSUS_MODE=$$mode CENSUS_SPEF_SS=$(CENSUS_SPEF) CENSUS_SPEF_FF=$(CENSUS_SPEF) \
+	    CENSUS_OUT=$(CENSUS)/$$mode.tsv $(OPENROAD) -threads 4 checks/hold_census.tcl > $(CENSUS)/$$mode.log 2>&1 \
+	    || { tail -5 $(CENSUS)/$$mode.log; exit 1; }; \
+	done
+	python3 checks/hold_census.py $(CENSUS)/func.tsv $(CENSUS)/shift.tsv $(addprefix --stage ,$(CENSUS_STAGES)) \
+	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) --list $(CENSUS)/buffers.tsv $(CENSUS_LIMITS) | tee $(CENSUS)/census.txt
+
+# one buffer of the case serves a register port D pin that only scan shift
+# times
+check-bad-hold-census:
+	@mkdir -p $(CHECKS)
+	@if python3 checks/hold_census.py tests/cases/hold_census_bad_func.tsv tests/cases/hold_census_bad_shift.tsv \
+	  $(CENSUS_LIMITS) > $(CHECKS)/hold_census_bad.out 2>&1; then \
+	  cat $(CHECKS)/hold_census_bad.out; echo "the census passed tests/cases/hold_census_bad_*.tsv"; exit 1; \
+	elif grep -q '^FAIL' $(CHECKS)/hold_census_bad.out; then \
+	  grep '^FAIL' $(CHECKS)/hold_census_bad.out; echo "the census rejected tests/cases/hold_census_bad_*.tsv as it should"; \
+	else \
+	  cat $(CHECKS)/hold_census_bad.out; echo "the census stopped without judging tests/cases/hold_census_bad_*.tsv"; exit 1; \
+	fi

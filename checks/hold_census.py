@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--stage", action="append", default=[], help="NAME=DEF, in flow order")
     parser.add_argument("--power")
     parser.add_argument("--list", help="file for one line a buffer")
+    parser.add_argument("--most", type=int, help="hold buffers allowed in all")
+    parser.add_argument("--forbid", action="append", default=[], help="a class that must hold no buffer")
     args = parser.parse_args()
 
     func_buffers, func_endpoints, registers = read_census(args.func)
@@ -202,6 +204,20 @@ def main():
     if args.list:
         with open(args.list, "w") as file:
             file.write("\n".join(listing) + "\n")
+
+    failures = 0
+    for key in args.forbid:
+        if key not in RANK:
+            fail(f"no class {key}")
+        if rows[key]["count"] if key in rows else 0:
+            print(f"FAIL {rows[key]['count']} hold buffers serve {dict(CLASSES)[key]}")
+            failures += 1
+    if args.most is not None and total > args.most:
+        print(f"FAIL {total} hold buffers, over {args.most}")
+        failures += 1
+    if failures:
+        sys.exit(1)
+    print("hold census: pass")
 
 
 if __name__ == "__main__":
