@@ -65,3 +65,21 @@ reason = "command and read data are held by the handshake and sampled only after
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops, transparent while reg_clk is low, so skew between the two trees cannot race the shift"
+
+# planned figures of release 1.2, from the hold-buffer census of release 1.1
+# (run record of release 1.2); the spare cells stay out of them: their
+# 545.1 um2 and, at the power corner, 0.6 uW of leakage and 10.6 uW of clock
+# power of the spare flops (spare-cell record)
+[[goal]]
+figure = "cell_area_without_spares_um2"
+value = "cell_area_um2 - 545.1"
+max = 17950
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw - 0.0112"
+max = 43.10
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
