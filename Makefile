@@ -74,7 +74,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,synth,floorplan macros,$(NETLIST)))
 $(eval $(call layout_stage,2_macros,macros,1_floorplan,macros,$(BUILD)/1_floorplan.odb))
-$(eval $(call layout_stage,3_pins,pins,2_macros,pins,$(BUILD)/2_macros.odb))
+$(eval $(call layout_stage,3_pins,pins,2_macros,pins,$(BUILD)/2_macros.odb,flow/pin_positions.tcl))
 $(eval $(call layout_stage,4_taps,taps,3_pins,macros taps,$(BUILD)/3_pins.odb))
 $(eval $(call layout_stage,5_pdn,pdn,4_taps,,$(BUILD)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,5_pdn,,$(BUILD)/5_pdn.odb))
