@@ -13,8 +13,9 @@ source constraints/common.sdc
 # a scan flop takes SI while scan_en is high and never captures D, but the
 # library's hold check at D holds whatever SE is, which had hold repair pad
 # D pins whose paths run between the two clocks only in this mode; the scan
-# shift simulation asserts that every scan flop takes SI at every shift edge
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# shift simulation asserts that every scan flop takes SI at every shift edge.
+# paths from the ports keep the check, since a clocked port keeps its hold
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
