@@ -160,7 +160,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_hold $hold_margin
+repair_hold $tree_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -78,6 +78,10 @@ set macro_clock_reach 40
 set clock_skew_limit 40
 set clock_cluster_span 30
 set hold_margin 10
+# the tree stage repairs only what misses on placement estimates: its
+# buffers kept a median 22 to 28 ps of hold slack on the routed wires,
+# where the margin is 10, and the later stages repair the rest
+set tree_hold_margin 0
 set setup_margin 20
 # on the routed wires the repair aims further, so that sign-off keeps at
 # least release 1.1's 38.6 ps at SS; a trial reached it with no hold buffer
