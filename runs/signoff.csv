@@ -1,21 +1,23 @@
 name,figure,value
-pacer,bench_cycles,17977
+pacer,bench_cycles,17814
 pacer,bench_ops_per_cycle,2
 pacer,bench_window_end_ns,12319
 pacer,bench_window_start_ns,1879
-pacer,cell_area_um2,18256.2
+pacer,cell_area_um2,18468.6
+pacer,cell_area_without_spares_um2,17923.5
 pacer,core_area_um2,51359.5
 pacer,die_area_um2,52363.8
-pacer,excepted_endpoints,222
-pacer,exceptions,12
-pacer,hold_slack_ns,0.011977
+pacer,excepted_endpoints,22018
+pacer,exceptions,13
+pacer,hold_slack_ns,0.006211
+pacer,logic_power_mw,43.4829
 pacer,max_delays_ns,0.952
 pacer,period_ns,0.952
-pacer,power_mw,162.531
-pacer,setup_slack_ns,0.030335
-pacer,synth_cells,102702
-pacer,timed_endpoints,95502
-pacer,wire_length_um,1.1525e+06
+pacer,power_mw,164.533
+pacer,setup_slack_ns,0.061531
+pacer,synth_cells,103100
+pacer,timed_endpoints,95528
+pacer,wire_length_um,1.21285e+06
 pacer_eco,bench_cycles,17814
 pacer_eco,bench_ops_per_cycle,2
 pacer_eco,bench_window_end_ns,12319
