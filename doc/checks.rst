@@ -42,10 +42,16 @@ missed, and stops with an error when an input is missing or cannot be read.
      - final netlist, macro models with a stuck cell
      - every macro passes, and a stuck cell is reported at its own macros
      - ``bist``
+   * - ``hold_census.tcl``, ``hold_census.py``
+     - final DEF and SPEF, the stage DEFs, the SDC of both modes, sign-off's
+       power per instance if given
+     - no hold buffer at a D pin timed only in scan shift or at a
+       synchronizer input, fewer than 8,872 hold buffers
+     - ``hold-census``
 
 The make targets come from ``checks/checks.mk``. They read the layout named
 by ``CHECK_DEF``, by default the final one, and ``make checks`` runs all
-five. The march test reads the final netlist itself (``BIST_NETLIST``).
+six. The march test reads the final netlist itself (``BIST_NETLIST``).
 Before routing, a placed or clock-tree DEF can be given instead, for
 example ``make check-clock-tree CHECK_DEF=build/pacer/10_cts.def``. The
 gate-level runs use the simulator of the tool settings (see
@@ -260,6 +266,29 @@ simulation took about 17 s, against about 3 s without the flop check, and
 the whole target, with the netlist and the flop list, took 24 s.
 
 
+Hold census
+===========
+
+``checks/hold_census.tcl`` finds every buffer that hold repair added (named
+``hold`` and a number, and checked to be a buffer) and follows it through the
+buffers after it to the pins that it delays. Where it reaches a gate, the
+protected pin is the end of the worst hold path through it. The timer gives
+the worst hold and setup slack through each buffer, once with the functional
+constraints and once with the shift constraints. ``checks/hold_census.py``
+sorts the buffers by the class of the pin that they protect (SRAM input,
+scan-in link inside one clock or between the clocks, D pin timed in
+function, synchronizer input, D pin timed only in scan shift), by the layout
+stage that added them, and sums their area and, given sign-off's power per
+instance (``CENSUS_POWER``), their power. A D pin counts as timed only in
+shift when no hold path reaches it in function, or when the worst hold path
+through the buffer in shift is 20 ps or more below that in function. The
+target fails when a buffer serves a D pin timed only in shift or a
+synchronizer input, or when the count reaches release 1.1's 8,872.
+
+The census passes no clock edge through a clock gate whose test enable the
+shift constraints hold high, so in shift it leaves the registers behind
+those gates untimed. Their classes still come from the functional run.
+
 March test on the final netlist
 ===============================
 
@@ -356,4 +385,6 @@ error on that case does not count as a rejection.
 ``scan_shift_bad.v`` is built with generate loops, and the target flattens
 it with Yosys before the flop list is written. ``check-bad-scan-capture``
 passes only when the log carries the verdict line of the flop check.
-``make checks-bad`` runs the eight.
+``check-bad-hold-census`` gives the sorting script a census with one buffer
+at a register port D pin that only the shift constraints time, and expects
+it to fail. ``make checks-bad`` runs the nine.

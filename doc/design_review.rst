@@ -234,7 +234,9 @@ the flow. The table records coverage, not results.
        leaves early (a 16,383-byte segment due at 137,482,808 cycles left at
        2,601).
      - serious
-     - none yet: open in release 1.0 and not part of its ECO
+     - none yet: open in release 1.0, not part of its ECO, and open in
+       release 1.2, whose lanes carry spare cells sized for a wider compare
+       (run record "Spare cells of release 1.2")
      - none in the runs; a directed case written for the capacity run showed
        it and was kept out
 

@@ -264,6 +264,136 @@ Runs
      - 0
      - 18,637
      - signoff_release.rst
+   * - release 1.2, base: release 1.0's flow on the folded RTL
+     - 37d2144
+     - GDS
+     - not printed (no end missed)
+     - 0
+     - +10.1
+     - not kept
+     - 0
+     - not kept
+     - release_1_2.rst
+   * - release 1.2, fix 1: no hold padding, no D hold check in shift
+     - 238bd65
+     - routed repair
+     - +38.2
+     - 0
+     - +10.1
+     - not kept
+     - 0
+     - not kept
+     - release_1_2.rst
+   * - release 1.2, trial B: no hold repair on global routes
+     - 238bd65 and the trial's scripts
+     - routed repair
+     - +55.7
+     - 0
+     - +10.1
+     - 29,075 edges, 35,844 tracks
+     - 0
+     - not read
+     - release_1_2.rst
+   * - release 1.2, trial C: B and setup repair of failing paths only
+     - 238bd65 and the trial's scripts
+     - routed repair
+     - +21.5
+     - 0
+     - +10.0
+     - 27,996 edges, 35,693 tracks
+     - 0
+     - not read
+     - release_1_2.rst
+   * - release 1.2, trial D: C's routes, repair aimed at 50 ps
+     - 238bd65 and the trial's scripts
+     - routed repair, own clock tree check failed (insertion 382.2 ps)
+     - +50.6
+     - 0
+     - +10.0
+     - 27,996 edges, 35,694 tracks
+     - 0
+     - not read
+     - release_1_2.rst
+   * - release 1.2, trial E: B and setup repair without its last step
+     - 238bd65 and the trial's scripts
+     - routed repair
+     - +50.5
+     - 0
+     - +10.0
+     - 32,351 edges, 35,565 tracks
+     - 0
+     - not read
+     - release_1_2.rst
+   * - release 1.2, trial F: B's routes, repair aimed at 50 ps
+     - 238bd65 and the trial's scripts
+     - routed repair
+     - +55.7
+     - 0
+     - +10.1
+     - 29,075 edges, 35,844 tracks
+     - 0
+     - not read
+     - release_1_2.rst
+   * - release 1.2, fix 2: B with spare cells
+     - 7b1b38b without the routed margin
+     - routed repair
+     - +41.1
+     - 0
+     - +10.0
+     - 29,584 edges, 36,224 tracks
+     - 0
+     - 18,165 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2, trial H and fix 3: fix 2 with the repair aimed at 50 ps
+     - 7b1b38b
+     - GDS; a whole sign-off of it was stopped after 10 checks had passed, when the pins were found moved
+     - +51.4
+     - 0
+     - +10.0
+     - 29,584 edges, 36,224 tracks
+     - 0
+     - 18,165 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2, fix 4: pins of release 1.0
+     - dd867d0
+     - GDS
+     - +50.8
+     - 0
+     - +10.0
+     - 27,604 edges, 32,776 tracks
+     - 0
+     - 18,171 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2, fix 4: whole sign-off
+     - dd867d0
+     - SIGNOFF FAIL, 26 checks passed, constrained (port hold cut in shift) and goals (logic power 43.558 mW against 43.1) failed
+     - +61.4
+     - 0
+     - +5.2
+     - as fix 4
+     - 0
+     - 18,171 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2, fix 5: port paths keep their hold in shift
+     - a5c480f
+     - GDS
+     - +52.0
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 18,171 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2, fix 6: tree stage repairs hold misses only
+     - 78e0337
+     - GDS
+     - +51.2
+     - 0
+     - +10.0
+     - 27,210 edges, 32,377 tracks
+     - 0
+     - 18,171 (545 of it spares)
+     - release_1_2.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
