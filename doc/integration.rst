@@ -177,9 +177,13 @@ transition at the pin. They carry no on-chip variation.
      - 101 to 118 ps
      - 86 to 102 ps
 
-The project's clock tree check measured 371.9 ps of insertion and 50.0 ps
-of skew on ``clk`` at SS, 290.7 ps and 45.4 ps at TT, and 247.1 ps and
-42.9 ps at FF, against limits of 380 ps and 60 ps. In function the two clocks
+The table was read from the views of release 1.1, and release 1.2's views
+were not read for it. On release 1.2's layout the project's clock tree check
+measured 372.3 ps of insertion and 48.5 ps of skew on ``clk`` at SS,
+294.4 ps and 43.6 ps at TT, and 253.2 ps and 42.5 ps at FF, with the
+registers' arrivals from 323.8 to 372.3 ps at SS, 250.8 to 294.4 ps at TT
+and 210.8 to 253.2 ps at FF, against limits of 380 ps and 60 ps. ``reg_clk``
+reached its registers at 160.9 to 169.3 ps at SS. In function the two clocks
 meet only in the register handshake, which crosses through synchronizers.
 
 Port budgets
@@ -190,7 +194,10 @@ Every port is registered at the boundary. ``enq_ready``, ``rate_ready`` and
 the release output registers. The outside delay is counted from the mean
 clock arrival at the block's registers, and the inside budget of a port is
 its clock period less the outside delay and 30 ps of setup uncertainty. Hold
-is checked with 8 ps of uncertainty and no outside delay.
+is checked with 8 ps of uncertainty and no outside delay. Release 1.2 keeps
+6.2 ps of hold slack at FF, from ``rate_valid`` to its port register; flat
+timing at a top has read hold inside a block 4 to 6 ps worse than the block
+alone, so the top must time it.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +274,11 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-the layout of 79f1ae9 each holds 2,799 flops. Chains 0 and 1 each pass one
-lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the bit for
-half a cycle and adds no shift. The chains are stitched by location after
+the layout of 79f1ae9 each holds 2,799 flops, and in release 1.2's layout
+2,800. In release 1.2, chains 3 to 7 each pass one lockup latch from
+``reg_clk`` flops to ``clk`` flops, which holds the bit for half a cycle and
+adds no shift. Eight spare flops, two a lane, are clocked but stay off the
+chains. The chains are stitched by location after
 placement, so their order and lengths come with each layout, in the flow's
 stitching report.
 
@@ -322,14 +331,14 @@ M9 meshes, each of which gives at least a quarter of its area to each rail,
 and the chip connects to the block only through the bumps.
 
 The highest draw is the steady window of the power virus, where every lane
-rewrites back to back and all 20 SRAMs are accessed. Sign-off read 162.5 mW
-there at the typical corner, but that figure counts the SRAMs twice. The
-kit's SRAM Liberty views carry pin energies and leakage, 70.9 mW over the 20
-macros in that window, and the sign-off configuration adds the
-specification's estimate of 2.5 mW for each active macro, 50.0 mW, on top of
-them. A chip's power budget should count the SRAMs once, which gives 91.6 mW
-with the specification's estimate (below) and 112.5 mW with the Liberty
-views.
+rewrites back to back and all 20 SRAMs are accessed. Sign-off read 164.5 mW
+there at the typical corner on release 1.2's layout, but that figure counts
+the SRAMs twice. The kit's SRAM Liberty views carry pin energies and
+leakage, 71.0 mW over the 20 macros in that window, and the sign-off
+configuration adds the specification's estimate of 2.5 mW for each active
+macro, 50.0 mW, on top of them. A chip's power budget should count the SRAMs
+once, which gives 93.5 mW with the specification's estimate (below) and
+114.5 mW with the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -338,40 +347,41 @@ views.
      - Sign-off (mW)
      - Budget (mW)
    * - clock network
-     - 12.95
-     - 12.95
+     - 13.13
+     - 13.13
    * - sequential cells
-     - 16.70
-     - 16.70
+     - 17.41
+     - 17.41
    * - combinational cells
-     - 11.93
-     - 11.93
+     - 12.96
+     - 12.96
    * - SRAMs by their Liberty views (3.0 mW a RAM, 5.8 mW a register file)
-     - 70.95
+     - 71.04
      -
    * - SRAMs by the specification's estimate, 20 x 2.5 mW
      - 50.00
      - 50.00
    * - total
-     - 162.53
-     - 91.58
+     - 164.53
+     - 93.49
 
-The logic's 41.58 mW includes 0.22 mW of leakage. Of the Liberty views'
-70.95 mW, 68.05 mW is pin energy, 2.58 mW leakage and 0.32 mW the switching
-of the SRAM outputs.
+The logic's 43.49 mW includes 0.17 mW of leakage and 0.011 mW of the spare
+cells. Of the Liberty views' 71.04 mW, 68.05 mW is pin energy, 2.58 mW
+leakage and 0.41 mW the switching of the SRAM outputs. Release 1.0 read
+162.5 mW in all, with 41.6 mW of logic.
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. Sign-off read a drop of 1.14% on VDD and 1.18% on VSS with the
-162.5 mW, and the figures stand as signed off. They are conservative, because
-70.9 mW of that power (43.7%) is counted twice, and the worst nodes are the
+current. Sign-off read a drop of 1.18% on VDD and 1.17% on VSS with the
+164.5 mW of release 1.2, and the figures stand as signed off. They are
+conservative, because 71.0 mW of that power (43.2%) is counted twice, and the worst nodes are the
 bucket-table register files, each counted there at 8.3 mW (5.8 mW by its
 Liberty view and 2.5 mW by the estimate). The drop with the SRAMs counted
 once was not run. At 1.25 times the signed-off
-power the block's own drop is 1.43% and 1.47%. In a hierarchy the drops of
+power the block's own drop is 1.48% and 1.46%. In a hierarchy the drops of
 the levels add, so the limit is shared between them. A chip that holds each
-rail to 3% from its supply to the block's cells therefore has 1.57% of VDD
-(11.0 mV at 0.70 V) and 1.53% of VSS for its package, bumps and any grid of
+rail to 3% from its supply to the block's cells therefore has 1.52% of VDD
+(10.7 mV at 0.70 V) and 1.54% of VSS for its package, bumps and any grid of
 its own, at 1.25 times the virus power.
 
 Estimates

@@ -101,3 +101,34 @@ pins and the two supplies), as the ECO's frozen check requires.
 
 The ECO's views were not read back in a timer or compared with release 1.0's
 beyond the outline and the pin count.
+
+Hand-off views of release 1.2
+-----------------------------
+
+``make handoff`` ran the same six sessions on the final database of release
+1.2's layout (the build of commit 78e0337, whose layout the release commit
+rebuilds) and took 55 s. The abstract's outline and its 408 signal pins equal
+those of release 1.1's abstract in every line, so only the timing and power
+views change for integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``pacer.lef``
+     - 69 KB
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - 1.0 MB each
+   * - ``pacer_slow.spef`` and the two others
+     - 193 MB each
+   * - ``pacer.v``, ``pacer_supply.v``
+     - 21 MB, 27 MB
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - 168 KB, 3.2 MB
+   * - ``pacer.gds``, ``pacer.odb``
+     - 187 MB, 286 MB
+
+The shift constraints grew to 3.2 MB because the written copy names each of
+the 22,400 scan flops' D pins of the shift exception, which the source
+constraints give by a pin query. The views were not read back in a timer.
