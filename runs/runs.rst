@@ -394,6 +394,26 @@ Runs
      - 0
      - 18,171 (545 of it spares)
      - release_1_2.rst
+   * - release 1.2, whole sign-off of fix 6 with --record
+     - 78e0337
+     - SIGNOFF FAIL, 27 checks passed, goals failed on logic power (43.483 mW against the plan's 43.10); record written
+     - +61.5
+     - 0
+     - +6.2
+     - as fix 6
+     - 0
+     - 18,171 (545 of it spares)
+     - release_1_2.rst
+   * - release 1.2
+     - 0b341da
+     - release run on a clean clone, SIGNOFF PASS, 29 checks
+     - +61.5
+     - 0
+     - +6.2
+     - as fix 6 (final DEF equal)
+     - 0
+     - 18,171 (545 of it spares)
+     - signoff_release.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

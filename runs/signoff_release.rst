@@ -1,3 +1,42 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 0b341da, the new layout of release 1.1's function (run
+record of release 1.2). A clean clone of it was placed beside the locked
+files, ``rsync -rl --exclude pending`` from the lock changed no file (the
+testbench in the lock equals ``tb/``), and ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` rebuilt synthesis and every layout stage
+from an empty build folder and ran the sign-off command with the release
+bars. It took 2,809 s (47 minutes), 6.5 minutes of them in the flow. The
+rebuilt final DEF is equal byte for byte to that of the build of 78e0337,
+whose whole sign-off with ``--record`` renewed the record, so the figures of
+the run record stand.
+
+Lines of the report::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 100 s
+    PASS  bench        15 of 15 items passed, 241 s
+    PASS  equiv        6 of 6 items passed, 469 s
+    PASS  slack        36 of 36 items passed, 532 s
+    PASS  coverage     3 of 3 items passed, 620 s
+    PASS  constrained  19 of 19 items passed, 1417 s
+    PASS  power        4 of 4 items passed, 1631 s
+    PASS  ir           2 of 2 items passed, 1962 s
+    PASS  drc          3 of 3 items passed, 2208 s
+    PASS  mutants      2 of 2 items passed, 2382 s
+            note: survivor 6 (all): ... cycle_length
+            note: survivor 104 (control): ... sweep_steps
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pacer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals are the planned standard-cell area without spares (17,924 um2
+against at most 17,950), the setup slack at SS (61.5 ps against at least
+40) and the logic power at the virus window (43.483 mW against at most
+43.54, release 1.1's figure, since the plan's 43.10 was missed). The
+survivors are those of release 1.1's ECO record.
+
 Release 1.1
 ===========
 

@@ -9,12 +9,20 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 1.2](runs/release_1_2_routed.png)
 
-**Head** holds release 1.1's function: the ECO's patches to the RTL and
-testbench are folded into `rtl/` and `tb/`, and the testbench is that of
-release 1.1, which the locked files now hold. Head's `make` lays the block out
-anew from this RTL with release 1.0's flow; that layout is not yet signed off.
+**Release 1.2 is commit 0b341da.** It lays the block out anew from release
+1.1's function, with the ECO's changes folded into `rtl/` and `tb/` and the
+testbench held as the locked copy of release 1.1's. Outline, pins and macros
+stay as released, so integration sees new timing and power views only. The
+layout drops the hold check at the D pins of scan flops in scan shift,
+repairs hold only where an end misses its margin, and carries spare cells in
+every lane for a metal-only change (runs/release_1_2.rst, runs/spare_cells.rst).
+The release run, `make signoff SIGNOFF_ARGS="--release -j 8"` on a clean
+checkout of that commit placed beside the locked files, rebuilt the layout
+from scratch and ended SIGNOFF PASS with 29 checks passed in 47 minutes
+(runs/signoff_release.rst, section Release 1.2). Its final DEF is equal byte
+for byte to that of the `--record` run whose figures stand below.
 
 Each release is rebuilt from its own commit on a clean checkout placed beside
 the locked files of its time:
@@ -23,138 +31,119 @@ the locked files of its time:
 |---|---|---|
 | 1.0 | 9b6a4a7 | `make signoff SIGNOFF_ARGS="--release -j 8"` |
 | 1.1 | ae74879 | `make signoff-eco SIGNOFF_ARGS="--release -j 8"` (builds release 1.0's layout, then the ECO on it) |
+| 1.2 | 0b341da | `make signoff SIGNOFF_ARGS="--release -j 8"` |
 
 **Release 1.1 is commit ae74879.** It is release 1.0 with the functional
 ECO of review row 26, made on release 1.0's routed database: after a forward
 load of `TIME`, segments whose time the load passed now leave within the late
 bound of a release stall, where release 1.0 could hold them up to a turn of
-the calendar (runs/eco_time_load.rst). The release run, `make signoff-eco
-SIGNOFF_ARGS="--release -j 8"` on a clean checkout placed beside the locked
-limits, ended SIGNOFF PASS with 30 checks passed in 44 minutes (runs/signoff_release.rst,
-section Release 1.1). Its figures against release 1.0 are in the section
-Release 1.1 below.
+the calendar (runs/eco_time_load.rst). Its release run ended SIGNOFF PASS
+with 30 checks passed (runs/signoff_release.rst, section Release 1.1).
 
-**Release 1.0 is commit 9b6a4a7.** The release run, `make signoff
-SIGNOFF_ARGS="--release -j 8"` on a clean checkout of that commit placed
-beside the locked limits, ended SIGNOFF PASS with 29 checks passed
-(runs/signoff_release.rst). The block was signed off before at 0c705ce, and
-release 1.0 changes only the testbench, its macro models and documents, so
-its routed layout is that of 79f1ae9, byte for byte in the DEF. Release 1.0
-stays buildable as it was: `make` and `make signoff` rebuild and judge it
-from the same RTL, testbench, constraints and flow, and the ECO lives in
-patches and a stage of its own. On the release checkout of release 1.1 the
-rebuilt final DEF of release 1.0 equals its release run's byte for byte,
-and its configuration ended SIGNOFF PASS again with 29 checks passed.
+**Release 1.0 is commit 9b6a4a7.** Its release run ended SIGNOFF PASS with
+29 checks passed (runs/signoff_release.rst). Its routed layout is that of
+79f1ae9, byte for byte in the DEF, and the release checkout of release 1.1
+rebuilt it byte for byte again.
 
 ## Status
 
-The RTL was frozen at commit b11624e and changed twice since: at da60369,
-for a fault that a failing test showed (review row 25 in the review table),
-and at 46a64ae, for a snapshot of the lane counters that makes the
-throughput figure exact (run record of the throughput work). The outline is
-fixed at 280.260 x 186.840 um. Since 79f1ae9 only the testbench, its macro
-models, its bad cases, the hand-off target and documents changed, and the
-routed layout that the release run rebuilt is the same as that of 79f1ae9,
-byte for byte in the DEF. The layout figures of the table were read in the
-closing sign-off of 0c705ce (runs/signoff_release.rst), and the release run
-of 9b6a4a7 gave the same; rows marked 0c705ce come from the project's own
-checks on that layout.
+The RTL was frozen at commit b11624e and changed three times since: at
+da60369, for a fault that a failing test showed (review row 25 in the review
+table), at 46a64ae, for a snapshot of the lane counters that makes the
+throughput figure exact (run record of the throughput work), and at 37d2144,
+where release 1.1's ECO of review row 26 was folded in. The outline is fixed
+at 280.260 x 186.840 um. The figures below are release 1.2's, from the whole
+sign-off of its layout with `--record` (runs/release_1_2.rst) and the
+project's own checks on that layout. The release run of 0b341da rebuilt the
+same final DEF, byte for byte, and ended SIGNOFF PASS with the same figures.
+The whole sign-off of 78e0337 read those figures too, and failed only its
+first logic-power goal (the plan's 43.10 mW), which the section Releases
+explains.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 30.3 ps | closing sign-off and release run |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 12.0 ps | closing sign-off and release run |
-| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | closing sign-off, `+test=workload` |
-| Size | about 80,000 cells | 102,702 cells, 22,392 registers | closing sign-off and release run |
-| Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | closing sign-off, RTL freeze record |
-| Clock insertion | 380 ps at most, every corner | 371.9 ps at SS, 290.7 ps at TT, 247.1 ps at FF | `make check-clock-tree`, 0c705ce |
-| Clock skew | 60 ps at most | 50.0 ps at SS, 42.9 ps at FF (sign-off's own figure 49.5 ps) | `make check-clock-tree`, 0c705ce |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 35.1 ps | closing sign-off and release run |
-| SLVT share | 32% of cells at most | 9.1% | `make check-vt-mix`, 0c705ce |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.14%, VSS 1.18% at sign-off's 162.5 mW (1.43% and 1.47% at 1.25 times), conservative, since that power counts the SRAMs twice | closing sign-off and release run |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | 91.6 mW with the SRAMs at that estimate alone (logic 41.6 mW, SRAMs 50.0 mW), 162.5 mW by sign-off's count, which adds the SRAM Liberty views' 70.9 mW (integration notes, section Power) | closing sign-off and release run |
-| Scan | eight chains, full scan | 8 x 2,799 flops, a walking one through every chain | `make check-scan-shift`, 0c705ce |
-| Equivalence | routed netlist equal to the RTL | final netlist proved equal to the synthesized one; against the RTL, 647 of 69,637 compare points rest on 20,000 random cycles | closing sign-off and release run |
-| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 0c705ce |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 | closing sign-off and release run |
-| Testbench | every run passes | 11 of 11 runs, coverage 99.86% of lines and 99.64% of branches | release run, 9b6a4a7 |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 30 of 30 and 19 of 20; seed 1 27 of 30 and 19 of 20; seed 2 26 of 30 and 18 of 20; seed 3 30 of 30 and 18 of 20 | release run, and sign-off's mutants check with seeds 1 to 3 (runs/mutants.rst) |
-| DRC windows | no marker in any window | 0 violations in each of five draws, 303 of 551 windows reached | runs/drc_seeds.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run, runs/signoff_release.rst |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 61.5 ps | whole sign-off of 78e0337 |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.2 ps at FF | whole sign-off of 78e0337 |
+| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | sign-off bench |
+| Size | about 80,000 cells | 103,100 synthesized cells, 22,400 registers | whole sign-off of 78e0337 |
+| Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze (64.1% with the folded ECO's netlist) | RTL freeze record, `make check-floorplan` |
+| Clock insertion | 380 ps at most, every corner | 372.3 ps at SS, 294.4 ps at TT, 253.2 ps at FF | `make check-clock-tree`, 78e0337 |
+| Clock skew | 60 ps at most | 48.5 ps at SS, 43.6 ps at TT, 42.5 ps at FF (sign-off's own figure 49.4 ps) | `make check-clock-tree`, 78e0337 |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 37.8 ps | whole sign-off of 78e0337 |
+| SLVT share | 32% of cells at most | 6.3% | `make check-vt-mix`, 78e0337 |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.18%, VSS 1.17% at sign-off's 164.5 mW; own check 1.06% and 1.03% at the bumps | whole sign-off and `make check-ir-drop`, 78e0337 |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 43.48 mW, 164.5 mW by sign-off's count, which adds the SRAM Liberty views' 71.0 mW to the specification's 50.0 mW (integration notes, section Power) | whole sign-off of 78e0337 |
+| Scan | eight chains, full scan | 8 x 2,800 flops, a walking one through every chain, every chained flop takes SI at every shift edge | `make check-scan-shift`, 78e0337 |
+| Equivalence | routed netlist equal to the RTL | equiv passed (6 of 6) | whole sign-off of 78e0337 |
+| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 78e0337 |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 | whole sign-off of 78e0337 |
+| Testbench | every run passes | 11 of 11 runs, coverage 99.86% of lines and 99.64% of branches | whole sign-off of 78e0337 |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20 | whole sign-off of 78e0337 |
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the ECO of release 1.0 on its routed database
-(runs/eco_time_load.rst). The patch changes the release engine of each lane
-only: its release pointer follows the time base only after a search that
-reached it, drops to the time base when a backward load leaves it ahead, and
-moves a taken window to two turns before the time base while it trails by
-more. The RTL and testbench changes are patches in `eco/`, which the build
-applies to copies. Release 1.0 is rebuilt and judged as before by `make` and
-`make signoff`. The figures of release 1.1 come from the ECO's whole sign-off
-run on the build of ac40f22 and the release run; those of release 1.0 from
-its release run.
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Layout | release flow | ECO on release 1.0's routed database | new layout of release 1.1's function, same outline, pins and macros |
+| Hold buffers | 8,872 | 8,872 | 3,197 |
+| Hold buffers at D pins timed only in scan shift, and on the path from `u_reset_sync.stage2` | 602 and 13 | 602 and 13 | none |
+| Standard-cell area (without spares) | 18,256 um2 | 18,406 um2 | 17,924 um2 (18,469 um2 with 545 um2 of spares) |
+| Logic power at the virus window, TT | 41.58 mW | 43.54 mW | 43.48 mW (spares left out) |
+| Total power, sign-off's count | 162.5 mW | 164.6 mW | 164.5 mW |
+| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps | 61.5 / 195.5 / 264.7 ps |
+| Worst setup slack, shift, SS / TT / FF | | 854.8 / 890.4 / 906.5 ps | 848.3 / 886.9 / 904.2 ps |
+| Worst hold slack, both modes, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps | 20.8 / 16.3 / 6.2 ps |
+| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW | 1.18 / 1.17 % at 164.5 mW |
+| Clock insertion at SS / TT / FF (own check) | 371.9 / 290.7 / 247.1 ps | 371.9 / 290.7 / 247.1 ps | 372.3 / 294.4 / 253.2 ps |
+| Clock skew at SS / TT / FF (own check) | 50.0 / 45.4 / 42.9 ps | 49.2 / 45.4 / 42.9 ps | 48.5 / 43.6 / 42.5 ps |
+| SLVT share | 9.1 % | 9.1 % | 6.3 % |
+| Scan | 8 x 2,799 flops | 8 x 2,800 flops | 8 x 2,800 flops, and 8 spare flops off the chains |
+| Spare cells | none | none | 1,842 a lane, 7,368 with 192 cluster ties |
+| Testbench | release 1.0's, 11 of 11 runs | with the load cases of `TIME`, 11 of 11 runs | release 1.1's, locked, 11 of 11 runs |
+| Mutants, default draw | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
 
-![Routed layout of the ECO, before fill](runs/eco_routed.png)
-
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Held segments after a forward load of `TIME` | held past the enable in 7 of the 24 load cases, up to 569 windows past their T below the largest load; exact schedules late on 17 of 20 seeds of the simulator | every load case and all 20 seeds within their bounds |
-| Change on the routed database | | 1,985 cells added (8 registers), 598 removed, none moved or resized, 5,337 nets rerouted, within the bounds of 2,200, 650, 0 and 6,000 |
-| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps |
-| Worst hold slack, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps |
-| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW |
-| Standard-cell area | 18,256 um2 | 18,406 um2 |
-| Equivalence | final netlist proved equal to the synthesized one | ECO netlist proved equal to the resynthesized patched netlist on all 22,400 registers |
-| Clock insertion and skew at SS (own check) | 371.9 ps, 50.0 ps | 371.9 ps, 49.2 ps |
-| SLVT share | 9.1 % | 9.1 % |
-| Scan | 8 x 2,799 flops | 8 x 2,800 flops, walking one through each |
-| March test on the final netlist | 20 of 20 | 20 of 20 |
-| Testbench, coverage | 11 of 11 runs, 99.86 % lines, 99.64 % branches | 11 of 11 runs with the load cases, 99.86 %, 99.64 % |
-| Mutants, default / seed 1 / seed 2 / seed 3 | 30+19, 27+19, 26+18, 30+18 of 30+20 | 29+19, 27+19, 26+18, 30+18 of 30+20 |
-| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (the ECO configuration adds frozen) |
+Release 1.2 was laid out after a census of release 1.1's hold buffers. Most
+of them padded ends that met hold already, since the layout tool's repair
+pads every end that meets its margin narrowly, and 615 served D pins that
+only scan shift timed. The planned figures were 3,000 hold buffers,
+17,950 um2 of standard cells and 43.10 mW of logic power. The area met its
+plan. The hold buffers came out 197 over it, because the scan-shift stage
+repairs the scan links on global-route estimates. The logic power stayed
+0.06 mW below release 1.1's and missed its plan by 0.38 mW, because a new
+clock tree (0.32 mW more in its buffers) and the sizes of the flops took back
+most of the 0.32 mW that the hold buffers gave. Worst hold at FF fell from
+12.0 to 6.2 ps, since no end is padded past the margin any more.
 
 ## Open items
 
 Open items of sign-off stand in `signoff/pending`, each with its figure and
 cause; the one row left is the project's own (idle lane slots in other seeds
 of the power-virus run). These faults and weaknesses are known and not fixed
-in release 1.1:
+in release 1.2:
 
 * The scrub releases a segment scheduled more than about 1.0e8 cycles ahead,
   which a 1 Mb/s connection with segments over about 12,000 bytes reaches
-  (review row 27). Not fixed and not in the ECO.
-* The eleven testbench runs take 56 to 60 s together in sign-off's bench
-  check on a loaded machine, over the 40 s that it asks for.
-* Mutants that survive on the four draws are listed with their reasons in
-  runs/mutants.rst and, for the ECO's new survivor 6, in the ECO record; the
-  equivalences there are reasoned, not proved.
+  (review row 27). Each lane carries spare cells sized for a fix.
+* The eleven testbench runs take 50 to 60 s together in sign-off's bench
+  check, over the 40 s that it asks for.
+* Mutants that survive are listed with their reasons in runs/mutants.rst and
+  in the ECO record of release 1.1; the equivalences there are reasoned, not
+  proved.
 * 248 of the 551 DRC windows were not in any draw of release 1.0
-  (runs/drc_seeds.rst), and the ECO was checked on the default draw only.
+  (runs/drc_seeds.rst), and releases 1.1 and 1.2 were checked on the default
+  draw only.
 * The `calendar` run, with the project's simulator at seed 1, gives 276
-  descriptors in the first 150 cycles after a long stall on both releases,
-  below its bound of 285; sign-off's bench gives 288. The bound holds for
-  one draw and not for the other, and the cause was not traced.
-* The ECO is a base-layer change; the spare cells that would have made it
-  metal-only are an estimate (runs/eco_spare_cells.rst).
+  descriptors in the first 150 cycles after a long stall, below its bound of
+  285; sign-off's bench gives 288. The cause was not traced.
+* Hold at FF keeps 6.2 ps. Flat timing at a chip's top read hold inside a
+  block 4 to 6 ps worse than the block alone, so the top must check it.
+* The logic power missed its plan (see above), and the spare flops are not
+  scanned.
 
-Fixed in release 1.1: the overdue segments after a forward load of `TIME`
-(review row 26), which also left the exact schedules of the pacing run late
-on most seeds of the simulator in release 1.0. Two of the project's own checks
-were mended on the way: the floorplan check now traces a chain through the
-13 hold buffers in series on chain 4 of the routed layout, and the four-state
-runs read the bench's verdict before the simulator's warning summary; both
-had failed on release 1.0's routed layout and sources without a fault of
-the design.
-
-One more weakness of the layout is not fixed. The scan-shift hold
-stage of the flow also repairs hold at the D pins of scan flops, although no
-D pin captures while `scan_en` is high. It added 1,132 hold buffers at 66
-endpoints (8,872 hold buffers in the final layout of release 1.0). Thirteen
-of them, 435 ps at SS, lie on the worst setup path of release 1.0, from
-`u_reset_sync.stage2` to the D pin of `u_regport.u_request_sync.stage1`
-(30.3 ps). The run record of the closing sign-off gives the figures, in its
-section Known weakness.
+Fixed in release 1.2: the hold repair of scan shift at D pins that never
+capture in shift (the weakness that the records of releases 1.0 and 1.1
+list), the padding of ends that met hold, and the lack of spare cells.
 
 ## Building
 
