@@ -53,12 +53,11 @@ table), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record of the throughput work), and at 37d2144,
 where release 1.1's ECO of review row 26 was folded in. The outline is fixed
 at 280.260 x 186.840 um. The figures below are release 1.2's, from the whole
-sign-off of its layout with `--record` (runs/release_1_2.rst) and the
-project's own checks on that layout. The release run of 0b341da rebuilt the
-same final DEF, byte for byte, and ended SIGNOFF PASS with the same figures.
-The whole sign-off of 78e0337 read those figures too, and failed only its
-first logic-power goal (the plan's 43.10 mW), which the section Releases
-explains.
+sign-off of the build of 78e0337 with `--record` (runs/release_1_2.rst) and
+the project's own checks on that build. That run failed only its first
+logic-power goal (the plan's 43.10 mW), which the section Releases explains.
+The release run of 0b341da rebuilt the same final DEF, byte for byte, and
+ended SIGNOFF PASS with the same figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -168,7 +167,8 @@ SIGNOFF PASS signs the block off.
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
 | `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
-| `make checks` | clock insertion and skew, Vt mix, scan shift, static IR drop and the march test |
+| `make checks` | clock insertion and skew, Vt mix, scan shift with the check that every chained flop takes SI, static IR drop, the march test and the hold census |
+| `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
 | `make eco` | a functional ECO on the routed layout: the patches in `eco/` (none while no change is open) applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the routed database, in `build/eco/` |
