@@ -37,6 +37,9 @@ against at most 17,950), the setup slack at SS (61.5 ps against at least
 43.54, release 1.1's figure, since the plan's 43.10 was missed). The
 survivors are those of release 1.1's ECO record.
 
+CI (``bash .ci/run`` with no HOME) passed on a fresh clone of ae4b513, whose
+sources equal those of 0b341da, in 22 minutes; its flow part took 858 s.
+
 Release 1.1
 ===========
 

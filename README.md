@@ -181,10 +181,12 @@ files. The test command is `bash .ci/run`, which runs `make ci`: the
 source checks of sign-off (testbench, coverage, mutants), the unit benches
 and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design. Release 1.1's CI also ran the ECO's
-stage, the load cases on release 1.0's RTL and the patched sources' bench;
-it took 26 minutes on a fresh clone of commit 65dbdc0. Since the patches are
-folded, that step is left at release 1.1's commit.
+early sign-off of the placed design, the floorplan and scan target check,
+and the bad inputs of the flow checks (the placed layout with a spare flop on
+a chain or a flop off one among them). It passed in 22 minutes on a fresh
+clone of ae4b513, whose sources are release 1.2's. Release 1.1's CI also ran
+the ECO's stage and the load cases on release 1.0's RTL; that step is left
+at release 1.1's commit, since the patches are folded.
 
 ## Documents
 
