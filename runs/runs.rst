@@ -414,6 +414,16 @@ Runs
      - 0
      - 18,171 (545 of it spares)
      - signoff_release.rst
+   * - CI of release 1.2's sources
+     - ae4b513
+     - CI flow to the repaired routed layout with its checks, passed in 22 minutes
+     - +51.7 (flow check)
+     - 0
+     - +6.2 (flow check)
+     - not read
+     - 0
+     - 18,171 (545 of it spares)
+     - signoff_release.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
