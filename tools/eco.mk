@@ -4,3 +4,7 @@
 # held to four cores beside other work
 ECO_SYNTHESIS := taskset -c 0-3 $(SYNTHESIS)
 ECO_LAYOUT := laypnr -no_init -no_splash -threads 4 -exit
+
+# the metal-only form: the new cones mapped onto the spare kinds alone
+ECO_SPARE_SYNTHESIS := gatesyn tools/spare_map.tcl
+ECO_SPARE_MASTERS = $(shell sed -n '/^set eco_spare_masters {/,/^}/p' flow/settings.tcl | grep -o '[A-Za-z0-9_]*_ASAP7_75t_[A-Z]*')
