@@ -311,9 +311,41 @@ $(STAMPS)/eco_cones.sha: $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha FORCE
 	$(call hash_inputs,flow/eco_cones.py $(STAMPS)/eco_synth.sha $(STAMPS)/13_final.sha)
 
 $(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(BUILD)/13_final.odb
-	python3 flow/eco_cones.py $(BUILD)/final.v $(ECO_NETLIST) $(ECO_START).def $@ --zero scan_en \
+	python3 flow/eco_cones.py $(BUILD)/final.v $(ECO_NETLIST) $(ECO_START).def $@ --zero scan_en --rectify \
 	  $(addprefix --lef ,$(ECO_VIEWS)) $(addprefix --liberty ,$(ECO_LIBERTY)) > $(ECO)/cones.txt || { cat $(ECO)/cones.txt; exit 1; }
 	@head -2 $(ECO)/cones.txt; tail -1 $(ECO)/cones.txt
+
+# The metal-only form of the change: the new cones as one module, timed by
+# the arrival and required times that the release's routed layout gives
+# their ends, mapped onto the kinds of the spare cells alone, and each gate
+# put on the nearest free spare of its lane. make eco-spare-map stops there
+# and prints the map; the record of release 1.3 tells why the change was not
+# made in metal.
+ECO_SPARES := $(ECO)/spares
+
+.PHONY: eco-spare-map
+
+eco-spare-map: $(ECO_SPARES)/edit.tcl
+	@cat $(ECO_SPARES)/map.txt
+	@grep -e '^Endpoint' $(ECO_SPARES)/mapping.log
+
+$(ECO_SPARES)/patch.v: $(ECO)/cones.tcl flow/eco_spare_map.py
+	@mkdir -p $(@D)
+	python3 flow/eco_spare_map.py module $< $@ $(ECO_SPARES)/ports.json $(addprefix --liberty ,$(ECO_LIBERTY))
+
+$(ECO_SPARES)/budgets.sdc: $(ECO_SPARES)/patch.v flow/eco_budgets.tcl flow/settings.tcl | $(BUILD)/13_final.odb
+	ECO_RELEASE_DEF=$(BUILD)/final.def ECO_SPEF=$(BUILD)/final.spef ECO_PORTS=$(ECO_SPARES)/ports.tcl ECO_BUDGETS=$@ \
+	  BUILD_DIR=$(ECO_SPARES) $(ECO_LAYOUT) flow/eco_budgets.tcl > $(LOGS)/eco_budgets.log 2>&1 \
+	  || { tail -30 $(LOGS)/eco_budgets.log; exit 1; }
+	@grep -h '^eco_budgets:' $(LOGS)/eco_budgets.log
+
+$(ECO_SPARES)/mapped.v: $(ECO_SPARES)/budgets.sdc tools/spare_map.tcl
+	$(ECO_SPARE_SYNTHESIS) $(ECO_SPARES)/patch.v $< $@ $(ECO_SPARE_MASTERS) > $(ECO_SPARES)/mapping.log 2>&1 \
+	  || { tail -30 $(ECO_SPARES)/mapping.log; exit 1; }
+
+$(ECO_SPARES)/edit.tcl: $(ECO_SPARES)/mapped.v | $(BUILD)/13_final.odb
+	python3 flow/eco_spare_map.py assign $< $(ECO_SPARES)/ports.json $(BUILD)/final.def $@ \
+	  $(ECO_SPARES)/table.tsv > $(ECO_SPARES)/map.txt
 
 # ECO layout stages: name, script, previous stage, settings sections, the
 # previous file, other scripts that the stage sources

@@ -369,6 +369,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--zero", action="append", default=[], help="input port held at 0, such as a scan enable")
+    parser.add_argument("--rectify", action="store_true", help="replace one net of each changed cone where one serves")
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
@@ -614,10 +615,216 @@ def main():
         regated.append(gate)
         return True
 
+    # A metal-only change keeps the release's cones and replaces one net in
+    # each: where a single net of the release, given a new function, makes
+    # every changed end of a group right and leaves every other end that it
+    # reaches as it was, only that function is built and the net's loads move
+    # to it. Groups without such a net keep their whole new cones.
+    end_of = {}
+    for key, (name, pin, _, net) in old_ends.items():
+        end_of[(name, pin) if key[0] != "port" else ("port", name)] = key
+    changed_set = set(changed)
+
+    def fanout(net):
+        visited = set()
+        post = []
+        ends = []
+
+        def visit(current):
+            if current in old.outputs:
+                ends.append((("port", current), current))
+            for cell, pin in old.loads.get(current, []):
+                if old.kind(cell) != "logic":
+                    ends.append(((cell, pin), current))
+                    continue
+                if cell in visited:
+                    continue
+                visited.add(cell)
+                master = old.masters[cell]
+                for output_pin, output in old.pins[cell].items():
+                    if lef_pins[master].get(output_pin) == "OUTPUT":
+                        visit(output)
+                post.append(cell)
+
+        visit(net)
+        return post[::-1], ends
+
+    def forced(net, value, order, values):
+        local = {net: value}
+        for cell in order:
+            master = old.masters[cell]
+            inputs = {p: local.get(n, values.get(n, 0)) for p, n in old.pins[cell].items()
+                      if lef_pins[master].get(p) == "INPUT"}
+            for p, n in old.pins[cell].items():
+                if lef_pins[master].get(p) == "OUTPUT":
+                    local[n] = functions[master][p](inputs, mask)
+        return local
+
+    def required(end, draw):
+        old_set, new_set, draw_name = draw
+        key = end_of.get(end)
+        if key is None:
+            return None
+        if key[0] == "register":
+            care = clocking(old, old_set, old_gates, old_ends[key][0])[1]
+        else:
+            care = mask
+        if key in changed_set:
+            return new_set.get(new_ends[key][3], 0), care
+        return old_set.get(old_ends[key][3], 0), care
+
+    draws = ((old_values, new_values, ""), (old_check, new_check, CHECK_DRAW))
+
+    def rectifies(net, group):
+        """the values that net must take on each draw, or None"""
+        order, ends = fanout(net)
+        if len(order) > 3000:
+            return None
+        reached = {end_of.get(end) for end, _ in ends}
+        if not set(group) <= reached:
+            return None
+        needs = []
+        for draw in draws:
+            values = draw[0]
+            low = forced(net, 0, order, values)
+            high = forced(net, mask, order, values)
+            right_low = mask
+            right_high = mask
+            for end, end_net in ends:
+                want = required(end, draw)
+                if want is None:
+                    return None
+                value, care = want
+                right_low &= mask ^ ((low.get(end_net, values.get(end_net, 0)) ^ value) & care)
+                right_high &= mask ^ ((high.get(end_net, values.get(end_net, 0)) ^ value) & care)
+            if right_low | right_high != mask:
+                return None
+            needs.append((right_high & ~right_low & mask, right_low & ~right_high & mask))
+        return needs, {n for cell in order for p, n in old.pins[cell].items()
+                       if lef_pins[old.masters[cell]].get(p) == "OUTPUT"} | {net}
+
+    def cost(net, seen, forbidden):
+        value = new_ids.get(net)
+        reference = None
+        if value is not None and sources.get(value):
+            reference = sources[value][0]
+        elif (new_values.get(net), new_check.get(net)) in by_value:
+            reference = by_value[(new_values.get(net), new_check.get(net))]
+        if reference is not None:
+            if reference[0] == "pin" and old.pins[reference[1]].get(reference[2]) in forbidden:
+                return None
+            return 0
+        source = new.driver.get(net)
+        if source is None:
+            return None
+        if source[0] == "port":
+            return 0
+        name, pin = source
+        if new.kind(name) != "logic":
+            return None
+        master = new.masters[name]
+        inputs = [n for p, n in new.pins[name].items() if lef_pins[master].get(p) == "INPUT"]
+        if BUFFER.match(master):
+            return cost(inputs[0], seen, forbidden)
+        if name in seen:
+            return 0
+        seen.add(name)
+        total = 1
+        for input_net in inputs:
+            part = cost(input_net, seen, forbidden)
+            if part is None:
+                return None
+            total += part
+        return total
+
+    def candidates(group):
+        found = []
+        level = [old_ends[key][3] for key in group]
+        seen = set(level)
+        for depth in range(12):
+            found.extend(level)
+            following = []
+            for net in level:
+                source = old.driver.get(net)
+                if source is None or source[0] == "port" or old.kind(source[0]) != "logic":
+                    continue
+                master = old.masters[source[0]]
+                for p, n in old.pins[source[0]].items():
+                    if lef_pins[master].get(p) == "INPUT" and n not in seen:
+                        seen.add(n)
+                        following.append(n)
+            level = following
+        return found
+
+    def best_rectification(group):
+        best = None
+        for net in candidates(group):
+            if old.driver.get(net) is None or net in old.outputs:
+                continue
+            result = rectifies(net, group)
+            if result is None:
+                continue
+            needs, forbidden = result
+            (one_a, zero_a), (one_b, zero_b) = needs
+            options = []
+            for patched, value in new_values.items():
+                check = new_check.get(patched, 0)
+                if value & one_a == one_a and value & zero_a == 0 and check & one_b == one_b and check & zero_b == 0:
+                    options.append((patched, False))
+                elif value & zero_a == zero_a and value & one_a == 0 and check & zero_b == zero_b and check & one_b == 0:
+                    options.append((patched, True))
+            for patched, inverted_value in options:
+                size = cost(patched, set(), forbidden)
+                if size is None:
+                    continue
+                size += 1 if inverted_value else 0
+                loads = len(old.loads.get(net, []))
+                if best is None or (size, loads) < best[0]:
+                    best = ((size, loads), net, patched, inverted_value)
+        return best
+
+    rectified = set()
+    rectified_nets = set()
+    rectify_edits = []
+    if args.rectify:
+        groups = defaultdict(list)
+        for key in changed:
+            if key[0] == "port":
+                continue
+            owner = key[1] if isinstance(key[1], str) else old_ends[key][0]
+            lane = re.match(r"^(u_lane_\d+)\.", owner)
+            groups[lane.group(1) if lane else ""].append(key)
+        for lane, group in sorted(groups.items()):
+            stems = defaultdict(list)
+            for key in group:
+                owner = key[1] if isinstance(key[1], str) else old_ends[key][0]
+                stems[re.sub(r"\[\d+\]", "", owner)].append(key)
+            tries = [group] + ([part for _, part in sorted(stems.items())] if len(stems) > 1 else [])
+            for part in tries:
+                if set(part) & rectified:
+                    continue
+                best = best_rectification(part)
+                if best is None:
+                    print(f"  no single net rectifies {len(part)} ends of {lane or 'the top'}")
+                    continue
+                (size, loads), net, patched, inverted_value = best
+                if net in rectified_nets:
+                    rectified.update(part)
+                    print(f"  rectified {len(part)} ends of {lane} at net {net} as well")
+                    continue
+                rectified_nets.add(net)
+                reference = realize(patched)
+                if inverted_value:
+                    reference = inverter(reference)
+                for cell, pin in old.loads.get(net, []):
+                    rectify_edits.append((cell, pin, reference))
+                rectified.update(part)
+                print(f"  rectified {len(part)} ends of {lane} at net {net} ({loads} loads) with {size} new cells")
+
     edits = []
     gated = []
     for key in changed:
-        if key[0] == "port":
+        if key[0] == "port" or key in rectified:
             continue
         name, pin = new_ends[key][:2]
         old_name = old_ends[key][0]
@@ -641,6 +848,7 @@ def main():
     # a regated register may have had its D edited already
     for rows in gate_edits.values():
         edits.extend(rows)
+    edits.extend(rectify_edits)
     edits = list({(cell, pin): (cell, pin, net) for cell, pin, net in edits}.values())
 
     # registers that the patch adds are built like gates, and placed with
@@ -690,6 +898,48 @@ def main():
         write_list("eco_new_registers", register_clocks)
         write_list("eco_removed_registers", [(key[1],) for key in removed if key[0] == "register" and key[-1] == "D"])
 
+    # the release's gates that only the old cones used, and the nets whose
+    # pins the edit changes, as the plan's figures
+    remaining = {net: set(loads) for net, loads in old.loads.items()}
+    touched = {net for net in nets_made.values()}
+    work = []
+    for cell, pin, reference in edits:
+        net = old.pins[cell].get(pin)
+        if net is not None:
+            remaining[net].discard((cell, pin))
+            work.append(net)
+            touched.add(net)
+        if reference[0] == "pin":
+            touched.add(old.pins[reference[1]].get(reference[2]))
+    read_by_new = set()
+    for cell, pin, reference in cell_pins + edits:
+        if reference[0] == "pin":
+            read_by_new.add(old.pins[reference[1]].get(reference[2]))
+        elif reference[0] == "port":
+            read_by_new.add(reference[1])
+    touched |= read_by_new
+    dead = set()
+    while work:
+        net = work.pop()
+        if remaining.get(net) or net in old.outputs or net in read_by_new:
+            continue
+        source = old.driver.get(net)
+        if source is None or source[0] == "port" or old.kind(source[0]) != "logic" or source[0] in dead:
+            continue
+        name = source[0]
+        master = old.masters[name]
+        outputs = [n for p, n in old.pins[name].items() if lef_pins[master].get(p) == "OUTPUT"]
+        if any(remaining.get(n) or n in old.outputs or n in read_by_new for n in outputs):
+            continue
+        dead.add(name)
+        for output in outputs:
+            touched.discard(output)
+        for p, n in old.pins[name].items():
+            if lef_pins[master].get(p) == "INPUT":
+                remaining[n].discard((name, p))
+                work.append(n)
+                touched.add(n)
+
     changed_owners = sorted({key[1] if key[0] != "gate_clock" else old_ends[key][0] for key in changed})
     print(f"eco_cones: {len(old.masters)} cells in the release's netlist, {len(new.masters)} in the patched one")
     print(f"eco_cones: {len(reshaped)} cone ends differ in form, {len(changed)} of them in function "
@@ -698,6 +948,7 @@ def main():
         print(f"  changed {owner}")
     print(f"eco_cones: {len(cells)} new cells, {len(nets_made)} new nets, {len(new_registers)} new registers, "
           f"{len([k for k in removed if k[0] == 'register' and k[-1] == 'D'])} registers removed")
+    print(f"eco_cones: {len(dead)} cells of the release lose every load, {len(touched)} nets change their pins")
     for name in new_registers:
         print(f"  new register {name}")
     for name in gated:

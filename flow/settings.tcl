@@ -95,6 +95,15 @@ set fill_cells {
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }
 
+# metal eco
+# kinds of the spare cells that a metal-only change may use, and the time
+# that wires to and between them take out of each new cone's budget
+set eco_spare_masters {
+  INVx1_ASAP7_75t_R BUFx3_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp67_ASAP7_75t_R
+  AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
+}
+set eco_wire_margin 40
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -1,0 +1,192 @@
+Release 1.3: the scrub's compare of far times
+==============================================
+
+Release 1.3 fixes review row 27 of "Design review" on the routed database
+of release 1.2, which stays frozen: make rebuilds release 1.2 byte for byte,
+and the change is the patch ``eco/rtl.patch`` with its cases in
+``eco/tb.patch``. This record gives the fault, the plan, the attempt to make
+the change in metal alone and why it was given up, and the placed change
+that followed.
+
+Fault
+-----
+
+A scrub raises a queued T that lies before the floor now - S to the floor.
+Release 1.2 compares T with the floor by the sign of their 34-bit
+difference, so a T more than 2^33 - S units (1.0e8 cycles) ahead of now
+reads as older, is raised, and the segment leaves at once. The same compare
+raises the earliest window of a far bucket, so its chain is popped and
+every slot placed again instead of the chain moving whole.
+
+T can lie up to S ahead of now, and a backward load of ``TIME`` by 2^26
+cycles adds 2^31 units to that. Behind the floor, T can lie one scrub
+interval (2^30 units) plus one forward load (2^31 units). Measured from the
+floor, T - (now - S) therefore lies between -3 x 2^30 and 12 x 2^30 units,
+a span of 15 x 2^30 in a wrap of 16 x 2^30, and no compare by sign can
+serve. The patch takes T as older only when the difference is 13 x 2^30 or
+more (bits 33 and 32 set, and bit 31 or 30), at stage 4 on both copies of T
+and at the scrub's visit of a bucket at stage 8. A first form of the patch
+split at 14 x 2^30 (bits 33 to 31). It left out the forward load, and the
+case that holds T behind the floor by 3 x 2^30 - 2^24 units failed on it
+(below).
+
+Cases
+-----
+
+The cases are part of the ``stall_wrap`` run (task ``far_scrub``), reached
+by loads of ``TIME``, in ``eco/tb.patch``. The model needs no change,
+because it keeps unwrapped times. On release 1.2's RTL with the
+simulator::
+
+   ERROR: ... connection 2023 handle 4054e3f1f5 left at time 2953..2960, before the window (137617200) of its earliest T 137617200
+   ERROR: ... connection 480 handle 4e778ee868 left at time 2953..2960, before the window (137617200) of its earliest T 137617200
+   ERROR: ... connection 993 handle 741699c6db left at time 2955..2962, before the window (167772160) of its earliest T 167772160
+   ERROR: ... lane 3: REINSERT grew by 0 in a turn and a half for one chain of two segments due at 137617200 cycles, expected 1
+   ERROR: ... connection 1506 handle 7231a53d4e left at time 36954012..36954044, before the window (137617200) of its earliest T 137617200
+
+On the first form of the patch (split at 14 x 2^30)::
+
+   ERROR: ... segment held behind now - S of connection 1438 still held after 2000 cycles
+   ERROR: ... 15 segments still held after 2000 cycles of draining
+
+=========================================  =============  ===========  ===========
+Case                                       Release 1.2    First form   Patch
+=========================================  =============  ===========  ===========
+review case, 16,383 bytes at 1 Mb/s        fails          passes       passes
+T exactly S ahead                          fails          passes       passes
+stage 8, a chain of two in a far bucket    fails          passes       passes
+T just past 2^33 - S ahead                 fails          passes       passes
+T just inside 2^33 - S ahead               passes         passes       passes
+T behind the floor by 2^30 - 2^24          passes         passes       passes
+T behind the floor by 3 x 2^30 - 2^24      passes         fails        passes
+=========================================  =============  ===========  ===========
+
+The two cases that pass on release 1.2 guard the edges, which a sign
+compare meets. With the stage-4 fix alone the stage-8 case fails (REINSERT
+grows by 2, not 1), so each half of the fix has its own case.
+
+Calendar run at the simulator's seed 1
+--------------------------------------
+
+The ``calendar`` run counts 276 descriptors in the first 150 cycles after
+``rel_ready`` rises with the simulator at any seed, against its bound of
+285 (sign-off's bench gives 288). A probe of the lanes over those cycles on
+release 1.2's RTL found 12 cycles with no descriptor at the port and 30
+lane issue slots without a pop while the lane held a due chain. In every
+one of them the merge held that lane's ``rel_ready`` low, because its queue
+held three entries (queue of four, skid of two), and the lane issued a
+scrub instead. Eleven come at the start, when every queue holds three
+entries from the stall, and the rest where the merge took two entries of
+other lanes by their T. No slot was lost with ``rel_ready`` high. The
+design does what the specification states, and the bound of 285 is not
+derived in any document, so it is the bound that is wrong. No bound was
+derived from the specification in this work, so the assertion stays as it
+is, and the run at seed 1 is a case that fails, listed in
+``signoff/pending``.
+
+Plan
+----
+
+Changed cones
+~~~~~~~~~~~~~
+
+``flow/eco_cones.py`` compares the release's routed netlist with the
+patched RTL synthesized as the release was. 116 cone ends differ in
+function, on 20 cells: ``plan_held[1][12]`` of each lane (the slot write
+of a scrub, from the stage-4 decision), the 25 bits of the earliest window
+in each bucket table's write word, and 12 bits of lane 0's copy of that
+word in the release engine (``bypass_word``). In each cone one net of the
+release, given a new function, makes every changed end right and leaves
+every other end as it was (option ``--rectify``), so only that function is
+built and the net's loads move to it::
+
+   rectified 1 ends of u_lane_0 at net _101449_ (1 loads) with 101 new cells
+   rectified 25 ends of u_lane_0 at net _053917_ (1 loads) with 79 new cells
+   rectified 1 ends of u_lane_1 at net net21795 (1 loads) with 103 new cells
+   rectified 25 ends of u_lane_1 at net _091342_ (1 loads) with 60 new cells
+   rectified 1 ends of u_lane_2 at net _095880_ (1 loads) with 103 new cells
+   rectified 25 ends of u_lane_2 at net net20044 (1 loads) with 60 new cells
+   rectified 1 ends of u_lane_3 at net _075920_ (1 loads) with 101 new cells
+   rectified 25 ends of u_lane_3 at net net20207 (1 loads) with 81 new cells
+   eco_cones: 688 new cells, 695 new nets, 0 new registers, 13 registers removed
+   eco_cones: 587 cells of the release lose every load, 1852 nets change their pins
+
+The "registers removed" are the eight spare flops and five lockup latches,
+which the patched synthesis does not have; the change leaves them as they
+are. Without ``--rectify`` the cones needed 843 new cells. No register is
+added, so no scan chain changes.
+
+The slack of the changed ends in release 1.2's sign-off, at SS in
+function, against the release's worst of 61.5 ps:
+
+=====  ========================  =================================
+Lane   ``plan_held[1][12]``      earliest window, worst write bit
+=====  ========================  =================================
+0      78.7 ps                   128.9 ps (bit 45)
+1      86.1 ps                   148.8 ps (bit 44)
+2      119.2 ps                  138.3 ps (bit 42)
+3      92.1 ps                   87.0 ps (bit 33)
+=====  ========================  =================================
+
+Metal only
+~~~~~~~~~~
+
+``make eco-spare-map`` writes the eight new functions as one module, takes
+the arrival time of each input and the required time of each output from
+release 1.2's routed layout at SS (``flow/eco_budgets.tcl``, less 40 ps for
+the wires to and between spares), maps the module onto the seven spare
+kinds alone at the synthesis tool's high effort, and puts each gate on the
+nearest free spare of its kind in its lane. The gates fit the allotment:
+
+=====  =====  =====  ====  =====  =====  ====  =====
+Lane   AOI22  INV    NAND2 NOR2   OAI22  XOR2  total
+=====  =====  =====  ====  =====  =====  ====  =====
+0      73     104    153   58     34     9     431
+1      71     77     78    28     24     11    289
+2      66     81     78    29     30     9     293
+3      76     97     95    34     33     9     344
+each   207    566    345   176    102    174   1,842
+=====  =====  =====  ====  =====  =====  ====  =====
+
+The timing does not. Seven of the eight cones miss their budget before any
+wire is drawn, by 18 to 66 ps::
+
+   Endpoint out_eco_net_512, slack -66.1099
+   Endpoint out_eco_net_695, slack -45.5042
+   Endpoint out_eco_net_347, slack -40.4833
+   Endpoint out_eco_net_452, slack -35.6577
+   Endpoint out_eco_net_103, slack -31.0037
+   Endpoint out_eco_net_614, slack -28.8223
+   Endpoint out_eco_net_182, slack -18.1143
+   Endpoint out_eco_net_287, slack 91.6646
+
+The budgets let each cone spend the whole slack that the release leaves
+its end, so the misses are misses at zero slack, not against the goal of
+61.5 ps. The cones are 13 to 16 gates deep in regular-Vt gates of the
+smallest size, where the release's compare uses low-Vt AO and OA gates, and
+their latest inputs are nets of the release's own compares and of the
+merge select (``_153722_``, 935 ps). The smallest change that could keep
+the release's compare, an AND of its decision with the new bits of the
+difference, still puts a spare NAND2 and INV (35 ps or more at SS with a
+load) in series on the stale decision of lane 0, which has 17.2 ps above
+the release's worst slack. The spares cannot time the change, so it falls
+back to a placed functional ECO like release 1.1's, and release 1.3 is not
+metal-only.
+
+Placed change
+~~~~~~~~~~~~~
+
+``make eco`` builds the 688 cells of the rectified cones from the kit's
+cells on release 1.2's routed database (stage ``12_eco``), places them
+beside the pins that they join with the release's cells locked, removes the
+587 gates that lose every load, routes the changed nets incrementally, and
+repairs timing with no cell moved. The spare cells stay tied. Bounds of the
+frozen check (``signoff/pacer_eco.toml``): 688 cells times release 1.1's
+ratio of added to planned cells (1.39) plus a tenth gives 1,050 cells
+added; 587 removed plus a tenth gives 650; 0 moved and 0 resized; 1,852
+nets times release 1.1's ratio of rerouted to planned nets (1.86) plus a
+tenth gives 3,800 nets rerouted. The router may change every signal layer
+(M1 to M7, V1 to V6), since it moves neighbours; M8, M9, V7 and V8 carry
+only the power grid and are held unchanged. Setup at SS in function must
+stay at 61.5 ps or more, and the stale decision of lane 0 is the end with
+the least room (17.2 ps).
