@@ -5,6 +5,7 @@
 ECO_SYNTHESIS := taskset -c 0-3 $(SYNTHESIS)
 ECO_LAYOUT := laypnr -no_init -no_splash -threads 4 -exit
 
-# the metal-only form: the new cones mapped onto the spare kinds alone
-ECO_SPARE_SYNTHESIS := gatesyn tools/spare_map.tcl
+# the new cones mapped by their budgets, onto the spare kinds alone for the
+# metal-only form
+ECO_CONE_SYNTHESIS := gatesyn tools/cone_map.tcl
 ECO_SPARE_MASTERS = $(shell sed -n '/^set eco_spare_masters {/,/^}/p' flow/settings.tcl | grep -o '[A-Za-z0-9_]*_ASAP7_75t_[A-Z]*')
