@@ -2,14 +2,16 @@
 # Setup repair moves no cell and leaves the clock tree as built. Hold repair
 # pads only ends that miss the margin, because laypnr otherwise pads every
 # end that meets it narrowly (654 buffers over the whole block in the first
-# trial of the ECO), which is no part of the change.
+# trial of the ECO), which is no part of the change, and keeps the setup
+# margin, since a hold buffer at the D pin of release 1.3's stale decision in
+# lane 1 took 36 ps of its setup slack.
 
 # on global routes, ahead of detailed routing
 proc repair_eco_global {} {
   global setup_margin hold_margin slew_margin
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin
 }
 
 # on the routed layout, with the router's own loops
