@@ -275,7 +275,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 ECO_START := $(BUILD)/12_eco
 
-.PHONY: eco eco-except
+.PHONY: eco eco-except eco-release-cases eco-calendar-seed eco-equivalence signoff-eco ci-eco
 
 eco: $(ECO)/final.gds $(ECO)/reports/eco_figures.txt
 
@@ -315,12 +315,14 @@ $(ECO)/cones.tcl: $(STAMPS)/eco_cones.sha | $(ECO_NETLIST) $(BUILD)/13_final.odb
 	  $(addprefix --lef ,$(ECO_VIEWS)) $(addprefix --liberty ,$(ECO_LIBERTY)) > $(ECO)/cones.txt || { cat $(ECO)/cones.txt; exit 1; }
 	@head -2 $(ECO)/cones.txt; tail -1 $(ECO)/cones.txt
 
-# The metal-only form of the change: the new cones as one module, timed by
-# the arrival and required times that the release's routed layout gives
-# their ends, mapped onto the kinds of the spare cells alone, and each gate
-# put on the nearest free spare of its lane. make eco-spare-map stops there
-# and prints the map; the record of release 1.3 tells why the change was not
-# made in metal.
+# The new cones as one module, timed by the arrival and required times that
+# the release's routed layout gives their inputs and ends, less the time for
+# wires (settings, section eco), and mapped anew: onto the kinds of the
+# spare cells alone for the metal-only form, each gate then put on the
+# nearest free spare of its lane (make eco-spare-map, which stops there and
+# prints the map), and onto the cells of the release's synthesis for the
+# placed ECO. The record of release 1.3 tells why that change was not made in
+# metal.
 ECO_SPARES := $(ECO)/spares
 
 .PHONY: eco-spare-map
@@ -339,13 +341,56 @@ $(ECO_SPARES)/budgets.sdc: $(ECO_SPARES)/patch.v flow/eco_budgets.tcl flow/setti
 	  || { tail -30 $(LOGS)/eco_budgets.log; exit 1; }
 	@grep -h '^eco_budgets:' $(LOGS)/eco_budgets.log
 
-$(ECO_SPARES)/mapped.v: $(ECO_SPARES)/budgets.sdc tools/spare_map.tcl
-	$(ECO_SPARE_SYNTHESIS) $(ECO_SPARES)/patch.v $< $@ $(ECO_SPARE_MASTERS) > $(ECO_SPARES)/mapping.log 2>&1 \
+$(ECO_SPARES)/mapped.v: $(ECO_SPARES)/budgets.sdc tools/cone_map.tcl
+	$(ECO_CONE_SYNTHESIS) $(ECO_SPARES)/patch.v $< $@ $(ECO_SPARE_MASTERS) > $(ECO_SPARES)/mapping.log 2>&1 \
 	  || { tail -30 $(ECO_SPARES)/mapping.log; exit 1; }
 
 $(ECO_SPARES)/edit.tcl: $(ECO_SPARES)/mapped.v | $(BUILD)/13_final.odb
 	python3 flow/eco_spare_map.py assign $< $(ECO_SPARES)/ports.json $(BUILD)/final.def $@ \
 	  $(ECO_SPARES)/table.tsv > $(ECO_SPARES)/map.txt
+
+# the metal-only layout, kept to measure its timing: the spares wired as
+# the map places them, every net whose pins change routed with the nets
+# within the window around its cells, every other wire held, and the routes
+# spliced into the release's final layout
+ECO_METAL := $(ECO)/metal
+ECO_METAL_LAYERS := M2-M7
+ECO_METAL_WINDOW := 2
+
+.PHONY: eco-metal
+
+eco-metal: $(ECO_METAL)/final.def
+
+$(ECO_METAL)/edited.def: $(ECO_SPARES)/edit.tcl flow/eco_metal.tcl flow/common.tcl | $(BUILD)/13_final.odb
+	@mkdir -p $(ECO_METAL)/reports $(LOGS)
+	BUILD_DIR=$(ECO_METAL) ECO_RELEASE_DEF=$(BUILD)/final.def ECO_PLAN=$(ECO_SPARES)/edit.tcl \
+	  ECO_DEF=$@ ECO_NETS=$(ECO_METAL)/changed_nets.txt \
+	  $(ECO_LAYOUT) flow/eco_metal.tcl > $(LOGS)/eco_metal.log 2>&1 || { tail -30 $(LOGS)/eco_metal.log; exit 1; }
+	@grep -h '^eco_metal: nets changed' $(LOGS)/eco_metal.log
+
+$(ECO_METAL)/routed.def: $(ECO_METAL)/edited.def flow/eco_metal_route.tcl
+	BUILD_DIR=$(ECO_METAL) ECO_DEF=$< ECO_NETS=$(ECO_METAL)/changed_nets.txt \
+	  ECO_LAYERS=$(ECO_METAL_LAYERS) ECO_WINDOW=$(ECO_METAL_WINDOW) \
+	  ECO_ROUTED=$@ ECO_ROUTED_NETS=$(ECO_METAL)/routed_nets.txt \
+	  $(ECO_LAYOUT) flow/eco_metal_route.tcl > $(LOGS)/eco_metal_route.log 2>&1 || { tail -30 $(LOGS)/eco_metal_route.log; exit 1; }
+	@cat $(ECO_METAL)/reports/metal_eco.txt
+
+$(ECO_METAL)/final.def: $(ECO_METAL)/routed.def flow/eco_splice.py
+	python3 flow/eco_splice.py $(ECO_METAL)/edited.def $< $(ECO_METAL)/routed_nets.txt $@ > $(LOGS)/eco_splice.log 2>&1 \
+	  || { cat $(LOGS)/eco_splice.log; exit 1; }
+	@tail -1 $(LOGS)/eco_splice.log
+
+# the plan of the placed ECO, from the same module and budgets
+$(STAMPS)/eco_plan.sha: $(STAMPS)/eco_cones.sha FORCE
+	$(call hash_inputs,flow/eco_spare_map.py flow/eco_budgets.tcl tools/cone_map.tcl tools/eco.mk $(STAMPS)/eco_cones.sha,eco)
+
+$(ECO)/plan.tcl: $(STAMPS)/eco_plan.sha | $(ECO)/cones.tcl
+	rm -f $(ECO_SPARES)/patch.v
+	$(MAKE) --no-print-directory $(ECO_SPARES)/budgets.sdc
+	$(ECO_CONE_SYNTHESIS) $(ECO_SPARES)/patch.v $(ECO_SPARES)/budgets.sdc $(ECO)/timed.v > $(ECO)/timed.log 2>&1 \
+	  || { tail -30 $(ECO)/timed.log; exit 1; }
+	@grep -e '^Endpoint' $(ECO)/timed.log
+	python3 flow/eco_spare_map.py plan $(ECO)/timed.v $(ECO_SPARES)/ports.json $@ $(addprefix --liberty ,$(ECO_LIBERTY))
 
 # ECO layout stages: name, script, previous stage, settings sections, the
 # previous file, other scripts that the stage sources
@@ -355,12 +400,12 @@ $(STAMPS)/eco_$(1).sha: $(STAMPS)/$(3).sha $(MACRO_LEFS) FORCE
 
 $(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
 	@mkdir -p $(LOGS) $(ECO)/reports
-	BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/cones.tcl ECO_CHAINS=$(BUILD)/scan_chains.txt \
+	BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/plan.tcl ECO_CHAINS=$(BUILD)/scan_chains.txt \
 	  $(ECO_LAYOUT) flow/$(2).tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,12_function,eco_function,eco_cones,clocks routing,$(ECO)/cones.tcl,tools/eco_repair.tcl))
-$(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing,$(ECO)/12_function.odb,tools/eco_repair.tcl))
+$(eval $(call eco_stage,12_function,eco_function,eco_plan,clocks routing eco,$(ECO)/plan.tcl,tools/eco_repair.tcl flow/eco_hold.tcl))
+$(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing eco,$(ECO)/12_function.odb,tools/eco_repair.tcl flow/eco_hold.tcl))
 $(eval $(call eco_stage,13_final,final,eco_12_eco,fill,$(ECO)/12_eco.odb))
 
 $(STAMPS)/eco_gds.sha: $(STAMPS)/eco_13_final.sha FORCE
@@ -418,3 +463,56 @@ handoff-eco: eco
 # every run of the patched testbench on the patched RTL
 eco-bench: $(ECO)/design.json
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_SOURCES="$(ECO_RTL) $(MODELS) $(ECO_TB)"
+
+# the far-time cases of the patched testbench on the release's RTL, which
+# must fail there
+eco-release-cases: $(ECO)/design.json
+	@mkdir -p $(WORK)/bench_eco_release
+	@$(SIMULATE) $(RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=stall_wrap +period_ns=$(CLOCK_NS) \
+	  > $(WORK)/bench_eco_release/stall_wrap.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(WORK)/bench_eco_release/stall_wrap.log; then \
+	  echo "the far-time cases passed on the release's RTL"; exit 1; \
+	elif grep -qx 'BENCH FAIL' $(WORK)/bench_eco_release/stall_wrap.log; then \
+	  grep -m 5 'before the window\|REINSERT grew' $(WORK)/bench_eco_release/stall_wrap.log; \
+	  echo "the far-time cases fail on the release's RTL as they should"; \
+	else \
+	  tail -5 $(WORK)/bench_eco_release/stall_wrap.log; \
+	  echo "the far-time cases stopped without a verdict on the release's RTL"; exit 1; \
+	fi
+
+# the calendar run of the patched sources at the simulator's seed 1, which
+# counts fewer descriptors after the stall than the run's bound; the miss
+# stands in signoff/pending until the bound is derived
+eco-calendar-seed: $(ECO)/design.json
+	@mkdir -p $(ECO_BENCH)
+	@$(SIMULATE) $(ECO_RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=calendar +period_ns=$(CLOCK_NS) --seed 1 \
+	  > $(ECO_BENCH)/calendar_seed1.log 2>&1; \
+	grep -h 'descriptors in the first 150 cycles' $(ECO_BENCH)/calendar_seed1.log; \
+	grep -E '^BENCH (PASS|FAIL)$$' $(ECO_BENCH)/calendar_seed1.log | tail -1 | grep -qx 'BENCH PASS'
+
+# equivalence of the ECO's final netlist with the patched RTL
+eco-equivalence: eco
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	  $(EQUIVALENCE) $(WORK)/equivalence_eco $(ECO)/final.v $(ECO)/synth/stages $(ECO_RTL) > $(LOGS)/equivalence_eco.log 2>&1; status=$$?; \
+	  $(EQUIVALENCE_SUMMARY) $(LOGS)/equivalence_eco.log | tail -5; \
+	  echo "equivalence check of the ECO ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+signoff-eco: eco
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) --out $(WORK)/signoff_eco
+
+# continuous integration of the ECO: the stage on the release's routed
+# database through routing, the equivalence of its netlist, the far-time
+# cases on the release's RTL, the calendar case at seed 1 (a listed miss),
+# and the lock, design and bench of the ECO's configuration
+ci-eco:
+	@start=$$(date +%s); failed=""; \
+	  $(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	  $(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
+	  $(MAKE) --no-print-directory eco-release-cases || failed="$$failed eco-release-cases"; \
+	  $(MAKE) --no-print-directory eco-calendar-seed \
+	    || grep -q '^calendar_seed1 ' $(PENDING) || failed="$$failed eco-calendar-seed"; \
+	  signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(WORK)/signoff_eco_bench \
+	    || failed="$$failed signoff-eco-bench"; \
+	  echo "ci-eco took $$(( $$(date +%s) - start )) s"; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -89,6 +89,7 @@ ci:
 	$(MAKE) --no-print-directory units
 	$(MAKE) --no-print-directory units-bad
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-eco
 
 # idle slots of the workload's window, read inside the lanes by a probe that
 # the sign-off bench leaves out

@@ -164,13 +164,17 @@ Time and the gap
 Time is counted in units of 1/32 of a ``clk`` cycle in a 34-bit register that
 advances by 32 every cycle and wraps. Two times are compared by the sign of
 their 34-bit difference, so a time is taken as later than another when it is
-less than half the wrap (2^33 units, 2.68e8 cycles) ahead of it.
+less than half the wrap (2^33 units, 2.68e8 cycles) ahead of it. The scrub's
+compare with ``now - S`` is the one exception (Pacing).
 
 The ``TIME`` register reads the time base and can load it while the block is
 disabled, to align the time bases of several pacers or to advance time in a
 test. Held segments keep their scheduled times across such a load.
 
-A load that moves time forward by at most 2^26 cycles makes every held
+Forward loads that fall within any 2^25 cycles move time by at most 2^26
+cycles in all while a segment is held, because a queued T may lie no more
+than one such move behind the scrub's floor (Pacing). A load that moves time
+forward by at most 2^26 cycles makes every held
 segment whose T it passes due at once. From the cycle in which
 ``CTRL.ENABLE`` is written 1 again, these segments leave as the due segments
 do after a release stall that ends in that cycle, in the merge's order, and
@@ -217,6 +221,17 @@ connections in a scrub at least every 2^25 cycles, also when it is fully
 busy, so a base is never more than half the wrap behind ``now``. The scrub
 raises the scheduled time of a queued segment in the same way, so a segment
 that waits for a stalled release port keeps its place.
+
+A queued T lies up to S ahead of ``now``, and 2^31 units more after a
+backward load of ``TIME``. Behind ``now - S`` it lies at most one scrub
+interval (2^30 units) and one forward load (2^31 units). The 15 x 2^30 units
+between these ends span more than half the wrap, so the scrub does not
+compare T with ``now - S`` by sign. It raises T only when
+(T - (now - S)) mod 2^34 is 13 x 2^30 or more, that is when T lies at most
+3 x 2^30 units behind ``now - S``, and leaves every other T as it is. A
+16,383-byte segment at 1 Mb/s is therefore held until the window of its T,
+about 1.4e8 cycles on. Releases 1.2 and earlier compare by sign, and release
+such a segment at once.
 
 When a segment is released, its connection's send base becomes the segment's
 T. The long-run rate of a backlogged connection is therefore exactly its

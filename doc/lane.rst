@@ -394,24 +394,34 @@ from the slot's length as above. At stage 6:
 Scrub
 ~~~~~
 
-A scrub visits the index after the last one scrubbed. A send base earlier
-than now - S is raised to now - S, which changes no schedule. If the
-connection is queued, its slot is read and a T earlier than now - S is
-raised in the same way, so a segment held by a long release stall never looks
-later than now. Scrubs fill slots in which no other operation is ready, and
-a scrub is forced ahead of every other operation once 65,280 cycles have
-passed without one. A forced scrub still waits while an operation on its own
+A scrub visits the index after the last one scrubbed. A send base earlier than
+now - S is raised to now - S, which changes no schedule. If the connection is
+queued, its slot is read and a T that lies at most 3 x 2^30 units behind
+now - S is raised in the same way, so a segment held by a long release stall
+never looks later than now. A T may lie up to S plus a backward load of
+``TIME`` ahead of now, which is more than half the wrap from now - S, so T is
+not compared with now - S by sign. It is taken as behind only when T -
+(now - S), modulo 2^34, is 13 x 2^30 or more: bits 33 and 32 set, and bit 31
+or bit 30. Scrubs fill slots in which no other operation is ready, and a scrub
+is forced ahead of every other operation once 65,280 cycles have passed
+without one. A forced scrub still waits while an operation on its own
 connection is in flight, which is three slots at most, so scrubs are at most
 65,288 cycles apart. Every index is therefore visited at least every 2^25
 cycles.
 
 A scrub of index i also reads bucket i mod 128 at stage 7 and, if its
-occupancy bit is set, writes it back at stage 8 with an earliest window older
-than now - S raised to the window of now - S. The occupancy bit is not
-changed. The raised window is still due, so the bucket is drained as before.
-Every bucket is visited at least every 2^25 cycles (2^30 units), so its
-earliest window is never older than now - S - 2^30 units and never ages by
-half the wrap.
+occupancy bit is set, writes it back at stage 8 with an earliest window that
+lies at most 3 x 2^30 units behind the window of now - S raised to that
+window, by the same compare as for T. An earliest window ahead of now, such as
+that of a chain beyond the reach, is kept, so the chain is still moved whole
+when its bucket comes due. The occupancy bit is not changed. The raised window
+is still due, so the bucket is drained as before. Every bucket is visited at
+least every 2^25 cycles (2^30 units), so its earliest window is never older
+than now - S - 3 x 2^30 units, with a forward load of ``TIME``, and never ages
+by half the wrap.
+
+Releases 1.2 and earlier compare T and the earliest window with now - S by
+sign (review row 27 of "Design review").
 
 Arbitration
 -----------

@@ -13,8 +13,26 @@ from the ECO's database. A change writes its own sign-off configuration, with
 the bounds of its ``[frozen]`` check; ``make eco-except`` prints that check's
 except list.
 
-No change is open, so this folder holds no patch and ``make eco`` stops with
-"no patch in eco/".
+Release 1.3 is the change open here, on release 1.2 (commit 0b341da). Its
+patches are:
+
+``rtl.patch``
+   The scrub's compare of a queued T, and of a bucket's earliest window, with
+   now - S (review row 27 of "Design review"): ``below_floor`` in the lane
+   package takes a time as older than the floor only when their difference
+   is 13 x 2^30 units or more, at stage 4 on both copies of T and at the
+   scrub's visit of a bucket at stage 8.
+
+``tb.patch``
+   The far-time cases of the ``stall_wrap`` run (task ``far_scrub``), reached
+   by loads of ``TIME``. ``make eco-release-cases`` runs them on release
+   1.2's RTL and passes only when they fail there.
+
+The change was planned as a metal-only ECO on release 1.2's spare cells.
+``make eco-spare-map`` maps its cones onto the spare kinds and places them
+on spares; the cones fit the spares, but not the timing, so ``make eco``
+builds them from the kit's cells as a placed ECO. The run record of release
+1.3 gives the figures.
 
 Release 1.1 (commit ae74879) was such an ECO of release 1.0 (commit 9b6a4a7):
 its two patches, the release engine's change of review row 26 and the load

@@ -1,5 +1,5 @@
 --- a/tb/pacer_tb.sv	2026-12-25 12:55:08.525923808 +0000
-+++ b/tb/pacer_tb.sv	2026-12-25 12:55:08.528425202 +0000
++++ b/tb/pacer_tb.sv	2026-12-25 13:07:51.441498479 +0000
 @@ -3247,6 +3247,7 @@
      drain(2000);
      scrub_budget();
@@ -146,8 +146,8 @@
 +      scrub_pass(12000);
 +      time_load(model.now_estimate(cycle) + SCRUB_JUMP);
 +      time_load(model.now_estimate(cycle) + SCRUB_JUMP / 2 - (64'd1 << 18));
-+      $display("stall_wrap: %0d segments held with T behind now - S by 2^30 - 2^24%s at their scrub", model.outstanding(),
-+               (round == 1) ? " + 2^31" : "");
++      $display("stall_wrap: %0d segments held with T behind now - S by 2^30 - 2^24 plus %0d times 2^31 at their scrub",
++               model.outstanding(), round);
 +      model.late_floor = cycle;
 +      model.late_extra = model.outstanding() / 2 + 64;
 +      release_mode = 0;

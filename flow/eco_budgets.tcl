@@ -31,6 +31,13 @@ foreach row $eco_inputs {
     set arrival 0
   }
   puts $sdc [format "set_input_delay %.1f -clock budget \[get_ports %s\]" $arrival $name]
+
+  # the release's driver, so that a late net with many new loads, such as
+  # the merge select, enters its cone late and not under a buffer tree
+  if {$kind eq "pin"} {
+    set master [get_property [get_cells $cell] ref_name]
+    puts $sdc "set_driving_cell -lib_cell $master -pin $pin \[get_ports $name\]"
+  }
 }
 foreach row $eco_outputs {
   lassign $row name pins

@@ -2,6 +2,10 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 read_libraries {slow fast}
+
+# the new cones aim at the margin of the release's routed repair, which
+# gave every end of the release its slack
+set setup_margin $routed_setup_margin
 read_db $::env(ECO_START).odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -312,7 +316,10 @@ foreach inst [$block getInsts] {
   }
 }
 source tools/eco_repair.tcl
+source flow/eco_hold.tcl
+set release_held [expr {$eco_hold_release ? [hold_release $new_cells] : {}}]
 repair_eco_global
+free_release $release_held
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -322,6 +329,19 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $build/reports/eco_route_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top
+
+# a route that stops with violations goes on from its wires in a second
+# call, as the router advises; a third is not tried
+set left [finish_route]
+if {$left > 0} {
+  puts "eco: $left violations after the first route, routing again"
+  detailed_route -output_drc $build/reports/eco_route_drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+  set left [finish_route]
+}
+if {$left > 0} {
+  error "eco: $left routing violations left"
+}
 check_antennas
 
 save_stage 12_function

@@ -2,6 +2,10 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 open_stage 12_function {slow fast}
+
+# the new cones aim at the margin of the release's routed repair, which
+# gave every end of the release its slack
+set setup_margin $routed_setup_margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # slack at both corners on extracted wires
@@ -36,8 +40,18 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# the cells that the ECO added, its repair's buffers included
+set added {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend added $inst
+  }
+}
 source tools/eco_repair.tcl
+source flow/eco_hold.tcl
+set release_held [expr {$eco_hold_release ? [hold_release $added] : {}}]
 repair_eco_routed
+free_release $release_held
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

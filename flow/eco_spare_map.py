@@ -153,7 +153,48 @@ def write_module(args):
             function = functions[master].get(pin)
             if function is None:
                 sys.exit(f"eco_spare_map: {master}/{pin} has no function")
-            lines.append(f"  assign {net} = {verilog_expression(function, names)};")
+            lines.append((net, verilog_expression(function, names)))
+
+    # A logic input that many gates of one output's cone read, such as the
+    # merge select of a lane, selects between two copies of the cone with the
+    # input held at 0 and at 1. Synthesis then reads it last, where it
+    # otherwise muxes the operands first and puts the select under a tree.
+    expressions = dict(lines)
+    register_inputs = {name for key, name in inputs.items() if key.split("/")[-1] in ("Q", "QN")}
+    split = {}
+    for net in sorted(outputs):
+        cone = []
+        stack = [internal[net]]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in expressions:
+                continue
+            seen.add(current)
+            cone.append(current)
+            stack.extend(re.findall(r"\bn_\w+", expressions[current]))
+        reads = defaultdict(int)
+        for current in cone:
+            for word in re.findall(r"\bin_\d+\b", expressions[current]):
+                if word not in register_inputs:
+                    reads[word] += 1
+        if reads:
+            select, count = max(sorted(reads.items()), key=lambda item: item[1])
+            if count >= args.split_reads:
+                split[net] = (select, cone)
+    body = [f"  assign {net} = {expression};" for net, expression in lines]
+    extra_wires = []
+    finals = {}
+    for net, (select, cone) in sorted(split.items()):
+        for value in (0, 1):
+            for current in cone:
+                copy = re.sub(r"\b(n_\w+)\b", lambda match: f"{match.group(1)}__{value}" if match.group(1) in cone else match.group(1),
+                              expressions[current])
+                copy = re.sub(rf"\b{select}\b", f"1'b{value}", copy)
+                extra_wires.append(f"{current}__{value}")
+                body.append(f"  assign {current}__{value} = {copy};")
+        finals[net] = f"{select} ? {internal[net]}__1 : {internal[net]}__0"
+        print(f"eco_spare_map: the cone of {net} selects on {select} last")
     ports = [name for name in inputs.values()] + [f"out_{net}" for net in sorted(outputs)]
     with open(args.module, "w") as module:
         module.write(f"module {args.top} (\n  " + ",\n  ".join(ports) + "\n);\n")
@@ -161,11 +202,11 @@ def write_module(args):
             module.write(f"  input {name};\n")
         for net in sorted(outputs):
             module.write(f"  output out_{net};\n")
-        for net in sorted(internal.values()):
+        for net in sorted(internal.values()) + extra_wires:
             module.write(f"  wire {net};\n")
-        module.write("\n".join(lines) + "\n")
+        module.write("\n".join(body) + "\n")
         for net in sorted(outputs):
-            module.write(f"  assign out_{net} = {internal[net]};\n")
+            module.write(f"  assign out_{net} = {finals.get(net, internal[net])};\n")
         module.write("endmodule\n")
     with open(args.ports, "w") as table:
         json.dump({"inputs": {name: key for key, name in inputs.items()},
@@ -417,6 +458,64 @@ def assign_spares(args):
         print(f"  lane {lane}: " + ", ".join(f"{m.split('_')[0]} {c}" for m, c in sorted(counts[lane].items())))
 
 
+def write_plan(args):
+    """The mapped module as a plan of the placed ECO, in the form of the cone step's plan."""
+    ports = json.load(open(args.ports))
+    instances, assigns = read_mapped(args.mapped)
+    _, directions = read_liberty_text(args.liberty, {master for _, master, _ in instances})
+    output_nets = ports["outputs"]
+    alias = dict(assigns)
+
+    def resolve(net):
+        seen = set()
+        while net in alias and net not in seen:
+            seen.add(net)
+            net = alias[net]
+        return net
+
+    def reference_of(net):
+        net = resolve(net)
+        if net in ports["inputs"]:
+            key = ports["inputs"][net]
+            return tuple(key.split("/", 2)) if key.startswith("pin/") else ("port", key.split("/", 1)[1])
+        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            sys.exit(f"eco_spare_map: the mapped module holds a constant ({net})")
+        return ("new", output_nets.get(net, f"{args.prefix}net_{net}"))
+
+    names = {name: f"{args.prefix}cell_{number + 1}" for number, (name, _, _) in enumerate(sorted(instances))}
+    nets = set()
+    cell_pins = []
+    for name, master, connections in sorted(instances):
+        for pin, net in sorted(connections.items()):
+            reference = reference_of(net)
+            if directions[master].get(pin) == "output":
+                if reference[0] != "new":
+                    sys.exit(f"eco_spare_map: {name}/{pin} drives an input of the module")
+            if reference[0] == "new":
+                nets.add(reference[1])
+            cell_pins.append((names[name], pin, reference))
+    changed = []
+    for cell, pin, reference in ports["changed_pins"]:
+        if reference[0] == "new":
+            out = next(o for o, n in output_nets.items() if n == reference[1])
+            reference = reference_of(out)
+        changed.append((cell, pin, tuple(reference)))
+
+    def row(words):
+        return "  {" + " ".join("{" + " ".join("{" + w + "}" for w in word) + "}" if isinstance(word, tuple)
+                               else "{" + word + "}" for word in words) + "}\n"
+
+    with open(args.plan, "w") as plan:
+        for variable, rows in (("eco_changed_pins", changed),
+                               ("eco_new_cells", [(names[n], m) for n, m, _ in sorted(instances)]),
+                               ("eco_new_nets", [(net,) for net in sorted(nets)]),
+                               ("eco_cell_pins", cell_pins),
+                               ("eco_new_registers", []),
+                               ("eco_removed_registers", [])):
+            plan.write(f"set {variable} {{\n" + "".join(row(r) for r in rows) + "}\n")
+    print(f"eco_spare_map: {len(instances)} cells and {len(nets)} nets in the plan of the timed cones")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -426,6 +525,8 @@ def main():
     module.add_argument("ports")
     module.add_argument("--liberty", action="append", required=True)
     module.add_argument("--top", default="eco_patch")
+    module.add_argument("--split-reads", type=int, default=16,
+                        help="reads of one input in an output's cone from which the cone is split on it")
     assign = commands.add_parser("assign", help="the mapped gates on spare cells, and the edit")
     assign.add_argument("mapped")
     assign.add_argument("ports")
@@ -433,9 +534,17 @@ def main():
     assign.add_argument("edit")
     assign.add_argument("table")
     assign.add_argument("--used", help="spares taken by an earlier change")
+    plan = commands.add_parser("plan", help="the mapped module as the plan of a placed ECO")
+    plan.add_argument("mapped")
+    plan.add_argument("ports")
+    plan.add_argument("plan")
+    plan.add_argument("--liberty", action="append", required=True)
+    plan.add_argument("--prefix", default="eco_")
     args = parser.parse_args()
     if args.command == "module":
         write_module(args)
+    elif args.command == "plan":
+        write_plan(args)
     else:
         assign_spares(args)
 

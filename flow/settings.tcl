@@ -95,7 +95,7 @@ set fill_cells {
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }
 
-# metal eco
+# eco
 # kinds of the spare cells that a metal-only change may use, and the time
 # that wires to and between them take out of each new cone's budget
 set eco_spare_masters {
@@ -103,6 +103,8 @@ set eco_spare_masters {
   AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
 }
 set eco_wire_margin 40
+# the ECO's repair holds the release's cells and the nets that join only them
+set eco_hold_release 0
 
 # routing
 set signal_layers M2-M7
