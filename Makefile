@@ -404,8 +404,8 @@ $(ECO)/$(1).odb: $(STAMPS)/eco_$(1).sha | $(5)
 	  $(ECO_LAYOUT) flow/$(2).tcl > $(LOGS)/eco_$(1).log 2>&1 || { tail -30 $(LOGS)/eco_$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_stage,12_function,eco_function,eco_plan,clocks routing eco,$(ECO)/plan.tcl,tools/eco_repair.tcl flow/eco_hold.tcl))
-$(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing eco,$(ECO)/12_function.odb,tools/eco_repair.tcl flow/eco_hold.tcl))
+$(eval $(call eco_stage,12_function,eco_function,eco_plan,clocks routing eco,$(ECO)/plan.tcl,tools/eco_repair.tcl))
+$(eval $(call eco_stage,12_eco,eco_repair,eco_12_function,clocks routing eco,$(ECO)/12_function.odb,tools/eco_repair.tcl))
 $(eval $(call eco_stage,13_final,final,eco_12_eco,fill,$(ECO)/12_eco.odb))
 
 $(STAMPS)/eco_gds.sha: $(STAMPS)/eco_13_final.sha FORCE

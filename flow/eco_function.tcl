@@ -3,9 +3,6 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_libraries {slow fast}
 
-# the new cones aim at the margin of the release's routed repair, which
-# gave every end of the release its slack
-set setup_margin $routed_setup_margin
 read_db $::env(ECO_START).odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -316,10 +313,7 @@ foreach inst [$block getInsts] {
   }
 }
 source tools/eco_repair.tcl
-source flow/eco_hold.tcl
-set release_held [expr {$eco_hold_release ? [hold_release $new_cells] : {}}]
 repair_eco_global
-free_release $release_held
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

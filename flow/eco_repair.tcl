@@ -40,18 +40,8 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# the cells that the ECO added, its repair's buffers included
-set added {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend added $inst
-  }
-}
 source tools/eco_repair.tcl
-source flow/eco_hold.tcl
-set release_held [expr {$eco_hold_release ? [hold_release $added] : {}}]
 repair_eco_routed
-free_release $release_held
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -103,8 +103,6 @@ set eco_spare_masters {
   AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
 }
 set eco_wire_margin 40
-# the ECO's repair holds the release's cells and the nets that join only them
-set eco_hold_release 0
 
 # routing
 set signal_layers M2-M7
