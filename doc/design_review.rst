@@ -234,9 +234,12 @@ the flow. The table records coverage, not results.
        leaves early (a 16,383-byte segment due at 137,482,808 cycles left at
        2,601).
      - serious
-     - none yet: open in release 1.0, not part of its ECO, and open in
-       release 1.2, whose lanes carry spare cells sized for a wider compare
-       (run record "Spare cells of release 1.2")
-     - none in the runs; a directed case written for the capacity run showed
-       it and was kept out
+     - The scrub takes a time as older than now - S only when their
+       difference is 13 x 2^30 units or more, at stage 4 on both copies of T
+       and at its visit of a bucket at stage 8, and forward loads of
+       ``TIME`` within one scrub interval add up to 2^26 cycles at most.
+       Fixed in release 1.3, an ECO on release 1.2's routed database.
+     - ``stall_wrap`` (far-time cases: T just inside and past 2^33 - S
+       ahead, exactly S ahead, behind the floor by up to 3 x 2^30 units, and
+       a far chain at the scrub's bucket visit; they fail on release 1.2)
 

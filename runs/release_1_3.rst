@@ -136,7 +136,8 @@ the arrival time of each input and the required time of each output from
 release 1.2's routed layout at SS (``flow/eco_budgets.tcl``, less 40 ps for
 the wires to and between spares), maps the module onto the seven spare
 kinds alone at the synthesis tool's high effort, and puts each gate on the
-nearest free spare of its kind in its lane. The gates fit the allotment:
+nearest free spare of its kind in its lane. At the plan the gates fitted the
+allotment:
 
 =====  =====  =====  ====  =====  =====  ====  =====
 Lane   AOI22  INV    NAND2 NOR2   OAI22  XOR2  total
@@ -148,8 +149,8 @@ Lane   AOI22  INV    NAND2 NOR2   OAI22  XOR2  total
 each   207    566    345   176    102    174   1,842
 =====  =====  =====  ====  =====  =====  ====  =====
 
-The timing does not. Seven of the eight cones miss their budget before any
-wire is drawn, by 18 to 66 ps::
+The timing did not. Seven of the eight cones missed their budget before
+any wire was drawn, by 18 to 66 ps::
 
    Endpoint out_eco_net_512, slack -66.1099
    Endpoint out_eco_net_695, slack -45.5042
@@ -161,32 +162,124 @@ wire is drawn, by 18 to 66 ps::
    Endpoint out_eco_net_287, slack 91.6646
 
 The budgets let each cone spend the whole slack that the release leaves
-its end, so the misses are misses at zero slack, not against the goal of
-61.5 ps. The cones are 13 to 16 gates deep in regular-Vt gates of the
-smallest size, where the release's compare uses low-Vt AO and OA gates, and
-their latest inputs are nets of the release's own compares and of the
-merge select (``_153722_``, 935 ps). The smallest change that could keep
-the release's compare, an AND of its decision with the new bits of the
-difference, still puts a spare NAND2 and INV (35 ps or more at SS with a
-load) in series on the stale decision of lane 0, which has 17.2 ps above
-the release's worst slack. The spares cannot time the change, so it falls
-back to a placed functional ECO like release 1.1's, and release 1.3 is not
-metal-only.
+its end, so these are misses at zero slack, not against the goal of 61.5
+ps. The cones are 13 to 16 gates deep in regular-Vt gates of the smallest
+size, where the release's compare uses low-Vt AO and OA gates. The smallest
+change that could keep the release's compare, an AND of its decision with
+the new bits of the difference, still puts a spare NAND2 and INV (35 ps or
+more at SS with a load) in series on the stale decision of lane 0, which
+has 17.2 ps above the release's worst slack.
+
+The metal-only layout was then built from that map to measure it (``make
+eco-metal``: ``flow/eco_metal.tcl`` wires the spares, ``flow/eco_metal_route.tcl``
+routes the changed nets with every other wire held, ``flow/eco_splice.py``
+puts the routes into the release's final layout). It used 1,357 spares,
+changed 2,190 nets (1,357 new, 96 tie nets, 729 release nets that gained a
+load, 8 that lost one) and added, removed, moved and resized no cell. The
+route closed only on M2 to M7 and only with the 40,456 release nets within
+2 um of a changed net's cells routed again:
+
+=====  ======================  ==========================================
+Try    Layers, nets freed      Result
+=====  ======================  ==========================================
+1      M2-M5, none             global route over capacity (274 % at one edge)
+2      M2-M6, none             global route over capacity
+3      M2-M7, none             no access to two spare outputs under held M2
+4      M2-M7, 11 over them     12,800 violations, three more calls no better
+5      M2-M7, 1 um window      129 violations, 2 wiring faults
+6      M2-M7, 2 um window      0 violations, 0 wiring faults, 0 antenna faults
+=====  ======================  ==========================================
+
+Timed at SS with parasitics extracted from it and read back, as the flow's
+final stage does, the layout of try 6 misses setup by 4.07 ns at lane 1's
+stale decision, where the release has 63.6 ps by the same method::
+
+    35   17.1  247.1  ... ^ _148175_/Y (INVx1_ASAP7_75t_R)
+   796.4 2165.4 ^ spare_1_engine_10_19/Y (AOI22xp5_ASAP7_75t_R)
+   564.7 2730.1 v spare_1_scrub_9_28/Y (AOI22xp5_ASAP7_75t_R)
+   ...
+     1.2 5269.8 ^ u_lane_1.plan_held[1][12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+
+The map puts one lane's gates on clusters of both sets, tens of um apart,
+and each smallest-size gate drives such a wire, so a stage takes 100 to 800
+ps. A first timing of the same layout without reading the extracted
+parasitics back gave -13.0 ps; that figure is wrong and is given here only
+because it was reported first. With the map of the final scripts (cones
+split on the merge select, drivers of the release in the budgets) the
+metal-only form needs 1,941 spares, its cones miss by 24 to 152 ps in the
+estimate, and its route does not close (832 violations with the 2 um
+window). The spares cannot time the change, so it falls back to a placed
+functional ECO like release 1.1's, and release 1.3 is not metal-only.
 
 Placed change
-~~~~~~~~~~~~~
+-------------
 
-``make eco`` builds the 688 cells of the rectified cones from the kit's
-cells on release 1.2's routed database (stage ``12_eco``), places them
-beside the pins that they join with the release's cells locked, removes the
-587 gates that lose every load, routes the changed nets incrementally, and
-repairs timing with no cell moved. The spare cells stay tied. Bounds of the
-frozen check (``signoff/pacer_eco.toml``): 688 cells times release 1.1's
-ratio of added to planned cells (1.39) plus a tenth gives 1,050 cells
-added; 587 removed plus a tenth gives 650; 0 moved and 0 resized; 1,852
-nets times release 1.1's ratio of rerouted to planned nets (1.86) plus a
-tenth gives 3,800 nets rerouted. The router may change every signal layer
-(M1 to M7, V1 to V6), since it moves neighbours; M8, M9, V7 and V8 carry
-only the power grid and are held unchanged. Setup at SS in function must
-stay at 61.5 ps or more, and the stale decision of lane 0 is the end with
-the least room (17.2 ps).
+``make eco`` builds the rectified cones from the kit's cells on release
+1.2's routed database (stage ``12_eco``), places them beside the pins that
+they join with the release's cells locked, removes the 587 gates that lose
+every load, routes the changed nets incrementally, and repairs timing with
+no cell moved. The spare cells stay tied. The plan set the frozen check's
+bounds before the first run: 688 cells times release 1.1's ratio of added
+to planned cells (1.39) plus a tenth gave 1,050 cells added, 587 removed
+plus a tenth gave 650, 0 moved and 0 resized, and 1,852 nets times release
+1.1's ratio of rerouted to planned nets (1.86) plus a tenth gave 3,800 nets
+rerouted. Signal layers M1 to M7 and V1 to V6 may change, since the router
+moves neighbours, and M8, M9, V7 and V8 stay as released. Setup at SS in
+function must stay at 61.5 ps or more.
+
+The runs of the stage, each judged by the layout tool's timing at SS on the
+extracted wires (the release reads 60.6 ps at lane 0's stale decision by
+this method, against 78.7 ps in sign-off):
+
+===  ==========================================  =====  =====  =======  =======  ====
+Run  Change                                      Added  Nets   Worst    Changed  Hold
+                                                               setup    ends
+===  ==========================================  =====  =====  =======  =======  ====
+1    cones as the patched synthesis drew them    1,569  6,214  20.0     20.0     10.0
+2    cones mapped by the release's budgets       1,238  5,332  -28.2    21.4     10.0
+3    2, new cells on the removed gates' places   stopped: 691 route violations
+U    2, the layout tool's own ECO command        --     --     11.9     --       1.9
+4    2, repair aimed at 50 ps on both stages     1,869  6,725  19.6     19.6     10.1
+6    4, hold repair keeps the setup margin,      864    4,473  12.2     12.2     -3.1
+     release cells and nets held by dont_touch
+7    6, the release's drivers in the budgets     797    4,404  -9.3     -9.3     -4.7
+8    7, stale cones split on the merge select    stopped: 880 route violations
+9    8, a second route call                      1,129  5,334  -2.3     -2.3     -4.1
+10   9, release cells and nets not held          2,072  7,492  53.3     53.7     10.1
+12   10, repair at 20 ps on global routes        1,662  6,257  51.7     51.7     7.3
+===  ==========================================  =====  =====  =======  =======  ====
+
+Figures in ps and counts of cells and nets. Run 5 was stopped on global
+routes, where the repair at 50 ps had buffered 223 ends, most of them far
+from the change. Run 11 was run 10 without the held option in the scripts,
+and its layout equals run 10's byte for byte.
+
+What each run showed:
+
+* Run 1: the stale decision of lane 0 started at -476 ps on global routes,
+  with the late merge select read 14 gates before D, and the repair added
+  881 cells to mend it. Two slew misses at the output buffer of
+  ``scan_out[0]`` (334.6 ps against 320 ps) came from rerouted wires.
+* Run 2: the cones were synthesized again by the release's arrival and
+  required times, and started at -224 ps. The worst end was then a port path
+  that the change does not touch (``enq_data[6]``, -28.2 ps), lengthened by
+  the router's detours.
+* Run 3: the freed places lie where the release's routes are densest.
+* Trial U: ``update_layout`` started at -436 ps and ended with four slew
+  misses.
+* Run 4: a hold buffer at the D pin of lane 1's stale decision took 35.7 ps
+  of its setup slack; the hold repair now keeps the setup margin.
+* Runs 6, 7 and 9: with the release's cells and the nets that join only
+  them held, the repair could not size the drivers of the cones' inputs, and
+  hold misses appeared on scan links beside them.
+* Run 8: the select-last cones are larger (922 cells), and the first route
+  stopped with 880 violations; a second call closes it.
+* Runs 10 and 12: the repair of the select-last cones holds every changed
+  end above 51 ps. Run 12 repairs on global routes at the flow's 20 ps and
+  on the routed layout at 50 ps, and adds 410 fewer cells than run 10.
+
+Run 12 is release 1.3. It misses the plan's bounds on cells added (1,662
+against 1,050) and nets rerouted (6,257 against 3,800). The bounds were
+release 1.1's ratios; the select-last cones and the repair that holds the
+changed paths at the release's margin need more. Both misses stand in
+``signoff/pending``, and the bounds were not moved.
