@@ -185,6 +185,9 @@ registers' arrivals from 323.8 to 372.3 ps at SS, 250.8 to 294.4 ps at TT
 and 210.8 to 253.2 ps at FF, against limits of 380 ps and 60 ps. ``reg_clk``
 reached its registers at 160.9 to 169.3 ps at SS. In function the two clocks
 meet only in the register handshake, which crosses through synchronizers.
+Release 1.3 keeps release 1.2's clock tree (the frozen check holds its cells,
+places and sinks) and measured 372.6 ps and 48.4 ps at SS, 294.6 ps and
+43.4 ps at TT, and 253.4 ps and 42.4 ps at FF.
 
 Port budgets
 ------------
@@ -195,9 +198,9 @@ the release output registers. The outside delay is counted from the mean
 clock arrival at the block's registers, and the inside budget of a port is
 its clock period less the outside delay and 30 ps of setup uncertainty. Hold
 is checked with 8 ps of uncertainty and no outside delay. Release 1.2 keeps
-6.2 ps of hold slack at FF, from ``rate_valid`` to its port register; flat
-timing at a top has read hold inside a block 4 to 6 ps worse than the block
-alone, so the top must time it.
+6.2 ps of hold slack at FF, and release 1.3 6.0 ps, from ``rate_valid`` to
+its port register; flat timing at a top has read hold inside a block 4 to
+6 ps worse than the block alone, so the top must time it.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +376,9 @@ leakage and 0.41 mW the switching of the SRAM outputs. Release 1.0 read
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
 current. Sign-off read a drop of 1.18% on VDD and 1.17% on VSS with the
-164.5 mW of release 1.2, and the figures stand as signed off. They are
+164.5 mW of release 1.2, and the figures stand as signed off. Release 1.3
+read the same drops at 164.8 mW, with 43.8 mW of logic; it is not signed
+off, for the reasons that the README gives. They are
 conservative, because 71.0 mW of that power (43.2%) is counted twice, and the worst nodes are the
 bucket-table register files, each counted there at 8.3 mW (5.8 mW by its
 Liberty view and 2.5 mW by the estimate). The drop with the SRAMs counted

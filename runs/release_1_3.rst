@@ -283,3 +283,94 @@ against 1,050) and nets rerouted (6,257 against 3,800). The bounds were
 release 1.1's ratios; the select-last cones and the repair that holds the
 changed paths at the release's margin need more. Both misses stand in
 ``signoff/pending``, and the bounds were not moved.
+
+Sign-off of run 12
+------------------
+
+``make signoff-eco SIGNOFF_ARGS="--record -j 8"`` on the build of e0f9546
+took 36 minutes::
+
+   PASS  frozen       8 of 8 items passed, 407 s
+   PASS  electrical   13 of 13 items passed, 449 s
+   PASS  slack        36 of 36 items passed, 458 s
+   PASS  lvs          7 of 7 items passed, 693 s
+   PASS  equiv        6 of 6 items passed, 862 s
+   PASS  ir           2 of 2 items passed, 1415 s
+   PASS  gatesim      22 of 22 items passed, 1755 s
+   PASS  rtl          7 of 7 items passed, 1771 s
+   PASS  drc          3 of 3 items passed, 2030 s
+   PASS  mutants      2 of 2 items passed, 2163 s
+   FAIL  goals        5 of 8 items passed, 0 s
+           fail setup_slack_func_SS_ns: 0.060017 (at least 0.0615)
+           fail cells_added: 1662 (at most 1050) [open: ...]
+           fail nets_rerouted: 6828 (at most 3800) [open: ...]
+   SIGNOFF FAIL pacer_eco (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check held pins, pin order, outline, clock tree and the layers
+V7, M8, V8 and M9 unchanged, so the masks of those four layers are
+release 1.2's, while the signal layers M1 to M7 and their vias V1 to V6
+may differ. Sign-off counts 598 cells removed (587 old gates and 11 buffers
+that the repair took out) and no cell moved or resized. The setup miss was
+then added to ``signoff/pending``, so the same layout gives SIGNOFF OPEN.
+
+Release 1.2 against release 1.3, from the two whole sign-offs and the own
+checks of each:
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2             Release 1.3
+==========================================  ======================  ======================
+setup, func, SS / TT / FF                   61.5 / 195.5 / 264.7    60.0 / 202.4 / 280.4
+setup, shift, SS / TT / FF                  848.3 / 886.9 / 904.2   848.3 / 886.9 / 904.2
+hold, both modes, SS / TT / FF              20.8 / 16.3 / 6.2       17.7 / 15.9 / 6.0
+worst setup path at SS                      queue_count[0] to a     lane 0's earliest-window
+                                            clock gate's ENA        write, wdata_in[50]
+worst hold path at FF                       rate_valid to           rate_valid to
+                                            rate_port_valid         rate_port_valid
+power, sign-off's count                     164.53 mW               164.84 mW
+logic power                                 43.48 mW                43.79 mW
+static drop, VDD / VSS                      1.18 / 1.17 %           1.18 / 1.17 %
+clock insertion, SS / TT / FF               372.3 / 294.4 / 253.2   372.6 / 294.6 / 253.4
+clock skew, SS / TT / FF                    48.5 / 43.6 / 42.5      48.4 / 43.4 / 42.4
+SLVT share                                  6.3 %                   6.6 %
+cell area                                   18,469 um2              18,573 um2
+==========================================  ======================  ======================
+
+Times in ps. The changed ends at SS in sign-off: the stale decisions of
+lanes 0 to 3 had 78.7, 86.1, 119.2 and 92.1 ps in release 1.2, and the
+earliest-window writes 128.9, 148.8, 138.3 and 87.0 ps; in release 1.3 the
+worst of all of them is lane 0's write at 60.0 ps. Shift mode is unchanged,
+since the change is in logic that scan shift does not time.
+
+Other checks of release 1.3
+---------------------------
+
+* ``make eco-checks`` on run 12's layout: clock insertion and skew above,
+  SLVT 6.6 %, eight chains of 2,800 flops with a walking one and every
+  chained flop taking SI at each of 14,530 shift edges, the floorplan and
+  scan targets (22,400 scan flops on the chains, 8 spare flops off them),
+  the march test of all 20 SRAMs on the ECO's final netlist (four marches,
+  one without a fault and one with a stuck cell in each macro kind), and the
+  four-state runs of resets and registers on the patched sources. All pass.
+* ``make eco-equivalence``: the equivalence tool proved the ECO's final
+  netlist equal to the patched RTL in 26 s.
+* ``make eco-release-cases`` fails on release 1.2's RTL as it must, and run
+  with the patched RTL in place of the release's it reports "the far-time
+  cases passed on the release's RTL" and fails.
+* Mutants of the patched sources, ``--only mutants`` on each draw:
+
+  =======  ===========  ===========  ===========================
+  Draw     All          Control      Survivors
+  =======  ===========  ===========  ===========================
+  default  29 of 30     19 of 20     6; 104
+  seed 1   28 of 30     19 of 20     13, 24; 96
+  seed 2   26 of 30     18 of 20     1, 3, 22, 30; 98, 100
+  seed 3   30 of 30     18 of 20     95; 101
+  =======  ===========  ===========  ===========================
+
+  Every survivor was one on release 1.2 too, with the same mutated line,
+  and none lies in a hunk of the patch. Release 1.2's seed-1 survivor 28 was
+  in the old stale compare, which the patch rewrote. Seed 3 drew one mutant
+  of the new compare (``keep_earliest_8`` of lane 3), which the long stall
+  of ``stall_wrap`` kills. No mutant of the new compare at stage 4 was drawn.
+* Hand-off views from the ECO's database (``make handoff-eco``): the LEF
+  equals release 1.2's byte for byte (410 pins).

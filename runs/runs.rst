@@ -424,7 +424,156 @@ Runs
      - 0
      - 18,171 (545 of it spares)
      - signoff_release.rst
-
+   * - release 1.3, metal-only map of the plan
+     - 0b341da with the patch
+     - spare map: 1,357 gates, 7 of 8 cones miss their budgets by 18 to 66 ps in the synthesis estimate
+     - -66 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_3.rst
+   * - release 1.3, metal-only layout of that map
+     - as above
+     - routed on M2 to M7 with 40,456 nets within 2 um freed, 0 violations, no cell added
+     - -4,066 (read back from extraction)
+     - not read
+     - not read
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 1
+     - 93b36c6
+     - ECO final, cones as synthesized, 1,569 cells added
+     - +20.0 (layout tool)
+     - 0
+     - +10.0
+     - 1,301 after the incremental route
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 2
+     - b0e1ff8 and the working tree
+     - ECO final, cones mapped by budgets, 1,238 cells added
+     - -28.2 (layout tool)
+     - not read
+     - +10.0
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 3
+     - working tree
+     - stopped at extraction: 691 route violations left
+     - -
+     - -
+     - -
+     - 1,378 after the incremental route
+     - 691
+     - -
+     - release_1_3.rst
+   * - release 1.3, trial U (layout tool's ECO command)
+     - working tree
+     - routed
+     - +11.9 (layout tool)
+     - 0
+     - +1.9
+     - 32,377 before its own route
+     - not read
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 4
+     - working tree
+     - ECO final, repair at 50 ps, 1,869 cells added
+     - +19.6 (layout tool)
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 6
+     - 1ec5be6 and the working tree
+     - ECO final, release held by dont_touch, 864 cells added
+     - +12.2 (layout tool)
+     - 0
+     - -3.1
+     - 1,406 after the incremental route
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 7
+     - working tree
+     - ECO final, release drivers in the budgets, 797 cells added
+     - -9.3 (layout tool)
+     - -0.010
+     - -4.7
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 8
+     - working tree
+     - stopped at extraction: 880 route violations left
+     - -
+     - -
+     - -
+     - 2,265 after the incremental route
+     - 880
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 9
+     - working tree
+     - ECO final, second route call, 1,129 cells added
+     - -2.3 (layout tool)
+     - -0.004
+     - -4.1
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 10
+     - 9aa95a4
+     - ECO final, release not held, 2,072 cells added
+     - +53.3 (layout tool)
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 12
+     - e0f9546
+     - ECO final, repair at 20 ps on global routes, 1,662 cells added
+     - +51.7 (layout tool)
+     - 0
+     - +7.3
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+   * - release 1.3, placed run 13
+     - e0f9546 with the routed repair at 60 ps, own build
+     - ECO final
+     - +21.5 (layout tool)
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - not read
+     - release_1_3.rst
+   * - release 1.3, whole sign-off of run 12 with --record
+     - e0f9546
+     - SIGNOFF FAIL, 28 checks passed, goals failed on setup (60.0 ps), cells added and nets rerouted; record written
+     - +60.0
+     - 0
+     - +6.0
+     - as run 12
+     - 0
+     - 18,573 (545 of it spares)
+     - release_1_3.rst
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
 use exceeds their adjusted capacity and the tracks by which they exceed it.

@@ -9,20 +9,28 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout of release 1.2](runs/release_1_2_routed.png)
+![Routed layout of release 1.3](runs/release_1_3_routed.png)
 
-**Release 1.2 is commit 0b341da.** It lays the block out anew from release
-1.1's function, with the ECO's changes folded into `rtl/` and `tb/` and the
-testbench held as the locked copy of release 1.1's. Outline, pins and macros
-stay as released, so integration sees new timing and power views only. The
-layout drops the hold check at the D pins of scan flops in scan shift,
-repairs hold only where an end misses its margin, and carries spare cells in
-every lane for a metal-only change (runs/release_1_2.rst, runs/spare_cells.rst).
-The release run, `make signoff SIGNOFF_ARGS="--release -j 8"` on a clean
-checkout of that commit placed beside the locked files, rebuilt the layout
-from scratch and ended SIGNOFF PASS with 29 checks passed in 47 minutes
-(runs/signoff_release.rst, section Release 1.2). Its final DEF is equal byte
-for byte to that of the `--record` run whose figures stand below.
+**Release 1.3 is not signed off.** It fixes the scrub's compare of far
+times (review row 27) as a functional ECO on release 1.2's routed database,
+with release 1.2's RTL and scripts left as they are: the change is the patch
+`eco/rtl.patch` and its cases `eco/tb.patch` (runs/release_1_3.rst). It was
+planned as a metal-only change on release 1.2's spare cells, but the spares
+could not time it, so it is a placed ECO like release 1.1's. The whole
+sign-off of its layout, `make signoff-eco SIGNOFF_ARGS="--record -j 8"`,
+passed every check but its goals: setup at SS is 60.0 ps against release
+1.2's 61.5 ps, and the change added 1,662 cells and rerouted 6,828 nets
+against the plan's 1,050 and 3,800. The three misses stand in
+`signoff/pending` with their causes, so the verdict with them listed is
+SIGNOFF OPEN and no release run can pass.
+
+**Release 1.2 is commit 0b341da** and is signed off. It lays the block out
+anew from release 1.1's function, with the ECO's changes folded into `rtl/`
+and `tb/`. Outline, pins and macros stay as released. The layout drops the
+hold check at the D pins of scan flops in scan shift, repairs hold only
+where an end misses its margin, and carries spare cells in every lane
+(runs/release_1_2.rst, runs/spare_cells.rst). Its release run ended SIGNOFF
+PASS with 29 checks passed (runs/signoff_release.rst, section Release 1.2).
 
 Each release is rebuilt from its own commit on a clean checkout placed beside
 the locked files of its time:
@@ -32,6 +40,7 @@ the locked files of its time:
 | 1.0 | 9b6a4a7 | `make signoff SIGNOFF_ARGS="--release -j 8"` |
 | 1.1 | ae74879 | `make signoff-eco SIGNOFF_ARGS="--release -j 8"` (builds release 1.0's layout, then the ECO on it) |
 | 1.2 | 0b341da | `make signoff SIGNOFF_ARGS="--release -j 8"` |
+| 1.3 (not signed off) | see the section Releases | `make signoff-eco SIGNOFF_ARGS="-j 8"` (builds release 1.2's layout, then the ECO on it; ends SIGNOFF OPEN) |
 
 **Release 1.1 is commit ae74879.** It is release 1.0 with the functional
 ECO of review row 26, made on release 1.0's routed database: after a forward
@@ -51,56 +60,55 @@ The RTL was frozen at commit b11624e and changed three times since: at
 da60369, for a fault that a failing test showed (review row 25 in the review
 table), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record of the throughput work), and at 37d2144,
-where release 1.1's ECO of review row 26 was folded in. The outline is fixed
-at 280.260 x 186.840 um. The figures below are release 1.2's, from the whole
-sign-off of the build of 78e0337 with `--record` (runs/release_1_2.rst) and
-the project's own checks on that build. That run failed only its first
-logic-power goal (the plan's 43.10 mW), which the section Releases explains.
-The release run of 0b341da rebuilt the same final DEF, byte for byte, and
-ended SIGNOFF PASS with the same figures.
+where release 1.1's ECO of review row 26 was folded in. Release 1.3 changes
+it by `eco/rtl.patch` only. The outline is fixed at 280.260 x 186.840 um.
+The figures below are release 1.3's, from the whole sign-off of its layout
+with `--record` (build of e0f9546, run record of release 1.3) and the
+project's own checks on that layout (`make eco-checks`). Release 1.2's
+figures stand in the section Releases.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 61.5 ps | whole sign-off of 78e0337 |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.2 ps at FF | whole sign-off of 78e0337 |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 60.0 ps (release 1.2: 61.5 ps, the goal of no timing lost is missed by 1.5 ps) | whole sign-off of the ECO |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.0 ps at FF | whole sign-off of the ECO |
 | Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | sign-off bench |
-| Size | about 80,000 cells | 103,100 synthesized cells, 22,400 registers | whole sign-off of 78e0337 |
-| Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze (64.1% with the folded ECO's netlist) | RTL freeze record, `make check-floorplan` |
-| Clock insertion | 380 ps at most, every corner | 372.3 ps at SS, 294.4 ps at TT, 253.2 ps at FF | `make check-clock-tree`, 78e0337 |
-| Clock skew | 60 ps at most | 48.5 ps at SS, 43.6 ps at TT, 42.5 ps at FF (sign-off's own figure 49.4 ps) | `make check-clock-tree`, 78e0337 |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 37.8 ps | whole sign-off of 78e0337 |
-| SLVT share | 32% of cells at most | 6.3% | `make check-vt-mix`, 78e0337 |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.18%, VSS 1.17% at sign-off's 164.5 mW; own check 1.06% and 1.03% at the bumps | whole sign-off and `make check-ir-drop`, 78e0337 |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 43.48 mW, 164.5 mW by sign-off's count, which adds the SRAM Liberty views' 71.0 mW to the specification's 50.0 mW (integration notes, section Power) | whole sign-off of 78e0337 |
-| Scan | eight chains, full scan | 8 x 2,800 flops, a walking one through every chain, every chained flop takes SI at every shift edge | `make check-scan-shift`, 78e0337 |
-| Equivalence | routed netlist equal to the RTL | equiv passed (6 of 6) | whole sign-off of 78e0337 |
-| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist`, 78e0337 |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 | whole sign-off of 78e0337 |
-| Testbench | every run passes | 11 of 11 runs, coverage 99.86% of lines and 99.64% of branches | whole sign-off of 78e0337 |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20 | whole sign-off of 78e0337 |
+| Size | about 80,000 cells | 103,155 synthesized cells, 22,400 registers | whole sign-off of the ECO |
+| Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
+| Clock insertion | 380 ps at most, every corner | 372.6 ps at SS, 294.6 ps at TT, 253.4 ps at FF | `make eco-checks` |
+| Clock skew | 60 ps at most | 48.4 ps at SS, 43.4 ps at TT, 42.4 ps at FF (sign-off's own figure 48.5 ps) | `make eco-checks` |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 37.8 ps | whole sign-off of the ECO |
+| SLVT share | 32% of cells at most | 6.6% | `make eco-checks` |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.18%, VSS 1.17% at sign-off's 164.8 mW | whole sign-off of the ECO |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 43.79 mW, 164.8 mW by sign-off's count, which adds the SRAM Liberty views' 71.0 mW to the specification's 50.0 mW (integration notes, section Power) | whole sign-off of the ECO |
+| Scan | eight chains, full scan | 8 x 2,800 flops, a walking one through every chain, every chained flop takes SI at every shift edge | `make eco-checks` |
+| Equivalence | routed netlist equal to the RTL | equiv and rtl passed against the patched RTL, and the equivalence tool proves the ECO's netlist equal to it | whole sign-off of the ECO, `make eco-equivalence` |
+| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make eco-checks` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default draw of windows | whole sign-off of the ECO |
+| Testbench | every run passes | 11 of 11 runs with the far-time cases, coverage 99.86% of lines and 99.82% of branches | whole sign-off of the ECO |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20; draws 1 to 3 pass too | whole sign-off of the ECO, `--only mutants --seed N` |
 
 ## Releases
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Layout | release flow | ECO on release 1.0's routed database | new layout of release 1.1's function, same outline, pins and macros |
-| Hold buffers | 8,872 | 8,872 | 3,197 |
-| Hold buffers at D pins timed only in scan shift, and on the path from `u_reset_sync.stage2` | 602 and 13 | 602 and 13 | none |
-| Standard-cell area (without spares) | 18,256 um2 | 18,406 um2 | 17,924 um2 (18,469 um2 with 545 um2 of spares) |
-| Logic power at the virus window, TT | 41.58 mW | 43.54 mW | 43.48 mW (spares left out) |
-| Total power, sign-off's count | 162.5 mW | 164.6 mW | 164.5 mW |
-| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps | 61.5 / 195.5 / 264.7 ps |
-| Worst setup slack, shift, SS / TT / FF | | 854.8 / 890.4 / 906.5 ps | 848.3 / 886.9 / 904.2 ps |
-| Worst hold slack, both modes, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps | 20.8 / 16.3 / 6.2 ps |
-| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW | 1.18 / 1.17 % at 164.5 mW |
-| Clock insertion at SS / TT / FF (own check) | 371.9 / 290.7 / 247.1 ps | 371.9 / 290.7 / 247.1 ps | 372.3 / 294.4 / 253.2 ps |
-| Clock skew at SS / TT / FF (own check) | 50.0 / 45.4 / 42.9 ps | 49.2 / 45.4 / 42.9 ps | 48.5 / 43.6 / 42.5 ps |
-| SLVT share | 9.1 % | 9.1 % | 6.3 % |
-| Scan | 8 x 2,799 flops | 8 x 2,800 flops | 8 x 2,800 flops, and 8 spare flops off the chains |
-| Spare cells | none | none | 1,842 a lane, 7,368 with 192 cluster ties |
-| Testbench | release 1.0's, 11 of 11 runs | with the load cases of `TIME`, 11 of 11 runs | release 1.1's, locked, 11 of 11 runs |
-| Mutants, default draw | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Layout | release flow | ECO on release 1.0's routed database | new layout of release 1.1's function, same outline, pins and macros | placed ECO of review row 27 on release 1.2's routed database |
+| Hold buffers | 8,872 | 8,872 | 3,197 | not counted |
+| Hold buffers at D pins timed only in scan shift, and on the path from `u_reset_sync.stage2` | 602 and 13 | 602 and 13 | none | not counted |
+| Standard-cell area (without spares) | 18,256 um2 | 18,406 um2 | 17,924 um2 (18,469 um2 with 545 um2 of spares) | 18,028 um2 (18,573 um2 with spares) |
+| Logic power at the virus window, TT | 41.58 mW | 43.54 mW | 43.48 mW (spares left out) | 43.79 mW |
+| Total power, sign-off's count | 162.5 mW | 164.6 mW | 164.5 mW | 164.8 mW |
+| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps | 61.5 / 195.5 / 264.7 ps | 60.0 / 202.4 / 280.4 ps |
+| Worst setup slack, shift, SS / TT / FF | | 854.8 / 890.4 / 906.5 ps | 848.3 / 886.9 / 904.2 ps | 848.3 / 886.9 / 904.2 ps |
+| Worst hold slack, both modes, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps | 20.8 / 16.3 / 6.2 ps | 17.7 / 15.9 / 6.0 ps |
+| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW | 1.18 / 1.17 % at 164.5 mW | 1.18 / 1.17 % at 164.8 mW |
+| Clock insertion at SS / TT / FF (own check) | 371.9 / 290.7 / 247.1 ps | 371.9 / 290.7 / 247.1 ps | 372.3 / 294.4 / 253.2 ps | 372.6 / 294.6 / 253.4 ps |
+| Clock skew at SS / TT / FF (own check) | 50.0 / 45.4 / 42.9 ps | 49.2 / 45.4 / 42.9 ps | 48.5 / 43.6 / 42.5 ps | 48.4 / 43.4 / 42.4 ps |
+| SLVT share | 9.1 % | 9.1 % | 6.3 % | 6.6 % |
+| Scan | 8 x 2,799 flops | 8 x 2,800 flops | 8 x 2,800 flops, and 8 spare flops off the chains | 8 x 2,800 flops, and 8 spare flops off the chains |
+| Spare cells | none | none | 1,842 a lane, 7,368 with 192 cluster ties | release 1.2's, all still tied |
+| Testbench | release 1.0's, 11 of 11 runs | with the load cases of `TIME`, 11 of 11 runs | release 1.1's, locked, 11 of 11 runs | release 1.2's with the far-time cases (`eco/tb.patch`), 11 of 11 runs |
+| Mutants, default draw | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on three goals, 28 checks passed; OPEN with the misses listed |
 
 Release 1.2 was laid out after a census of release 1.1's hold buffers. Most
 of them padded ends that met hold already, since the layout tool's repair
@@ -114,35 +122,48 @@ clock tree (0.32 mW more in its buffers) and the sizes of the flops took back
 most of the 0.32 mW that the hold buffers gave. Worst hold at FF fell from
 12.0 to 6.2 ps, since no end is padded past the margin any more.
 
+Release 1.3 is a placed ECO because the metal-only form failed on timing.
+Its cones fitted the spares of every lane by kind and count, but mapped onto
+the spares' regular-Vt gates of the smallest size they missed their budgets
+by 18 to 66 ps before any wire was drawn, and the metal-only layout built to
+measure it missed setup by 4.07 ns at lane 1's stale decision, its gates
+spread over clusters tens of um apart. The placed ECO reads the late merge
+select of each lane's stale decision last, where the cones as first
+synthesized read it 14 gates before the register, and its repair holds every
+changed end at the release's margin. That cost the plan's bounds on cells and
+nets, and left the earliest-window write of lane 0 1.5 ps below release 1.2's
+worst slack (run record of release 1.3).
+
 ## Open items
 
 Open items of sign-off stand in `signoff/pending`, each with its figure and
-cause; the one row left is the project's own (idle lane slots in other seeds
-of the power-virus run). These faults and weaknesses are known and not fixed
-in release 1.2:
+cause: release 1.3's three goals (setup at SS, cells added, nets rerouted)
+and two rows of the project's own (idle lane slots in other seeds of the
+power-virus run, and the calendar run at the simulator's seed 1). These
+faults and weaknesses are known and not fixed in release 1.3:
 
-* The scrub releases a segment scheduled more than about 1.0e8 cycles ahead,
-  which a 1 Mb/s connection with segments over about 12,000 bytes reaches
-  (review row 27). Each lane carries spare cells sized for a fix.
-* The eleven testbench runs take 50 to 60 s together in sign-off's bench
+* Release 1.3 is not signed off (see above), and it is not metal-only.
+* The `calendar` run, with the project's simulator at any seed, gives 276
+  descriptors in the first 150 cycles after a long stall, below its bound of
+  285; sign-off's bench gives 288. The design does what the specification
+  states (the merge holds a lane whose queue holds three entries), and the
+  bound is derived in no document. `make eco-calendar-seed` runs the case in
+  CI as a listed miss.
+* The eleven testbench runs take 47 to 53 s together in sign-off's bench
   check, over the 40 s that it asks for.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
-  in the ECO record of release 1.1; the equivalences there are reasoned, not
-  proved.
-* 248 of the 551 DRC windows were not in any draw of release 1.0
-  (runs/drc_seeds.rst), and releases 1.1 and 1.2 were checked on the default
-  draw only.
-* The `calendar` run, with the project's simulator at seed 1, gives 276
-  descriptors in the first 150 cycles after a long stall, below its bound of
-  285; sign-off's bench gives 288. The cause was not traced.
-* Hold at FF keeps 6.2 ps. Flat timing at a chip's top read hold inside a
+  in the ECO record of release 1.1 (6 and 104 on the default draw); the
+  equivalences there are reasoned, not proved.
+* DRC ran on the default draw of windows in the record run; the other four
+  draws of release 1.0 are in the run record of release 1.3.
+* Hold at FF keeps 6.0 ps. Flat timing at a chip's top read hold inside a
   block 4 to 6 ps worse than the block alone, so the top must check it.
-* The logic power missed its plan (see above), and the spare flops are not
+* The logic power missed release 1.2's plan, and the spare flops are not
   scanned.
 
-Fixed in release 1.2: the hold repair of scan shift at D pins that never
-capture in shift (the weakness that the records of releases 1.0 and 1.1
-list), the padding of ends that met hold, and the lack of spare cells.
+Fixed in release 1.3: the scrub's compare of far times (review row 27),
+which released a segment scheduled more than about 1.0e8 cycles ahead at
+once.
 
 ## Building
 
@@ -171,7 +192,11 @@ SIGNOFF PASS signs the block off.
 | `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
-| `make eco` | a functional ECO on the routed layout: the patches in `eco/` (none while no change is open) applied to copies of the RTL and testbench, resynthesis, and the changed cones taken into the routed database, in `build/eco/` |
+| `make eco` | a functional ECO on the routed layout: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones, mapped again by the release's timing, taken into the routed database, in `build/eco/` |
+| `make eco-spare-map`, `make eco-metal` | the metal-only form of the ECO: its cones mapped onto the spare kinds and placed on spares, and that layout routed with every other wire held, in `build/eco/spares/` and `build/eco/metal/` |
+| `make eco-equivalence` | the equivalence of the ECO's final netlist with the patched RTL |
+| `make eco-release-cases` | the far-time cases on release 1.2's RTL, which must fail there |
+| `make signoff-eco` | the whole sign-off of the ECO's layout (`SIGNOFF_ARGS` adds options) |
 | `make eco-checks` | the project's own checks on an ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
 | `make handoff-eco` | the hand-off views from an ECO's final database, in `build/handoff_eco/` |
 
@@ -183,10 +208,10 @@ and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
 early sign-off of the placed design, the floorplan and scan target check,
 and the bad inputs of the flow checks (the placed layout with a spare flop on
-a chain or a flop off one among them). It passed in 22 minutes on a fresh
-clone of ae4b513, whose sources are release 1.2's. Release 1.1's CI also ran
-the ECO's stage and the load cases on release 1.0's RTL; that step is left
-at release 1.1's commit, since the patches are folded.
+a chain or a flop off one among them), and then the ECO of release 1.3: its
+stage through routing, the equivalence of its netlist with the patched RTL,
+the far-time cases on release 1.2's RTL, the calendar case at seed 1 (a
+listed miss), and the lock, design and bench of its sign-off configuration.
 
 ## Documents
 
