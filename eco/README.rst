@@ -5,9 +5,12 @@ A frozen release keeps its RTL and testbench as they are, and a functional
 ECO changes them by patches placed here, each the difference against the
 release's files. ``make eco`` copies ``rtl/`` and ``tb/`` into the build
 folder, applies every patch here with ``patch -p1`` from the top of the copy,
-synthesizes the copy as the release was synthesized, and takes the changed
-cones into the release's routed database (flow/eco_cones.py,
-flow/eco_function.tcl, flow/eco_repair.tcl). ``make eco-checks`` and ``make
+synthesizes the copy as the release was synthesized, finds in each changed
+cone the one net of the release that a new function can replace
+(flow/eco_cones.py), maps those functions again by the arrival and required
+times that the release's layout gives them (flow/eco_budgets.tcl,
+flow/eco_spare_map.py), and takes them into the release's routed database
+(flow/eco_function.tcl, flow/eco_repair.tcl). ``make eco-checks`` and ``make
 handoff-eco`` then run the project's own checks and write the hand-off views
 from the ECO's database. A change writes its own sign-off configuration, with
 the bounds of its ``[frozen]`` check; ``make eco-except`` prints that check's
@@ -30,7 +33,8 @@ patches are:
 
 The change was planned as a metal-only ECO on release 1.2's spare cells.
 ``make eco-spare-map`` maps its cones onto the spare kinds and places them
-on spares; the cones fit the spares, but not the timing, so ``make eco``
+on spares, and ``make eco-metal`` wires and routes that map with every other
+wire held; the cones fit the spares, but not the timing, so ``make eco``
 builds them from the kit's cells as a placed ECO. The run record of release
 1.3 gives the figures.
 

@@ -132,3 +132,30 @@ views change for integration.
 The shift constraints grew to 3.2 MB because the written copy names each of
 the 22,400 scan flops' D pins of the shift exception, which the source
 constraints give by a pin query. The views were not read back in a timer.
+
+Hand-off views of release 1.3
+-----------------------------
+
+``make handoff-eco`` ran the six sessions on the final database of release
+1.3's layout (the build of commit e0f9546) and took 42 s. Its ``pacer.lef``
+equals release 1.2's byte for byte, so pins, outline and supply shapes are
+unchanged, and only the timing and power views change for integration. The
+views were not read back in a timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``pacer.lef``
+     - 70 KB
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - 1.0 MB each
+   * - ``pacer_slow.spef`` and the two others
+     - 201 MB each
+   * - ``pacer.v``, ``pacer_supply.v``
+     - 21 MB, 28 MB
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - 172 KB, 3.3 MB
+   * - ``pacer.gds``, ``pacer.odb``
+     - 196 MB, 297 MB

@@ -374,3 +374,27 @@ Other checks of release 1.3
   of ``stall_wrap`` kills. No mutant of the new compare at stage 4 was drawn.
 * Hand-off views from the ECO's database (``make handoff-eco``): the LEF
   equals release 1.2's byte for byte (410 pins).
+
+Failed or unchecked
+-------------------
+
+* The three goals above. The plan's bounds on cells and nets were release
+  1.1's ratios and did not foresee cones read select-last; setup lost
+  1.5 ps at lane 0's earliest-window write. A routed repair aimed at 60 ps
+  (run 13) made the changed ends worse, not better.
+* The metal-only form: its map fits the spares but misses its budgets, and
+  its layout misses setup by 4.07 ns. Its route needed 40,456 release nets
+  freed, which is no small metal change either.
+* The first form of the patch split at 14 x 2^30 and forgot the forward
+  load; the cases caught it before any layout.
+* The calendar bound of 285 is not derived; the case at seed 1 stays a
+  listed miss.
+* The far-time cases add about 3.6 s to ``stall_wrap`` in Verilator (1.7 s
+  to 5.3 s, measured with the first form of the patch); the bench took 47 s
+  in the record run, over the 40 s that sign-off asks for.
+* No mutant of the new compare at stage 4 was drawn in any of the four
+  draws, so the cases were not shown to kill one there.
+* The hold-buffer census of release 1.2 was not run on release 1.3, and the
+  hand-off views were not read back in a timer.
+* The layout tool's timing and sign-off's differ by 8 to 18 ps at the
+  changed ends; the runs above were judged by the former.
