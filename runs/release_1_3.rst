@@ -139,15 +139,15 @@ kinds alone at the synthesis tool's high effort, and puts each gate on the
 nearest free spare of its kind in its lane. At the plan the gates fitted the
 allotment:
 
-=====  =====  =====  ====  =====  =====  ====  =====
-Lane   AOI22  INV    NAND2 NOR2   OAI22  XOR2  total
-=====  =====  =====  ====  =====  =====  ====  =====
-0      73     104    153   58     34     9     431
-1      71     77     78    28     24     11    289
-2      66     81     78    29     30     9     293
-3      76     97     95    34     33     9     344
-each   207    566    345   176    102    174   1,842
-=====  =====  =====  ====  =====  =====  ====  =====
+=====  =====  =====  =====  =====  =====  =====  =====
+Lane   AOI22  INV    NAND2  NOR2   OAI22  XOR2   total
+=====  =====  =====  =====  =====  =====  =====  =====
+0      73     104    153    58     34     9      431
+1      71     77     78     28     24     11     289
+2      66     81     78     29     30     9      293
+3      76     97     95     34     33     9      344
+each   207    566    345    176    102    174    1,842
+=====  =====  =====  =====  =====  =====  =====  =====
 
 The timing did not. Seven of the eight cones missed their budget before
 any wire was drawn, by 18 to 66 ps::
@@ -231,23 +231,93 @@ The runs of the stage, each judged by the layout tool's timing at SS on the
 extracted wires (the release reads 60.6 ps at lane 0's stale decision by
 this method, against 78.7 ps in sign-off):
 
-===  ==========================================  =====  =====  =======  =======  ====
-Run  Change                                      Added  Nets   Worst    Changed  Hold
-                                                               setup    ends
-===  ==========================================  =====  =====  =======  =======  ====
-1    cones as the patched synthesis drew them    1,569  6,214  20.0     20.0     10.0
-2    cones mapped by the release's budgets       1,238  5,332  -28.2    21.4     10.0
-3    2, new cells on the removed gates' places   stopped: 691 route violations
-U    2, the layout tool's own ECO command        --     --     11.9     --       1.9
-4    2, repair aimed at 50 ps on both stages     1,869  6,725  19.6     19.6     10.1
-6    4, hold repair keeps the setup margin,      864    4,473  12.2     12.2     -3.1
-     release cells and nets held by dont_touch
-7    6, the release's drivers in the budgets     797    4,404  -9.3     -9.3     -4.7
-8    7, stale cones split on the merge select    stopped: 880 route violations
-9    8, a second route call                      1,129  5,334  -2.3     -2.3     -4.1
-10   9, release cells and nets not held          2,072  7,492  53.3     53.7     10.1
-12   10, repair at 20 ps on global routes        1,662  6,257  51.7     51.7     7.3
-===  ==========================================  =====  =====  =======  =======  ====
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added
+     - Nets rerouted
+     - Worst setup
+     - Worst changed end
+     - Hold
+   * - 1
+     - cones as the patched synthesis drew them
+     - 1,569
+     - 6,214
+     - 20.0
+     - 20.0
+     - 10.0
+   * - 2
+     - cones mapped by the release's budgets
+     - 1,238
+     - 5,332
+     - -28.2
+     - 21.4
+     - 10.0
+   * - 3
+     - 2, new cells on the removed gates' places
+     - stopped
+     -
+     -
+     -
+     - 691 route violations
+   * - U
+     - 2, the layout tool's own ECO command
+     -
+     -
+     - 11.9
+     -
+     - 1.9
+   * - 4
+     - 2, repair aimed at 50 ps on both stages
+     - 1,869
+     - 6,725
+     - 19.6
+     - 19.6
+     - 10.1
+   * - 6
+     - 4, hold repair keeps the setup margin, release cells and nets held by dont_touch
+     - 864
+     - 4,473
+     - 12.2
+     - 12.2
+     - -3.1
+   * - 7
+     - 6, the release's drivers in the budgets
+     - 797
+     - 4,404
+     - -9.3
+     - -9.3
+     - -4.7
+   * - 8
+     - 7, stale cones split on the merge select
+     - stopped
+     -
+     -
+     -
+     - 880 route violations
+   * - 9
+     - 8, a second route call
+     - 1,129
+     - 5,334
+     - -2.3
+     - -2.3
+     - -4.1
+   * - 10
+     - 9, release cells and nets not held
+     - 2,072
+     - 7,492
+     - 53.3
+     - 53.7
+     - 10.1
+   * - 12
+     - 10, repair at 20 ps on global routes
+     - 1,662
+     - 6,257
+     - 51.7
+     - 51.7
+     - 7.3
 
 Figures in ps and counts of cells and nets. Run 5 was stopped on global
 routes, where the repair at 50 ps had buffered 223 ends, most of them far
@@ -374,6 +444,46 @@ Other checks of release 1.3
   of ``stall_wrap`` kills. No mutant of the new compare at stage 4 was drawn.
 * Hand-off views from the ECO's database (``make handoff-eco``): the LEF
   equals release 1.2's byte for byte (410 pins).
+
+DRC on five draws
+-----------------
+
+Besides the default draw of the record run, ``signoff run
+signoff/pacer_eco.toml --only drc --seed N`` ran for N from 1 to 4, each with
+its own output folder and two cores, as for release 1.0:
+
+=======  ==========================  ==================  =========
+Draw     Result                      Markers not judged  Time
+=======  ==========================  ==================  =========
+default  3 of 3 items, 0 violations  152,702             whole run
+seed 1   3 of 3 items, 0 violations  155,302             1,972 s
+seed 2   3 of 3 items, 0 violations  153,004             4,277 s
+seed 3   3 of 3 items, 0 violations  149,258             1,974 s
+seed 4   3 of 3 items, 0 violations  146,687             1,956 s
+=======  ==========================  ==================  =========
+
+Seed 2 ran on one core, since its core list reached past the machine's.
+
+``checks/drc_windows.py`` places the windows of the five draws at 301 of the
+551 grid positions (``runs/drc_windows_release_1_3.csv``), 282 of them where
+release 1.0's draws of the same seeds were; the script can be one window off
+where a clip is mostly long straps. The change touches every lane, and the
+other 250 positions were not checked.
+
+CI and the rebuild
+------------------
+
+``bash .ci/run`` with no HOME passed on a fresh clone of 88f931d, whose
+sources are release 1.3's, in 36 minutes: 13 minutes for the release's flow
+and its checks and 16 for the ECO (stage, equivalence in 35 s, the far-time
+cases failing on release 1.2's RTL, the calendar case at seed 1 failing as a
+listed miss, and the lock, design and bench of the ECO's configuration). The
+machine ran four DRC draws and the rebuild below beside it.
+
+A clean clone of e1bb65b beside the locked files, with an empty build
+folder, ran ``make signoff-eco SIGNOFF_ARGS="-j 8"``. It rebuilt release
+1.2's final DEF and the ECO's final DEF, each equal byte for byte to those of
+the record run. REBUILDRESULT
 
 Failed or unchecked
 -------------------

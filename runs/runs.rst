@@ -574,6 +574,27 @@ Runs
      - 0
      - 18,573 (545 of it spares)
      - release_1_3.rst
+   * - release 1.3, DRC draws 1 to 4 of run 12
+     - e0f9546
+     - DRC only, 3 of 3 items on each draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_1_3.rst
+   * - CI of release 1.3's sources
+     - 88f931d
+     - CI flow of the release and the ECO stage with their checks, passed in 36 minutes
+     - +51.7 (ECO, layout tool)
+     - 0
+     - -
+     - not read
+     - 0
+     - -
+     - release_1_3.rst
+
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
 use exceeds their adjusted capacity and the tracks by which they exceed it.

@@ -83,7 +83,7 @@ figures stand in the section Releases.
 | Scan | eight chains, full scan | 8 x 2,800 flops, a walking one through every chain, every chained flop takes SI at every shift edge | `make eco-checks` |
 | Equivalence | routed netlist equal to the RTL | equiv and rtl passed against the patched RTL, and the equivalence tool proves the ECO's netlist equal to it | whole sign-off of the ECO, `make eco-equivalence` |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make eco-checks` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default draw of windows | whole sign-off of the ECO |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of five window draws (301 of 551 windows) | whole sign-off of the ECO, `--only drc --seed N` |
 | Testbench | every run passes | 11 of 11 runs with the far-time cases, coverage 99.86% of lines and 99.82% of branches | whole sign-off of the ECO |
 | Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20; draws 1 to 3 pass too | whole sign-off of the ECO, `--only mutants --seed N` |
 
@@ -154,8 +154,8 @@ faults and weaknesses are known and not fixed in release 1.3:
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1 (6 and 104 on the default draw); the
   equivalences there are reasoned, not proved.
-* DRC ran on the default draw of windows in the record run; the other four
-  draws of release 1.0 are in the run record of release 1.3.
+* DRC passed on the five window draws of release 1.0's seeds, which reached
+  301 of the 551 windows; the other 250 were not checked.
 * Hold at FF keeps 6.0 ps. Flat timing at a chip's top read hold inside a
   block 4 to 6 ps worse than the block alone, so the top must check it.
 * The logic power missed release 1.2's plan, and the spare flops are not
@@ -212,6 +212,8 @@ a chain or a flop off one among them), and then the ECO of release 1.3: its
 stage through routing, the equivalence of its netlist with the patched RTL,
 the far-time cases on release 1.2's RTL, the calendar case at seed 1 (a
 listed miss), and the lock, design and bench of its sign-off configuration.
+It passed in 36 minutes on a fresh clone of 88f931d, whose sources are
+release 1.3's, beside other runs on the machine.
 
 ## Documents
 
