@@ -483,7 +483,14 @@ machine ran four DRC draws and the rebuild below beside it.
 A clean clone of e1bb65b beside the locked files, with an empty build
 folder, ran ``make signoff-eco SIGNOFF_ARGS="-j 8"``. It rebuilt release
 1.2's final DEF and the ECO's final DEF, each equal byte for byte to those of
-the record run. REBUILDRESULT
+the record run, and ended in 55 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN pacer_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The three open goals are the rows of ``signoff/pending``. A run with
+``--release`` allows no open item, so release 1.3 has no release run.
 
 Failed or unchecked
 -------------------

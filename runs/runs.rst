@@ -594,6 +594,16 @@ Runs
      - 0
      - -
      - release_1_3.rst
+   * - release 1.3, rebuild on a clean clone
+     - e1bb65b
+     - whole sign-off of the ECO, SIGNOFF OPEN, 29 checks passed, goals open; both final DEFs equal the record run's
+     - +60.0
+     - 0
+     - +6.0
+     - as run 12
+     - 0
+     - 18,573 (545 of it spares)
+     - release_1_3.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

@@ -22,7 +22,9 @@ passed every check but its goals: setup at SS is 60.0 ps against release
 1.2's 61.5 ps, and the change added 1,662 cells and rerouted 6,828 nets
 against the plan's 1,050 and 3,800. The three misses stand in
 `signoff/pending` with their causes, so the verdict with them listed is
-SIGNOFF OPEN and no release run can pass.
+SIGNOFF OPEN and no release run can pass. A clean clone of e1bb65b beside
+the locked files rebuilt release 1.2's layout and the ECO's, each equal byte
+for byte to the record run's, and ended SIGNOFF OPEN with 29 checks passed.
 
 **Release 1.2 is commit 0b341da** and is signed off. It lays the block out
 anew from release 1.1's function, with the ECO's changes folded into `rtl/`
@@ -40,7 +42,7 @@ the locked files of its time:
 | 1.0 | 9b6a4a7 | `make signoff SIGNOFF_ARGS="--release -j 8"` |
 | 1.1 | ae74879 | `make signoff-eco SIGNOFF_ARGS="--release -j 8"` (builds release 1.0's layout, then the ECO on it) |
 | 1.2 | 0b341da | `make signoff SIGNOFF_ARGS="--release -j 8"` |
-| 1.3 (not signed off) | see the section Releases | `make signoff-eco SIGNOFF_ARGS="-j 8"` (builds release 1.2's layout, then the ECO on it; ends SIGNOFF OPEN) |
+| 1.3 (not signed off) | e1bb65b | `make signoff-eco SIGNOFF_ARGS="-j 8"` (builds release 1.2's layout, then the ECO on it; ends SIGNOFF OPEN) |
 
 **Release 1.1 is commit ae74879.** It is release 1.0 with the functional
 ECO of review row 26, made on release 1.0's routed database: after a forward
