@@ -275,7 +275,7 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 ECO_START := $(BUILD)/12_eco
 
-.PHONY: eco eco-except eco-release-cases eco-calendar-seed eco-equivalence signoff-eco ci-eco
+.PHONY: eco eco-except eco-equivalence
 
 eco: $(ECO)/final.gds $(ECO)/reports/eco_figures.txt
 
@@ -464,32 +464,6 @@ handoff-eco: eco
 eco-bench: $(ECO)/design.json
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH) BENCH_SOURCES="$(ECO_RTL) $(MODELS) $(ECO_TB)"
 
-# the far-time cases of the patched testbench on the release's RTL, which
-# must fail there
-eco-release-cases: $(ECO)/design.json
-	@mkdir -p $(WORK)/bench_eco_release
-	@$(SIMULATE) $(RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=stall_wrap +period_ns=$(CLOCK_NS) \
-	  > $(WORK)/bench_eco_release/stall_wrap.log 2>&1; \
-	if grep -qx 'BENCH PASS' $(WORK)/bench_eco_release/stall_wrap.log; then \
-	  echo "the far-time cases passed on the release's RTL"; exit 1; \
-	elif grep -qx 'BENCH FAIL' $(WORK)/bench_eco_release/stall_wrap.log; then \
-	  grep -m 5 'before the window\|REINSERT grew' $(WORK)/bench_eco_release/stall_wrap.log; \
-	  echo "the far-time cases fail on the release's RTL as they should"; \
-	else \
-	  tail -5 $(WORK)/bench_eco_release/stall_wrap.log; \
-	  echo "the far-time cases stopped without a verdict on the release's RTL"; exit 1; \
-	fi
-
-# the calendar run of the patched sources at the simulator's seed 1, which
-# counts fewer descriptors after the stall than the run's bound; the miss
-# stands in signoff/pending until the bound is derived
-eco-calendar-seed: $(ECO)/design.json
-	@mkdir -p $(ECO_BENCH)
-	@$(SIMULATE) $(ECO_RTL) $(MODELS) $(ECO_TB) --top pacer_tb +test=calendar +period_ns=$(CLOCK_NS) --seed 1 \
-	  > $(ECO_BENCH)/calendar_seed1.log 2>&1; \
-	grep -h 'descriptors in the first 150 cycles' $(ECO_BENCH)/calendar_seed1.log; \
-	grep -E '^BENCH (PASS|FAIL)$$' $(ECO_BENCH)/calendar_seed1.log | tail -1 | grep -qx 'BENCH PASS'
-
 # equivalence of the ECO's final netlist with the patched RTL
 eco-equivalence: eco
 	@mkdir -p $(LOGS)
@@ -498,21 +472,3 @@ eco-equivalence: eco
 	  $(EQUIVALENCE_SUMMARY) $(LOGS)/equivalence_eco.log | tail -5; \
 	  echo "equivalence check of the ECO ended with $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
-signoff-eco: eco
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) --out $(WORK)/signoff_eco
-
-# continuous integration of the ECO: the stage on the release's routed
-# database through routing, the equivalence of its netlist, the far-time
-# cases on the release's RTL, the calendar case at seed 1 (a listed miss),
-# and the lock, design and bench of the ECO's configuration
-ci-eco:
-	@start=$$(date +%s); failed=""; \
-	  $(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	  $(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
-	  $(MAKE) --no-print-directory eco-release-cases || failed="$$failed eco-release-cases"; \
-	  $(MAKE) --no-print-directory eco-calendar-seed \
-	    || grep -q '^calendar_seed1 ' $(PENDING) || failed="$$failed eco-calendar-seed"; \
-	  signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(WORK)/signoff_eco_bench \
-	    || failed="$$failed signoff-eco-bench"; \
-	  echo "ci-eco took $$(( $$(date +%s) - start )) s"; \
-	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -393,15 +393,14 @@ Checks of an ECO
 ================
 
 A functional ECO brings its own cases, which must fail on the release that
-the ECO changes. ``make eco-release-cases`` runs the patched testbench's
-``stall_wrap`` run on release 1.2's RTL with the project's simulator and
-passes only when the run ends in ``BENCH FAIL``; a run that passes there, or
-stops without a verdict, fails it. Run with the patched RTL in place of the
+the ECO changes. Release 1.3's CI ran its far-time cases on release 1.2's
+RTL with ``make eco-release-cases`` (commit e1bb65b), which passed only when
+the run ended in ``BENCH FAIL``; with the patched RTL in place of the
 release's, the target printed "the far-time cases passed on the release's
-RTL" and failed. ``make eco-calendar-seed`` runs the ``calendar`` run of the
-patched sources at the simulator's seed 1 and passes only on ``BENCH PASS``;
-it fails today, and CI accepts that only while ``signoff/pending`` lists the
-miss. ``make eco-equivalence`` proves the ECO's final netlist equal to the
+RTL" and failed. ``make calendar-seed`` runs the ``calendar`` run at the
+simulator's seed 1 and passes only on ``BENCH PASS``. It fails today, and
+CI accepts that only while ``signoff/pending`` lists the miss.
+``make eco-equivalence`` proves the ECO's final netlist equal to the
 patched RTL with the equivalence tool, as ``make equivalence`` does for the
 release. ``make eco-checks`` runs the checks above on the ECO's layout and
 final netlist.

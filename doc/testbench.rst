@@ -496,7 +496,9 @@ since the fix of review row 25.
 
 The loads of ``TIME`` fail on release 1.0; release 1.1's CI ran them there
 with the simulator and expected the failure (``make eco-release-cases`` at
-commit ae74879). In a run with the
+commit ae74879). The far-time cases of ``stall_wrap`` (task ``far_scrub``)
+fail on release 1.2 in the same way, and release 1.3's CI ran them there
+(``make eco-release-cases`` at commit e1bb65b). In a run with the
 error limit raised (seed 1), the backward loads and the forward loads of one
 window passed. At W = 4 the load of 127 windows left one segment of lane 2
 held 240 cycles after the enable, 32 windows past its T. The loads of 128

@@ -827,7 +827,7 @@ module pacer_lane
   logic stale_4;
 
   assign merge_hit_4 = ds_write_valid && ds_write_slot == tag[4].slot;
-  assign stale_4 = merge_hit_4 ? earlier(ds_write_word.time_due, base_floor) : earlier(word[4].time_due, base_floor);
+  assign stale_4 = merge_hit_4 ? below_floor(ds_write_word.time_due, base_floor) : below_floor(word[4].time_due, base_floor);
 
   always_comb begin
     word_4 = merge_hit_4 ? ds_write_word : word[4];
@@ -936,7 +936,8 @@ module pacer_lane
   assign scrub_read_7 = stage_valid[7] && tag[7].kind == OP_SCRUB;
   assign scrub_8 = tag[8].kind == OP_SCRUB;
   assign scrub_write_8 = stage_valid[8] && scrub_8 && occupied_8;
-  assign keep_earliest_8 = occupied_8 && (scrub_8 ^ earlier(early_time(read_8.earliest), early_time(early_8)));
+  assign keep_earliest_8 = occupied_8 && (scrub_8 ? !below_floor(early_time(read_8.earliest), early_time(early_8))
+                                                  : earlier(early_time(read_8.earliest), early_time(early_8)));
 
   always_comb begin
     // the earliest window of a moved chain is already a whole window, so

@@ -55,6 +55,17 @@ package pacer_lane_pkg;
     return {value, 9'd0};
   endfunction
 
+  // A queued T lies between S plus a backward load of TIME (2^31 units)
+  // ahead of now and one scrub interval (2^30 units) plus a forward load
+  // (2^31 units) behind the floor now - S, which spans more than half the
+  // wrap. It is older than the floor only when it lies at most 3 x 2^30
+  // units behind it, that is when the difference is 13 x 2^30 or more.
+  function automatic logic below_floor(input logic [TIME_W-1:0] value, input logic [TIME_W-1:0] floor);
+    logic [TIME_W-1:0] difference;
+    difference = value - floor;
+    return difference[TIME_W-1] && difference[TIME_W-2] && (difference[TIME_W-3] || difference[TIME_W-4]);
+  endfunction
+
   // window shift W + 5, from 9 to 21, held one-hot so that a shift by it is
   // a single level of selection
   localparam int SHIFT_MIN = 9;

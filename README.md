@@ -11,20 +11,23 @@ router and an earliest-time merge.
 
 ![Routed layout of release 1.3](runs/release_1_3_routed.png)
 
+**Head carries release 1.3's function, folded into `rtl/` and `tb/`,** and
+is the start of release 1.4: a new layout of that function, to be signed off
+with the release bars. The testbench at head is release 1.2's with the
+far-time cases of release 1.3, equal to the locked copy.
+
 **Release 1.3 is not signed off.** It fixes the scrub's compare of far
-times (review row 27) as a functional ECO on release 1.2's routed database,
-with release 1.2's RTL and scripts left as they are: the change is the patch
-`eco/rtl.patch` and its cases `eco/tb.patch` (runs/release_1_3.rst). It was
+times (review row 27) as a functional ECO on release 1.2's routed database
+(commit e1bb65b, its patches in `eco/` there; runs/release_1_3.rst). It was
 planned as a metal-only change on release 1.2's spare cells, but the spares
 could not time it, so it is a placed ECO like release 1.1's. The whole
-sign-off of its layout, `make signoff-eco SIGNOFF_ARGS="--record -j 8"`,
-passed every check but its goals: setup at SS is 60.0 ps against release
-1.2's 61.5 ps, and the change added 1,662 cells and rerouted 6,828 nets
-against the plan's 1,050 and 3,800. The three misses stand in
-`signoff/pending` with their causes, so the verdict with them listed is
-SIGNOFF OPEN and no release run can pass. A clean clone of e1bb65b beside
-the locked files rebuilt release 1.2's layout and the ECO's, each equal byte
-for byte to the record run's, and ended SIGNOFF OPEN with 29 checks passed.
+sign-off of its layout passed every check but its goals: setup at SS is
+60.0 ps against release 1.2's 61.5 ps, and the change added 1,662 cells and
+rerouted 6,828 nets against the plan's 1,050 and 3,800. Those three misses
+stood in its `signoff/pending`, so its verdict was SIGNOFF OPEN and no
+release run could pass. A clean clone of e1bb65b beside the locked files
+rebuilt release 1.2's layout and the ECO's, each equal byte for byte to the
+record run's, and ended SIGNOFF OPEN with 29 checks passed.
 
 **Release 1.2 is commit 0b341da** and is signed off. It lays the block out
 anew from release 1.1's function, with the ECO's changes folded into `rtl/`
@@ -62,12 +65,12 @@ The RTL was frozen at commit b11624e and changed three times since: at
 da60369, for a fault that a failing test showed (review row 25 in the review
 table), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record of the throughput work), and at 37d2144,
-where release 1.1's ECO of review row 26 was folded in. Release 1.3 changes
-it by `eco/rtl.patch` only. The outline is fixed at 280.260 x 186.840 um.
+where release 1.1's ECO of review row 26 was folded in, and at the fold of
+release 1.3's ECO of review row 27. The outline is fixed at 280.260 x 186.840 um.
 The figures below are release 1.3's, from the whole sign-off of its layout
 with `--record` (build of e0f9546, run record of release 1.3) and the
-project's own checks on that layout (`make eco-checks`). Release 1.2's
-figures stand in the section Releases.
+project's own checks on that layout (`make eco-checks` at e1bb65b). Release
+1.2's figures stand in the section Releases.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -139,8 +142,7 @@ worst slack (run record of release 1.3).
 ## Open items
 
 Open items of sign-off stand in `signoff/pending`, each with its figure and
-cause: release 1.3's three goals (setup at SS, cells added, nets rerouted)
-and two rows of the project's own (idle lane slots in other seeds of the
+cause: two rows of the project's own (idle lane slots in other seeds of the
 power-virus run, and the calendar run at the simulator's seed 1). These
 faults and weaknesses are known and not fixed in release 1.3:
 
@@ -149,7 +151,7 @@ faults and weaknesses are known and not fixed in release 1.3:
   descriptors in the first 150 cycles after a long stall, below its bound of
   285; sign-off's bench gives 288. The design does what the specification
   states (the merge holds a lane whose queue holds three entries), and the
-  bound is derived in no document. `make eco-calendar-seed` runs the case in
+  bound is derived in no document. `make calendar-seed` runs the case in
   CI as a listed miss.
 * The eleven testbench runs take 47 to 53 s together in sign-off's bench
   check, over the 40 s that it asks for.
@@ -189,6 +191,7 @@ SIGNOFF PASS signs the block off.
 | `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
+| `make calendar-seed` | the `calendar` run at the simulator's seed 1, a listed miss |
 | `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
 | `make checks` | clock insertion and skew, Vt mix, scan shift with the check that every chained flop takes SI, static IR drop, the march test and the hold census |
 | `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
@@ -197,8 +200,6 @@ SIGNOFF PASS signs the block off.
 | `make eco` | a functional ECO on the routed layout: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones, mapped again by the release's timing, taken into the routed database, in `build/eco/` |
 | `make eco-spare-map`, `make eco-metal` | the metal-only form of the ECO: its cones mapped onto the spare kinds and placed on spares, and that layout routed with every other wire held, in `build/eco/spares/` and `build/eco/metal/` |
 | `make eco-equivalence` | the equivalence of the ECO's final netlist with the patched RTL |
-| `make eco-release-cases` | the far-time cases on release 1.2's RTL, which must fail there |
-| `make signoff-eco` | the whole sign-off of the ECO's layout (`SIGNOFF_ARGS` adds options) |
 | `make eco-checks` | the project's own checks on an ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
 | `make handoff-eco` | the hand-off views from an ECO's final database, in `build/handoff_eco/` |
 
@@ -210,12 +211,9 @@ and their bad inputs, then the flow to the repaired routed layout with its
 own checks, the equivalence of the routed netlist with the RTL, and the
 early sign-off of the placed design, the floorplan and scan target check,
 and the bad inputs of the flow checks (the placed layout with a spare flop on
-a chain or a flop off one among them), and then the ECO of release 1.3: its
-stage through routing, the equivalence of its netlist with the patched RTL,
-the far-time cases on release 1.2's RTL, the calendar case at seed 1 (a
-listed miss), and the lock, design and bench of its sign-off configuration.
-It passed in 36 minutes on a fresh clone of 88f931d, whose sources are
-release 1.3's, beside other runs on the machine.
+a chain or a flop off one among them), and then the calendar case at seed 1
+(a listed miss). Release 1.3's CI, which also ran its ECO stage, passed in
+36 minutes on a fresh clone of 88f931d, beside other runs on the machine.
 
 ## Documents
 
