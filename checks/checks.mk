@@ -216,15 +216,16 @@ check-bad-bist: $(if $(filter $(BUILD)/final.v,$(BIST_NETLIST)),$(BUILD)/13_fina
 	$(call expect_failure,bist-run,BIST_ARGS="$$(cat tests/cases/bist_bad.args)" BIST=$(BIST)/bad)
 
 # hold buffers of the layout by the pin that each protects
-# no buffer may serve a D pin that only scan shift times, and the count must
-# stay under release 1.1's 8,872; sign-off's power per instance is added
-# where CENSUS_POWER names it
+# no buffer may serve a D pin that only scan shift times or a synchronizer
+# input, none may hang on the reset synchronizer's output but for its scan
+# link, and the count must stay within release 1.4's plan; sign-off's power
+# per instance is added where CENSUS_POWER names it
 CENSUS := $(CHECKS)/census
 CENSUS_SPEF ?= $(BUILD)/final.spef
 CENSUS_STAGES := cts=$(BUILD)/10_cts.def global_route=$(BUILD)/11_global_route.def \
   shift=$(BUILD)/11_shift_hold.def routed=$(BUILD)/12_eco.def
 CENSUS_POWER ?=
-CENSUS_LIMITS := --most 8871 --forbid shift_only --forbid synchronizer
+CENSUS_LIMITS := --most 2700 --forbid shift_only --forbid synchronizer --forbid-source '^u_reset_sync\.'
 
 .PHONY: hold-census check-bad-hold-census
 hold-census: $(MACRO_LEFS)
@@ -237,15 +238,30 @@ hold-census: $(MACRO_LEFS)
 	python3 checks/hold_census.py $(CENSUS)/func.tsv $(CENSUS)/shift.tsv $(addprefix --stage ,$(CENSUS_STAGES)) \
 	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) --list $(CENSUS)/buffers.tsv $(CENSUS_LIMITS) | tee $(CENSUS)/census.txt
 
-# one buffer of the case serves a register port D pin that only scan shift
-# times
+# hold need of the synthesized netlist at FF, before any layout: the ends
+# below the margin with ideal clocks and no wires, and the buffers that
+# their deficits take
+.PHONY: hold-need
+hold-need: $(NETLIST) $(MACRO_LEFS)
+	@mkdir -p $(CENSUS)
+	@for mode in func shift; do \
+	  NEED_NETLIST=$(NETLIST) NEED_MODE=$$mode NEED_OUT=$(CENSUS)/need_$$mode.tsv $(OPENROAD) -threads 4 checks/hold_need.tcl \
+	    > $(CENSUS)/need_$$mode.log 2>&1 || { tail -5 $(CENSUS)/need_$$mode.log; exit 1; }; \
+	  grep -h '^hold_need:' $(CENSUS)/need_$$mode.log || exit 1; \
+	done
+
+# each case breaks one rule: a buffer at a register port D pin that only the
+# shift constraints time, and one on the reset synchronizer's output ahead
+# of a function D pin
 check-bad-hold-census:
 	@mkdir -p $(CHECKS)
-	@if python3 checks/hold_census.py tests/cases/hold_census_bad_func.tsv tests/cases/hold_census_bad_shift.tsv \
-	  $(CENSUS_LIMITS) > $(CHECKS)/hold_census_bad.out 2>&1; then \
-	  cat $(CHECKS)/hold_census_bad.out; echo "the census passed tests/cases/hold_census_bad_*.tsv"; exit 1; \
-	elif grep -q '^FAIL' $(CHECKS)/hold_census_bad.out; then \
-	  grep '^FAIL' $(CHECKS)/hold_census_bad.out; echo "the census rejected tests/cases/hold_census_bad_*.tsv as it should"; \
-	else \
-	  cat $(CHECKS)/hold_census_bad.out; echo "the census stopped without judging tests/cases/hold_census_bad_*.tsv"; exit 1; \
-	fi
+	@for case in bad reset; do \
+	  if python3 checks/hold_census.py tests/cases/hold_census_$${case}_func.tsv tests/cases/hold_census_$${case}_shift.tsv \
+	    $(CENSUS_LIMITS) > $(CHECKS)/hold_census_$$case.out 2>&1; then \
+	    cat $(CHECKS)/hold_census_$$case.out; echo "the census passed tests/cases/hold_census_$${case}_*.tsv"; exit 1; \
+	  elif grep -q '^FAIL' $(CHECKS)/hold_census_$$case.out; then \
+	    grep '^FAIL' $(CHECKS)/hold_census_$$case.out; echo "the census rejected tests/cases/hold_census_$${case}_*.tsv as it should"; \
+	  else \
+	    cat $(CHECKS)/hold_census_$$case.out; echo "the census stopped without judging tests/cases/hold_census_$${case}_*.tsv"; exit 1; \
+	  fi; \
+	done

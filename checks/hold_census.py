@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--list", help="file for one line a buffer")
     parser.add_argument("--most", type=int, help="hold buffers allowed in all")
     parser.add_argument("--forbid", action="append", default=[], help="a class that must hold no buffer")
+    parser.add_argument("--forbid-source", action="append", default=[],
+                        help="pattern of a driver whose paths, scan links aside, must hold no buffer")
     args = parser.parse_args()
 
     func_buffers, func_endpoints, registers = read_census(args.func)
@@ -151,6 +153,7 @@ def main():
                                                 hold=None, setup=None, shift_setup=None, ends=set()))
     depth = collections.defaultdict(collections.Counter)
     listing = []
+    sourced = collections.defaultdict(list)
     for name, func in func_buffers.items():
         shift = shift_buffers[name]
         pins = [func["hold_end"]] if func["hold_end"] != "none" else []
@@ -185,6 +188,9 @@ def main():
             row["ends"].add(pin)
             depth[key][pin] += 1
         listing.append(f"{name}\t{func['master']}\t{key}\t{stage}\t{','.join(pins)}")
+        for pattern in args.forbid_source:
+            if re.search(pattern, unescape(func["source"])) and any(not pin.endswith("/SI") for pin in pins + func["ends"]):
+                sourced[pattern].append(name)
 
     stage_names = [stage for stage, _ in stages] + (["later"] if stages else [])
     total = sum(row["count"] for row in rows.values())
@@ -211,6 +217,10 @@ def main():
             fail(f"no class {key}")
         if rows[key]["count"] if key in rows else 0:
             print(f"FAIL {rows[key]['count']} hold buffers serve {dict(CLASSES)[key]}")
+            failures += 1
+    for pattern in args.forbid_source:
+        if sourced[pattern]:
+            print(f"FAIL {len(sourced[pattern])} hold buffers on paths from {pattern}: {' '.join(sourced[pattern][:5])}")
             failures += 1
     if args.most is not None and total > args.most:
         print(f"FAIL {total} hold buffers, over {args.most}")

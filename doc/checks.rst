@@ -45,8 +45,9 @@ missed, and stops with an error when an input is missing or cannot be read.
    * - ``hold_census.tcl``, ``hold_census.py``
      - final DEF and SPEF, the stage DEFs, the SDC of both modes, sign-off's
        power per instance if given
-     - no hold buffer at a D pin timed only in scan shift or at a
-       synchronizer input, fewer than 8,872 hold buffers
+     - no hold buffer at a D pin timed only in scan shift, at a
+       synchronizer input or on the reset synchronizer's output ahead of a
+       function pin, at most 2,700 hold buffers
      - ``hold-census``
 
 The make targets come from ``checks/checks.mk``. They read the layout named
@@ -283,7 +284,17 @@ instance (``CENSUS_POWER``), their power. A D pin counts as timed only in
 shift when no hold path reaches it in function, or when the worst hold path
 through the buffer in shift is 20 ps or more below that in function. The
 target fails when a buffer serves a D pin timed only in shift or a
-synchronizer input, or when the count reaches release 1.1's 8,872.
+synchronizer input, when a buffer driven from the reset synchronizer's
+output protects any pin other than a scan-in link, or when the count is over
+release 1.4's planned 2,700 (run record of release 1.4, section Plan). The
+reset rule sees a buffer by the register that drives its chain of buffers,
+so a buffer further down a path from the synchronizer, behind a gate, is not
+caught by it.
+
+``checks/hold_need.tcl`` (``make hold-need``) gives the hold need of a
+synthesized netlist before any layout: the ends below the margin at FF with
+ideal clocks and no wires, and the buffers that their deficits take at 10 ps
+a buffer. It is a planning figure and judges nothing.
 
 The census passes no clock edge through a clock gate whose test enable the
 shift constraints hold high, so in shift it leaves the registers behind
@@ -385,9 +396,10 @@ error on that case does not count as a rejection.
 ``scan_shift_bad.v`` is built with generate loops, and the target flattens
 it with Yosys before the flop list is written. ``check-bad-scan-capture``
 passes only when the log carries the verdict line of the flop check.
-``check-bad-hold-census`` gives the sorting script a census with one buffer
-at a register port D pin that only the shift constraints time, and expects
-it to fail. ``make checks-bad`` runs the nine.
+``check-bad-hold-census`` gives the sorting script two censuses, one with a
+buffer at a register port D pin that only the shift constraints time and
+one with a buffer on the reset synchronizer's output ahead of a function D
+pin, and expects each to fail. ``make checks-bad`` runs the nine.
 
 Checks of an ECO
 ================

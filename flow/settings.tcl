@@ -82,11 +82,16 @@ set hold_margin 10
 # buffers kept a median 22 to 28 ps of hold slack on the routed wires,
 # where the margin is 10, and the later stages repair the rest
 set tree_hold_margin 0
+# the scan-shift stage repairs on global-route estimates, where its buffers
+# kept 10 to 30 ps more than the margin on the routed wires (census of
+# release 1.3), so it also repairs only misses and the routed repair keeps
+# the margin
+set shift_hold_margin 0
 set setup_margin 20
 # on the routed wires the repair aims further, so that sign-off keeps at
-# least release 1.1's 38.6 ps at SS; a trial reached it with no hold buffer
-# more
-set routed_setup_margin 50
+# least release 1.2's 61.5 ps at SS, which read 10 ps above the layout's
+# own figure there
+set routed_setup_margin 60
 
 # fill
 set fill_cells {

@@ -10,7 +10,7 @@ open_stage 11_global_route {slow fast}
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_hold $hold_margin
+repair_hold $shift_hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -66,25 +66,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops, transparent while reg_clk is low, so skew between the two trees cannot race the shift"
 
-# planned figures of release 1.2, from the hold-buffer census of release 1.1
-# (run record of release 1.2); the spare cells stay out of them: their
+# planned figures of release 1.4 (run record of release 1.4, section
+# Plan), each at most release 1.3's; the spare cells stay out of them: their
 # 545.1 um2 and, at the power corner, 0.6 uW of leakage and 10.6 uW of clock
 # power of the spare flops (spare-cell record)
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 545.1"
-max = 17950
+max = 17900
 
-# the plan's 43.10 mW was missed (43.558 and 43.483 mW in the whole
-# sign-offs of the trial and of the release layout, run record of release
-# 1.2), since the new clock tree and flop sizes took back most of what the
-# hold buffers gave; the bound is release 1.1's 43.54 mW, which the
-# release must stay below
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw - 0.0112"
-max = 43.54
+max = 43.55
 
+# release 1.2's worst, so that no timing is lost
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.040
+min = 0.0615
