@@ -265,3 +265,57 @@ check-bad-hold-census:
 	    cat $(CHECKS)/hold_census_$$case.out; echo "the census stopped without judging tests/cases/hold_census_$${case}_*.tsv"; exit 1; \
 	  fi; \
 	done
+
+# worst slack of the hand-off views in the open timer, as an integrator reads
+# them: one session for each mode and corner, with the kit's Liberty of that
+# corner, the netlist, the corner's SPEF and the mode's constraints
+# HANDOFF_SIGNOFF may name a sign-off run folder of the same layout, whose
+# worst slacks are then set beside
+HANDOFF_TIMING ?= $(CHECKS)/handoff_timing
+HANDOFF_TIMING_JOBS ?= 3
+HANDOFF_TIMING_SDC ?=
+HANDOFF_TIMING_SPEF ?=
+HANDOFF_SIGNOFF ?=
+TIMER := sta -no_init -no_splash -threads 1 -exit
+HANDOFF_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,handoff-timing-$(mode)-$(corner)))
+
+.PHONY: handoff-timing check-bad-handoff-timing $(HANDOFF_TIMING_RUNS)
+
+handoff-timing: $(HANDOFF)
+	@mkdir -p $(HANDOFF_TIMING)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_TIMING_JOBS) $(HANDOFF_TIMING_RUNS); \
+	  runs=$$?; \
+	  python3 checks/handoff_table.py $(HANDOFF_TIMING) $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF)) \
+	    > $(HANDOFF_TIMING)/table.txt; table=$$?; \
+	  cat $(HANDOFF_TIMING)/table.txt; exit $$(( runs || table ))
+
+# the fill and decap cells have no timing view and come out as black boxes
+define handoff_timing_run
+handoff-timing-$(1)-$(2):
+	@mkdir -p $$(HANDOFF_TIMING)
+	@rm -f $$(HANDOFF_TIMING)/$(1)_$(2).tsv
+	@TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_NETLIST=$$(HANDOFF)/$$(DESIGN).v \
+	  TIMING_SPEF=$$(or $$(HANDOFF_TIMING_SPEF),$$(HANDOFF)/$$(DESIGN)_$(2).spef) \
+	  TIMING_SDC=$$(or $$(HANDOFF_TIMING_SDC),$$(HANDOFF)/$$(DESIGN)_$(1).sdc) \
+	  TIMING_OUT=$$(HANDOFF_TIMING)/$(1)_$(2).tsv $$(TIMER) checks/handoff_timing.tcl \
+	  > $$(HANDOFF_TIMING)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep -v -e '^Warning 1212' -e '^Warning 198' $$(HANDOFF_TIMING)/$(1)_$(2).log; exit $$$$status
+endef
+$(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call handoff_timing_run,$(mode),$(corner)))))
+
+# the case constrains the register port alone, so the core clock's registers
+# are unclocked; a copy of the fast SPEF cut after half its nets leaves the
+# rest unannotated
+check-bad-handoff-timing: $(HANDOFF)
+	$(call expect_failure,handoff-timing-func-fast,HANDOFF_TIMING_SDC=tests/cases/handoff_timing_bad.sdc \
+	  HANDOFF_TIMING=$(CHECKS)/bad/handoff_timing_sdc)
+	@grep -q 'FAIL, the constraints leave' $(CHECKS)/bad/handoff-timing-func-fast.out \
+	  || { echo "handoff-timing-func-fast failed without the verdict on the constraints"; exit 1; }
+	@mkdir -p $(CHECKS)/bad
+	@awk -v half=$$(( $$(wc -l < $(HANDOFF)/$(DESIGN)_fast.spef) / 2 )) 'NR > half && /^\*D_NET/ { exit } { print }' \
+	  $(HANDOFF)/$(DESIGN)_fast.spef > $(CHECKS)/bad/truncated.spef
+	$(call expect_failure,handoff-timing-func-fast,HANDOFF_TIMING_SPEF=$(CHECKS)/bad/truncated.spef \
+	  HANDOFF_TIMING=$(CHECKS)/bad/handoff_timing_spef)
+	@grep -q 'without parasitics' $(CHECKS)/bad/handoff-timing-func-fast.out \
+	  || { echo "handoff-timing-func-fast failed without the verdict on the parasitics"; exit 1; }
+	@rm -f $(CHECKS)/bad/truncated.spef

@@ -158,6 +158,66 @@ longest path of the merge. Synthesis at the slow corner with RVT cells alone
 estimates it about 1% over the period, so it needs LVT cells on part of the
 compare.
 
+Throughput after a stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes together push at most two releases a cycle, each lane one in every
+other cycle, which is the rate of the port. A lane issue slot that passes
+without a pop is therefore a descriptor lost to the port, unless entries left
+buffered by a stall stand in for it. This section holds while ``rel_ready``
+stays high and every lane holds due segments, with no enqueue or rewrite
+waiting and no pop held by the interlock. Cycle 0 is the first cycle in which
+``rel_ready`` is high.
+
+A lane pops in an issue cycle t only while at most two entries of its queue
+are used. Its pop of cycle t - 2 reaches the queue in cycle t + 1 and is not
+yet counted, and an entry stays counted up to the cycle after its selection.
+A lane that popped in cycle t - 4 is therefore refused in cycle t when two of
+its entries pushed by cycle t - 3 are still unselected at the end of cycle
+t - 2. All lanes push in the same cycles, so up to four new entries become
+visible together, and the merge takes two of them in that cycle and two in
+the next. Which lanes are left waiting, and so refused later, is decided by
+the order of T alone.
+
+A long stall leaves three entries in each queue (four in a lane that popped
+in every issue cycle of the stall), three pairs in the pair buffer and one in
+the output registers, 20 descriptors when the queues hold three each. Every
+lane is refused until one of its entries has been selected and counted out.
+The merge selects nothing in cycle 0, because the pair buffer learns of the
+transfer of cycle 0 only in cycle 1, and two entries in every cycle from
+cycle 1. When the issue cycles are odd, at most two lanes can pop in cycle 3
+and the next pops come in cycle 5. When they are even, no lane can pop before
+cycle 4. A pop reaches the port 7 cycles after its issue, and the buffered
+descriptors cover cycles 0 to 9, so cycle 11 or cycle 10 is empty in any
+order of T.
+
+In the worst order the merge drains the queues one lane at a time, so the
+first pops are spread over three issue cycles and three of the first 15
+cycles are empty. From then on it keeps one lane with an older entry beside
+its new one and takes the new entries of other lanes first. That lane is
+refused, and the odd entry that the refusal leaves waits for a partner while
+the port has pairs. This pattern refuses four lane slots and empties two port
+cycles in every 14 cycles, so it carries 24 descriptors in 14 cycles (1.71 a
+cycle).
+
+The figures below follow every selection that an order of T can give, cycle
+by cycle, from the state that the stall leaves, at both phases of the issue
+cycles. Over both phases the fewest is the same with four entries in some or
+all queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of T, three entries a lane after the stall
+     - Descriptors in cycles 0 to 149
+   * - best
+     - 298
+   * - worst
+     - 256 (1.71 a cycle)
+
+After a long stall the port therefore carries at least 256 descriptors in the
+first 150 cycles in which ``rel_ready`` is high.
+
 Time base
 ---------
 

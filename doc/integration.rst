@@ -80,6 +80,96 @@ The SAIF names the instances and pins of ``pacer.v`` under the scope
 covers all 507,127 pins of the netlist of 79f1ae9, over 10,790 ns of the
 workload run. The run record of the power-virus activity gives the window.
 
+Reading the views in a timer
+----------------------------
+
+``make handoff-timing`` reads the views in OpenSTA as a chip team would,
+from the folder that ``HANDOFF`` names. Each mode and corner gets a session
+of its own, which reads the kit's Liberty of that corner for the three
+threshold flavours, the SRAMs' typical views, ``pacer.v``, the corner's SPEF
+and the mode's constraints. The worst setup and hold slack of the six
+sessions are printed in one table, which is also written to
+``table.txt`` in the check's folder. With ``HANDOFF_SIGNOFF`` naming a
+sign-off run of the same layout, sign-off's worst slacks are set beside
+them. The target fails when an input is missing or can't be read, when a
+driver with a load has no parasitics, when a register is unclocked or an
+endpoint unconstrained, or when a session gives no figure.
+
+The kit's clock gates carry a condition on one clock arc, under which
+OpenSTA passes no clock edge once ``scan_en`` holds their SE pin at 1. In
+shift mode that left 22,503 endpoints unconstrained, so the sessions read a
+copy of the kit's sequential Liberty without the condition, as sign-off
+does. Fill and decap cells have no timing view and are read as black boxes.
+The outputs of spare cells, of the SRAMs' tie cells and of unused adder
+outputs drive no load and have no parasitics (7,582 drivers).
+
+The views of release 1.3 read as follows. Sign-off's figures are from the
+sign-off run of the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Sign-off setup (ps)
+     - Hold (ps)
+     - Sign-off hold (ps)
+   * - function
+     - SS
+     - 52.6
+     - 60.0
+     - 18.4
+     - 17.7
+   * - function
+     - TT
+     - 201.4
+     - 202.4
+     - 16.2
+     - 15.9
+   * - function
+     - FF
+     - 277.6
+     - 280.4
+     - 7.3
+     - 6.0
+   * - scan shift
+     - SS
+     - 847.2
+     - 848.3
+     - 18.4
+     - 17.7
+   * - scan shift
+     - TT
+     - 886.2
+     - 886.9
+     - 16.2
+     - 15.9
+   * - scan shift
+     - FF
+     - 903.7
+     - 904.2
+     - 7.3
+     - 6.0
+
+The SPEF of the views comes from the layout tool's extraction, which gives
+about 5 to 12% more capacitance on a net than sign-off's extraction from
+the same rules. Setup therefore reads up to 7.4 ps worse at SS. With
+sign-off's SPEF in the same session, the timer gives sign-off's 60.0 ps and
+17.7 ps exactly. At FF the hold figure is 1.3 ps better than sign-off's
+because the views' constraints count the port delays from the register of
+mean clock arrival at SS (``u_lane_1.cycle_mask[12]``), while sign-off
+chooses that register at each corner (``u_csr.counter[0]`` at FF). The port
+path from ``rate_valid`` then reads 7.6 ps against sign-off's 6.0 ps, and the
+worst hold is a path inside the block at 7.3 ps, which sign-off reads as
+7.4 ps. A chip that times the block flat should take its hold at the ports
+from sign-off's figures.
+
+The clock-to-output arcs differ by corner, as they must when each view is
+written with one corner loaded. From ``clk`` to ``enq_ready``, at 0 ps input
+transition and the smallest load, release 1.3's views give 694, 524 and
+429 ps at SS, TT and FF for the late arc.
+
 Placement and pins
 ------------------
 

@@ -302,8 +302,10 @@ Release
 -------
 
 A transfer happens in each cycle in which ``rel_ready`` is high, and takes
-every slot whose ``rel_valid`` bit is set. The port carries two descriptors
-in every cycle while enough segments are due. ``rel_valid`` bit 1 is set only
+every slot whose ``rel_valid`` bit is set. The port carries up to two
+descriptors a cycle, and after a long stall no fewer than the specification
+derives (Ersekujvar-PACER specification, section "Throughput after a
+stall"). ``rel_valid`` bit 1 is set only
 with bit 0. Slot 0 is never scheduled later than slot 1 of the same cycle.
 Each accepted descriptor that was not discarded as a duplicate is released
 exactly once, unchanged. Across cycles, segments of one lane leave in the
