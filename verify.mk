@@ -35,8 +35,9 @@ xcheck: $(BENCH_DIR)/files.f
 	    && echo "$$test: no unknown control output" || { echo "$$test: FAIL"; failed=1; }; \
 	done; exit $$failed
 
-# unit benches of the reciprocal unit, the pending-gap file, the march and
-# the scrub of a busy lane; a bench passes only when its run ends in BENCH PASS
+# unit benches of the reciprocal unit, the pending-gap file, the march, the
+# scrub of a busy lane and the merge after a stall; a bench passes only when
+# its run ends in BENCH PASS
 bench_verdict = [ $$status -eq 0 ] && tail -1 $(WORK)/units/$(1).log | grep -qx 'BENCH PASS' && echo "$(1): pass" || { echo "$(1): FAIL"; failed=1; }
 
 units:
@@ -52,6 +53,9 @@ units:
 	$(UNIT_SIMULATION) $(RTL) $(MODELS) tests/units/pacer_scrub_tb.sv --top pacer_scrub_tb > $(WORK)/units/scrub.log 2>&1; status=$$?; \
 	$(call bench_verdict,scrub); \
 	grep -h -e '^scrub spacing' -e '^longest time' -e '^oldest base' $(WORK)/units/scrub.log; \
+	$(UNIT_SIMULATION) $(MERGE_SOURCES) --top pacer_merge_stall_tb +order=tests/cases/merge_worst.order \
+	  > $(WORK)/units/merge_stall.log 2>&1; status=$$?; \
+	$(call bench_verdict,merge_stall); \
 	gcc -O2 -o $(WORK)/units/recip_check tests/units/pacer_recip_check.c -lm \
 	  && $(WORK)/units/recip_check > $(WORK)/units/recip_check.log 2>&1 || failed=1; \
 	tail -1 $(WORK)/units/recip_check.log; \
@@ -78,6 +82,41 @@ units-bad:
 	  fi; \
 	done; exit $$failed
 
+# The model follows every selection that an order of T can give after a long
+# stall, at both phases of the issue cycles. The bound holds only while it
+# finds no fewer than 256 descriptors in the first 150 cycles, its worst order
+# equals the one in tests/cases, and the merge delivers exactly that count.
+MERGE_SOURCES := rtl/pacer_pkg.sv rtl/pacer_merge.sv tests/units/pacer_merge_stall_tb.sv
+MERGE_FEWEST := 256
+
+.PHONY: merge-bound merge-bound-bad
+merge-bound:
+	@mkdir -p $(WORK)/units
+	@failed=0; \
+	python3 tests/units/merge_bound.py --order $(WORK)/units/merge_worst.order > $(WORK)/units/merge_bound.log 2>&1; status=$$?; \
+	cat $(WORK)/units/merge_bound.log; \
+	[ $$status -eq 0 ] && tail -1 $(WORK)/units/merge_bound.log | grep -qx 'fewest $(MERGE_FEWEST)' \
+	  && echo "merge_bound: pass" || { echo "merge_bound: FAIL"; failed=1; }; \
+	cmp -s $(WORK)/units/merge_worst.order tests/cases/merge_worst.order \
+	  || { echo "merge_bound: tests/cases/merge_worst.order is not the model's worst order"; failed=1; }; \
+	$(UNIT_SIMULATION) $(MERGE_SOURCES) --top pacer_merge_stall_tb +order=tests/cases/merge_worst.order \
+	  > $(WORK)/units/merge_stall.log 2>&1; status=$$?; \
+	grep -h '^merge after a stall' $(WORK)/units/merge_stall.log; \
+	$(call bench_verdict,merge_stall); \
+	exit $$failed
+
+# the merge bench must reject the worst order when it claims 258 descriptors
+merge-bound-bad:
+	@mkdir -p $(WORK)/units
+	@$(UNIT_SIMULATION) $(MERGE_SOURCES) --top pacer_merge_stall_tb +order=tests/cases/merge_worst_bad.order \
+	  > $(WORK)/units/merge_stall_bad.log 2>&1; \
+	grep -h '^merge after a stall' $(WORK)/units/merge_stall_bad.log; \
+	if tail -1 $(WORK)/units/merge_stall_bad.log | grep -q '^BENCH FAIL'; then \
+	  echo "merge_worst_bad: rejected as it should be"; \
+	else \
+	  echo "merge_worst_bad: not rejected"; exit 1; \
+	fi
+
 # the parts of sign-off that need only the sources
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench
@@ -88,6 +127,8 @@ ci:
 	$(MAKE) --no-print-directory signoff-bench
 	$(MAKE) --no-print-directory units
 	$(MAKE) --no-print-directory units-bad
+	$(MAKE) --no-print-directory merge-bound
+	$(MAKE) --no-print-directory merge-bound-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory calendar-seed \
 	  || { grep -q '^calendar_seed1 ' $(PENDING) && echo "calendar-seed: listed miss, signoff/pending row calendar_seed1"; }

@@ -216,7 +216,9 @@ all queues.
      - 256 (1.71 a cycle)
 
 After a long stall the port therefore carries at least 256 descriptors in the
-first 150 cycles in which ``rel_ready`` is high.
+first 150 cycles in which ``rel_ready`` is high. The figures are computed by
+``make merge-bound``, which also runs the merge alone on the worst order and
+checks that it delivers exactly 256.
 
 Time base
 ---------
