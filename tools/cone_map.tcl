@@ -14,7 +14,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # spare kinds alone, or the cells that synthesis of the release used
 if {[llength $spares] > 0} {
-  read_liberty {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*]]
+  foreach vt {RVT LVT SLVT} suffix {R L SL} {
+    if {[lsearch -glob $spares *_$suffix] >= 0} {
+      read_liberty {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+    }
+  }
   set barred {}
   foreach cell [get_lib_cells *] {
     set name [get_property $cell name]
