@@ -78,9 +78,9 @@ $(eval $(call layout_stage,3_pins,pins,2_macros,pins,$(BUILD)/2_macros.odb,flow/
 $(eval $(call layout_stage,4_taps,taps,3_pins,macros taps,$(BUILD)/3_pins.odb))
 $(eval $(call layout_stage,5_pdn,pdn,4_taps,,$(BUILD)/4_taps.odb))
 $(eval $(call layout_stage,6_scan,scan_swap,5_pdn,,$(BUILD)/5_pdn.odb))
-$(eval $(call layout_stage,7_global_place,global_place,6_scan,placement routing,$(BUILD)/6_scan.odb))
+$(eval $(call layout_stage,7_global_place,global_place,6_scan,placement routing spares,$(BUILD)/6_scan.odb,flow/spares.tcl))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,7_global_place,placement,$(BUILD)/7_global_place.odb))
-$(eval $(call layout_stage,9_place,detail_place,8_scan_stitch,placement routing spares,$(BUILD)/8_scan_stitch.odb,flow/spares.tcl))
+$(eval $(call layout_stage,9_place,detail_place,8_scan_stitch,placement routing spares,$(BUILD)/8_scan_stitch.odb))
 
 $(eval $(call layout_stage,10_cts,cts,9_place,clocks routing,$(BUILD)/9_place.odb))
 $(eval $(call layout_stage,11_global_route,global_route,10_cts,clocks routing,$(BUILD)/10_cts.odb))
@@ -118,7 +118,7 @@ check-floorplan: $(BUILD)/9_place.odb $(MACRO_LEFS)
 	CHECK_DEF=$(BUILD)/9_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt openroad -no_init -exit checks/floorplan.tcl
 
 # the checks must reject these hand-made layouts, and the placed layout with
-# a spare flop put on a chain or a flop taken off one
+# a spare flop or another flop taken off its chain
 check-bad: check-flow-bad check-bad-spares $(MACRO_LEFS)
 	@if CHECK_DEF=tests/cases/bad_floorplan.def openroad -no_init -exit checks/floorplan.tcl; then \
 	  echo "the check passed a floorplan that breaks the targets"; exit 1; \
@@ -128,7 +128,7 @@ check-bad: check-flow-bad check-bad-spares $(MACRO_LEFS)
 
 .PHONY: check-bad-spares
 check-bad-spares: $(BUILD)/9_place.odb $(MACRO_LEFS)
-	@for case in spare_on_chain flop_off_chain; do \
+	@for case in spare_off_chain scan_flop_off_chain; do \
 	  if CHECK_DEF=$(BUILD)/9_place.def CHECK_CHAINS=$(BUILD)/scan_chains.txt CHECK_CASE=tests/cases/$$case.tcl \
 	    openroad -no_init -exit checks/floorplan.tcl > $(LOGS)/floorplan_$$case.log 2>&1; then \
 	    echo "the check passed the placed layout with tests/cases/$$case.tcl"; exit 1; \

@@ -15,11 +15,11 @@ BENCH := tb/pacer_model.sv tb/pacer_tb.sv
 
 .PHONY: checks checks-bad check-clock-tree check-vt-mix check-ir-drop check-scan-shift \
   check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture bist \
-  check-bad-bist ir-map check-bad-ir-map
+  check-bad-scan-count check-bad-bist ir-map check-bad-ir-map
 
 checks: check-clock-tree check-vt-mix check-ir-drop check-scan-shift bist hold-census
 
-checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture \
+checks-bad: check-bad-clock-tree check-bad-vt-mix check-bad-ir-drop check-bad-scan-shift check-bad-scan-capture check-bad-scan-count \
   check-bad-bist check-bad-activity check-bad-ir-map check-bad-hold-census
 
 # a check writes its log, which is shown without the tool's banner and notes
@@ -94,8 +94,23 @@ gate-simulation:
 SCAN_BENCH := tests/scan/scan_flop_check.sv tests/scan/scan_shift_tb.sv
 YOSYS := yosys -q
 
+# every scan flop of the netlist, spares included, must be on one of the
+# chains, and the chains balanced within one flop
+SCAN_CHAINS := $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
+
+define scan_count
+	@awk -v chains=$(SCAN_CHAINS) ' \
+	  FNR == NR { if ($$1 ~ /^SDF/) flops++; next } \
+	  $$1 == "chain" { count++; sum += $$3; \
+	    if (count == 1 || $$3 > longest) longest = $$3; if (count == 1 || $$3 < shortest) shortest = $$3 } \
+	  END { ok = chains > 0 && count == chains && sum == flops && longest - shortest <= 1; \
+	    printf "scan chains: %s, %d chains against %d, %d to %d flops, %d of the %d scan flops of the netlist\n", \
+	      ok ? "ok" : "FAIL", count, chains, shortest, longest, sum, flops; exit !ok }' $(1) $(2)
+endef
+
 check-scan-shift: gate-simulation $(CHECKS)/netlist/pacer.v $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
 	@test -r $(CHECK_CHAINS) || { echo "cannot read $(CHECK_CHAINS)"; exit 1; }
+	$(call scan_count,$(CHECKS)/netlist/pacer.v,$(CHECK_CHAINS))
 	@tclsh checks/scan_flops.tcl $(CHECKS)/netlist/pacer.v $(CHECKS)/netlist/scan_flops.sv
 	$(call run_check,$(CHECKS)/scan_shift.log,$(GATE_SIMULATION) --top-module scan_shift_tb \
 	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/netlist/pacer.v $(CHECKS)/netlist/scan_flops.sv $(SCAN_BENCH) \
@@ -114,6 +129,14 @@ check-bad-scan-shift-run:
 	$(call run_check,$(CHECKS)/bad/scan_shift.log,$(GATE_SIMULATION) --top-module scan_shift_tb \
 	  $(MACRO_MODELS) $(CELL_MODELS) $(CHECKS)/bad/scan_shift_bad.v $(CHECKS)/bad/scan_shift_flops.sv $(SCAN_BENCH) \
 	  $$(cat tests/cases/scan_shift_bad.args))
+
+# a spare flop left off the chains of a small netlist
+check-bad-scan-count:
+	$(call expect_failure,check-bad-scan-count-run)
+
+.PHONY: check-bad-scan-count-run
+check-bad-scan-count-run:
+	$(call scan_count,tests/cases/scan_count_bad.v,tests/cases/scan_count_bad.chains)
 
 # the case shifts its data intact, so only the check at the flops can fail,
 # and its verdict line is required to tell that failure from any other

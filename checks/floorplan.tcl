@@ -267,19 +267,18 @@ proc reaches_port {net name depth} {
   return 0
 }
 
-# spare flops stay off the chains and are counted apart
+# every scan flop, spares included, on one of the chains
 set scan_flops 0
-set spare_flops {}
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    if {[string match ${spare_prefix}* [$inst getName]]} {
-      lappend spare_flops $inst
-    } else {
-      incr scan_flops
-    }
+    incr scan_flops
+    incr spare_flops [string match ${spare_prefix}* [$inst getName]]
   }
 }
 if {$scan_flops > 0 && [info exists ::env(CHECK_CHAINS)]} {
+  set inputs [llength [lsearch -all -regexp [lmap term [$block getBTerms] {$term getName}] {^scan_in\[\d+\]$}]]
+  result [expr {$inputs == $scan_chains}] "$inputs scan inputs for $scan_chains chains"
   set lengths {}
   set chained 0
   set on_chain {}
@@ -318,15 +317,14 @@ if {$scan_flops > 0 && [info exists ::env(CHECK_CHAINS)]} {
   set spares_chained 0
   foreach inst $cells {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    if {[string match ${spare_prefix}* [$inst getName]]} {
-      incr spares_chained [dict exists $on_chain [$inst getName]]
+    if {[dict exists $on_chain [$inst getName]]} {
+      incr spares_chained [string match ${spare_prefix}* [$inst getName]]
     } else {
-      incr unchained [expr {![dict exists $on_chain [$inst getName]]}]
+      incr unchained
     }
   }
   result [expr {$chained == $scan_flops && $unchained == 0}] "$chained of $scan_flops scan flops on a chain, $unchained off the chains"
-  puts "info  [llength $spare_flops] spare scan flops"
-  result [expr {$spares_chained == 0}] "$spares_chained spare scan flops on a chain"
+  result [expr {$spares_chained == $spare_flops}] "$spares_chained of $spare_flops spare scan flops on a chain"
 }
 
 puts [expr {$failures ? "$failures checks failed" : "all checks passed"}]

@@ -18,16 +18,9 @@ if {[regexp -all {\mmodule\M} $text] != 1 || [regexp {\m(generate|genvar)\M} $te
   exit 1
 }
 
-# spare flops stay off the chains with SE tied low, and are counted apart
-source flow/settings.tcl
-set spares 0
-
+# spare flops are on the chains like every other flop
 set flops {}
 foreach {line cell name} [regexp -all -inline -line {^\s*(SDF\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
-  if {[string match "${spare_prefix}*" [string trimleft $name \\]]} {
-    incr spares
-    continue
-  }
   if {![regexp {^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$} $cell]} {
     puts stderr "$netlist: $name is a $cell, which the check does not know"
     exit 1
@@ -69,4 +62,4 @@ puts $file "  end\n"
 puts $file "  scan_flop_check #(.FLOPS(FLOPS)) check (.se(se), .si(si), .qn(qn));\n"
 puts $file "endmodule"
 close $file
-puts "[llength $flops] scan flops listed in $output, $spares spare flops left out"
+puts "[llength $flops] scan flops listed in $output"

@@ -370,8 +370,10 @@ The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
 the layout of 79f1ae9 each holds 2,799 flops, and in release 1.2's layout
 2,800. In release 1.2, chains 3 to 7 each pass one lockup latch from
 ``reg_clk`` flops to ``clk`` flops, which holds the bit for half a cycle and
-adds no shift. Eight spare flops, two a lane, are clocked but stay off the
-chains. The chains are stitched by location after
+adds no shift. Release 1.2's eight spare flops were clocked but stayed off
+the chains. From release 1.4 the 16 spare flops, four a lane, are on the
+chains like every other flop, so each chain holds 2,802 flops. The chains
+are stitched by location after
 placement, so their order and lengths come with each layout, in the flow's
 stitching report.
 

@@ -1,7 +1,13 @@
 source flow/common.tcl
 
 open_stage 8_scan_stitch
-source flow/spares.tcl
+
+# spare flops are held only now that the stitch has wired them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

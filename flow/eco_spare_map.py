@@ -406,19 +406,37 @@ def assign_spares(args):
         position = following
 
     # gates with the most fixed pins first take the nearest free spare of
-    # their kind in their lane
+    # their kind in their lane; where the lane has none left at the mapped
+    # threshold, a spare of the same kind at a lower one stands in, since it
+    # is only faster
+    def pool_of(lane, master):
+        kind, threshold = master.rsplit("_", 1)
+        lower = {"R": ["R", "L", "SL"], "L": ["L", "SL"]}.get(threshold, [threshold])
+        for choice in lower:
+            if free.get((lane, f"{kind}_{choice}")):
+                return free[(lane, f"{kind}_{choice}")]
+        return []
+
     chosen = {}
+    wanted = dict(position)
+    missing = defaultdict(int)
     order = sorted(instances, key=lambda item: (-len(fixed[item[0]]), item[0]))
     for name, master, _ in order:
         lane = next(iter(gate_lane[name]))
-        pool = free.get((lane, master), [])
+        pool = pool_of(lane, master)
         if not pool:
-            sys.exit(f"eco_spare_map: lane {lane} has no free spare {master} left for {name}")
+            missing[(lane, master)] += 1
+            continue
         x, y = position[name]
         best = min(pool, key=lambda spare: (math.hypot(places[spare][0] - x, places[spare][1] - y), spare))
         pool.remove(best)
         chosen[name] = best
         position[name] = places[best]
+    if missing:
+        for (lane, master), count in sorted(missing.items()):
+            print(f"eco_spare_map: lane {lane} lacks {count} spare {master}")
+        sys.exit(f"eco_spare_map: {sum(missing.values())} gates found no free spare of their kind")
+    lower = sum(1 for name, master, _ in instances if masters[chosen[name]] != master)
 
     # the plan of the edit: spare pins, and the ends that move to new nets
     with open(args.edit, "w") as edit:
@@ -451,11 +469,13 @@ def assign_spares(args):
             for master in sorted(counts[lane]):
                 total = counts[lane][master] + len(free.get((lane, master), []))
                 table.write(f"{lane}\t{master}\t{counts[lane][master]}\t{total}\n")
-    distances = [math.hypot(places[chosen[n]][0] - position[n][0], places[chosen[n]][1] - position[n][1])
+    distances = [math.hypot(places[chosen[n]][0] - wanted[n][0], places[chosen[n]][1] - wanted[n][1])
                  for n, _, _ in instances]
-    print(f"eco_spare_map: {len(instances)} gates on spare cells in lanes {sorted(counts)}")
+    print(f"eco_spare_map: {len(instances)} gates on spare cells in lanes {sorted(counts)}, {lower} at a lower threshold")
+    print("eco_spare_map: distance from a gate's place to its spare, median %.1f um, 90th percentile %.1f um, worst %.1f um"
+          % tuple(sorted(distances)[int(share * (len(distances) - 1))] / 1000 for share in (0.5, 0.9, 1.0)))
     for lane in sorted(counts):
-        print(f"  lane {lane}: " + ", ".join(f"{m.split('_')[0]} {c}" for m, c in sorted(counts[lane].items())))
+        print(f"  lane {lane}: " + ", ".join(f"{m.split('_')[0]}_{m.split('_')[-1]} {c}" for m, c in sorted(counts[lane].items())))
 
 
 def write_plan(args):

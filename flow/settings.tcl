@@ -39,34 +39,135 @@ set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_R
 
 # spares
-# each lane carries the allotment for a change of its release engine over
-# that engine's registers, and the cells of a wider scrub compare over the
-# scrub's registers and its floor of now - S
+# each lane carries four groups of spares, each beside late logic that a
+# change of the scrub's compare reaches: the fan-in of the stale decision,
+# the merge select of the stage-4 word, the drivers of the bucket table's
+# write word and the enables of the slot allocator's clock gates; the groups
+# on the stale path are mostly low Vt
 set spare_prefix spare_
-set spare_pitch 14.0
+set spare_pitch 7.0
+set spare_cluster_size 12
+set spare_padding 1
+set spare_macro_clearance 6.0
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_engine_registers {u_release_engine.*}
-set spare_engine_cells {
-  SDFHx1_ASAP7_75t_R     2
-  INVx1_ASAP7_75t_R    496
-  BUFx3_ASAP7_75t_R    170
-  NAND2xp5_ASAP7_75t_R 229
-  NOR2xp67_ASAP7_75t_R 125
-  AOI22xp5_ASAP7_75t_R 177
-  OAI22xp5_ASAP7_75t_R  45
-  XOR2xp5_ASAP7_75t_R   74
-  TIEHIx1_ASAP7_75t_R    6
-  TIELOx1_ASAP7_75t_R    1
+set spare_output_keepout M2
+set spare_groups {
+  stale  {pins {plan_held\[1\]\[12\]*} D 16}
+  merge  {pins {word_held\[2\]*} D 2}
+  bucket {pins u_bucket_table.u_macro wdata_in* 8}
+  slots  {gates u_slot_alloc.* ENA 3}
 }
-set spare_scrub_registers {scrub_* base_floor*}
-set spare_scrub_cells {
-  INVx1_ASAP7_75t_R     70
-  BUFx3_ASAP7_75t_R     93
-  NAND2xp5_ASAP7_75t_R 116
-  NOR2xp67_ASAP7_75t_R  51
-  AOI22xp5_ASAP7_75t_R  30
-  OAI22xp5_ASAP7_75t_R  57
-  XOR2xp5_ASAP7_75t_R  100
+set spare_stale_cells {
+  SDFHx1_ASAP7_75t_R      1
+  INVx2_ASAP7_75t_L       2
+  INVx2_ASAP7_75t_R       4
+  BUFx4_ASAP7_75t_L       2
+  BUFx4_ASAP7_75t_R       1
+  NAND2x1_ASAP7_75t_L     9
+  NAND2x1_ASAP7_75t_R     2
+  NAND2x2_ASAP7_75t_L     2
+  NOR2x1_ASAP7_75t_L      9
+  NOR2x1_ASAP7_75t_R      2
+  AND2x2_ASAP7_75t_L     26
+  AND2x2_ASAP7_75t_R     11
+  OR2x2_ASAP7_75t_L      26
+  OR2x2_ASAP7_75t_R       9
+  AOI21x1_ASAP7_75t_L    10
+  AOI21x1_ASAP7_75t_R     1
+  OAI21x1_ASAP7_75t_L     9
+  OAI21x1_ASAP7_75t_R     2
+  AO21x2_ASAP7_75t_L     21
+  AO21x2_ASAP7_75t_R      8
+  OA21x2_ASAP7_75t_L     20
+  OA21x2_ASAP7_75t_R     25
+  AO22x2_ASAP7_75t_L      7
+  AO22x2_ASAP7_75t_R     11
+  XOR2x1_ASAP7_75t_L      2
+  XOR2x1_ASAP7_75t_R      1
+  XNOR2x1_ASAP7_75t_L     4
+  XNOR2x1_ASAP7_75t_R     1
+}
+set spare_merge_cells {
+  SDFHx1_ASAP7_75t_R      1
+  INVx2_ASAP7_75t_L       1
+  INVx2_ASAP7_75t_R       1
+  BUFx4_ASAP7_75t_L       1
+  BUFx4_ASAP7_75t_R       1
+  NAND2x1_ASAP7_75t_L     3
+  NAND2x1_ASAP7_75t_R     1
+  NAND2x2_ASAP7_75t_L     1
+  NOR2x1_ASAP7_75t_L      3
+  NOR2x1_ASAP7_75t_R      1
+  AND2x2_ASAP7_75t_L     10
+  AND2x2_ASAP7_75t_R      4
+  OR2x2_ASAP7_75t_L      10
+  OR2x2_ASAP7_75t_R       3
+  AOI21x1_ASAP7_75t_L     4
+  AOI21x1_ASAP7_75t_R     1
+  OAI21x1_ASAP7_75t_L     3
+  OAI21x1_ASAP7_75t_R     1
+  AO21x2_ASAP7_75t_L      8
+  AO21x2_ASAP7_75t_R      3
+  OA21x2_ASAP7_75t_L      7
+  OA21x2_ASAP7_75t_R      9
+  AO22x2_ASAP7_75t_L      2
+  AO22x2_ASAP7_75t_R      4
+  XOR2x1_ASAP7_75t_L      1
+  XOR2x1_ASAP7_75t_R      1
+  XNOR2x1_ASAP7_75t_L     1
+}
+set spare_bucket_cells {
+  SDFHx1_ASAP7_75t_R      1
+  INVx2_ASAP7_75t_L       1
+  INVx2_ASAP7_75t_R       6
+  BUFx4_ASAP7_75t_L       1
+  BUFx4_ASAP7_75t_R       2
+  NAND2x1_ASAP7_75t_L     3
+  NAND2x1_ASAP7_75t_R     4
+  NAND2x2_ASAP7_75t_L     1
+  NOR2x1_ASAP7_75t_L      3
+  NOR2x1_ASAP7_75t_R      4
+  AND2x2_ASAP7_75t_L     10
+  AND2x2_ASAP7_75t_R     18
+  OR2x2_ASAP7_75t_L      10
+  OR2x2_ASAP7_75t_R      15
+  AOI21x1_ASAP7_75t_L     3
+  AOI21x1_ASAP7_75t_R     2
+  OAI21x1_ASAP7_75t_L     3
+  OAI21x1_ASAP7_75t_R     3
+  AO21x2_ASAP7_75t_L      7
+  AO21x2_ASAP7_75t_R     13
+  OA21x2_ASAP7_75t_L      7
+  OA21x2_ASAP7_75t_R     42
+  AO22x2_ASAP7_75t_L      2
+  AO22x2_ASAP7_75t_R     19
+  XOR2x1_ASAP7_75t_L      1
+  XOR2x1_ASAP7_75t_R      2
+  XNOR2x1_ASAP7_75t_L     1
+  XNOR2x1_ASAP7_75t_R     1
+  TIEHIx1_ASAP7_75t_R     2
+  TIELOx1_ASAP7_75t_R     1
+}
+set spare_slots_cells {
+  SDFHx1_ASAP7_75t_R      1
+  INVx2_ASAP7_75t_R       1
+  NAND2x1_ASAP7_75t_L     1
+  NAND2x1_ASAP7_75t_R     1
+  NOR2x1_ASAP7_75t_L      1
+  NOR2x1_ASAP7_75t_R      1
+  AND2x2_ASAP7_75t_L      2
+  AND2x2_ASAP7_75t_R      3
+  OR2x2_ASAP7_75t_L       2
+  OR2x2_ASAP7_75t_R       3
+  AOI21x1_ASAP7_75t_L     1
+  OAI21x1_ASAP7_75t_L     1
+  AO21x2_ASAP7_75t_L      2
+  AO21x2_ASAP7_75t_R      2
+  OA21x2_ASAP7_75t_L      2
+  OA21x2_ASAP7_75t_R      8
+  AO22x2_ASAP7_75t_L      1
+  AO22x2_ASAP7_75t_R      4
+  TIEHIx1_ASAP7_75t_R     1
 }
 
 # clocks
@@ -101,11 +202,18 @@ set fill_cells {
 }
 
 # eco
-# kinds of the spare cells that a metal-only change may use, and the time
-# that wires to and between them take out of each new cone's budget
+# kinds of the spare cells that a metal-only change may use, in both of
+# their thresholds, and the time that wires to and between them take out of
+# each new cone's budget
 set eco_spare_masters {
-  INVx1_ASAP7_75t_R BUFx3_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp67_ASAP7_75t_R
-  AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
+  INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  OAI21x1_ASAP7_75t_R AO21x2_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x2_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R
+  INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+  OAI21x1_ASAP7_75t_L AO21x2_ASAP7_75t_L OA21x2_ASAP7_75t_L AO22x2_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
 }
 set eco_wire_margin 40
 

@@ -45,6 +45,8 @@ proc tie_driven {net} {
 
 # spares by lane, group and kind
 set counts {}
+set lane_counts {}
+set lane_areas {}
 set areas {}
 set groups {}
 set kinds {}
@@ -64,13 +66,15 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   set kind [expr {$member eq "tie" ? "cluster tie" : [$master getName]}]
-  set column "$lane $group"
+  set column $group
   dict incr counts "$column $kind"
+  dict incr lane_counts $lane
+  dict set lane_areas $lane [expr {([dict exists $lane_areas $lane] ? [dict get $lane_areas $lane] : 0.0) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {![dict exists $areas $column]} {
     dict set areas $column 0.0
   }
   dict set areas $column [expr {[dict get $areas $column] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  dict set clusters "$column $cluster" 1
+  dict set clusters "$column $lane $cluster" 1
   if {$kind ni $kinds} {
     lappend kinds $kind
   }
@@ -97,21 +101,21 @@ foreach inst [$block getInsts] {
 if {[llength $spares] == 0} {
   error "no cell named ${spare_prefix}* in $def_file"
 }
-set groups [lsort -dictionary $groups]
+set groups [lsort $groups]
 set kinds [concat [lsearch -all -inline -not $kinds "cluster tie"] [list "cluster tie"]]
 
 # kinds against lane and group
 puts "spare cells of $def_file"
 set header [format "%-22s" kind]
 foreach column $groups {
-  append header [format " %14s" [join $column " "]]
+  append header [format " %10s" $column]
 }
 puts $header
 foreach kind $kinds {
   set line [format "%-22s" $kind]
   foreach column $groups {
     set count [expr {[dict exists $counts "$column $kind"] ? [dict get $counts "$column $kind"] : 0}]
-    append line [format " %14d" $count]
+    append line [format " %10d" $count]
   }
   puts $line
 }
@@ -119,13 +123,78 @@ foreach {label figure} {clusters clusters "area um2" area} {
   set line [format "%-22s" $label]
   foreach column $groups {
     if {$figure eq "clusters"} {
-      append line [format " %14d" [llength [dict keys $clusters "$column *"]]]
+      append line [format " %10d" [llength [dict keys $clusters "$column *"]]]
     } else {
-      append line [format " %14.1f" [dict get $areas $column]]
+      append line [format " %10.1f" [dict get $areas $column]]
     }
   }
   puts $line
 }
+
+foreach lane [lsort -integer [dict keys $lane_counts]] {
+  puts [format "spares lane %s: %d cells, %.1f um2" $lane [dict get $lane_counts $lane] [dict get $lane_areas $lane]]
+}
+
+# thresholds of the spares and of the design
+set spare_vt {}
+set design_vt {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  regexp {_([A-Z]+)$} $master -> vt
+  dict incr design_vt $vt
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    dict incr spare_vt $vt
+  }
+}
+set spare_total [tcl::mathop::+ {*}[dict values $spare_vt]]
+set design_total [tcl::mathop::+ {*}[dict values $design_vt]]
+foreach vt {R L SL} {
+  set spare_count [expr {[dict exists $spare_vt $vt] ? [dict get $spare_vt $vt] : 0}]
+  set design_count [expr {[dict exists $design_vt $vt] ? [dict get $design_vt $vt] : 0}]
+  puts [format "threshold %-2s spares %5d (%.1f%%), design %6d (%.1f%%)" $vt $spare_count \
+    [expr {100.0 * $spare_count / $spare_total}] $design_count [expr {100.0 * $design_count / $design_total}]]
+}
+
+# room beside the spares: a cell of the design closer than the padding, and
+# the keep-outs over the open outputs
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set crowded 0
+set checked 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] left right name
+    if {![string match ${spare_prefix}* $name] || [string match *_tie $name]} continue
+    incr checked
+    set close 0
+    foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$other < 0 || $other >= $count} continue
+      lassign [lindex $cells $other] other_left other_right other_name
+      if {[string match ${spare_prefix}* $other_name] || [string match TAPCELL* [[[$block findInst $other_name] getMaster] getName]]} continue
+      set space [expr {$other < $index ? $left - $other_right : $other_left - $right}]
+      if {$space < $spare_padding * $site_width} {
+        set close 1
+      }
+    }
+    incr crowded $close
+  }
+}
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $spare_output_keepout} {
+    incr keepouts
+  }
+}
+puts [format "spares with a cell of the design closer than %d site: %d of %d; %d keep-outs on %s over open outputs" \
+  $spare_padding $crowded $checked $keepouts $spare_output_keepout]
 
 # area against the standard cells and the core
 set total_area 0.0

@@ -68,16 +68,16 @@ reason = "lockup latches where a scan chain passes from reg_clk flops to clk flo
 
 # planned figures of release 1.4 (run record of release 1.4, section
 # Plan), each at most release 1.3's; the spare cells stay out of them: their
-# 545.1 um2 and, at the power corner, 0.6 uW of leakage and 10.6 uW of clock
-# power of the spare flops (spare-cell record)
+# 231.2 um2 and, at the power corner, 1.5 uW of leakage and 24.4 uW of
+# internal power of the spare flops (record "Spare cells of release 1.4")
 [[goal]]
 figure = "cell_area_without_spares_um2"
-value = "cell_area_um2 - 545.1"
+value = "cell_area_um2 - 231.2"
 max = 17900
 
 [[goal]]
 figure = "logic_power_mw"
-value = "power_mw - macro_power_mw - 0.0112"
+value = "power_mw - macro_power_mw - 0.0259"
 max = 43.55
 
 # release 1.2's worst, so that no timing is lost
