@@ -50,7 +50,6 @@ set spare_cluster_size 12
 set spare_padding 1
 set spare_macro_clearance 6.0
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_output_keepout M2
 set spare_groups {
   stale  {pins {plan_held\[1\]\[12\]*} D 16}
   merge  {pins {word_held\[2\]*} D 2}

@@ -156,8 +156,7 @@ foreach vt {R L SL} {
     [expr {100.0 * $spare_count / $spare_total}] $design_count [expr {100.0 * $design_count / $design_total}]]
 }
 
-# room beside the spares: a cell of the design closer than the padding, and
-# the keep-outs over the open outputs
+# room beside the spares: a cell of the design closer than the padding
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows {}
 foreach inst [$block getInsts] {
@@ -187,14 +186,7 @@ dict for {y cells} $rows {
     incr crowded $close
   }
 }
-set keepouts 0
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq $spare_output_keepout} {
-    incr keepouts
-  }
-}
-puts [format "spares with a cell of the design closer than %d site: %d of %d; %d keep-outs on %s over open outputs" \
-  $spare_padding $crowded $checked $keepouts $spare_output_keepout]
+puts [format "spares with a cell of the design closer than %d site: %d of %d" $spare_padding $crowded $checked]
 
 # area against the standard cells and the core
 set total_area 0.0

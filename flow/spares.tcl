@@ -267,26 +267,6 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $spare_padding * $site_width}] [$box yMax]
 }
 
-# keep-outs over the spare outputs
-# one track of the layer above each open output stays free of other wires,
-# so that a metal-only change can reach it; the change removes the keep-out
-# of every spare that it uses
-set keepout_layer [[$db getTech] findLayer $spare_output_keepout]
-set keepout_half [expr {[$keepout_layer getPitch] / 2}]
-set outputs 0
-foreach inst [$block getInsts] {
-  if {![string match ${spare_prefix}* [$inst getName]] || [string match *_tie [$inst getName]] ||
-      [string match SDF* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-    set box [$iterm getBBox]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    odb::dbObstruction_create $block $keepout_layer [$box xMin] [expr {$middle - $keepout_half}] \
-      [$box xMax] [expr {$middle + $keepout_half}]
-    incr outputs
-  }
-}
-
 # moves of the other cells
 set moved 0
 set farthest 0
@@ -303,5 +283,5 @@ dict for {name location} $before {
     set farthest_name $name
   }
 }
-puts [format "spares: %d cells and %d tie cells inserted, %d output keep-outs on %s, %d of %d other cells moved, at most %.2f um (%s)" \
-  $spares $ties $outputs $spare_output_keepout $moved [dict size $before] [ord::dbu_to_microns $farthest] $farthest_name]
+puts [format "spares: %d cells and %d tie cells inserted, %d of %d other cells moved, at most %.2f um (%s)" \
+  $spares $ties $moved [dict size $before] [ord::dbu_to_microns $farthest] $farthest_name]

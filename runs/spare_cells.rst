@@ -17,7 +17,7 @@ only when 40,456 release nets were routed again. The new set answers each:
 * Clusters sit on a 7 um grid on the squares where the late logic of each
   lane is placed, found by tracing that logic in the placed database.
 * Every spare keeps one free site on each side through all later placement,
-  and one M2 track over its open output is kept free of other wires.
+  so that the pins of its neighbours do not crowd its own.
 
 ``flow/spares.tcl`` now runs at the end of global placement (stage
 ``7_global_place``), before scan stitching, so the 16 spare flops are on the
@@ -112,7 +112,7 @@ that no cluster takes room in the bucket tables' pin channels, where the
 lanes' worst paths end (next sections). The step legalizes once before and
 once after the insertion::
 
-   spares: 2160 cells and 134 tie cells inserted, 2144 output keep-outs on M2, 3114 of 113389 other cells moved, at most 2.38 um (rebuffer8507)
+   spares: 2160 cells and 134 tie cells inserted, 3114 of 113389 other cells moved, at most 2.38 um (rebuffer8507)
 
 Routing room
 ------------
@@ -127,12 +127,13 @@ routing, where the tree and repair stages had placed buffers. With the
 blockages the count is 0 of 2,160 after detailed placement and after global
 routing (``flow/spare_report.tcl``).
 
-Over every open output a route obstruction on M2 (setting
-``spare_output_keepout``) covers the pin's width and one M2 pitch at its
-middle, 2,144 in all. Signal routing keeps that track free, so a metal-only
-change can reach each output from M2 without routing release nets again.
-The change must remove the obstruction of every spare that it uses before
-its route. Inputs are reached where their tie wires land.
+A first design also put a route obstruction on M2 over every open output
+(2,144 in all), to keep that track free for a metal-only change. The first
+layout of release 1.4 with it left 301 violations after detailed routing,
+298 of them on M2 between the obstructions and the spares' own tie nets,
+which cross the output pins to reach the inputs (Lef58EolKeepOut, spacing
+and shorts). The obstruction was dropped, and the spares keep the free
+sites beside them only. Inputs are reached where their tie wires land.
 
 Scan chains
 -----------
