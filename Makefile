@@ -345,7 +345,7 @@ $(ECO_SPARES)/mapped.v: $(ECO_SPARES)/budgets.sdc tools/cone_map.tcl
 	$(ECO_CONE_SYNTHESIS) $(ECO_SPARES)/patch.v $< $@ $(ECO_SPARE_MASTERS) > $(ECO_SPARES)/mapping.log 2>&1 \
 	  || { tail -30 $(ECO_SPARES)/mapping.log; exit 1; }
 
-$(ECO_SPARES)/edit.tcl: $(ECO_SPARES)/mapped.v | $(BUILD)/13_final.odb
+$(ECO_SPARES)/edit.tcl: $(ECO_SPARES)/mapped.v flow/eco_spare_map.py | $(BUILD)/13_final.odb
 	python3 flow/eco_spare_map.py assign $< $(ECO_SPARES)/ports.json $(BUILD)/final.def $@ \
 	  $(ECO_SPARES)/table.tsv > $(ECO_SPARES)/map.txt
 
@@ -355,20 +355,25 @@ $(ECO_SPARES)/edit.tcl: $(ECO_SPARES)/mapped.v | $(BUILD)/13_final.odb
 # spliced into the release's final layout
 ECO_METAL := $(ECO)/metal
 ECO_METAL_LAYERS := M2-M7
-ECO_METAL_WINDOW := 2
+ECO_METAL_WINDOW := 0.5
 
 .PHONY: eco-metal
 
-eco-metal: $(ECO_METAL)/final.def
+eco-metal: $(ECO_METAL)/final.def $(ECO_METAL)/reports/metal_slack.txt
 
-$(ECO_METAL)/edited.def: $(ECO_SPARES)/edit.tcl flow/eco_metal.tcl flow/common.tcl | $(BUILD)/13_final.odb
+$(ECO_METAL)/edited.def: $(ECO_SPARES)/edit.tcl flow/eco_metal.tcl flow/common.tcl flow/settings.tcl | $(BUILD)/13_final.odb
 	@mkdir -p $(ECO_METAL)/reports $(LOGS)
 	BUILD_DIR=$(ECO_METAL) ECO_RELEASE_DEF=$(BUILD)/final.def ECO_PLAN=$(ECO_SPARES)/edit.tcl \
 	  ECO_DEF=$@ ECO_NETS=$(ECO_METAL)/changed_nets.txt \
 	  $(ECO_LAYOUT) flow/eco_metal.tcl > $(LOGS)/eco_metal.log 2>&1 || { tail -30 $(LOGS)/eco_metal.log; exit 1; }
 	@grep -h '^eco_metal: nets changed' $(LOGS)/eco_metal.log
 
-$(ECO_METAL)/routed.def: $(ECO_METAL)/edited.def flow/eco_metal_route.tcl
+# the route's layers and window, so that a change of either routes again
+$(ECO_METAL)/route_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_METAL_LAYERS) $(ECO_METAL_WINDOW)" | cmp -s - $@ || echo "$(ECO_METAL_LAYERS) $(ECO_METAL_WINDOW)" > $@
+
+$(ECO_METAL)/routed.def: $(ECO_METAL)/edited.def flow/eco_metal_route.tcl $(ECO_METAL)/route_options.txt
 	BUILD_DIR=$(ECO_METAL) ECO_DEF=$< ECO_NETS=$(ECO_METAL)/changed_nets.txt \
 	  ECO_LAYERS=$(ECO_METAL_LAYERS) ECO_WINDOW=$(ECO_METAL_WINDOW) \
 	  ECO_ROUTED=$@ ECO_ROUTED_NETS=$(ECO_METAL)/routed_nets.txt \
@@ -379,6 +384,13 @@ $(ECO_METAL)/final.def: $(ECO_METAL)/routed.def flow/eco_splice.py
 	python3 flow/eco_splice.py $(ECO_METAL)/edited.def $< $(ECO_METAL)/routed_nets.txt $@ > $(LOGS)/eco_splice.log 2>&1 \
 	  || { cat $(LOGS)/eco_splice.log; exit 1; }
 	@tail -1 $(LOGS)/eco_splice.log
+
+# setup and hold of the spliced layout on its own extracted wires, read back
+# before timing
+$(ECO_METAL)/reports/metal_slack.txt: $(ECO_METAL)/final.def flow/eco_metal_timing.tcl
+	BUILD_DIR=$(ECO_METAL) ECO_DEF=$< ECO_PLAN=$(ECO_SPARES)/edit.tcl \
+	  $(ECO_LAYOUT) flow/eco_metal_timing.tcl > $(LOGS)/eco_metal_timing.log 2>&1 || { tail -30 $(LOGS)/eco_metal_timing.log; exit 1; }
+	@head -4 $@
 
 # the plan of the placed ECO, from the same module and budgets
 $(STAMPS)/eco_plan.sha: $(STAMPS)/eco_cones.sha FORCE

@@ -13,6 +13,9 @@ proc plan_net {reference} {
   lassign $reference kind name pin
   switch $kind {
     new {
+      if {[dict exists $::joined $name]} {
+        return [dict get $::joined $name]
+      }
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
@@ -61,10 +64,43 @@ set tie_nets {}
 set lost_load {}
 set gained_load {}
 set used {}
+set joined {}
+
+proc is_flop {inst} {
+  string match SDF* [[$inst getMaster] getName]
+}
+
+# the scan load of a spare flop's output
+# A spare flop stays on its scan chain. Its QN already drives the next SI
+# (or a scan output), so the change's loads join that net in place of a new
+# one, and the net keeps its scan load.
+foreach row $eco_spare_pins {
+  lassign $row name pin reference
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_flop $inst]} {
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[lindex $reference 0] ne "new"} {
+    error "output $name/$pin would join release net [lindex $reference 1]"
+  }
+  set net [$iterm getNet]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm && [[$load getMTerm] getName] ne "SI"} {
+      error "output $name/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName], which is no scan input"
+    }
+  }
+  dict set joined [lindex $reference 1] $net
+}
 
 # spare cells join the new cones
-# An input of a spare must come off a tie net. Any other net there means
-# the release already uses the cell, and the plan is stale.
+# Every input that the plan takes must come off a tie net, since any other
+# net there means that the release already uses the cell and the plan is
+# stale. A spare flop takes only D and the load of its output from the
+# change: CLK, SE and SI stay on the clock, scan enable and chain.
 foreach row $eco_spare_pins {
   lassign $row name pin reference
   set inst [$block findInst $name]
@@ -75,13 +111,21 @@ foreach row $eco_spare_pins {
   if {$iterm eq "NULL"} {
     error "spare $name has no pin $pin"
   }
+  if {[is_flop $inst] && $pin in {CLK SE SI}} {
+    error "spare flop $name keeps $pin on its scan chain, the plan cannot take it"
+  }
   set old [$iterm getNet]
+  dict set used $name [[$inst getMaster] getName]
   if {[$iterm isInputSignal]} {
     if {$old eq "NULL" || ![string match TIE* [driver_master $old]]} {
       error "input $name/$pin is not on a tie net"
     }
     dict set tie_nets [$old getName] 1
   } elseif {$old ne "NULL"} {
+    if {[is_flop $inst] && [dict exists $joined [lindex $reference 1]]} {
+      dict set gained_load [$old getName] 1
+      continue
+    }
     error "output $name/$pin already drives [$old getName]"
   }
   if {$old ne "NULL"} {
@@ -92,7 +136,6 @@ foreach row $eco_spare_pins {
   if {[$iterm isInputSignal]} {
     dict set gained_load [$net getName] 1
   }
-  dict set used $name [[$inst getMaster] getName]
 }
 
 # a used spare with an input left on its tie net computes a constant
@@ -102,6 +145,68 @@ foreach name [dict keys $used] {
     if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $tie_nets [$net getName]]} {
       error "spare $name keeps [[$iterm getMTerm] getName] on its tie net"
     }
+  }
+}
+
+# keep-outs over the outputs of the used spares
+# A route obstruction no larger than the cell over a used spare's output,
+# such as the M2 keep-out that a spare set may hold over every open output,
+# goes, so that the router can reach the output. Other obstructions stay.
+# Where the settings name a keep-out layer, every used spare but the flops
+# must have one.
+set outputs {}
+dict for {name master} $used {
+  set inst [$block findInst $name]
+  if {[is_flop $inst]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend outputs [expr {$x / 1000}] [list $name $x $y [$cell getDX] [$cell getDY]]
+    }
+  }
+}
+set opened {}
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getType] ne "ROUTING"} {
+    continue
+  }
+  incr obstructions
+  set covered ""
+  for {set column [expr {[$box xMin] / 1000}]} {$column <= [$box xMax] / 1000} {incr column} {
+    if {![dict exists $outputs $column]} {
+      continue
+    }
+    foreach output [dict get $outputs $column] {
+      lassign $output name x y width height
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
+          && [$box getDX] <= $width && [$box getDY] <= $height} {
+        set covered $name
+      }
+    }
+  }
+  if {$covered ne ""} {
+    dict lappend opened $covered $obstruction
+  }
+}
+if {[info exists spare_output_keepout]} {
+  dict for {name master} $used {
+    if {![is_flop [$block findInst $name]] && ![dict exists $opened $name]} {
+      error "spare $name has no keep-out over its output on $spare_output_keepout"
+    }
+  }
+}
+set removed 0
+dict for {name over} $opened {
+  foreach obstruction $over {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
   }
 }
 
@@ -159,7 +264,7 @@ close $channel
 set counts {}
 dict for {name master} $used {
   set lane [lindex [split $name _] 1]
-  dict incr counts [list $lane [string map {_ASAP7_75t_R ""} $master]]
+  dict incr counts [list $lane [string map {_ASAP7_75t ""} $master]]
 }
 set lines {}
 foreach key [lsort [dict keys $counts]] {
@@ -181,6 +286,7 @@ foreach name [dict keys $gained_load] {
   }
 }
 lappend lines "spares used [dict size $used]"
+lappend lines "route obstructions over used outputs removed $removed, others left [expr {$obstructions - $removed}]"
 lappend lines "changed pins [llength $eco_changed_pins]"
 lappend lines "nets changed [llength $changed]: [dict size $created] new, [dict size $tie_nets] tie, [dict size $lost_load] that lost a load, $gained_count release nets that gained a load"
 lappend lines "nets whose wiring was removed $unwired"

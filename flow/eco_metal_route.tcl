@@ -47,9 +47,10 @@ if {[dict size $changed] == 0} {
 puts "eco: [dict size $changed] nets to route"
 
 # pins that held wires shut in
-# A spare's output has no net in the release, so other nets' M2 wires may
-# run over it on every track that could reach it. Held wiring never gives
-# way, so the nets on those tracks are routed again with the change.
+# A spare's output has no net in the release, and its inputs only a short
+# tie wire, so other nets' M2 wires may run over a pin on every track that
+# could reach it. Held wiring never gives way, so the nets on those tracks
+# are routed again with the change.
 set tech [ord::get_db_tech]
 set pin_layer [$tech findLayer M1]
 set track_layer [$tech findLayer M2]

@@ -323,16 +323,42 @@ def assign_spares(args):
                 drivers[net] = name
             else:
                 loads[net].append(name)
-    # a cell that synthesis named freely goes with the nearest lane register
     lane_cells = [(name, place) for name, place in places.items() if LANE_NAME.match(name)]
 
-    def lane_of(cell):
+    # an end that synthesis named freely takes the lane that most named
+    # inputs of its cone come from, and only without such inputs the lane of
+    # the nearest lane cell, since the lanes' late logic lies side by side
+    connections_of = {name: connections for name, _, connections in instances}
+
+    def input_lanes(net):
+        lanes_read = defaultdict(int)
+        stack = [resolve(net)]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in drivers:
+                stack.extend(resolve(n) for pin, n in connections_of[drivers[current]].items()
+                             if pin not in ("Y", "CON", "SN"))
+                continue
+            reference = reference_of(current)
+            match = LANE_NAME.match(reference[1]) if reference[0] == "pin" else None
+            if match:
+                lanes_read[match.group(1)] += 1
+        return lanes_read
+
+    def lane_of(cell, output):
         match = LANE_NAME.match(cell)
-        if match is None:
-            x, y = places[cell]
-            nearest = min(lane_cells, key=lambda item: abs(item[1][0] - x) + abs(item[1][1] - y))[0]
-            match = LANE_NAME.match(nearest)
-        return match.group(1)
+        if match:
+            return match.group(1)
+        lanes_read = input_lanes(output)
+        if lanes_read:
+            return max(sorted(lanes_read), key=lambda lane: lanes_read[lane])
+        x, y = places[cell]
+        nearest = min(lane_cells, key=lambda item: abs(item[1][0] - x) + abs(item[1][1] - y))[0]
+        return LANE_NAME.match(nearest).group(1)
 
     end_places = defaultdict(list)
     lanes = defaultdict(set)
@@ -341,7 +367,7 @@ def assign_spares(args):
         for cell, pin, reference in ports["changed_pins"]:
             if reference[0] == "new" and reference[1] == net:
                 end_places[resolve(output)].append(places[cell])
-                end_lane[cell] = lane_of(cell)
+                end_lane[cell] = lane_of(cell, output)
                 lanes[resolve(output)].add(end_lane[cell])
     gate_lane = {}
     for net in list(lanes):

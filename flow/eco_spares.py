@@ -5,6 +5,7 @@ import argparse
 import math
 import re
 import sys
+import tkinter
 from collections import Counter, defaultdict
 
 LANE = re.compile(r"^u_lane_(\d+)\.u_release_engine\.")
@@ -28,85 +29,115 @@ CLASSES = [
     ("tie", r"^TIE"),
 ]
 
-SPARE_MASTERS = {
-    "SDFH": "SDFHx1_ASAP7_75t_R",
-    "INV": "INVx1_ASAP7_75t_R",
-    "BUF": "BUFx3_ASAP7_75t_R",
-    "NAND2": "NAND2xp5_ASAP7_75t_R",
-    "NOR2": "NOR2xp67_ASAP7_75t_R",
-    "AOI22": "AOI22xp5_ASAP7_75t_R",
-    "OAI22": "OAI22xp5_ASAP7_75t_R",
-    "XOR2": "XOR2xp5_ASAP7_75t_R",
-    "TIEHI": "TIEHIx1_ASAP7_75t_R",
-    "TIELO": "TIELOx1_ASAP7_75t_R",
+# Each function is rebuilt from the spare kinds that the settings name. An
+# entry lists ways to build it from other functions, and the way with the
+# fewest spares that ends in kinds of the set counts. A larger gate stands in
+# for a smaller one with inputs tied, and no inversion is pushed through.
+DECOMPOSITIONS = {
+    "SDFH": [["SDFH"]],
+    "DFFHQN": [["SDFH"]],
+    "INV": [["NAND2"], ["NOR2"]],
+    "BUF": [["INV", "INV"], ["AND2"], ["OR2"]],
+    "HB1": [["BUF"]],
+    "HB2": [["BUF"]],
+    "HB3": [["BUF"]],
+    "HB4": [["BUF"]],
+    "NAND2": [["AOI21"], ["OAI21"], ["AOI22"], ["AND2", "INV"]],
+    "NOR2": [["OAI21"], ["AOI21"], ["OAI22"], ["OR2", "INV"]],
+    "AND2": [["NAND2", "INV"], ["AO21"], ["OA21"], ["AO22"]],
+    "OR2": [["NOR2", "INV"], ["AO21"], ["OA21"], ["AO22"]],
+    "AND3": [["AND2", "AND2"], ["NAND2", "NOR2", "INV"]],
+    "OR3": [["OR2", "OR2"], ["NOR2", "NAND2", "INV"]],
+    "NAND3": [["AND2", "NAND2"], ["NAND2", "NAND2", "INV"]],
+    "NOR3": [["OR2", "NOR2"], ["NOR2", "NOR2", "INV"]],
+    "AND4": [["AND2", "AND2", "AND2"], ["NAND2", "NAND2", "NOR2"]],
+    "OR4": [["OR2", "OR2", "OR2"], ["NOR2", "NOR2", "NAND2"]],
+    "AND5": [["AND2", "AND2", "AND2", "AND2"], ["NAND2", "NAND2", "NAND2", "NOR2", "INV"]],
+    "OR5": [["OR2", "OR2", "OR2", "OR2"], ["NOR2", "NOR2", "NOR2", "NAND2", "INV"]],
+    "AOI21": [["AOI22"], ["AO21", "INV"], ["AND2", "NOR2"]],
+    "OAI21": [["OAI22"], ["OA21", "INV"], ["OR2", "NAND2"]],
+    "AOI22": [["AND2", "AOI21"], ["AO22", "INV"]],
+    "OAI22": [["OR2", "OAI21"], ["OR2", "OR2", "NAND2"]],
+    "AO21": [["AOI21", "INV"], ["AOI22", "INV"], ["AND2", "OR2"]],
+    "OA21": [["OAI21", "INV"], ["OAI22", "INV"], ["OR2", "AND2"]],
+    "AO22": [["AOI22", "INV"], ["AND2", "AO21"]],
+    "OA22": [["OAI22", "INV"], ["OR2", "OA21"]],
+    "OA211": [["OA21", "AND2"], ["OAI22", "NOR2", "INV"]],
+    "AO211": [["AO21", "OR2"], ["AOI22", "NAND2", "INV"]],
+    "AO221": [["AO22", "OR2"], ["AOI22", "NAND2", "INV"]],
+    "OA221": [["OR2", "OA21", "AND2"], ["OAI22", "NOR2", "INV"]],
+    "AO31": [["AND2", "AO21"], ["AOI22", "NAND2", "INV"]],
+    "OA31": [["OR2", "OA21"], ["OAI22", "NOR2", "INV"]],
+    "AO32": [["AND2", "AO22"], ["AOI22", "NAND2", "INV", "INV"]],
+    "AO33": [["AND2", "AND2", "AO22"], ["AOI22", "NAND2", "NAND2", "INV", "INV", "INV"]],
+    "OA33": [["OR2", "OR2", "OR2", "OA21"], ["OAI22", "NOR2", "NOR2", "INV", "INV", "INV"]],
+    "AO222": [["AO22", "AO21"], ["AOI22", "NAND2", "NAND2", "INV", "INV"]],
+    "OA222": [["OR2", "OA21", "OA21"], ["OAI22", "NOR2", "NOR2", "INV", "INV"]],
+    "AO322": [["AND2", "AO22", "AO21"], ["AOI22", "NAND2", "NAND2", "NAND2", "INV", "INV"]],
+    "OA322": [["OR2", "OR2", "OA21", "OA21"], ["OAI22", "NOR2", "NOR2", "NOR2", "INV", "INV"]],
+    "AO331": [["AND2", "AND2", "AO22", "OR2"], ["AOI22", "NAND2", "NAND2", "NAND2", "INV", "INV", "INV"]],
+    "OA331": [["OR2", "OR2", "OR2", "OA21", "AND2"], ["OAI22", "NOR2", "NOR2", "NOR2", "INV", "INV", "INV"]],
+    "AO332": [["AND2", "AND2", "AO22", "AO21"], ["AOI22", "NAND2", "NAND2", "NAND2", "NAND2", "INV", "INV"]],
+    "OA332": [["OR2", "OR2", "OR2", "OA21", "OA21"], ["OAI22", "NOR2", "NOR2", "NOR2", "NOR2", "INV", "INV"]],
+    "AOI211": [["AO21", "NOR2"], ["AOI22", "NOR2"]],
+    "OAI211": [["OA21", "NAND2"], ["OAI22", "NAND2"]],
+    "AOI221": [["AO22", "NOR2"], ["AOI22", "NOR2"]],
+    "OAI221": [["OR2", "OA21", "NAND2"], ["OAI22", "NAND2"]],
+    "AOI222": [["AO22", "AOI21"], ["AOI22", "NAND2", "NOR2"]],
+    "OAI222": [["OR2", "OA21", "OAI21"], ["OAI22", "NOR2", "NAND2"]],
+    "AOI31": [["AND2", "AOI21"], ["AOI22", "NAND2"]],
+    "OAI31": [["OR2", "OAI21"], ["OAI22", "NOR2"]],
+    "AOI32": [["AND2", "AND2", "AOI21"], ["AOI22", "NAND2", "INV"]],
+    "OAI32": [["OR2", "OR2", "OAI21"], ["OAI22", "NOR2", "INV"]],
+    "AOI33": [["AND2", "AND2", "AND2", "AOI21"], ["AOI22", "NAND2", "NAND2", "INV", "INV"]],
+    "OAI33": [["OR2", "OR2", "OR2", "OAI21"], ["OAI22", "NOR2", "NOR2", "INV", "INV"]],
+    "TIEHI": [["TIEHI"]],
+    "TIELO": [["TIELO"]],
+    "XOR2": [["XNOR2", "INV"]],
+    "XNOR2": [["XOR2", "INV"]],
+    "MAJ": [["OR2", "AO22"], ["AOI22", "NOR2", "INV", "INV"]],
+    "HA": [["XOR2", "AND2"]],
+    "FA": [["XOR2", "XOR2", "MAJ"]],
 }
 
-# Each function is rebuilt from the spare kinds above. The AND and OR terms of
-# the complex gates become NAND2 or NOR2 with an inverter, and AOI22 and OAI22
-# take the 21 forms with one input tied. No inversion is pushed through.
-REMAP = {
-    "SDFH": {"SDFH": 1},
-    "DFFHQN": {"SDFH": 1},
-    "INV": {"INV": 1},
-    "BUF": {"BUF": 1},
-    "NAND2": {"NAND2": 1},
-    "NOR2": {"NOR2": 1},
-    "AND2": {"NAND2": 1, "INV": 1},
-    "OR2": {"NOR2": 1, "INV": 1},
-    "AND3": {"NAND2": 1, "NOR2": 1, "INV": 1},
-    "OR3": {"NOR2": 1, "NAND2": 1, "INV": 1},
-    "NAND3": {"NAND2": 2, "INV": 1},
-    "NOR3": {"NOR2": 2, "INV": 1},
-    "AND4": {"NAND2": 2, "NOR2": 1},
-    "OR4": {"NOR2": 2, "NAND2": 1},
-    "AND5": {"NAND2": 3, "NOR2": 1, "INV": 1},
-    "OR5": {"NOR2": 3, "NAND2": 1, "INV": 1},
-    "AOI21": {"AOI22": 1},
-    "OAI21": {"OAI22": 1},
-    "AOI22": {"AOI22": 1},
-    "OAI22": {"OAI22": 1},
-    "AO21": {"AOI22": 1, "INV": 1},
-    "OA21": {"OAI22": 1, "INV": 1},
-    "AO22": {"AOI22": 1, "INV": 1},
-    "OA22": {"OAI22": 1, "INV": 1},
-    "OA211": {"OAI22": 1, "NOR2": 1, "INV": 1},
-    "AO211": {"AOI22": 1, "NAND2": 1, "INV": 1},
-    "AO221": {"AOI22": 1, "NAND2": 1, "INV": 1},
-    "OA221": {"OAI22": 1, "NOR2": 1, "INV": 1},
-    "AO32": {"AOI22": 1, "NAND2": 1, "INV": 2},
-    "AO33": {"AOI22": 1, "NAND2": 2, "INV": 3},
-    "OA33": {"OAI22": 1, "NOR2": 2, "INV": 3},
-    "AO331": {"AOI22": 1, "NAND2": 3, "INV": 3},
-    "OA331": {"OAI22": 1, "NOR2": 3, "INV": 3},
-    "AO332": {"AOI22": 1, "NAND2": 4, "INV": 2},
-    "OA332": {"OAI22": 1, "NOR2": 4, "INV": 2},
-    "AO222": {"AOI22": 1, "NAND2": 2, "INV": 2},
-    "OA222": {"OAI22": 1, "NOR2": 2, "INV": 2},
-    "AOI211": {"AOI22": 1, "NOR2": 1},
-    "OAI211": {"OAI22": 1, "NAND2": 1},
-    "AOI221": {"AOI22": 1, "NOR2": 1},
-    "OAI221": {"OAI22": 1, "NAND2": 1},
-    "AOI222": {"AOI22": 1, "NAND2": 1, "NOR2": 1},
-    "OAI222": {"OAI22": 1, "NOR2": 1, "NAND2": 1},
-    "AO31": {"AOI22": 1, "NAND2": 1, "INV": 1},
-    "OA31": {"OAI22": 1, "NOR2": 1, "INV": 1},
-    "AOI31": {"AOI22": 1, "NAND2": 1},
-    "OAI31": {"OAI22": 1, "NOR2": 1},
-    "AOI32": {"AOI22": 1, "NAND2": 1, "INV": 1},
-    "OAI32": {"OAI22": 1, "NOR2": 1, "INV": 1},
-    "AOI33": {"AOI22": 1, "NAND2": 2, "INV": 2},
-    "OAI33": {"OAI22": 1, "NOR2": 2, "INV": 2},
-    "AO322": {"AOI22": 1, "NAND2": 3, "INV": 2},
-    "OA322": {"OAI22": 1, "NOR2": 3, "INV": 2},
-    "TIEHI": {"TIEHI": 1},
-    "TIELO": {"TIELO": 1},
-    "XOR2": {"XOR2": 1},
-    "XNOR2": {"XOR2": 1, "INV": 1},
-    "MAJ": {"AOI22": 1, "NOR2": 1, "INV": 2},
-    "FA": {"XOR2": 2, "AOI22": 1, "NOR2": 1, "INV": 2},
-}
 
-CLUSTER = 16
+def read_settings(path):
+    """Masters and counts of one lane's spares, and the cluster size."""
+    try:
+        tcl = tkinter.Tcl()
+        tcl.eval(f"source {{{path}}}")
+        groups = tcl.splitlist(tcl.getvar("spare_groups"))[0::2]
+        per_lane = Counter()
+        for group in groups:
+            words = tcl.splitlist(tcl.getvar(f"spare_{group}_cells"))
+            for master, count in zip(words[0::2], words[1::2]):
+                per_lane[str(master)] += int(count)
+        cluster = int(tcl.getvar("spare_cluster_size"))
+    except (tkinter.TclError, ValueError) as error:
+        fail(f"cannot read the spare cells of {path}: {error}")
+    if not per_lane:
+        fail(f"{path} names no spare cell")
+    return per_lane, cluster
+
+
+def remap(base, kinds, visiting=()):
+    """Fewest spares of the kinds that build a function, or None."""
+    if base in kinds:
+        return Counter({base: 1})
+    if base in visiting:
+        return None
+    best = None
+    for parts in DECOMPOSITIONS.get(base, []):
+        total = Counter()
+        for part in parts:
+            built = remap(part, kinds, visiting + (base,))
+            if built is None:
+                break
+            total += built
+        else:
+            if best is None or sum(total.values()) < sum(best.values()):
+                best = total
+    return best
 
 
 def fail(message):
@@ -231,7 +262,7 @@ def read_cone_ends(path):
     with report:
         for number, line in enumerate(report, 1):
             words = line.split()
-            if not words or words[0] == "eco_cones:":
+            if not words or words[0] in ("eco_cones:", "rectified") or words[:3] == ["no", "single", "net"]:
                 continue
             if words[0] == "changed" and len(words) == 2:
                 changed.append(words[1])
@@ -436,15 +467,24 @@ def main():
     parser.add_argument("eco_def")
     parser.add_argument("release_def")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="settings that name the spare cells of a lane")
     args = parser.parse_args()
 
     cone_added, cone_removed = read_changes(args.cells)
     added_names, removed_names = read_figures(args.figures)
     cone_ends = read_cone_ends(args.cones)
     macros = read_lef(args.lef)
-    for name, cell_master in list(cone_added.items()) + list(cone_removed.items()) + list(SPARE_MASTERS.items()):
+    spare_set, cluster_size = read_settings(args.settings)
+    for name, cell_master in list(cone_added.items()) + list(cone_removed.items()) + [("spare", m) for m in spare_set]:
         if cell_master not in macros:
             fail(f"{cell_master} of {name} is in no LEF")
+
+    # kinds of the set by function, each costed at its most numerous master
+    kind_masters = defaultdict(Counter)
+    for cell_master, count in spare_set.items():
+        kind_masters[function(cell_master)][cell_master] += count
+    kinds = sorted(kind_masters)
+    spare_masters = {kind: max(sorted(masters.items()), key=lambda item: item[1])[0] for kind, masters in kind_masters.items()}
 
     release = read_def(args.release_def)
     release_registers, release_cones = lane_cones(release, macros)
@@ -481,7 +521,8 @@ def main():
     for name, (cell_master, x, y) in eco["cells"].items():
         if register_name(name) not in cone_ends:
             continue
-        owners = [lane for lane in lanes if name in eco_cones[lane]]
+        by_name = re.match(r"^u_lane_(\d+)\.", name)
+        owners = [int(by_name.group(1))] if by_name else [lane for lane in lanes if name in eco_cones[lane]]
         if len(owners) != 1:
             fail(f"cone end {name} is in {len(owners)} lanes")
         ends[owners[0]].append((x, y))
@@ -592,32 +633,36 @@ def main():
            "Same without repair buffers", "Farthest from any"], rows)
 
     # remapping onto spare kinds
-    kinds = list(SPARE_MASTERS)
     need = defaultdict(Counter)
     for name, cell in added.items():
         base = function(cell["master"])
-        if base not in REMAP:
-            fail(f"no spare mapping for {base} ({name})")
-        for kind, count in REMAP[base].items():
+        built = remap(base, kinds)
+        if built is None:
+            fail(f"no spare mapping for {base} ({name}) onto the kinds {' '.join(kinds)}")
+        for kind, count in built.items():
             need[cell["lane"]][kind] += count
     for lane in lanes:
-        need[lane]["TIEHI"] = max(need[lane]["TIEHI"], 1)
-        need[lane]["TIELO"] = max(need[lane]["TIELO"], 1)
+        for tie in ("TIEHI", "TIELO"):
+            if tie in kinds:
+                need[lane][tie] = max(need[lane][tie], 1)
     allotment = {kind: max(need[lane][kind] for lane in lanes) for kind in kinds}
 
-    print("Spare kinds needed, remapped by class")
+    print("Spare kinds needed, remapped by class, against one lane's spares of the settings")
     print()
     rows = []
     for kind in kinds:
-        rows.append([kind, SPARE_MASTERS[kind]] + [need[lane][kind] for lane in columns] + [allotment[kind]])
-    rows.append(["total", ""] + [sum(need[lane].values()) for lane in columns] + [sum(allotment.values())])
-    table(["Kind", "Master"] + titles + ["Per lane"], rows)
+        held = sum(kind_masters[kind].values())
+        rows.append([kind, spare_masters[kind]] + [need[lane][kind] for lane in columns] + [allotment[kind], held,
+                    "" if allotment[kind] <= held else "short"])
+    rows.append(["total", ""] + [sum(need[lane].values()) for lane in columns] + [sum(allotment.values()),
+                sum(spare_set.values()), ""])
+    table(["Kind", "Master"] + titles + ["Per lane", "In the set", ""], rows)
 
-    nand2 = area(SPARE_MASTERS["NAND2"], macros)
+    nand2 = area("NAND2xp5_ASAP7_75t_R", macros)
     added_area = sum(area(cell["master"], macros) for cell in added.values())
     added_logic = sum(area(cell["master"], macros) for cell in added.values() if cell["origin"] != "repair buffer")
     removed_area = sum(area(cone_removed[name], macros) for name in removed_names if name in cone_removed)
-    spare_area = sum(count * area(SPARE_MASTERS[kind], macros) for kind, count in allotment.items())
+    spare_area = sum(count * area(spare_masters[kind], macros) for kind, count in allotment.items())
     spare_cells = sum(allotment.values())
     mean_engine = sum(engine_area.values()) / len(lanes)
     print("Cost of the allotment")
@@ -637,13 +682,13 @@ def main():
     table(["Figure", "Value", "Ratio"], rows)
 
     # spread over each lane's register box in clusters
-    print(f"Placement rule: clusters of about {CLUSTER} spare cells on a square grid over the release-engine register box")
+    print(f"Placement rule: clusters of about {cluster_size} spare cells on a square grid over the release-engine register box")
     print()
     rows = []
     for lane in lanes:
         left, bottom, right, top = engine_box[lane]
         region = (right - left) * (top - bottom) / units / units
-        clusters = math.ceil(spare_cells / CLUSTER)
+        clusters = math.ceil(spare_cells / cluster_size)
         rows.append([lane, f"{region:.0f} um2", clusters, f"{math.sqrt(region / clusters):.1f} um"])
     table(["Lane", "Register box", "Clusters", "Pitch"], rows)
 
