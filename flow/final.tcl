@@ -3,6 +3,11 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage 12_eco {slow fast}
 
+# the spares' one-site blockages end here, since sites left unfilled break
+# the n-well between taps
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

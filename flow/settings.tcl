@@ -174,7 +174,10 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL B
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_delay 25
-set macro_clock_reach 40
+# within 40 um, lane 0's second descriptor store found only a late tree net
+# on release 1.4's placement and set the insertion at 379 ps and the skew at
+# 64 ps at SS; at 60 um every SRAM finds a net near the median
+set macro_clock_reach 60
 set clock_skew_limit 40
 set clock_cluster_span 30
 set hold_margin 10
