@@ -124,3 +124,216 @@ of cells without spares, at most 43.55 mW of logic power, and at least
 hold-census``) allows at most 2,700 buffers, none at a D pin timed only in
 scan shift or a synchronizer input, and none on the reset synchronizer's
 output ahead of a pin other than its scan link.
+
+Runs
+----
+
+Every run below rebuilt the layout from the first synthesis of the folded
+sources, each in a build folder of its own at eight threads. Figures are
+the layout tool's on the routed wires after its repair (setup and hold at
+SS and FF together), the hold cells of the routed layout by the stage that
+added them, and the design area of the routed layout including the
+17,977.3 um2 of the macros.
+
+=====  ===========================================  =========================  =====  =====  ======
+Run    Change                                       Hold cells                 Setup  Hold   Area
+                                                    (tree/GR/shift/routed)     ps     ps     um2
+=====  ===========================================  =========================  =====  =====  ======
+1      the plan's flow, release 1.2's spares        2,771 (722 / 14 / 406 /    -      10.0   -
+       (1073793)                                    1,629)
+HB     run 1 with the kit's delay cells free for    2,428 (498 / 50 / 354 /    60.8   10.0   36,579
+       hold repair (c9d4966)                        1,526)
+2      the new spares with an M2 obstruction over   -                          -      -      -
+       their outputs (e890ce4)
+3      the new spares without it (e60a7c2)          2,296                      71.4   10.1   36,265
+4      SRAM clocks within 60 um, fill over the      2,305 (404 / 2 / 230 /     68.7   10.1   36,258
+       spares' sites (b9ce798, the release layout)  1,669)
+=====  ===========================================  =========================  =====  =====  ======
+
+Run 1 kept the plan's hold change and release 1.2's spares. Its repair after
+routing found 1,581 ends below the margin of 10 ps and added 1,629 buffers,
+where the scan-shift stage had added 406, so the buffers moved from the
+scan-shift stage to the routed repair more than they went away. The
+scan-shift stage and the routed repair together added 2,035 buffers,
+against 2,294 in release 1.2. The census's estimate of 870 surplus
+scan-link buffers therefore did not come true: an end that kept 20 ps on the
+routed wires after a repair on global-route estimates needs about as many
+buffers when it is repaired on the routed wires. A whole sign-off of run 1
+for slack alone (``--only slack,electrical``) read 66.1 ps of setup and
+7.1 ps of hold. Its worst path ran from lane 1's bucket table to the release
+engine's ``chain_far``, not through the new compare.
+
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are barred with its other
+sub-unit cells. Freed for hold repair alone, at regular Vt, they took the
+count from 2,771 to 2,428 on the same layout (1,732 ``HB1xp67``, 490
+``HB2xp67``, 130 ``HB3xp67`` and 17 ``HB4xp67``), since each gives more
+delay than a buffer, for less area (0.058 um2 for ``HB1xp67`` against
+0.073 um2 for ``BUFx2``). Sign-off's structure check passed them, and its
+slack check read 62.0 ps and 6.6 ps.
+
+Run 2 was the first layout with the new spares. Its detailed route left 301
+violations, 298 of them on M2 between the obstructions over the spares'
+outputs and the spares' own tie nets, and the obstruction was dropped (record
+"Spare cells of release 1.4"). Run 3 routed clean, but its whole sign-off
+failed LVS on 38 n-wells that reached no tap: the spares' one-site blockages
+had kept fill out of their sites. The project's clock tree check failed it
+too, at SS in function, with the latest sink at 379.1 ps against the limit
+of 380 ps and a skew of 63.6 ps against 60 ps. The latest sink was the clock
+pin of lane 0's second descriptor store, whose own buffer took its clock
+from a leaf net 37 ps later than the other SRAMs' (348.7 ps at the buffer's
+input against 303 to 321 ps). Within the reach of 40 um the placement gave
+it no earlier net. Run 4 lets each SRAM's buffer take a net within 60 um, and
+removes the spares' blockages ahead of fill. Its tree stage left a spread of
+36.9 ps in the layout tool, against 65.4 ps in run 3.
+
+Census of release 1.4
+---------------------
+
+``make hold-census`` on the release layout (build of b9ce798, the flow's own
+extraction for both corners, sign-off's power per instance of the record
+run) passed with 2,305 hold cells: none at a D pin timed only in scan shift
+or at a synchronizer input, and none driven from the reset synchronizer but
+for its scan link.
+
+=====================================  =====  ========  ======  =====  ===  ======  =====  ======  ==========  ==========
+Class                                  Cells  End pins  um2     uW     CTS  Global  Shift  Routed  Worst hold  Func setup
+                                                                              route
+=====================================  =====  ========  ======  =====  ===  ======  =====  ======  ==========  ==========
+SRAM input pins                        44     41        2.73    10.2   12   0       2      30      15.7        68.7
+scan-in links inside one clock         1,923  1,899     116.58  67.8   239  1       213    1,470   10.2        196.9
+scan-in links from a scan input port   2      1         0.17    0.0    0    0       2      0       -           388.4
+scan-in links through logic            5      5         0.32    0.1    0    0       1      4       19.4        689.8
+D pins timed in function               331    226       22.79   21.1   153  1       12     165     10.6        137.6
+total                                  2,305            142.59  99.2   404  2       230    1,669
+=====================================  =====  ========  ======  =====  ===  ======  =====  ======  ==========  ==========
+
+Against release 1.2, the cells fell by 892, their area by 115 um2 and their
+power by 0.19 mW. Most of the saving is the delay cells: 1,973 of the 2,305
+are ``HB1xp67`` to ``HB4xp67``, and the SRAM pins, which need 50 ps of hold,
+take 44 cells where release 1.2 took 179 buffers. The repair after routing
+now adds most cells (1,669), since the scan-shift stage repairs only misses.
+
+Results
+-------
+
+Release 1.2's and 1.3's figures are from their whole sign-offs and the
+project's own checks (their run records). Release 1.4's are from the whole
+sign-off with ``--record`` of the build of b9ce798 (SIGNOFF PASS, 28 checks
+passed, 33 minutes) and the project's own checks on that build: ``make
+check-clock-tree check-vt-mix check-scan-shift bist check-floorplan xcheck
+check-ir-drop hold-census equivalence``, each of which passed.
+
+==========================================  =================  =================  =================
+Figure                                      Release 1.2        Release 1.3        Release 1.4
+==========================================  =================  =================  =================
+setup, func, SS / TT / FF (ps)              61.5 / 195.5 /     60.0 / 202.4 /     79.4 / 218.0 /
+                                            264.7              280.4              275.1
+setup, shift, SS / TT / FF (ps)             848.3 / 886.9 /    848.3 / 886.9 /    791.4 / 848.8 /
+                                            904.2              904.2              877.2
+hold, both modes, SS / TT / FF (ps)         20.8 / 16.3 / 6.2  17.7 / 15.9 / 6.0  17.5 / 14.8 / 5.6
+total power, sign-off's count (mW)          164.53             164.84             163.65
+logic power at the virus window (mW)        43.48              43.79              42.60
+static drop, VDD / VSS                      1.18 / 1.17 %      1.18 / 1.17 %      1.15 / 1.17 %
+clock insertion, SS / TT / FF (ps)          372.3 / 294.4 /    372.6 / 294.6 /    366.5 / 284.8 /
+                                            253.2              253.4              240.8
+clock skew, SS / TT / FF (ps)               48.5 / 43.6 /      48.4 / 43.4 /      52.1 / 44.8 /
+                                            42.5               42.4               41.4
+standard-cell area without spares (um2)     17,924             18,028             17,819
+hold cells                                  3,197              3,299              2,305
+spare cells                                 7,368 and 192      release 1.2's      2,160 and 134
+                                            ties, 545.1 um2                       ties, 231.2 um2
+SLVT share                                  6.3 %              6.6 %              15.6 %
+==========================================  =================  =================  =================
+
+Every goal passed: 17,819 um2 against 17,900, 42.60 mW against 43.55, and
+79.4 ps against 61.5 ps. The logic power fell by 0.88 mW against release
+1.2, of which 0.87 mW is the clock network (12.26 mW against 13.13 mW), with
+fewer and smaller hold cells and a smaller spare set. The repair after
+routing, aiming at 60 ps, gave more cells a low Vt, and the SLVT share rose
+from 6.3 to 15.6 %, within the limit of 32 %.
+
+Worst paths
+-----------
+
+* **Setup, func, SS (79.4 ps):** ``u_lane_3.u_pace_time.product_low[7]`` to
+  ``u_lane_3.u_pace_time.span[17]``, the carry chain of the pacing time's
+  product, mostly SLVT full adders and majority gates. The next paths, within
+  3 ps, run from lane 0's slot allocator into a flow-state table and through
+  lane 2's reciprocal unit. The new compare is on none of them, so it was
+  left as folded. Trying next: the product's carry chain is the one place
+  that the repair filled with SLVT cells, and a carry-select split of its
+  upper half would give back setup and the SLVT share.
+* **Hold, FF (5.6 ps):** the scan-in link from
+  ``u_router.g_queue[3].u_queue.entries[2][37]`` to
+  ``u_lane_3.held_desc[53]``, timed at FF in both modes. The repair after
+  routing aims at 10 ps in the layout tool, whose extraction gives that link
+  more delay than sign-off's. Trying next: the repair on sign-off's own
+  parasitics, or a hold margin of 15 ps on scan links alone.
+
+Hand-off views
+--------------
+
+``make handoff`` on the release layout wrote the views one corner a
+session. The LEF equals release 1.2's byte for byte (410 pins), and the pins
+of the final DEF equal release 1.2's in layer, shape, position and status;
+only the internal nets on ``scan_out`` have other names. ``make
+handoff-timing`` read them in OpenSTA, one mode and corner a session:
+
+======  ======  =========  ===================  ========  ==================
+Mode    Corner  Setup, ps  Sign-off setup, ps   Hold, ps  Sign-off hold, ps
+======  ======  =========  ===================  ========  ==================
+func    SS      68.7       79.4                 17.7      17.5
+func    TT      218.7      218.0                15.1      14.8
+func    FF      273.2      275.1                10.1      5.6
+shift   SS      784.4      791.4                17.7      17.5
+shift   TT      844.2      848.8                15.1      14.8
+shift   FF      874.2      877.2                10.1      5.6
+======  ======  =========  ===================  ========  ==================
+
+The views' SPEF comes from the layout tool's extraction. With sign-off's
+FF parasitics in place of it, the same session gave sign-off's 5.6 ps at
+``u_lane_3.held_desc[53]``, so the 4.5 ps of hold that the views gain at FF,
+and the 10.7 ps of setup that they lose at SS, come from the extraction. A
+chip that times the block flat should take hold at FF from sign-off's
+figures (integration notes, section Reading the views in a timer).
+
+Metal-only trial on the new spares
+----------------------------------
+
+To see whether the spares can carry a change of the stale decision, a
+trial patch, kept out of the repository, turned ``below_floor`` back into
+the sign test of release 1.2. ``make eco-spare-map`` and ``make eco-metal``
+ran on a copy of run 3's layout (e60a7c2), whose placement and spares are
+those of the release layout; the clock tree and routes differ. The
+patch gave 8 cones and 279 gates. Every gate found a free spare of its kind
+in its lane, and the mapped cones met their budgets with 85 to 117 ps to
+spare. The metal-only route closed with no violation in a window of 0.5 um,
+rerouting 11,781 release nets (release 1.3 needed 40,456 at 2 um). The
+routed layout, timed on its own extracted wires, missed setup by up to
+695 ps (lane 1's window cone), and by 90 ps on lane 0's five-gate stale
+cone. Each spare stage drives 10 to 35 fF of wire and takes 100 to 310 ps,
+since a cone's gates lie on spares in 5 to 24 clusters, with gates of one
+path often in clusters tens of um apart. The set answers release 1.3's first
+and third causes, but the second, distance, remains.
+
+What failed and what was not checked
+------------------------------------
+
+* The plan's hold change (the scan-shift stage repairing only misses)
+  saved no cells by itself; the delay cells did.
+* Run 2 failed detailed routing on the spares' M2 obstructions, run 3
+  failed LVS (unfilled sites) and the project's clock tree check (skew
+  63.6 ps at SS).
+* The metal-only trial missed setup by up to 695 ps; no spare design that
+  closes it was tried, and its layout was not put through DRC, LVS,
+  equivalence or simulation.
+* Hold at FF is 5.6 ps, below release 1.2's 6.2 ps.
+* The hand-off views read hold at FF 4.5 ps better than sign-off, from the
+  layout tool's extraction.
+* The testbench runs took 47 s in sign-off's bench, over its 40 s; the
+  calendar run's bound is above what the merge guarantees (both listed in
+  ``signoff/pending``).
+* Mutants on draws 0 to 3 hold the bars with the survivors of release 1.3
+  (default 29 of 30 and 19 of 20; seed 1 28 of 30 and 19 of 20; seed 2 26
+  of 30 and 18 of 20; seed 3 30 of 30 and 18 of 20); no new survivor. No
+  mutant of the new compare at stage 4 was drawn.

@@ -3,21 +3,21 @@ pacer,bench_cycles,17814
 pacer,bench_ops_per_cycle,2
 pacer,bench_window_end_ns,12319
 pacer,bench_window_start_ns,1879
-pacer,cell_area_um2,18468.6
-pacer,cell_area_without_spares_um2,17923.5
+pacer,cell_area_um2,18050.7
+pacer,cell_area_without_spares_um2,17819.5
 pacer,core_area_um2,51359.5
 pacer,die_area_um2,52363.8
-pacer,excepted_endpoints,22018
+pacer,excepted_endpoints,22014
 pacer,exceptions,13
-pacer,hold_slack_ns,0.006211
-pacer,logic_power_mw,43.4829
+pacer,hold_slack_ns,0.005558
+pacer,logic_power_mw,42.5992
 pacer,max_delays_ns,0.952
 pacer,period_ns,0.952
-pacer,power_mw,164.533
-pacer,setup_slack_ns,0.061531
-pacer,synth_cells,103100
-pacer,timed_endpoints,95528
-pacer,wire_length_um,1.21285e+06
+pacer,power_mw,163.648
+pacer,setup_slack_ns,0.079426
+pacer,synth_cells,103155
+pacer,timed_endpoints,95558
+pacer,wire_length_um,1.1292e+06
 pacer_eco,bench_cycles,17814
 pacer_eco,bench_ops_per_cycle,2
 pacer_eco,bench_window_end_ns,12319
