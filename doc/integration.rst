@@ -8,13 +8,16 @@ and its power grid takes M8 and M9, so no chip signal can be routed over it.
 The ports, formats and registers are defined in the interface specification,
 and the structure, floorplan and clocking in the block specification.
 
-The block is signed off: the whole sign-off of commit 0c705ce ended SIGNOFF
-PASS. Its routed layout is the same as that of commit 79f1ae9 (RTL of
-46a64ae). Unless a section says otherwise, the figures below come from that
-layout, either from its sign-off record or from ``make handoff``, ``make
-activity``, ``make bist`` and the project's checks run on it. One own item,
-idle lane slots in other seeds of the power-virus run, stays in the sign-off
-configuration's pending list.
+The current release is 1.4, and it is signed off: the whole sign-off with
+``--record`` of the build of commit b9ce798 ended SIGNOFF PASS with 28
+checks passed. Each section names the release and the run that its figures
+come from. Where none is named, the figures come from release 1.0's layout,
+that of commit 79f1ae9 (RTL of 46a64ae), signed off by the whole sign-off of
+commit 0c705ce, and from ``make handoff``, ``make activity``, ``make bist``
+and the project's checks run on it. Two own items stay in the sign-off
+configuration's pending list: idle lane slots in other seeds of the
+power-virus run, and the bound of the calendar run at seed 1, which is above
+what the merge guarantees.
 
 Hand-off views
 --------------
@@ -79,6 +82,9 @@ The SAIF names the instances and pins of ``pacer.v`` under the scope
 ``workload_dump/bench/dut``, which is given to a reader as its scope. It
 covers all 507,127 pins of the netlist of 79f1ae9, over 10,790 ns of the
 workload run. The run record of the power-virus activity gives the window.
+Release 1.4's SAIF, written by ``make activity`` on the build of b9ce798,
+reads back on 501,732 of that netlist's 503,879 pins over the same
+10,790 ns. The pins that it leaves out were not traced.
 
 Reading the views in a timer
 ----------------------------
@@ -101,10 +107,12 @@ shift mode that left 22,503 endpoints unconstrained, so the sessions read a
 copy of the kit's sequential Liberty without the condition, as sign-off
 does. Fill and decap cells have no timing view and are read as black boxes.
 The outputs of spare cells, of the SRAMs' tie cells and of unused adder
-outputs drive no load and have no parasitics (7,582 drivers).
+outputs drive no load and have no parasitics (2,318 drivers on release
+1.4's layout).
 
-The views of release 1.3 read as follows. Sign-off's figures are from the
-sign-off run of the same layout.
+Release 1.4's views read as follows in ``make handoff-timing`` on the build
+of b9ce798. Sign-off's figures are from the whole sign-off with
+``--record`` of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -117,64 +125,72 @@ sign-off run of the same layout.
      - Sign-off hold (ps)
    * - function
      - SS
-     - 52.6
-     - 60.0
-     - 18.4
+     - 68.7
+     - 79.4
      - 17.7
+     - 17.5
    * - function
      - TT
-     - 201.4
-     - 202.4
-     - 16.2
-     - 15.9
+     - 218.7
+     - 218.0
+     - 15.1
+     - 14.8
    * - function
      - FF
-     - 277.6
-     - 280.4
-     - 7.3
-     - 6.0
+     - 273.2
+     - 275.1
+     - 10.1
+     - 5.6
    * - scan shift
      - SS
-     - 847.2
-     - 848.3
-     - 18.4
+     - 784.4
+     - 791.4
      - 17.7
+     - 17.5
    * - scan shift
      - TT
-     - 886.2
-     - 886.9
-     - 16.2
-     - 15.9
+     - 844.2
+     - 848.8
+     - 15.1
+     - 14.8
    * - scan shift
      - FF
-     - 903.7
-     - 904.2
-     - 7.3
-     - 6.0
+     - 874.2
+     - 877.2
+     - 10.1
+     - 5.6
 
 The SPEF of the views comes from the layout tool's extraction, which gives
-about 5 to 12% more capacitance on a net than sign-off's extraction from
-the same rules. Setup therefore reads up to 7.4 ps worse at SS. With
-sign-off's SPEF in the same session, the timer gives sign-off's 60.0 ps and
-17.7 ps exactly. At FF the hold figure is 1.3 ps better than sign-off's
-because the views' constraints count the port delays from the register of
-mean clock arrival at SS (``u_lane_1.cycle_mask[12]``), while sign-off
-chooses that register at each corner (``u_csr.counter[0]`` at FF). The port
-path from ``rate_valid`` then reads 7.6 ps against sign-off's 6.0 ps, and the
-worst hold is a path inside the block at 7.3 ps, which sign-off reads as
-7.4 ps. A chip that times the block flat should take its hold at the ports
-from sign-off's figures.
+more capacitance on a net than sign-off's extraction from the same rules
+(about 5 to 12% a net in the comparison made for release 1.3, which was not
+repeated on release 1.4). Setup therefore reads up to 10.7 ps worse at SS,
+and hold up to 4.5 ps better at FF. With sign-off's FF SPEF in place of the
+views' own, the function session at FF gives sign-off's worst hold of 5.6
+ps, on the scan-in link from ``u_router.g_queue[3].u_queue.entries[2][37]``
+to the SI pin of ``u_lane_3.held_desc[53]``. A chip that times the block
+flat should take its hold at FF from sign-off's figures, not from the views'
+10.1 ps.
+
+In that session setup reads 273.8 ps against sign-off's 275.1 ps, on the
+port path from ``rate_valid`` to its register. The views' constraints count
+the port delays from one register (``u_lane_0.word_held[3][100]``), while
+sign-off takes the register of mean clock arrival at each corner
+(``u_router.enq_port_desc[1][22]`` at FF), whose clock arrives 1.2 ps
+earlier.
 
 The clock-to-output arcs differ by corner, as they must when each view is
 written with one corner loaded. From ``clk`` to ``enq_ready``, at 0 ps input
-transition and the smallest load, release 1.3's views give 694, 524 and
-429 ps at SS, TT and FF for the late arc.
+transition and the smallest load, release 1.4's views give 623, 478 and
+399 ps at SS, TT and FF for the late arc. Release 1.3's views gave 694, 524
+and 429 ps.
 
 Placement and pins
 ------------------
 
 The outline is 280.260 x 186.840 um, 3:2 width to height. Coordinates below
-are from the lower left corner of the outline.
+are from the lower left corner of the outline. Release 1.4 keeps release
+1.2's pins: its abstract equals release 1.2's byte for byte, and the pins of
+its final DEF equal release 1.2's in layer, shape, position and status.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +263,9 @@ Clocks
 
 ``clk`` enters on M5 at the northeast corner, and ``reg_clk`` on M5 among
 the register pins on the south edge, at x 76.0 um. Every register captures on
-the rising edge. The Liberty views give the insertion from each clock pin to
-the registers as the clock tree paths below, for a rising edge with 20 ps of
-transition at the pin. They carry no on-chip variation.
+the rising edge. Release 1.4's Liberty views give the insertion from each
+clock pin to the registers as the clock tree paths below, for a rising edge
+with 20 ps of transition at the pin. They carry no on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -259,25 +275,44 @@ transition at the pin. They carry no on-chip variation.
      - TT
      - FF
    * - ``clk``
-     - 286 to 349 ps
-     - 226 to 279 ps
-     - 192 to 241 ps
+     - 282 to 345 ps
+     - 221 to 275 ps
+     - 188 to 237 ps
    * - ``reg_clk``
-     - 129 to 149 ps
-     - 101 to 118 ps
-     - 86 to 102 ps
+     - 120 to 139 ps
+     - 94 to 109 ps
+     - 80 to 92 ps
 
-The table was read from the views of release 1.1, and release 1.2's views
-were not read for it. On release 1.2's layout the project's clock tree check
-measured 372.3 ps of insertion and 48.5 ps of skew on ``clk`` at SS,
-294.4 ps and 43.6 ps at TT, and 253.2 ps and 42.5 ps at FF, with the
-registers' arrivals from 323.8 to 372.3 ps at SS, 250.8 to 294.4 ps at TT
-and 210.8 to 253.2 ps at FF, against limits of 380 ps and 60 ps. ``reg_clk``
-reached its registers at 160.9 to 169.3 ps at SS. In function the two clocks
-meet only in the register handshake, which crosses through synchronizers.
-Release 1.3 keeps release 1.2's clock tree (the frozen check holds its cells,
-places and sinks) and measured 372.6 ps and 48.4 ps at SS, 294.6 ps and
-43.4 ps at TT, and 253.4 ps and 42.4 ps at FF.
+On release 1.4's layout (build of b9ce798) the project's clock tree check
+measured in function 366.5 ps of insertion and 52.1 ps of skew on ``clk`` at
+SS, 284.8 ps and 44.8 ps at TT, and 240.8 ps and 41.4 ps at FF, against
+limits of 380 ps and 60 ps. The registers' arrivals ran from 314.5 to
+366.5 ps at SS, 240.1 to 284.8 ps at TT and 199.5 to 240.8 ps at FF.
+``reg_clk`` reached its registers at 142.5 to 155.4 ps at SS, 106.9 to
+117.4 ps at TT and 87.3 to 97.6 ps at FF.
+
+Sign-off of the same build puts the mean clock arrival at the registers as
+follows. It read 51.0 ps of clock skew, every port register's clock within
+14.0 ps of its clock's mean, and 37.0 ps of clock slew at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 324.9 ps
+     - 252.2 ps
+     - 213.9 ps
+   * - ``reg_clk``
+     - 145.1 ps
+     - 110.6 ps
+     - 91.9 ps
+
+In function the two clocks meet only in the register handshake, which
+crosses through synchronizers.
 
 Port budgets
 ------------
@@ -287,10 +322,13 @@ Every port is registered at the boundary. ``enq_ready``, ``rate_ready`` and
 the release output registers. The outside delay is counted from the mean
 clock arrival at the block's registers, and the inside budget of a port is
 its clock period less the outside delay and 30 ps of setup uncertainty. Hold
-is checked with 8 ps of uncertainty and no outside delay. Release 1.2 keeps
-6.2 ps of hold slack at FF, and release 1.3 6.0 ps, from ``rate_valid`` to
-its port register; flat timing at a top has read hold inside a block 4 to
-6 ps worse than the block alone, so the top must time it.
+is checked with 8 ps of uncertainty and no outside delay. In release 1.4
+sign-off reads the least hold slack of the ports at FF on the register
+port's inputs, 11.2 ps at ``reg_wdata[11]``. The core clock's inputs keep at
+least 17.2 ps (``enq_data[123]``), and ``rate_valid``, which held releases
+1.2 and 1.3 to 6.2 and 6.0 ps, keeps 25.2 ps. Flat timing at a top has read
+hold inside a block 4 to 6 ps worse than the block alone, so the top must
+time these paths.
 
 .. list-table::
    :header-rows: 1
@@ -367,15 +405,13 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-the layout of 79f1ae9 each holds 2,799 flops, and in release 1.2's layout
-2,800. In release 1.2, chains 3 to 7 each pass one lockup latch from
-``reg_clk`` flops to ``clk`` flops, which holds the bit for half a cycle and
-adds no shift. Release 1.2's eight spare flops were clocked but stayed off
-the chains. From release 1.4 the 16 spare flops, four a lane, are on the
-chains like every other flop, so each chain holds 2,802 flops. The chains
-are stitched by location after
-placement, so their order and lengths come with each layout, in the flow's
-stitching report.
+release 1.4's layout each holds 2,802 flops, with the 16 spare flops, four
+a lane, on the chains like every other flop. Chains 4 to 7 each pass one
+lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the
+bit for half a cycle and adds no shift. Release 1.2's layout held 2,800
+flops a chain and kept its eight spare flops off the chains. The chains are
+stitched by location after placement, so their order and lengths come with
+each layout, in the flow's stitching report.
 
 To shift, hold ``scan_en`` at 1 and both resets inactive, and drive ``clk``
 and ``reg_clk`` in phase at 10 ns. ``scan_en`` is also the test enable of
@@ -383,9 +419,11 @@ every clock gate, so gated flops shift. Change ``scan_in`` and sample
 ``scan_out`` at the falling edge. A bit leaves a chain as many falling edges
 after it entered as the chain has flops. The ASAP7 scan flop has only an
 inverted output, and timing repair left inverters on some chains, so a bit is
-inverted once for each flop and each inverter that it passes. On the layout
-of 79f1ae9 the project's scan shift check confirmed the length and the
-parity of every chain with a walking one and a pseudo-random pattern.
+inverted once for each flop and each inverter that it passes. On release
+1.4's layout (build of b9ce798) the project's scan shift check confirmed the
+length and the parity of every chain with a walking one and a pseudo-random
+pattern, and saw all 22,416 scan flops take their scan input at every shift
+edge.
 ``scan_en`` must be held at 0 in function.
 
 March test
@@ -426,14 +464,15 @@ M9 meshes, each of which gives at least a quarter of its area to each rail,
 and the chip connects to the block only through the bumps.
 
 The highest draw is the steady window of the power virus, where every lane
-rewrites back to back and all 20 SRAMs are accessed. Sign-off read 164.5 mW
-there at the typical corner on release 1.2's layout, but that figure counts
-the SRAMs twice. The kit's SRAM Liberty views carry pin energies and
-leakage, 71.0 mW over the 20 macros in that window, and the sign-off
-configuration adds the specification's estimate of 2.5 mW for each active
-macro, 50.0 mW, on top of them. A chip's power budget should count the SRAMs
-once, which gives 93.5 mW with the specification's estimate (below) and
-114.5 mW with the Liberty views.
+rewrites back to back and all 20 SRAMs are accessed. On release 1.4's
+layout, the whole sign-off with ``--record`` of the build of b9ce798 read
+163.6 mW there at the typical corner, but that figure counts the SRAMs
+twice. The kit's SRAM Liberty views carry pin energies and leakage, 71.0 mW
+over the 20 macros in that window, and the sign-off configuration adds the
+specification's estimate of 2.5 mW for each active macro, 50.0 mW, on top
+of them. A chip's power budget should count the SRAMs once, which gives
+92.6 mW with the specification's estimate (below) and 113.6 mW with the
+Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -442,44 +481,50 @@ once, which gives 93.5 mW with the specification's estimate (below) and
      - Sign-off (mW)
      - Budget (mW)
    * - clock network
-     - 13.13
-     - 13.13
+     - 12.26
+     - 12.26
    * - sequential cells
-     - 17.41
-     - 17.41
+     - 17.50
+     - 17.50
    * - combinational cells
-     - 12.96
-     - 12.96
+     - 12.86
+     - 12.86
    * - SRAMs by their Liberty views (3.0 mW a RAM, 5.8 mW a register file)
-     - 71.04
+     - 71.02
      -
    * - SRAMs by the specification's estimate, 20 x 2.5 mW
      - 50.00
      - 50.00
    * - total
-     - 164.53
-     - 93.49
+     - 163.65
+     - 92.63
 
-The logic's 43.49 mW includes 0.17 mW of leakage and 0.011 mW of the spare
-cells. Of the Liberty views' 71.04 mW, 68.05 mW is pin energy, 2.58 mW
-leakage and 0.41 mW the switching of the SRAM outputs. Release 1.0 read
-162.5 mW in all, with 41.6 mW of logic.
+The logic's 42.63 mW includes 0.29 mW of leakage and the spare cells. The
+sign-off goal is judged on 42.60 mW, which leaves out 0.026 mW, the spare
+cells' leakage and their flops' internal power as estimated for them. Of the
+Liberty views' 71.02 mW, 68.05 mW is pin energy, 2.58 mW leakage and 0.39 mW
+the switching of the SRAM outputs (sign-off's power per instance). Release
+1.2 read 164.53 mW with 43.48 mW of logic, and release 1.0 162.5 mW with
+41.6 mW.
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. Sign-off read a drop of 1.18% on VDD and 1.17% on VSS with the
-164.5 mW of release 1.2, and the figures stand as signed off. Release 1.3
-read the same drops at 164.8 mW, with 43.8 mW of logic; it is not signed
-off, for the reasons that the README gives. They are
-conservative, because 71.0 mW of that power (43.2%) is counted twice, and the worst nodes are the
-bucket-table register files, each counted there at 8.3 mW (5.8 mW by its
-Liberty view and 2.5 mW by the estimate). The drop with the SRAMs counted
-once was not run. At 1.25 times the signed-off
-power the block's own drop is 1.48% and 1.46%. In a hierarchy the drops of
-the levels add, so the limit is shared between them. A chip that holds each
-rail to 3% from its supply to the block's cells therefore has 1.52% of VDD
-(10.7 mV at 0.70 V) and 1.54% of VSS for its package, bumps and any grid of
-its own, at 1.25 times the virus power.
+current. On release 1.4's layout sign-off read 1.15% (8.08 mV) on VDD and
+1.17% (8.19 mV) on VSS at its 163.6 mW, worst at the bucket-table register
+files of lanes 0 and 1. These drops are conservative, because 71.0 mW of
+that power (43.4%) is counted twice, and each bucket-table register file is
+counted there at 8.3 mW (5.8 mW by its Liberty view and 2.5 mW by the
+estimate). The project's own drop check (``make check-ir-drop``) feeds each
+rail from its bumps and counts each SRAM once at 2.5 mW, 91.7 mW in all. On
+the same layout it read 1.04% (7.31 mV) on VDD at lane 0's bucket table and
+1.03% (7.21 mV) on VSS at lane 1's, against its limit of 16.8 mV.
+
+At 1.25 times the signed-off power the block's own drop is 1.44% and
+1.46%. In a hierarchy the drops of the levels add, so the limit is shared
+between them. A chip that holds each rail to 3% from its supply to the
+block's cells therefore has 1.56% of VDD (10.9 mV at 0.70 V) and 1.54% of
+VSS for its package, bumps and any grid of its own, at 1.25 times the virus
+power.
 
 Estimates
 ---------

@@ -140,7 +140,7 @@ Hand-off views of release 1.3
 1.3's layout (the build of commit e0f9546) and took 42 s. Its ``pacer.lef``
 equals release 1.2's byte for byte, so pins, outline and supply shapes are
 unchanged, and only the timing and power views change for integration. The
-views were not read back in a timer.
+views were not read back in a timer when they were written.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,160 @@ views were not read back in a timer.
      - 172 KB, 3.3 MB
    * - ``pacer.gds``, ``pacer.odb``
      - 196 MB, 297 MB
+
+Read back later with ``make handoff-timing``, against the sign-off run of
+the same layout, release 1.3's views gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, ps
+     - Sign-off setup, ps
+     - Hold, ps
+     - Sign-off hold, ps
+   * - func
+     - SS
+     - 52.6
+     - 60.0
+     - 18.4
+     - 17.7
+   * - func
+     - TT
+     - 201.4
+     - 202.4
+     - 16.2
+     - 15.9
+   * - func
+     - FF
+     - 277.6
+     - 280.4
+     - 7.3
+     - 6.0
+   * - shift
+     - SS
+     - 847.2
+     - 848.3
+     - 18.4
+     - 17.7
+   * - shift
+     - TT
+     - 886.2
+     - 886.9
+     - 16.2
+     - 15.9
+   * - shift
+     - FF
+     - 903.7
+     - 904.2
+     - 7.3
+     - 6.0
+
+Hand-off views of release 1.4
+-----------------------------
+
+``make handoff`` ran the six sessions on the final database of release 1.4's
+layout, a build of commit b9ce798 whose final DEF equals byte for byte that
+of the build judged by the whole sign-off with ``--record``, and ``make
+activity`` added the power-virus activity. ``pacer.lef`` equals release
+1.2's byte for byte (410 pins). The pins of the final DEF equal release
+1.2's in layer, shape, position and status, and only the internal nets on
+``scan_out`` have other names. Pins, outline and supply shapes are therefore
+unchanged, and only the timing and power views change for integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``pacer.lef``
+     - 70 KB
+   * - ``pacer_slow.lib``, ``pacer_typical.lib``, ``pacer_fast.lib``
+     - 1.1 MB each
+   * - ``pacer_slow.spef`` and the two others
+     - 179 MB each
+   * - ``pacer.v``, ``pacer_supply.v``
+     - 21 MB, 27 MB
+   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
+     - 175 KB, 3.3 MB
+   * - ``pacer.gds``, ``pacer.odb``
+     - 178 MB, 277 MB
+   * - ``pacer_workload.saif``
+     - 30 MB
+
+The SAIF reads back on 501,732 of the netlist's 503,879 pins, over
+10,790 ns of the workload run. Which pins it leaves out was not looked into.
+
+``make handoff-timing`` read the views in OpenSTA, one mode and corner a
+session. Two lines of its table give the worst endpoints at SS and FF::
+
+   mode   corner   setup_ps  hold_ps  setup_endpoint                                hold_endpoint
+   func   slow     68.7      17.7     u_lane_0.u_flow_state_1.u_macro/addr_in[3]    u_lane_1.word_held[2][73]$_DFFE_PP_/SI
+   func   fast     273.2     10.1     u_router.rate_port_data[25]$_DFFE_PP_/D       u_lane_3.tag[6][17]$_DFF_P_/SI
+
+Against the whole sign-off with ``--record`` of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, ps
+     - Sign-off setup, ps
+     - Hold, ps
+     - Sign-off hold, ps
+   * - func
+     - SS
+     - 68.7
+     - 79.4
+     - 17.7
+     - 17.5
+   * - func
+     - TT
+     - 218.7
+     - 218.0
+     - 15.1
+     - 14.8
+   * - func
+     - FF
+     - 273.2
+     - 275.1
+     - 10.1
+     - 5.6
+   * - shift
+     - SS
+     - 784.4
+     - 791.4
+     - 17.7
+     - 17.5
+   * - shift
+     - TT
+     - 844.2
+     - 848.8
+     - 15.1
+     - 14.8
+   * - shift
+     - FF
+     - 874.2
+     - 877.2
+     - 10.1
+     - 5.6
+
+Every session left 2,318 drivers without parasitics, none of them with a
+load. Setup reads up to 10.7 ps worse than sign-off's at SS and hold 4.5 ps
+better at FF. With sign-off's FF SPEF in place of the views' own, the
+function session at FF gave 273.8 ps of setup and sign-off's 5.6 ps of hold
+at the SI pin of ``u_lane_3.held_desc[53]``, so the hold gap is the layout
+tool's extraction. The 1.3 ps of setup left is on the port path from
+``rate_valid``, whose input delay the views count from
+``u_lane_0.word_held[3][100]`` and sign-off at FF from
+``u_router.enq_port_desc[1][22]``, clocked 1.2 ps earlier. The integration
+notes tell a chip to take hold at FF from sign-off's figures.
+
+From ``clk`` to ``enq_ready``, at 0 ps input transition and the smallest
+load, the late arc is 623, 478 and 399 ps at SS, TT and FF, against 694, 524
+and 429 ps in release 1.3's views.
+
+Not checked: the views in a chip's own floorplan and timing, the GDS
+against the LEF, and the SPEF of the views against sign-off's at SS and TT.
