@@ -251,7 +251,11 @@ values, and counts every flop that fails at least once. The script stops
 with an error at a scan flop cell that it does not know and at a netlist
 that is not one flat module. The number of listed flops must equal the sum
 of the stitched chain lengths, so a flop left off the chains fails the run.
-The lockup latches are covered by the shifted data only.
+Ahead of the simulation the target also requires as many chains as the
+settings' ``scan_chains``, balanced within one flop, holding every scan flop
+of the netlist. From release 1.4 the spare flops are on the chains, so they
+are listed and checked like the others. The lockup latches are covered by
+the shifted data only.
 
 On the final layout of release 1.1 (``build/eco/final.def``, as ``make
 eco-checks`` reads it) the run gave:
@@ -262,9 +266,14 @@ eco-checks`` reads it) the run gave:
    scan capture: pass, 22400 scan flops took their scan input with SE high at each of 14530 shift edges
    scan shift: pass
 
-The other seven chains gave the same line as chain 0. With four threads the
-simulation took about 17 s, against about 3 s without the flop check, and
-the whole target, with the netlist and the flop list, took 24 s.
+On release 1.4's layout (build of b9ce798) each of the eight chains gave
+2,802 flops and 0 of 3,314 pattern bits wrong, and 22,416 scan flops took
+their scan input at each of 14,540 shift edges.
+
+On release 1.1 the other seven chains gave the same line as chain 0. With
+four threads the simulation took about 17 s, against about 3 s without the
+flop check, and the whole target, with the netlist and the flop list, took
+24 s.
 
 
 Hold census
@@ -380,6 +389,10 @@ error on that case does not count as a rejection.
      - eight chains of two flops in which a flop of chain 3 has its scan
        enable tied low and its D on its SI net, so the shifted data are
        intact and only the flop check fails
+   * - ``check-bad-scan-count``
+     - ``scan_count_bad.v`` and ``scan_count_bad.chains``
+     - a small netlist whose chains hold 16 of its 17 scan flops, the spare
+       flop left off
    * - ``check-bad-bist``
      - ``bist_bad.args``
      - a cell of a flow-state macro is stuck, and the bench expects the
@@ -399,7 +412,7 @@ passes only when the log carries the verdict line of the flop check.
 ``check-bad-hold-census`` gives the sorting script two censuses, one with a
 buffer at a register port D pin that only the shift constraints time and
 one with a buffer on the reset synchronizer's output ahead of a function D
-pin, and expects each to fail. ``make checks-bad`` runs the nine.
+pin, and expects each to fail. ``make checks-bad`` runs the ten.
 
 Checks of an ECO
 ================
