@@ -24,8 +24,7 @@ stages::
        eco_function=$B/eco/12_function.def eco_repair=$B/eco/12_eco.def"
 
 =====================================  =======  ========  ======  =====  ===  ======  =====  ======  ===  ======  ==========  ==========
-Class                                  Buffers  End pins  um2     uW     CTS  Global  Shift  Routed  ECO  ECO     Worst hold  Func setup
-                                                                              route                   repair
+Class                                  Buffers  End pins  um2     uW     CTS  GR      Shift  Routed  ECO  Repair  Worst hold  Func setup
 =====================================  =======  ========  ======  =====  ===  ======  =====  ======  ===  ======  ==========  ==========
 SRAM input pins                        198      120       16.24   46.6   6    23      144    6       19   0       13.7        54.9
 scan-in links inside one clock         2,663    2,329     213.41  184.3  471  195     1,814  118     22   43      10.1        65.7
@@ -34,7 +33,7 @@ scan-in links through logic            6        4         0.44    0.7    0    0 
 D pins timed only in scan shift        0        0         0       0
 D pins timed in function               428      253       34.99   64.6   202  4       36     166     18   2       6.3         101.2
 synchronizer inputs                    0        0         0       0
-total                                  3,299             265.40  296.2  679  222     2,003  291     59   45
+total                                  3,299              265.40  296.2  679  222     2,003  291     59   45
 =====================================  =======  ========  ======  =====  ===  ======  =====  ======  ===  ======  ==========  ==========
 
 Release 1.3 carries release 1.2's 3,197 buffers less the two that its ECO
@@ -92,7 +91,7 @@ first layout run of release 1.4.
 Figure                                                 Release 1.2  Release 1.3  Plan
 =====================================================  ===========  ===========  =======
 hold buffers                                           3,197        3,299        2,700
-standard-cell area without spares (um2)               17,924       18,028       17,900
+standard-cell area without spares (um2)                17,924       18,028       17,900
 logic power at the virus window (mW)                   43.48        43.79        43.55
 worst setup slack at SS in function (ps)               61.5         60.0         61.5
 =====================================================  ===========  ===========  =======
@@ -196,8 +195,7 @@ or at a synchronizer input, and none driven from the reset synchronizer but
 for its scan link.
 
 =====================================  =====  ========  ======  =====  ===  ======  =====  ======  ==========  ==========
-Class                                  Cells  End pins  um2     uW     CTS  Global  Shift  Routed  Worst hold  Func setup
-                                                                              route
+Class                                  Cells  End pins  um2     uW     CTS  GR      Shift  Routed  Worst hold  Func setup
 =====================================  =====  ========  ======  =====  ===  ======  =====  ======  ==========  ==========
 SRAM input pins                        44     41        2.73    10.2   12   0       2      30      15.7        68.7
 scan-in links inside one clock         1,923  1,899     116.58  67.8   239  1       213    1,470   10.2        196.9
@@ -316,6 +314,73 @@ since a cone's gates lie on spares in 5 to 24 clusters, with gates of one
 path often in clusters tens of um apart. The set answers release 1.3's first
 and third causes, but the second, distance, remains.
 
+DRC on the draws
+----------------
+
+Besides the default draw of the record run, ``signoff run signoff/pacer.toml
+--only drc --seed N`` ran on the release layout for N from 1 to 6,
+each with its own output folder and two cores, beside other runs:
+
+=======  ==========================  ==================  =========
+Draw     Result                      Markers not judged  Time
+=======  ==========================  ==================  =========
+default  3 of 3 items, 0 violations  149,633             whole run
+seed 1   3 of 3 items, 0 violations  149,483             1,807 s
+seed 2   3 of 3 items, 0 violations  148,182             1,764 s
+seed 3   3 of 3 items, 0 violations  148,580             1,925 s
+seed 4   3 of 3 items, 0 violations  140,526             1,839 s
+seed 5   3 of 3 items, 0 violations  145,530             1,790 s
+seed 6   3 of 3 items, 0 violations  144,746             1,760 s
+=======  ==========================  ==================  =========
+
+``checks/drc_windows.py`` places the windows of these draws at 330 of the
+551 grid positions (``runs/drc_windows_release_1_4.csv``, written by that
+script from the window clips of the seven runs), 304 of them on the default
+draw and seeds 1 to 4. The other 221 positions were not checked. Below, each
+row of the grid of 29 by 19 windows is one line, from the top of the die,
+with x where a draw reached the window and a dot where none did; the macro
+columns (about 7 to 8, 12 and 15 to 18, and 22 to 24) are reached only at
+their edges::
+
+   18  ....x....xxx.xx...xxxx....x..
+   17  .x.xx...xxxx.xx....xxx...xx..
+   16  .xxxx...xxxx.xx...xxxx...xx.x
+   15  xxxxx...xxxx.xx....xxx...xxx.
+   14  .xxxx.x.xxxxxxx...xxx....xxx.
+   13  .xxxx...xxxx.xx...xxx....xxxx
+   12  xxxxx....xxx.xx...xxxx...xxxx
+   11  xxxxx...xxxxxxx...xxx....xxxx
+   10  x.xxxx...x..xx...xxxxx...x.xx
+    9  .x.xx....x.x.xx...xxxx...xxx.
+    8  xx.xx...xxx..xx...xxxx...x.xx
+    7  xxxxx...xxxx.xx....xxx...x.xx
+    6  .xxxx...xxxx.xx...xxxx...xxxx
+    5  xxxxxx..xxxx.xx.....xx....xxx
+    4  xxxxx...xxxx.xx....xx....xxxx
+    3  .xxxx...xxxx.xx....x.x...xxxx
+    2  ..xxx...xxxxxxx...x.x....xxxx
+    1  .xxxxxxxxxxxxxxxxxxxxxxxxx.x.
+    0  .xxxxxxxxxxxxxxxxxxxxxx.xxx.x
+       01234567890123456789012345678
+
+Release run and CI
+------------------
+
+A clean clone of b9ce798 beside the locked files, from an empty build
+folder, ran ``make signoff SIGNOFF_ARGS="--release -j 8"`` in 40 minutes. It
+rebuilt synthesis and every layout stage, and its final DEF equals run 4's
+byte for byte. It ended SIGNOFF FAIL on the record check alone, since that
+commit's ``runs/signoff.csv`` still held release 1.2's figures (cell area,
+logic power, wire length and excepted ends out of their bands); every other
+check passed. The renewed record was committed, and a clean clone of b0a3c64
+then rebuilt the same final DEF byte for byte and ended **SIGNOFF PASS with
+29 checks passed** in 37 minutes (the record check passed 21 of 21 items).
+Release 1.4 is that commit, b0a3c64.
+
+CI (``bash .ci/run`` with no HOME) passed on a fresh clone of a262f37, whose
+sources and flow are the release's, in 22 minutes, beside other runs on the
+machine.
+
 What failed and what was not checked
 ------------------------------------
 
@@ -327,6 +392,8 @@ What failed and what was not checked
 * The metal-only trial missed setup by up to 695 ps; no spare design that
   closes it was tried, and its layout was not put through DRC, LVS,
   equivalence or simulation.
+* The first release run (clean clone of b9ce798) failed the record check,
+  because the renewed ``runs/signoff.csv`` was committed after that commit.
 * Hold at FF is 5.6 ps, below release 1.2's 6.2 ps.
 * The hand-off views read hold at FF 4.5 ps better than sign-off, from the
   layout tool's extraction.

@@ -604,6 +604,136 @@ Runs
      - 0
      - 18,573 (545 of it spares)
      - release_1_3.rst
+   * - census of release 1.3's hold buffers
+     - e1bb65b (build of e0f9546)
+     - hold census of the routed ECO layout, 3,299 buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - hold need of the first synthesis
+     - ab75b99
+     - synthesis, 103,175 cells; 360 ends below 10 ps at FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - release 1.4, run 1
+     - 1073793
+     - detailed route; sign-off for slack only
+     - +66.1 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - not read
+     - 0
+     - not read
+     - release_1_4.rst
+   * - release 1.4, delay cells for hold
+     - c9d4966
+     - detailed route; sign-off for structure, size and slack
+     - +62.0 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - not read
+     - 0
+     - not read
+     - release_1_4.rst
+   * - release 1.4, run 2
+     - e890ce4
+     - detailed route, 301 violations left
+     - -
+     - -
+     - -
+     - not read
+     - 301
+     - not read
+     - release_1_4.rst
+   * - release 1.4, run 3
+     - e60a7c2
+     - whole sign-off, LVS failed (38 n-wells without a tap)
+     - +71.4 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - not read
+     - 0
+     - not read
+     - release_1_4.rst
+   * - release 1.4, run 4
+     - b9ce798
+     - whole sign-off with --record, SIGNOFF PASS, 28 checks
+     - +79.4
+     - 0
+     - +5.6
+     - 4,860 tracks over the adjusted capacity in the repair's last incremental route, none over the tracks
+     - 0
+     - 17,776
+     - release_1_4.rst
+   * - release 1.4, mutants on draws 1 to 3
+     - b9ce798 sources
+     - mutants only, each draw passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_4.rst
+   * - release 1.4, metal-only trial
+     - e60a7c2 and a trial patch
+     - metal-only route of the reverse of review row 27's fix, 0 violations
+     - -694.7 (layout tool)
+     - -50.1
+     - +3.9 (layout tool)
+     - -
+     - 0
+     - -
+     - release_1_4.rst
+   * - release 1.4, DRC on seeds 1 to 6
+     - b9ce798
+     - DRC only, 3 of 3 items on each draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_1_4.rst
+   * - CI of release 1.4's sources
+     - a262f37
+     - CI flow of the release with its checks, passed in 22 minutes
+     - -
+     - -
+     - -
+     - not read
+     - 0
+     - -
+     - release_1_4.rst
+   * - release 1.4, release run on a clean clone of b9ce798
+     - b9ce798
+     - whole sign-off with --release, SIGNOFF FAIL on record only (the clone's runs/signoff.csv was release 1.2's); final DEF equal to run 4's
+     - +79.4
+     - 0
+     - +5.6
+     - as run 4
+     - 0
+     - 17,776
+     - release_1_4.rst
+   * - release 1.4, release run on a clean clone of b0a3c64
+     - b0a3c64
+     - whole sign-off with --release, SIGNOFF PASS, 29 checks; final DEF equal to run 4's
+     - +79.4
+     - 0
+     - +5.6
+     - as run 4
+     - 0
+     - 17,776
+     - release_1_4.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

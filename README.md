@@ -9,165 +9,98 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout of release 1.3](runs/release_1_3_routed.png)
+![Routed layout of release 1.4](runs/release_1_4_routed.png)
 
-**Head carries release 1.3's function, folded into `rtl/` and `tb/`,** and
-is the start of release 1.4: a new layout of that function, to be signed off
-with the release bars. The testbench at head is release 1.2's with the
-far-time cases of release 1.3, equal to the locked copy.
+**Release 1.4 is commit b0a3c64** and is signed off. It is a new layout of
+release 1.3's function (the scrub's compare of far times, review row 27),
+folded into `rtl/` and `tb/` at ab75b99. Outline, pins, macros, power grid
+and clock structure stay as in release 1.2. Hold repair may use the kit's
+delay cells, the repair after routing aims at 60 ps, and the spare cells are
+designed anew, with the spare flops on the scan chains (runs/release_1_4.rst,
+runs/spare_cells.rst). A clean clone of it beside the locked files, from an
+empty build folder, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and
+ended **SIGNOFF PASS with 29 checks passed** in 37 minutes, its final DEF
+equal byte for byte to the record run's. Releases 1.0 to 1.3, with each
+commit, verdict and rebuild command, are described in
+[doc/releases.rst](doc/releases.rst). Release 1.3 is not signed off.
 
-**Release 1.3 is not signed off.** It fixes the scrub's compare of far
-times (review row 27) as a functional ECO on release 1.2's routed database
-(commit e1bb65b, its patches in `eco/` there; runs/release_1_3.rst). It was
-planned as a metal-only change on release 1.2's spare cells, but the spares
-could not time it, so it is a placed ECO like release 1.1's. The whole
-sign-off of its layout passed every check but its goals: setup at SS is
-60.0 ps against release 1.2's 61.5 ps, and the change added 1,662 cells and
-rerouted 6,828 nets against the plan's 1,050 and 3,800. Those three misses
-stood in its `signoff/pending`, so its verdict was SIGNOFF OPEN and no
-release run could pass. A clean clone of e1bb65b beside the locked files
-rebuilt release 1.2's layout and the ECO's, each equal byte for byte to the
-record run's, and ended SIGNOFF OPEN with 29 checks passed.
+## Targets
 
-**Release 1.2 is commit 0b341da** and is signed off. It lays the block out
-anew from release 1.1's function, with the ECO's changes folded into `rtl/`
-and `tb/`. Outline, pins and macros stay as released. The layout drops the
-hold check at the D pins of scan flops in scan shift, repairs hold only
-where an end misses its margin, and carries spare cells in every lane
-(runs/release_1_2.rst, runs/spare_cells.rst). Its release run ended SIGNOFF
-PASS with 29 checks passed (runs/signoff_release.rst, section Release 1.2).
-
-Each release is rebuilt from its own commit on a clean checkout placed beside
-the locked files of its time:
-
-| Release | Commit | Rebuild and sign-off |
-|---|---|---|
-| 1.0 | 9b6a4a7 | `make signoff SIGNOFF_ARGS="--release -j 8"` |
-| 1.1 | ae74879 | `make signoff-eco SIGNOFF_ARGS="--release -j 8"` (builds release 1.0's layout, then the ECO on it) |
-| 1.2 | 0b341da | `make signoff SIGNOFF_ARGS="--release -j 8"` |
-| 1.3 (not signed off) | e1bb65b | `make signoff-eco SIGNOFF_ARGS="-j 8"` (builds release 1.2's layout, then the ECO on it; ends SIGNOFF OPEN) |
-
-**Release 1.1 is commit ae74879.** It is release 1.0 with the functional
-ECO of review row 26, made on release 1.0's routed database: after a forward
-load of `TIME`, segments whose time the load passed now leave within the late
-bound of a release stall, where release 1.0 could hold them up to a turn of
-the calendar (runs/eco_time_load.rst). Its release run ended SIGNOFF PASS
-with 30 checks passed (runs/signoff_release.rst, section Release 1.1).
-
-**Release 1.0 is commit 9b6a4a7.** Its release run ended SIGNOFF PASS with
-29 checks passed (runs/signoff_release.rst). Its routed layout is that of
-79f1ae9, byte for byte in the DEF, and the release checkout of release 1.1
-rebuilt it byte for byte again.
-
-## Status
-
-The RTL was frozen at commit b11624e and changed three times since: at
-da60369, for a fault that a failing test showed (review row 25 in the review
-table), at 46a64ae, for a snapshot of the lane counters that makes the
-throughput figure exact (run record of the throughput work), and at 37d2144,
-where release 1.1's ECO of review row 26 was folded in, and at the fold of
-release 1.3's ECO of review row 27. The outline is fixed at 280.260 x 186.840 um.
-The figures below are release 1.3's, from the whole sign-off of its layout
-with `--record` (build of e0f9546, run record of release 1.3) and the
-project's own checks on that layout (`make eco-checks` at e1bb65b). Release
-1.2's figures stand in the section Releases.
+The figures are release 1.4's, from the whole sign-off of its layout with
+`--record` (build of b9ce798, whose flow is the release's and whose final
+DEF the release run rebuilt byte for byte) and the project's own checks on
+that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 60.0 ps (release 1.2: 61.5 ps, the goal of no timing lost is missed by 1.5 ps) | whole sign-off of the ECO |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.0 ps at FF | whole sign-off of the ECO |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 79.4 ps at SS | whole sign-off |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 5.6 ps at FF | whole sign-off |
 | Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | sign-off bench |
-| Size | about 80,000 cells | 103,155 synthesized cells, 22,400 registers | whole sign-off of the ECO |
+| Size | about 80,000 cells | 103,155 synthesized cells, 22,400 registers | whole sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
-| Clock insertion | 380 ps at most, every corner | 372.6 ps at SS, 294.6 ps at TT, 253.4 ps at FF | `make eco-checks` |
-| Clock skew | 60 ps at most | 48.4 ps at SS, 43.4 ps at TT, 42.4 ps at FF (sign-off's own figure 48.5 ps) | `make eco-checks` |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 37.8 ps | whole sign-off of the ECO |
-| SLVT share | 32% of cells at most | 6.6% | `make eco-checks` |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.18%, VSS 1.17% at sign-off's 164.8 mW | whole sign-off of the ECO |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 43.79 mW, 164.8 mW by sign-off's count, which adds the SRAM Liberty views' 71.0 mW to the specification's 50.0 mW (integration notes, section Power) | whole sign-off of the ECO |
-| Scan | eight chains, full scan | 8 x 2,800 flops, a walking one through every chain, every chained flop takes SI at every shift edge | `make eco-checks` |
-| Equivalence | routed netlist equal to the RTL | equiv and rtl passed against the patched RTL, and the equivalence tool proves the ECO's netlist equal to it | whole sign-off of the ECO, `make eco-equivalence` |
-| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make eco-checks` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of five window draws (301 of 551 windows) | whole sign-off of the ECO, `--only drc --seed N` |
-| Testbench | every run passes | 11 of 11 runs with the far-time cases, coverage 99.86% of lines and 99.82% of branches | whole sign-off of the ECO |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20; draws 1 to 3 pass too | whole sign-off of the ECO, `--only mutants --seed N` |
+| Clock insertion | 380 ps at most, every corner | 366.5 ps at SS, 284.8 ps at TT, 240.8 ps at FF | `make check-clock-tree` |
+| Clock skew | 60 ps at most | 52.1 ps at SS, 44.8 ps at TT, 41.4 ps at FF (sign-off's own figure 51.0 ps) | `make check-clock-tree` |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 37.0 ps | whole sign-off |
+| SLVT share | 32% of cells at most | 15.6% | `make check-vt-mix` |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.15%, VSS 1.17% at sign-off's 163.6 mW; 1.04% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 42.60 mW, 163.6 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
+| Scan | eight chains, full scan | 8 x 2,802 flops with the 16 spare flops, a walking one through every chain, all 22,416 take SI at every shift edge | `make check-scan-shift` |
+| Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL | whole sign-off, `make equivalence` |
+| March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of seven window draws (default and seeds 1 to 6, 330 of 551 windows) | whole sign-off, `--only drc --seed N` |
+| Testbench | every run passes | 11 of 11 runs with the far-time cases, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20; draws 1 to 3 pass, with the survivors of release 1.3 | whole sign-off, `--only mutants --seed N` |
 
-## Releases
+The goals of release 1.4 come from its plan (runs/release_1_4.rst, section
+Plan), each at most release 1.3's figure:
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|
-| Layout | release flow | ECO on release 1.0's routed database | new layout of release 1.1's function, same outline, pins and macros | placed ECO of review row 27 on release 1.2's routed database |
-| Hold buffers | 8,872 | 8,872 | 3,197 | not counted |
-| Hold buffers at D pins timed only in scan shift, and on the path from `u_reset_sync.stage2` | 602 and 13 | 602 and 13 | none | not counted |
-| Standard-cell area (without spares) | 18,256 um2 | 18,406 um2 | 17,924 um2 (18,469 um2 with 545 um2 of spares) | 18,028 um2 (18,573 um2 with spares) |
-| Logic power at the virus window, TT | 41.58 mW | 43.54 mW | 43.48 mW (spares left out) | 43.79 mW |
-| Total power, sign-off's count | 162.5 mW | 164.6 mW | 164.5 mW | 164.8 mW |
-| Worst setup slack, func, SS / TT / FF | 30.3 / 204.3 / 270.8 ps | 38.6 / 205.1 / 270.6 ps | 61.5 / 195.5 / 264.7 ps | 60.0 / 202.4 / 280.4 ps |
-| Worst setup slack, shift, SS / TT / FF | | 854.8 / 890.4 / 906.5 ps | 848.3 / 886.9 / 904.2 ps | 848.3 / 886.9 / 904.2 ps |
-| Worst hold slack, both modes, SS / TT / FF | 30.7 / 20.3 / 12.0 ps | 30.9 / 20.3 / 12.0 ps | 20.8 / 16.3 / 6.2 ps | 17.7 / 15.9 / 6.0 ps |
-| Static IR drop, VDD / VSS | 1.14 / 1.18 % at 162.5 mW | 1.15 / 1.18 % at 164.6 mW | 1.18 / 1.17 % at 164.5 mW | 1.18 / 1.17 % at 164.8 mW |
-| Clock insertion at SS / TT / FF (own check) | 371.9 / 290.7 / 247.1 ps | 371.9 / 290.7 / 247.1 ps | 372.3 / 294.4 / 253.2 ps | 372.6 / 294.6 / 253.4 ps |
-| Clock skew at SS / TT / FF (own check) | 50.0 / 45.4 / 42.9 ps | 49.2 / 45.4 / 42.9 ps | 48.5 / 43.6 / 42.5 ps | 48.4 / 43.4 / 42.4 ps |
-| SLVT share | 9.1 % | 9.1 % | 6.3 % | 6.6 % |
-| Scan | 8 x 2,799 flops | 8 x 2,800 flops | 8 x 2,800 flops, and 8 spare flops off the chains | 8 x 2,800 flops, and 8 spare flops off the chains |
-| Spare cells | none | none | 1,842 a lane, 7,368 with 192 cluster ties | release 1.2's, all still tied |
-| Testbench | release 1.0's, 11 of 11 runs | with the load cases of `TIME`, 11 of 11 runs | release 1.1's, locked, 11 of 11 runs | release 1.2's with the far-time cases (`eco/tb.patch`), 11 of 11 runs |
-| Mutants, default draw | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF FAIL on three goals, 28 checks passed; OPEN with the misses listed |
+| Goal | Bound | Measured | Run |
+|---|---|---|---|
+| Standard-cell area without spares | 17,900 um2 at most | 17,819 um2 | whole sign-off |
+| Logic power at the virus window, TT | 43.55 mW at most | 42.60 mW | whole sign-off |
+| Worst setup slack at SS in function | 61.5 ps at least | 79.4 ps | whole sign-off |
+| Hold cells | 2,700 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,305, none in the barred places | `make hold-census` |
 
-Release 1.2 was laid out after a census of release 1.1's hold buffers. Most
-of them padded ends that met hold already, since the layout tool's repair
-pads every end that meets its margin narrowly, and 615 served D pins that
-only scan shift timed. The planned figures were 3,000 hold buffers,
-17,950 um2 of standard cells and 43.10 mW of logic power. The area met its
-plan. The hold buffers came out 197 over it, because the scan-shift stage
-repairs the scan links on global-route estimates. The logic power stayed
-0.06 mW below release 1.1's and missed its plan by 0.38 mW, because a new
-clock tree (0.32 mW more in its buffers) and the sizes of the flops took back
-most of the 0.32 mW that the hold buffers gave. Worst hold at FF fell from
-12.0 to 6.2 ps, since no end is padded past the margin any more.
+## Closed and open
 
-Release 1.3 is a placed ECO because the metal-only form failed on timing.
-Its cones fitted the spares of every lane by kind and count, but mapped onto
-the spares' regular-Vt gates of the smallest size they missed their budgets
-by 18 to 66 ps before any wire was drawn, and the metal-only layout built to
-measure it missed setup by 4.07 ns at lane 1's stale decision, its gates
-spread over clusters tens of um apart. The placed ECO reads the late merge
-select of each lane's stale decision last, where the cones as first
-synthesized read it 14 gates before the register, and its repair holds every
-changed end at the release's margin. That cost the plan's bounds on cells and
-nets, and left the earliest-window write of lane 0 1.5 ps below release 1.2's
-worst slack (run record of release 1.3).
+Closed in release 1.4: the fix of review row 27 is signed off, the hold
+cells fell from release 1.2's 3,197 to 2,305, the spare flops are on the
+scan chains, the hand-off views are read back in the open timer, and the
+calendar bound is derived in the specification.
 
-## Open items
+Open items of sign-off stand in `signoff/pending` with their figures and
+causes:
 
-Open items of sign-off stand in `signoff/pending`, each with its figure and
-cause: two rows of the project's own (idle lane slots in other seeds of the
-power-virus run, and the calendar run at the simulator's seed 1). These
-faults and weaknesses are known and not fixed in release 1.3:
+* `idle_slots`: seeds 2 to 30 of the power-virus run leave 0 to 9 of the
+  window's 21,848 slots idle (1.9991 to 2.0000 operations a cycle), while
+  the seed that sign-off runs reads 2.0000. `make idle-slots` lists every
+  idle slot and what held it.
+* `calendar_seed1`: the `calendar` run gives 276 descriptors in the first
+  150 cycles after a long stall, below its bound of 285. The specification
+  derives 256 as the fewest that the merge can deliver there (section
+  Throughput after a stall, checked by `make merge-bound`), so the design
+  meets it and the locked bound is wrong. `make calendar-seed` runs the case
+  in CI as a listed miss.
+* `bench_time`: the eleven testbench runs take 44 to 47 s together in
+  sign-off's bench check, over the 40 s that it asks for. The testbench is
+  locked.
 
-* Release 1.3 is not signed off (see above), and it is not metal-only.
-* The `calendar` run, with the project's simulator at any seed, gives 276
-  descriptors in the first 150 cycles after a long stall, below its bound of
-  285; sign-off's bench gives 288. The design does what the specification
-  states (the merge holds a lane whose queue holds three entries), and the
-  bound is derived in no document. `make calendar-seed` runs the case in
-  CI as a listed miss.
-* The eleven testbench runs take 47 to 53 s together in sign-off's bench
-  check, over the 40 s that it asks for.
+Known weaknesses, not fixed:
+
+* The metal-only change that the new spares were made for was tried once on
+  the release's placement and spares (the reverse of review row 27's fix).
+  Its cones found their spares and its route closed with 11,781 release nets
+  rerouted, but it missed setup by up to 695 ps, since the cones' gates lie
+  on spares tens of um apart (runs/release_1_4.rst).
+* Hold at FF keeps 5.6 ps, on a scan link into lane 3. Flat timing at a
+  chip's top has read hold inside a block 4 to 6 ps worse than the block
+  alone, so the top must check it. The hand-off views, whose SPEF comes from
+  the layout tool's extraction, read hold at FF as 10.1 ps.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
-  in the ECO record of release 1.1 (6 and 104 on the default draw); the
-  equivalences there are reasoned, not proved.
-* DRC passed on the five window draws of release 1.0's seeds, which reached
-  301 of the 551 windows; the other 250 were not checked.
-* Hold at FF keeps 6.0 ps. Flat timing at a chip's top read hold inside a
-  block 4 to 6 ps worse than the block alone, so the top must check it.
-* The logic power missed release 1.2's plan, and the spare flops are not
-  scanned.
-
-Fixed in release 1.3: the scrub's compare of far times (review row 27),
-which released a segment scheduled more than about 1.0e8 cycles ahead at
-once.
+  in the ECO record of release 1.1, and the equivalences there are reasoned,
+  not proved.
+* DRC passed on seven window draws, which reached 330 of the 551 windows.
+  The other 221 were not checked; the run record shows where they lie.
 
 ## Building
 
@@ -184,6 +117,7 @@ SIGNOFF PASS signs the block off.
 | `make route` | clock tree, global and detailed routing, and the repair of the routed layout |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
+| `make handoff-timing` | the hand-off views read back in the open timer, one corner and mode a session |
 | `make activity` | the power-virus activity over the workload's steady window, as SAIF in `build/handoff/` |
 | `make bist` | the march test of all 20 SRAMs through the register port on the final netlist |
 | `make bench` | the eleven testbench runs |
@@ -191,10 +125,12 @@ SIGNOFF PASS signs the block off.
 | `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
+| `make merge-bound` | the fewest descriptors that the merge delivers after a stall, by enumeration, and the merge alone on the worst order |
 | `make calendar-seed` | the `calendar` run at the simulator's seed 1, a listed miss |
 | `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
 | `make checks` | clock insertion and skew, Vt mix, scan shift with the check that every chained flop takes SI, static IR drop, the march test and the hold census |
 | `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
+| `make hold-need` | the hold need of the synthesized netlist before layout: ends below the margin at FF and the buffers that they take |
 | `make ir-map` | maps of the static drop per rail and the worst tiles, from sign-off's node voltages |
 | `make signoff` | the whole sign-off on the rebuilt layout (`SIGNOFF_ARGS` adds options) |
 | `make eco` | a functional ECO on the routed layout: the patches in `eco/` applied to copies of the RTL and testbench, resynthesis, and the changed cones, mapped again by the release's timing, taken into the routed database, in `build/eco/` |
@@ -205,21 +141,29 @@ SIGNOFF PASS signs the block off.
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache elsewhere, and every result is rebuilt from the committed
-files. The test command is `bash .ci/run`, which runs `make ci`: the
-source checks of sign-off (testbench, coverage, mutants), the unit benches
-and their bad inputs, then the flow to the repaired routed layout with its
-own checks, the equivalence of the routed netlist with the RTL, and the
-early sign-off of the placed design, the floorplan and scan target check,
-and the bad inputs of the flow checks (the placed layout with a spare flop on
-a chain or a flop off one among them), and then the calendar case at seed 1
-(a listed miss). Release 1.3's CI, which also ran its ECO stage, passed in
-36 minutes on a fresh clone of 88f931d, beside other runs on the machine.
+files. A release is signed off on a clean checkout placed beside the locked
+files, with `make signoff SIGNOFF_ARGS="--release -j 8"`, which rebuilds
+synthesis and every layout stage and runs the sign-off command with the
+release bars.
+
+The test command is `bash .ci/run`, which runs `make ci`. It runs the
+source checks of sign-off (lock, design, testbench, coverage and mutants),
+the unit benches and their bad inputs, the merge bound and its bad input,
+and then the flow to the repaired
+routed layout with its own checks, the equivalence of the routed netlist
+with the RTL, the early sign-off of the placed design, the floorplan and
+scan target check and the bad inputs of the flow checks. Last comes the
+calendar case at seed 1, a listed miss. It passed in 22 minutes on a fresh
+clone of a262f37, whose sources and flow are the release's.
 
 ## Documents
 
 The specification is `doc/plan.rst`, with the ports and registers in
-`doc/interface.rst`. The review table is `doc/design_review.rst`, the
-integration notes are `doc/integration.rst`, the test plan is
-`doc/testbench.rst`, and the project's own checks are described in
-`doc/checks.rst`. Run records are under `runs/`, with the table of runs in
-`runs/runs.rst`.
+`doc/interface.rst` and the units in `doc/lane.rst`, `doc/recip.rst`,
+`doc/around.rst` and `doc/march.rst`. The review table is
+`doc/design_review.rst`, the integration notes are `doc/integration.rst`,
+the test plan is `doc/testbench.rst`, and the project's own checks are
+described in `doc/checks.rst`. The history of releases 1.0 to 1.3 is in
+`doc/releases.rst`. Run records are under `runs/`, with the table of runs in
+`runs/runs.rst`. The tools that run each step, and their versions, are
+listed in `tools/README.rst`.
