@@ -276,10 +276,11 @@ known, so it is not shown that the change closes in metal.
 Commands
 --------
 
-The layout ran in its own folder to stage ``11_global_route``, and the plain
-run ran the committed scripts on the same netlist and ``6_scan`` database::
+The layout ran in its own folder (``W`` below) to stage ``11_global_route``,
+and the plain run ran the committed scripts on the same netlist and
+``6_scan`` database::
 
-   make /var/cache/spares14/pacer/11_global_route.odb WORK=/var/cache/spares14 \
+   make $W/pacer/11_global_route.odb WORK=$W \
      LAYOUT="laypnr -no_init -no_splash -threads 4 -exit"
    CHECK_DEF=.../11_global_route.def SDC_FILE=constraints/func.sdc KIT_DIR=... PLATFORM_DIR=... \
      openroad -no_init -no_splash -exit flow/spare_report.tcl
@@ -297,10 +298,13 @@ Not run or not shown
 --------------------
 
 * Detailed routing, the scan-shift hold stage and the repairs after routing
-  were not run, so routed timing, DRC and the pin access that the
-  obstructions keep are not measured.
+  were not run for this record. The release layouts ran them later: with the
+  M2 obstructions the route failed (see Routing room), and without them it
+  routed clean and signed off (run record of release 1.4).
 * The metal-only layout of release 1.3's change on the new spares was not
   built. The map's placement is an estimate on release 1.2's layout with
-  unlegalized spares.
+  unlegalized spares. A metal-only trial of another change on the release
+  layout's own spares closed its route and missed setup by up to 695 ps
+  (run record of release 1.4, section Metal-only trial on the new spares).
 * The leakage and flop power are the timer's at default activity, not at
   the power-virus window.
