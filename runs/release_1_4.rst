@@ -379,7 +379,8 @@ Release 1.4 is that commit, b0a3c64.
 
 CI (``bash .ci/run`` with no HOME) passed on a fresh clone of a262f37, whose
 sources and flow are the release's, in 22 minutes, beside other runs on the
-machine.
+machine, and on a fresh clone of 7ee7bfa, which adds only records, in 16
+minutes.
 
 What failed and what was not checked
 ------------------------------------

@@ -724,6 +724,16 @@ Runs
      - 0
      - 17,776
      - release_1_4.rst
+   * - CI of release 1.4's records
+     - 7ee7bfa
+     - CI flow of the release with its checks, passed in 16 minutes
+     - -
+     - -
+     - -
+     - not read
+     - 0
+     - -
+     - release_1_4.rst
    * - release 1.4, release run on a clean clone of b0a3c64
      - b0a3c64
      - whole sign-off with --release, SIGNOFF PASS, 29 checks; final DEF equal to run 4's

@@ -154,7 +154,9 @@ routed layout with its own checks, the equivalence of the routed netlist
 with the RTL, the early sign-off of the placed design, the floorplan and
 scan target check and the bad inputs of the flow checks. Last comes the
 calendar case at seed 1, a listed miss. It passed in 22 minutes on a fresh
-clone of a262f37, whose sources and flow are the release's.
+clone of a262f37, whose sources and flow are the release's, and in 16
+minutes on a fresh clone of 7ee7bfa, which differs from the release only in
+its records.
 
 ## Documents
 
