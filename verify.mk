@@ -117,6 +117,31 @@ merge-bound-bad:
 	  echo "merge_worst_bad: not rejected"; exit 1; \
 	fi
 
+# Every mutant of the scrub's far-time compare in tests/cases must fail a
+# run of the sign-off bench. The mutants are built into one copy of the
+# sources and chosen by +mutant=, and the bad cases, two rewrites that no
+# input can tell from the design, share that build and must survive.
+MUTANT_DIR := $(BENCH_DIR)/compare_mutants
+MUTANT_CASES := tests/cases/compare_mutants.toml
+MUTANT_BAD_CASES := tests/cases/compare_mutants_bad.toml
+MUTANT_JOBS ?= 5
+compare_mutants = python3 tests/mutants/compare_mutants.py --work $(MUTANT_DIR) --period-ns $(CLOCK_NS) \
+  --jobs $(MUTANT_JOBS) --cases $(1) --also $(2) $(BENCH_SOURCES)
+
+.PHONY: compare-mutants compare-mutants-bad
+compare-mutants:
+	@$(call compare_mutants,$(MUTANT_CASES),$(MUTANT_BAD_CASES))
+
+compare-mutants-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@$(call compare_mutants,$(MUTANT_BAD_CASES),$(MUTANT_CASES)) > $(MUTANT_DIR).bad.log 2>&1; status=$$?; \
+	cat $(MUTANT_DIR).bad.log; \
+	if [ $$status -eq 1 ] && grep -q ' survived, ' $(MUTANT_DIR).bad.log; then \
+	  echo "compare-mutants reported the survivors of $(MUTANT_BAD_CASES) as it should"; \
+	else \
+	  echo "compare-mutants did not report the survivors of $(MUTANT_BAD_CASES)"; exit 1; \
+	fi
+
 # the parts of sign-off that need only the sources
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench
@@ -130,18 +155,38 @@ ci:
 	$(MAKE) --no-print-directory merge-bound
 	$(MAKE) --no-print-directory merge-bound-bad
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory calendar-seed \
-	  || { grep -q '^calendar_seed1 ' $(PENDING) && echo "calendar-seed: listed miss, signoff/pending row calendar_seed1"; }
+	$(MAKE) --no-print-directory calendar-seed
+	$(MAKE) --no-print-directory calendar-bad
 
-# the calendar run at the simulator's seed 1, which counts fewer descriptors
-# in the first 150 cycles after the stall than the run's bound; it stays a
-# listed miss in signoff/pending while the testbench holds that bound
+# the calendar run at the simulator's seed 1, which must end in BENCH PASS
 .PHONY: calendar-seed
 calendar-seed: $(BENCH_DIR)/files.f
 	@$(SIMULATE) -f $(BENCH_DIR)/files.f --top pacer_tb +test=calendar +period_ns=$(CLOCK_NS) --seed 1 \
 	  > $(BENCH_DIR)/calendar_seed1.log 2>&1; \
 	grep -h 'descriptors in the first 150 cycles' $(BENCH_DIR)/calendar_seed1.log; \
 	grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/calendar_seed1.log | tail -1 | grep -qx 'BENCH PASS'
+
+# The calendar run must reject a merge that refuses a lane while two of its
+# entries are still counted, one entry earlier than the real merge. Lanes
+# then lose issue slots after the stall, and the port carries fewer than the
+# 256 descriptors of the run's bound in the first 150 cycles. The patch is
+# applied to a copy of the merge, and a run that stops without the bench's
+# verdict does not count as a rejection.
+REFUSE_DIR := $(BENCH_DIR)/merge_refuse_early
+
+.PHONY: calendar-bad
+calendar-bad:
+	@rm -rf $(REFUSE_DIR) && mkdir -p $(REFUSE_DIR)
+	@patch -s -o - rtl/pacer_merge.sv tests/cases/merge_refuse_early.patch > $(REFUSE_DIR)/pacer_merge.sv
+	@$(SIMULATE) $(filter-out rtl/pacer_merge.sv,$(RTL)) $(REFUSE_DIR)/pacer_merge.sv $(MODELS) tb/pacer_model.sv tb/pacer_tb.sv \
+	  --top pacer_tb +test=calendar +period_ns=$(CLOCK_NS) --seed 1 > $(REFUSE_DIR)/calendar.log 2>&1; \
+	  grep -h 'descriptors in the first 150 cycles' $(REFUSE_DIR)/calendar.log; \
+	  if grep -E '^BENCH (PASS|FAIL)$$' $(REFUSE_DIR)/calendar.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    && grep -q 'descriptors in 150 cycles with rel_ready high and segments due, fewer than 256' $(REFUSE_DIR)/calendar.log; then \
+	    echo "the calendar run rejected tests/cases/merge_refuse_early.patch as it should"; \
+	  else \
+	    echo "the calendar run did not reject tests/cases/merge_refuse_early.patch by its bound"; exit 1; \
+	  fi
 
 # idle slots of the workload's window, read inside the lanes by a probe that
 # the sign-off bench leaves out

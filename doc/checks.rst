@@ -423,8 +423,9 @@ RTL with ``make eco-release-cases`` (commit e1bb65b), which passed only when
 the run ended in ``BENCH FAIL``; with the patched RTL in place of the
 release's, the target printed "the far-time cases passed on the release's
 RTL" and failed. ``make calendar-seed`` runs the ``calendar`` run at the
-simulator's seed 1 and passes only on ``BENCH PASS``. It fails today, and
-CI accepts that only while ``signoff/pending`` lists the miss.
+simulator's seed 1 and passes only on ``BENCH PASS``, and ``make
+calendar-bad`` passes only when the run's bound of 256 descriptors rejects a
+faulty copy of the merge. CI runs both.
 ``make eco-equivalence`` proves the ECO's final netlist equal to the
 patched RTL with the equivalence tool, as ``make equivalence`` does for the
 release. ``make eco-checks`` runs the checks above on the ECO's layout and

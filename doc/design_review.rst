@@ -241,5 +241,8 @@ the flow. The table records coverage, not results.
        Fixed in release 1.3, an ECO on release 1.2's routed database.
      - ``stall_wrap`` (far-time cases: T just inside and past 2^33 - S
        ahead, exactly S ahead, behind the floor by up to 3 x 2^30 units, and
-       a far chain at the scrub's bucket visit; they fail on release 1.2)
+       a far chain at the scrub's bucket visit; they fail on release 1.2;
+       T 12.75 x 2^30 units past the floor from a base ahead of now, and a
+       scrub two operations behind the move of its own slot), mutants of the
+       compare (``make compare-mutants``)
 

@@ -345,8 +345,9 @@ can it use both flow-state macros of every lane.
        update.
      - No segment lost or early after the stall, late bounds counted from
        the stall's end. None of the consecutive or burst enqueues waits a
-       revolution (late bound). At least 285 descriptors in the first 150
-       cycles after ``rel_ready`` rises. Each of the segments 310 windows
+       revolution (late bound). At least 256 descriptors in the first 150
+       cycles after ``rel_ready`` rises, the fewest that the specification
+       derives for the worst order of T. Each of the segments 310 windows
        ahead is placed in the reach bucket, moved there again one turn
        later and to its own bucket on the next, so ``REINSERT`` grows by
        exactly 4 in every lane, and each leaves within its late bound.
@@ -508,6 +509,32 @@ the load of 2^26 cycles left one segment of lane 3. At W = 13 and W = 16 the
 load of 127 windows left 4 segments each, up to 63 windows late. With the
 ECO patch of the release engine every case passes.
 
+Three more cases end ``stall_wrap``. In ``far_base`` an unpaced segment sets
+a send base to about now, and ``TIME`` is then loaded back by 2.75 x 2^30
+units while every lane is empty, which leaves the base that far ahead of
+now. A segment capped at S from that base lies 12.75 x 2^30 units past
+now - S, under the scrub's 13 x 2^30. Its T must not be raised, and the
+segment must leave in the window of its T after loads of 2^26 cycles with a
+scrub pass after each. In ``far_chains`` a core reset is followed by two
+1 Mb/s segments of lane 3 in each of eight windows at W = 4, with T about
+4.1 x 2^30 units ahead, so that eight or nine buckets hold them. The idle
+lane's scrubs visit each of these buckets several times before it comes due,
+and in the turn that follows ``REINSERT`` must grow by 8 or 9, one for each
+chain moved whole. The far chain of ``far_scrub`` is meant to show the same,
+but in Verilator its count did not change when every visit raised the
+earliest window, because its bucket held one segment there. In
+``scrub_after_move`` a core reset is followed by
+one segment a lane beyond the reach in each of 128 windows at W = 4, so that
+every bucket holds a chain of one and an idle lane issues one chain move and
+seven scrubs a window. The segment placed in window b belongs to index 12b
+mod 128 (plus 128 for each 32 windows). The scrub pointer gains 7 a window
+and 12b - 7b takes every value mod 128, so within four turns a scrub follows
+the move of its own connection's slot by two operations and must judge the
+T of the word that the move writes (the merge at stage 4 of the lane). Each
+connection then takes a segment due 3,072 cycles after its base. Had that
+scrub raised T, the base would be the raised T and the segment would leave
+at once.
+
 The exact schedules of the pacing run also show the fault that the ECO
 fixes. Time is loaded forward by about 395,000 cycles there, about 190 turns
 at W = 4. On release 1.0 the run passes at seed 1 in sign-off's bench, but
@@ -641,6 +668,101 @@ cycles and scrubs were 65,540 cycles apart. With an 8-bit scrub pointer
 (``scrub_pointer_short.patch``), index 256 was not visited in 33,558,528
 cycles.
 
+Mutants of the scrub's compare
+------------------------------
+
+Sign-off's mutant check draws its mutants at random, and none of those drawn
+has fallen in the scrub's compare with now - S (``below_floor`` in
+``pacer_lane_pkg`` and its uses at stages 4 and 8 of the lane).
+``make compare-mutants`` applies every mutant of that compare listed in
+``tests/cases/compare_mutants.toml`` and runs the eleven runs of the
+sign-off bench on each. For the function the list holds the subtraction as
+an addition and with its operands swapped, each ``&&`` as ``||``, the inner
+``||`` as ``&&``, the inner parentheses dropped, each of the four bit
+selects one bit up and one down, each term negated and tied to 0 and to 1,
+the inner term negated, the result negated and tied to 0 and to 1, and the
+compare by sign of release 1.2. At stage 4 it holds the arguments swapped
+and the result negated on each copy of T, the two copies swapped, either
+copy alone and the result tied to 0 and to 1. At stage 8 it holds the
+arguments swapped, the ``!`` removed, the compare by sign and the result
+tied to 0 and to 1.
+
+A mutant is killed when one of its runs ends in ``BENCH FAIL`` or stops on a
+failed assertion. One that does not build alone, or whose runs stop without
+a verdict (a crash of the simulator), is not applicable and is listed with
+the reason. A run that is stopped at the time-out (300 s) kills nothing. The
+check passes only when the design passes every run and every applicable
+mutant is killed. It prints the mutant, the change and the result, with the
+run and the first error that killed it.
+
+A build of the bench takes about 13 minutes, so every mutant is built into
+one copy of the sources. Each mutated expression becomes a selection on
+``pacer_mutant_pkg::mutant``, which a run takes from ``+mutant=N`` (0 is
+the design). Before that, each mutant is linted alone by Verilator, which
+finds the ones that do not build. The runs go five at a time
+(``MUTANT_JOBS``), and the other runs of a mutant are stopped at its first
+failure. The copy, its build and the logs are in
+``build/bench/compare_mutants/``, and a build is reused while the copy is
+unchanged. ``make compare-mutants-bad`` judges the two mutants of
+``tests/cases/compare_mutants_bad.toml`` (the subtraction as an addition of
+the complement plus one, and the bit terms as a compare with 13 x 2^30),
+which no input can tell from the design. It shares the build and passes only
+when the check reports both as survivors and fails.
+
+A mutant whose case gives a reason under ``equivalent`` may survive. If it is
+killed, the reason is wrong and the check fails. Two mutants carry one:
+
+* T of the written word at stage 4 alone (``slot_read_only``). A scrub finds
+  its own slot written by an operation two ahead of it only when that
+  operation is a chain move, because every other write to a queued slot
+  comes from an operation on the same connection, which the issue rule holds
+  back. The move reads the tail at its stage 1 and takes in the writes at its
+  stages 2, 4 and 6, and the scrub reads the slot after the first two of them
+  and takes in the third. Both copies therefore hold the same T, and the
+  move changes only the next pointer.
+* The arguments swapped on the written word at stage 4
+  (``slot_merged_swap``). The word is a chain move's, and a chain is moved
+  only while its earliest window is later than now, so the tail's T lies
+  ahead of now by less than half the wrap and 5 x 2^30 to 13 x 2^30 units
+  past now - S. Both orders of the compare give 0 there.
+
+The run of the check before ``far_base``, ``far_chains`` and
+``scrub_after_move`` were added found 36 of the 45 mutants killed. The
+survivors and the cases that kill them now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Killed by
+   * - ``bit_2_down``
+     - bit TIME_W-2 read as TIME_W-3
+     - ``far_base``, T raised after the first load
+   * - ``bit_3_up``, ``bit_3_one``, ``bit_4_one``
+     - the bound falls to 12 x 2^30
+     - ``far_base``, T raised at the first scrub pass
+   * - ``bit_3_not``
+     - bit TIME_W-3 negated
+     - ``far_base``, T raised at the first scrub pass
+   * - ``slot_merged_not``
+     - stage 4, result on the written word negated
+     - ``scrub_after_move``, the next segment of lane 0's index 228 left
+       about 400 cycles early
+   * - ``window_by_sign``
+     - stage 8, compare by sign
+     - ``far_chains``, ``REINSERT`` grew by 16
+   * - ``slot_merged_swap``, ``slot_read_only``
+     - see above
+     - equivalent
+
+With the new cases every other mutant is killed, and the check passes with
+43 killed and 2 equivalent. The whole check took 20 minutes with five jobs,
+17 of them for the lint and the build, and 2 minutes 49 s with the build
+reused. ``make compare-mutants-bad`` took 23 s and reported both of its
+mutants as survivors. The three cases lengthen ``stall_wrap`` from 62,384 to
+100,383 cycles.
+
 Readings of the specification
 -----------------------------
 
@@ -695,6 +817,14 @@ never reaches inside the design, so the probe stays out of its file list.
 pending-gap file also marks an entry older whose index differs from it in
 bit 5 only. In its run at commit 37effac, ``STALE`` grew by 1 in each of
 the four lanes, and the run ended in ``BENCH FAIL`` with four errors.
+
+``make calendar-seed`` runs the ``calendar`` run in the four-state
+simulator at its seed 1, which must end in ``BENCH PASS``. ``make
+calendar-bad`` runs it on a copy of the merge patched with
+``tests/cases/merge_refuse_early.patch``, which refuses a lane while two of
+its entries are counted rather than three. The port then carried 225
+descriptors in the first 150 cycles after ``rel_ready`` rose, and the run
+ended in ``BENCH FAIL`` with the bound's error alone.
 
 The same file list runs in the four-state simulator (see ``tools/``), which
 also gives the design a random start state, in which the bench checks that

@@ -1425,10 +1425,11 @@ module pacer_tb;
   // Every connection takes a segment due at one time about 7,000 cycles on,
   // with a rate set from its send base, which fills lane 0 to its last slot
   // and the other lanes to one short of it. FREE_SLOTS must fall by exactly
-  // one for each segment. Twelve more enqueues of lane 0, which can only be
+  // one for each segment. Twenty more enqueues of lane 0, which can only be
   // duplicates, then wait for a slot, its router queue fills, and enq_ready
   // stays low for every lane, also for an enqueue of lane 1, which has a
-  // slot. The connections of the twelve are due 600 cycles later than the
+  // slot. Twenty is the router queue of 16, the held descriptor and three
+  // more. The connections of the twenty are due 600 cycles later than the
   // rest, so that their segments are still held when the lane takes the
   // duplicates. Once the segments have left, with every slot used once, traffic
   // with rel_ready high in one cycle of four takes slots from the free list
@@ -1448,7 +1449,7 @@ module pacer_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         conn = lane_conn(lane, index);
         base = (model.base_lo[conn] + model.base_hi[conn]) / (2 * UNIT);
-        void'(push_rate(conn, rate_for(target - base + ((lane == 0 && index < 12) ? 600 : 0), 1000), 0));
+        void'(push_rate(conn, rate_for(target - base + ((lane == 0 && index < 20) ? 600 : 0), 1000), 0));
       end
     end
     wait_queues(5000);
@@ -1472,7 +1473,7 @@ module pacer_tb;
     expect_free('{0, 1, 1, 1}, "after the last slot of lane 0");
 
     // lane 0 over its slots, then a segment of lane 1
-    count = '{12, 0, 0, 0};
+    count = '{20, 0, 0, 0};
     fill_lanes(count, next);
     count = '{0, 1, 0, 0};
     fill_lanes(count, next);
@@ -2784,6 +2785,9 @@ module pacer_tb;
   endtask
 
   task automatic run_calendar();
+    // the fewest that the merge delivers in the worst order of T (Ersekujvar-PACER
+    // specification, section Throughput after a stall)
+    localparam longint STALL_FEWEST = 256;
     longint start;
     longint count;
     int stalled;
@@ -2875,8 +2879,9 @@ module pacer_tb;
     count = port_releases - count;
     $display("calendar: %0d descriptors in the first 150 cycles after rel_ready rose (%.2f a cycle)",
              count, real'(count) / 150.0);
-    a_two_a_cycle: assert (count >= 285)
-    else fail($sformatf("%0d descriptors in 150 cycles with rel_ready high and segments due", count));
+    a_two_a_cycle: assert (count >= STALL_FEWEST)
+    else fail($sformatf("%0d descriptors in 150 cycles with rel_ready high and segments due, fewer than %0d",
+                        count, STALL_FEWEST));
     drain(2000);
 
     model.late_mode = 1;
@@ -3179,8 +3184,9 @@ module pacer_tb;
                        1'b1, 0));
       end
     end
+    // a full router queue of 16 takes 32 cycles to drain
     wait_queues(3000);
-    step(32);
+    step(64);
     for (int lane = 0; lane < LANES; lane++) begin
       reg_read(counter_addr(lane, FREE_SLOTS), data);
       a_near_full: assert (data == 0)
@@ -3248,6 +3254,9 @@ module pacer_tb;
     scrub_budget();
     check_counters(0);
     far_scrub();
+    far_base();
+    far_chains();
+    scrub_after_move();
     finish_run();
   endtask
 
@@ -3457,6 +3466,147 @@ module pacer_tb;
       model.late_extra = 0;
     end
     drain(2000);
+  endtask
+
+  // A load of TIME back by Y while every lane is empty leaves a send base Y
+  // ahead of now, and a segment capped at S from it then lies 2S + Y past
+  // now - S. With Y = 2.75 x 2^30 units that is 12.75 x 2^30 units, under
+  // the scrub's 13 x 2^30, so the scrub must leave T alone and the segment
+  // must wait for its window.
+  task automatic far_base();
+    localparam longint AHEAD = (64'd11 << 28) / UNIT;
+    localparam int FAR_LENGTH = 16383;
+    int conn;
+    int tag;
+    longint far_time;
+    longint hi;
+
+    watchdog = cycle + 40000;
+    conn = balanced_conn(1, 125);
+
+    // an unpaced segment sets the base to about now
+    void'(enqueue_one(conn, 64));
+    wait_left('{conn}, 2000, "unpaced segment");
+    drain(2000);
+
+    reg_write(CTRL, 32'd0);
+    time_load(model.now_estimate(cycle) - AHEAD);
+    reg_write(CTRL, 32'd1);
+
+    reg_write(K, 32'd400000000);
+    void'(push_rate(conn, 1000, 0));
+    wait_queues(200);
+    reg_write(K, 32'(K_RESET));
+    tag = push_enq(make_desc(conn, FAR_LENGTH), 1'b1, 64'd0, 1'b0, 0);
+    wait_accepted(tag, 200, "enqueue from a base ahead of now");
+    step(32);
+    far_time = 0;
+    if (model.held[conn] != null) model.segment_range(model.held[conn], far_time, hi);
+    $display("stall_wrap: T lies %0d units past now - S, the scrub's bound is %0d",
+             far_time - model.dut_hi(cycle) * UNIT + SPAN, 64'd13 << 30);
+
+    // a raised T would be due at once
+    scrub_pass(12000);
+    step(1000);
+    advance_time(far_time / UNIT - 3000);
+    wait_left('{conn}, 6000, "segment from a base ahead of now");
+    drain(2000);
+  endtask
+
+  // A chain beyond the reach is moved whole when its bucket comes due, also
+  // after scrubs have visited the bucket, while its earliest window lies less
+  // than 13 x 2^30 units past now - S. After a core reset lane 3 takes two
+  // 1 Mb/s segments in each of eight windows, with T about 4.1 x 2^30 units
+  // ahead, so eight or nine buckets hold the 16 segments, and the idle lane
+  // visits each of them several times before it comes due. In the turn that
+  // follows, REINSERT grows by one a bucket. Had a visit raised an earliest
+  // window, the segments of that bucket would be placed again one by one.
+  task automatic far_chains();
+    localparam int PAIRS = 8;
+    localparam int FAR_LENGTH = 16383;
+    int conns[$];
+    logic [31:0] data;
+    longint reinserted;
+    longint start;
+
+    watchdog = cycle + 20000;
+    core_reset(8);
+    wait_ready(2000);
+    time_calibrate();
+    set_window(4);
+    for (int i = 0; i < 2 * PAIRS; i++) conns.push_back(lane_conn(3, 400 + i));
+    foreach (conns[i]) void'(push_rate(conns[i], 1000, 0));
+    wait_queues(200);
+    step(16);
+
+    reg_read(counter_addr(3, REINSERT), data);
+    reinserted = longint'(data);
+    start = cycle + 16;
+    for (int i = 0; i < PAIRS; i++) begin
+      void'(push_enq(make_desc(conns[2 * i], FAR_LENGTH), 1'b1, make_desc(conns[2 * i + 1], FAR_LENGTH), 1'b1,
+                     start + 16 * i));
+    end
+    wait_queues(400);
+
+    // the last bucket comes due 127 windows after its pair
+    step(140 << 4);
+    reg_read(counter_addr(3, REINSERT), data);
+    $display("stall_wrap: lane 3 placed %0d entries or chains again in a turn with %0d far segments in %0d windows",
+             delta(longint'(data), reinserted), 2 * PAIRS, PAIRS);
+    a_far_chains: assert (delta(longint'(data), reinserted) >= PAIRS && delta(longint'(data), reinserted) <= PAIRS + 1)
+    else fail($sformatf("lane 3: REINSERT grew by %0d in a turn for %0d far segments placed in %0d windows, expected %0d or %0d",
+                        delta(longint'(data), reinserted), 2 * PAIRS, PAIRS, PAIRS, PAIRS + 1));
+  endtask
+
+  // A chain move writes the tail's next pointer at stage 8, and a scrub two
+  // operations behind it that reads the same slot must judge the T of the
+  // written word. After a core reset every lane takes one segment beyond the
+  // reach in each of 128 windows, so that each bucket holds a chain of one and
+  // an idle lane issues one move and seven scrubs a window, the scrub pointer
+  // gaining 7. The segment placed in window b belongs to index 12b mod 128
+  // (plus 128 for each 32 windows), and 12b - 7b takes every value mod 128,
+  // so within four turns a scrub meets the tail of the move two operations
+  // ahead of it. A T raised there becomes the send base when the segment
+  // leaves, and the next segment of the connection would then leave at once.
+  task automatic scrub_after_move();
+    localparam int CHAINS = 128;
+    localparam longint RATE = 700000;
+    int conns[$];
+    int index;
+    longint start;
+
+    watchdog = cycle + 60000;
+    core_reset(8);
+    wait_ready(2000);
+    time_calibrate();
+    set_window(4);
+    model.late_mode = 1;
+
+    // 384 units a byte, so 12 cycles of T a byte from a base of 0
+    for (int b = 0; b < CHAINS; b++) begin
+      index = 4 * ((3 * b) % 32) + 128 * (b / 32);
+      for (int lane = 0; lane < LANES; lane++) conns.push_back(lane_conn(lane, index));
+    end
+    foreach (conns[i]) void'(push_rate(conns[i], RATE, 0));
+    wait_queues(2000);
+    step(64);
+
+    // about six turns beyond the reach when placed
+    start = cycle + 32;
+    for (int b = 0; b < CHAINS; b++) begin
+      for (int i = 4 * b; i < 4 * b + 4; i += 2) begin
+        void'(push_enq(make_desc(conns[i], 1500 + b), 1'b1, make_desc(conns[i + 1], 1500 + b), 1'b1, start + 16 * b));
+      end
+    end
+    wait_queues(4000);
+    wait_left(conns, 25000, "segment of a moved chain");
+
+    // the next segments wait 3,072 cycles from their bases
+    for (int i = 0; i < conns.size(); i += 2) begin
+      void'(push_enq(make_desc(conns[i], 256), 1'b1, make_desc(conns[i + 1], 256), 1'b1, 0));
+    end
+    wait_queues(2000);
+    drain(6000);
   endtask
 
   // Loads of TIME with segments held, at W = 4, 13 and 16. Before each load
