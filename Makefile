@@ -16,6 +16,11 @@ export SDC_FILE := constraints/func.sdc
 export NETLIST := $(SYNTH)/$(DESIGN).v
 export QT_QPA_PLATFORM := offscreen
 
+# OpenROAD, which sign-off runs, for the steps that must read as sign-off
+# does: the extraction for the routed repair, the final reports and the
+# hand-off, and the hand-off's constraints
+export OPENROAD_STEP := openroad -no_init -no_splash -threads 4 -exit
+
 RTL := rtl/pacer_pkg.sv rtl/pacer_lane_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
@@ -86,8 +91,8 @@ $(eval $(call layout_stage,10_cts,cts,9_place,clocks routing,$(BUILD)/9_place.od
 $(eval $(call layout_stage,11_global_route,global_route,10_cts,clocks routing,$(BUILD)/10_cts.odb))
 $(eval $(call layout_stage,11_shift_hold,shift_hold,11_global_route,clocks,$(BUILD)/11_global_route.odb))
 $(eval $(call layout_stage,12_route,detail_route,11_shift_hold,routing,$(BUILD)/11_shift_hold.odb))
-$(eval $(call layout_stage,12_eco,eco,12_route,clocks routing,$(BUILD)/12_route.odb,tools/routed_repair.tcl))
-$(eval $(call layout_stage,13_final,final,12_eco,fill,$(BUILD)/12_eco.odb))
+$(eval $(call layout_stage,12_eco,eco,12_route,clocks routing extraction,$(BUILD)/12_route.odb,tools/routed_repair.tcl flow/signoff_parasitics.tcl flow/extract.tcl))
+$(eval $(call layout_stage,13_final,final,12_eco,fill extraction,$(BUILD)/12_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
 
 floorplan: $(BUILD)/6_scan.odb
 
@@ -198,28 +203,42 @@ ci-flow:
 
 # views for chip integration, from the flow's final database or from the
 # one in HANDOFF_FROM
+# the SPEF is sign-off's extraction of the final DEF, one copy for each
+# corner; each mode's constraints are written for each corner by OpenROAD,
+# since their port delays count from the register of mean clock arrival at
+# that corner, which the layout tool's timer picks otherwise
 # the timing views are written from the functional constraints without their
 # driving cells, which would count the port driver into every arc
 HANDOFF := $(WORK)/handoff
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF_VIEWS_SDC := $(WORK)/handoff_views.sdc
+HANDOFF_VIEWS := $(WORK)/handoff_views
 FINAL_DATABASE := $(if $(filter $(BUILD),$(HANDOFF_FROM)),$(BUILD)/13_final.odb)
 FINAL_GDS := $(if $(filter $(BUILD),$(HANDOFF_FROM)),$(BUILD)/final.gds)
 
 define handoff_step
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_STEP=$(1) HANDOFF_SDC="$(2)" \
-	  $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$(1).log 2>&1 || { tail -30 $(LOGS)/handoff_$(1).log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_STEP=$(1) HANDOFF_SDC="$(2)" HANDOFF_CORNER=$(3) \
+	  $(if $(3),$(OPENROAD_STEP),$(LAYOUT)) flow/handoff.tcl > $(LOGS)/handoff_$(1)$(if $(3),_$(3)).log 2>&1 || { tail -30 $(LOGS)/handoff_$(1)$(if $(3),_$(3)).log; exit 1; }
 endef
 
 handoff: $(FINAL_GDS) $(MACRO_LEFS)
 	@mkdir -p $(HANDOFF) $(LOGS)
 	$(call handoff_step,layout)
-	$(call handoff_step,func,$(SDC_func))
-	$(call handoff_step,shift,$(SDC_shift))
-	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_VIEWS_SDC)
-	$(call handoff_step,slow,$(HANDOFF_VIEWS_SDC))
-	$(call handoff_step,typical,$(HANDOFF_VIEWS_SDC))
-	$(call handoff_step,fast,$(HANDOFF_VIEWS_SDC))
+	EXTRACT_DEF=$(HANDOFF_FROM)/final.def EXTRACT_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef $(OPENROAD_STEP) flow/extract.tcl \
+	  > $(LOGS)/handoff_extract.log 2>&1 || { tail -30 $(LOGS)/handoff_extract.log; exit 1; }
+	cp $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_typical.spef
+	cp $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	$(call handoff_step,func,$(SDC_func),slow)
+	$(call handoff_step,func,$(SDC_func),typical)
+	$(call handoff_step,func,$(SDC_func),fast)
+	$(call handoff_step,shift,$(SDC_shift),slow)
+	$(call handoff_step,shift,$(SDC_shift),typical)
+	$(call handoff_step,shift,$(SDC_shift),fast)
+	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN)_func_slow.sdc > $(HANDOFF_VIEWS)_slow.sdc
+	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN)_func_typical.sdc > $(HANDOFF_VIEWS)_typical.sdc
+	grep -v "^set_driving_cell" $(HANDOFF)/$(DESIGN)_func_fast.sdc > $(HANDOFF_VIEWS)_fast.sdc
+	$(call handoff_step,slow,$(HANDOFF_VIEWS)_slow.sdc)
+	$(call handoff_step,typical,$(HANDOFF_VIEWS)_typical.sdc)
+	$(call handoff_step,fast,$(HANDOFF_VIEWS)_fast.sdc)
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_FROM)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(HANDOFF_FROM)/final.odb $(HANDOFF)/$(DESIGN).odb
@@ -470,7 +489,7 @@ eco-checks: eco $(ECO)/reports/scan_chains.txt
 # views for chip integration from the ECO's final database
 handoff-eco: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO) HANDOFF=$(WORK)/handoff_eco \
-	  HANDOFF_VIEWS_SDC=$(WORK)/handoff_eco_views.sdc LOGS=$(LOGS)/handoff_eco
+	  HANDOFF_VIEWS=$(WORK)/handoff_eco_views LOGS=$(LOGS)/handoff_eco
 
 # every run of the patched testbench on the patched RTL
 eco-bench: $(ECO)/design.json

@@ -319,7 +319,7 @@ handoff-timing-$(1)-$(2):
 	@rm -f $$(HANDOFF_TIMING)/$(1)_$(2).tsv
 	@TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_NETLIST=$$(HANDOFF)/$$(DESIGN).v \
 	  TIMING_SPEF=$$(or $$(HANDOFF_TIMING_SPEF),$$(HANDOFF)/$$(DESIGN)_$(2).spef) \
-	  TIMING_SDC=$$(or $$(HANDOFF_TIMING_SDC),$$(HANDOFF)/$$(DESIGN)_$(1).sdc) \
+	  TIMING_SDC=$$(or $$(HANDOFF_TIMING_SDC),$$(HANDOFF)/$$(DESIGN)_$(1)_$(2).sdc) \
 	  TIMING_OUT=$$(HANDOFF_TIMING)/$(1)_$(2).tsv $$(TIMER) checks/handoff_timing.tcl \
 	  > $$(HANDOFF_TIMING)/$(1)_$(2).log 2>&1; status=$$$$?; \
 	  grep -v -e '^Warning 1212' -e '^Warning 198' $$(HANDOFF_TIMING)/$(1)_$(2).log; exit $$$$status

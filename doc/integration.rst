@@ -25,6 +25,9 @@ Hand-off views
 ``make handoff`` writes the views to ``build/handoff/`` from the flow's final
 database, and ``make activity`` adds the power-virus activity. Each Liberty
 view is written in a session of its own, with one corner's libraries loaded.
+The SPEF is extracted from the final DEF by OpenROAD with the settings that
+sign-off uses, and the constraints are written by OpenROAD for each mode and
+corner, so the views time as sign-off does.
 ``HANDOFF_FROM`` can name another folder that holds ``final.odb``,
 ``final.def``, ``final.v`` and ``final.gds``.
 
@@ -60,11 +63,13 @@ view is written in a session of its own, with one corner's libraries loaded.
      - the final DEF
    * - ``pacer_slow.spef``, ``pacer_typical.spef``, ``pacer_fast.spef``
      - extracted parasitics, one file for each corner
-     - the kit's one set of extraction rules, so the three carry the same
-       wires
-   * - ``pacer_func.sdc``, ``pacer_shift.sdc``
-     - the block's constraints of each mode as the timer read them, with
-       propagated clocks and the port delays resolved to a register clock pin
+     - sign-off's extraction of the final DEF, with the kit's one set of
+       rules and the platform's via resistance, so the three files are equal
+   * - ``pacer_func_slow.sdc``, ``pacer_shift_slow.sdc`` and the same for
+       ``typical`` and ``fast``
+     - the block's constraints of each mode and corner as the timer read
+       them, with propagated clocks and the port delays resolved to the
+       register clock pin of mean arrival at that corner
      - the committed constraints
    * - ``pacer_workload.saif``
      - time at 0 and 1 and toggles of every pin over the steady window of
@@ -110,9 +115,9 @@ The outputs of spare cells, of the SRAMs' tie cells and of unused adder
 outputs drive no load and have no parasitics (2,318 drivers on release
 1.4's layout).
 
-Release 1.4's views read as follows in ``make handoff-timing`` on the build
-of b9ce798. Sign-off's figures are from the whole sign-off with
-``--record`` of the same build.
+Views written by ``make handoff`` from release 1.4's final DEF (that of the
+build of b9ce798) read as follows in ``make handoff-timing``. Sign-off's
+figures are from the whole sign-off with ``--record`` of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -125,64 +130,54 @@ of b9ce798. Sign-off's figures are from the whole sign-off with
      - Sign-off hold (ps)
    * - function
      - SS
-     - 68.7
      - 79.4
-     - 17.7
+     - 79.4
+     - 17.5
      - 17.5
    * - function
      - TT
-     - 218.7
      - 218.0
-     - 15.1
+     - 218.0
+     - 14.8
      - 14.8
    * - function
      - FF
-     - 273.2
      - 275.1
-     - 10.1
+     - 275.1
+     - 5.6
      - 5.6
    * - scan shift
      - SS
-     - 784.4
      - 791.4
-     - 17.7
+     - 791.4
+     - 17.5
      - 17.5
    * - scan shift
      - TT
-     - 844.2
      - 848.8
-     - 15.1
+     - 848.8
+     - 14.8
      - 14.8
    * - scan shift
      - FF
-     - 874.2
      - 877.2
-     - 10.1
+     - 877.2
+     - 5.6
      - 5.6
 
-The SPEF of the views comes from the layout tool's extraction, which gives
-more capacitance on a net than sign-off's extraction from the same rules
-(about 5 to 12% a net in the comparison made for release 1.3, which was not
-repeated on release 1.4). Setup therefore reads up to 10.7 ps worse at SS,
-and hold up to 4.5 ps better at FF. With sign-off's FF SPEF in place of the
-views' own, the function session at FF gives sign-off's worst hold of 5.6
-ps, on the scan-in link from ``u_router.g_queue[3].u_queue.entries[2][37]``
-to the SI pin of ``u_lane_3.held_desc[53]``. A chip that times the block
-flat should take its hold at FF from sign-off's figures, not from the views'
-10.1 ps.
-
-In that session setup reads 273.8 ps against sign-off's 275.1 ps, on the
-port path from ``rate_valid`` to its register. The views' constraints count
-the port delays from one register (``u_lane_0.word_held[3][100]``), while
-sign-off takes the register of mean clock arrival at each corner
-(``u_router.enq_port_desc[1][22]`` at FF), whose clock arrives 1.2 ps
-earlier.
+The worst hold at FF is the scan-in link from
+``u_router.g_queue[3].u_queue.entries[2][37]`` to the SI pin of
+``u_lane_3.held_desc[53]``. The views first written for release 1.4 took
+their SPEF from the layout tool's own extraction, which gives each net 5 to
+15% more capacitance than sign-off's from the same rules, and read setup at
+SS 10.7 ps worse and hold at FF 4.5 ps better than sign-off. Their single
+constraints file for each mode also counted the port delays from one
+register at every corner. Those views should not be used.
 
 The clock-to-output arcs differ by corner, as they must when each view is
-written with one corner loaded. From ``clk`` to ``enq_ready``, at 0 ps input
-transition and the smallest load, release 1.4's views give 623, 478 and
-399 ps at SS, TT and FF for the late arc. Release 1.3's views gave 694, 524
-and 429 ps.
+written with one corner loaded. From ``clk`` to ``enq_ready``, the first
+entry of the rising table (0 ps input transition, smallest load) is 586.5,
+452.2 and 380.4 ps at SS, TT and FF.
 
 Placement and pins
 ------------------
@@ -326,9 +321,7 @@ is checked with 8 ps of uncertainty and no outside delay. In release 1.4
 sign-off reads the least hold slack of the ports at FF on the register
 port's inputs, 11.2 ps at ``reg_wdata[11]``. The core clock's inputs keep at
 least 17.2 ps (``enq_data[123]``), and ``rate_valid``, which held releases
-1.2 and 1.3 to 6.2 and 6.0 ps, keeps 25.2 ps. Flat timing at a top has read
-hold inside a block 4 to 6 ps worse than the block alone, so the top must
-time these paths.
+1.2 and 1.3 to 6.2 and 6.0 ps, keeps 25.2 ps.
 
 .. list-table::
    :header-rows: 1

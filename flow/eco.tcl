@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/signoff_parasitics.tcl
 
 set ::clock_tree_built 1
 open_stage 12_route {slow fast}
@@ -11,8 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set setup_margin $routed_setup_margin
 source tools/routed_repair.tcl
 
-# reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# reports on sign-off's extraction
+save_stage 12_eco
+read_signoff_parasitics 12_eco {slow fast}
 report_wns > $build/reports/eco_slack.txt
 report_tns >> $build/reports/eco_slack.txt
 report_worst_slack -min >> $build/reports/eco_slack.txt
@@ -20,7 +22,3 @@ report_clock_spread $build/reports/eco_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/eco_slack.txt
 report_clock_skew -corner slow -digits 1 >> $build/reports/eco_slack.txt
 report_design_area >> $build/reports/eco_slack.txt
-
-save_stage 12_eco
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_eco.spef

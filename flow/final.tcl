@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/signoff_parasitics.tcl
 
 set ::clock_tree_built 1
 open_stage 12_eco {slow fast}
@@ -18,11 +19,8 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+# reports on sign-off's extraction
+read_signoff_parasitics final {slow fast}
 report_wns > $build/reports/final_slack.txt
 report_tns >> $build/reports/final_slack.txt
 report_worst_slack -min >> $build/reports/final_slack.txt

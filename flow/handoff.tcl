@@ -5,6 +5,28 @@ set final $::env(HANDOFF_FROM)
 set step $::env(HANDOFF_STEP)
 set ::clock_tree_built 1
 
+# one corner's views; the SRAMs have typical views only, which serve every
+# corner
+proc read_corner {corner} {
+  global platform macro_masters
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $::env(KIT_DIR)/$macro.lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_{211120,220122,220123}.lib*]] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
 switch $step {
 
   layout {
@@ -37,13 +59,21 @@ switch $step {
 
   func -
   shift {
-    read_libraries slow
-    read_db $final/final.odb
+
+    # one file a corner, since the port delays count from the register of
+    # mean clock arrival on the extracted wires, as sign-off's do; at FF
+    # that of SS arrives 7.8 ps late
+    # OpenROAD runs this step, as sign-off does, and reads the DEF, since the
+    # database is in the layout tool's own schema
+    set corner $::env(HANDOFF_CORNER)
+    read_corner $corner
+    read_def $final/final.def
+    read_spef $handoff/pacer_$corner.spef
     foreach file $::env(HANDOFF_SDC) {
       read_sdc $file
     }
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $handoff/pacer_$step.sdc
+    write_sdc -no_timestamp $handoff/pacer_${step}_$corner.sdc
   }
 
   slow -
@@ -51,32 +81,12 @@ switch $step {
   fast {
 
     # one corner a session, because with several loaded the fast view
-    # takes the slow clock-to-output; the SRAMs have typical views only,
-    # which serve every corner
-    set process [dict get {slow SS typical TT fast FF} $step]
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro $macro_masters {
-      read_lef $::env(KIT_DIR)/$macro.lef
-    }
-    foreach vt {RVT LVT SLVT} {
-      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_{211120,220122,220123}.lib*]] {
-        read_liberty $lib
-      }
-    }
-    foreach macro $macro_masters {
-      read_liberty $platform/lib/NLDM/$macro.lib
-    }
+    # takes the slow clock-to-output
+    read_corner $step
     read_db $final/final.odb
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
 
-    # the kit has one set of extraction rules, so every corner's SPEF
-    # carries the same wires
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $handoff/pacer_$step.spef
     read_spef $handoff/pacer_$step.spef
     write_timing_model -library_name pacer_$step -cell_name pacer $handoff/pacer_$step.lib
   }

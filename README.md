@@ -75,15 +75,10 @@ causes:
   window's 21,848 slots idle (1.9991 to 2.0000 operations a cycle), while
   the seed that sign-off runs reads 2.0000. `make idle-slots` lists every
   idle slot and what held it.
-* `calendar_seed1`: the `calendar` run gives 276 descriptors in the first
-  150 cycles after a long stall, below its bound of 285. The specification
-  derives 256 as the fewest that the merge can deliver there (section
-  Throughput after a stall, checked by `make merge-bound`), so the design
-  meets it and the locked bound is wrong. `make calendar-seed` runs the case
-  in CI as a listed miss.
 * `bench_time`: the eleven testbench runs take 44 to 47 s together in
-  sign-off's bench check, over the 40 s that it asks for. The testbench is
-  locked.
+  sign-off's bench check, over the 40 s that it asks for. Most of the time
+  goes to the lowest-bit function of the lanes' bucket searches
+  (`pacer_find_first`), not to the testbench.
 
 Known weaknesses, not fixed:
 
@@ -92,10 +87,11 @@ Known weaknesses, not fixed:
   Its cones found their spares and its route closed with 11,781 release nets
   rerouted, but it missed setup by up to 695 ps, since the cones' gates lie
   on spares tens of um apart (runs/release_1_4.rst).
-* Hold at FF keeps 5.6 ps, on a scan link into lane 3. Flat timing at a
-  chip's top has read hold inside a block 4 to 6 ps worse than the block
-  alone, so the top must check it. The hand-off views, whose SPEF comes from
-  the layout tool's extraction, read hold at FF as 10.1 ps.
+* Hold at FF keeps 5.6 ps, on a scan link into lane 3. The hand-off views
+  first written for release 1.4 took their SPEF from the layout tool's
+  extraction and read it as 10.1 ps. Views written by the current
+  ``make handoff`` carry sign-off's extraction and read 5.6 ps
+  (runs/extraction.rst).
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
   not proved.
@@ -125,8 +121,11 @@ SIGNOFF PASS signs the block off.
 | `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
 | `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
+| `make compare-mutants` | every listed mutant of the scrub's compare with now - S, each of which the eleven testbench runs must kill |
+| `make compare-mutants-bad` | the same check on two mutants that no input can tell from the design, which it must report as survivors |
 | `make merge-bound` | the fewest descriptors that the merge delivers after a stall, by enumeration, and the merge alone on the worst order |
-| `make calendar-seed` | the `calendar` run at the simulator's seed 1, a listed miss |
+| `make calendar-seed` | the `calendar` run at the simulator's seed 1 |
+| `make calendar-bad` | the `calendar` run on a copy of the merge that refuses lanes early, which its bound must reject |
 | `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
 | `make checks` | clock insertion and skew, Vt mix, scan shift with the check that every chained flop takes SI, static IR drop, the march test and the hold census |
 | `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
@@ -152,8 +151,9 @@ the unit benches and their bad inputs, the merge bound and its bad input,
 and then the flow to the repaired
 routed layout with its own checks, the equivalence of the routed netlist
 with the RTL, the early sign-off of the placed design, the floorplan and
-scan target check and the bad inputs of the flow checks. Last comes the
-calendar case at seed 1, a listed miss. It passed in 22 minutes on a fresh
+scan target check and the bad inputs of the flow checks. Last come the
+calendar case at seed 1 and its bad input. With the seed-1 case still a
+listed miss, CI passed in 22 minutes on a fresh
 clone of a262f37, whose sources and flow are the release's, and in 16
 minutes on a fresh clone of 7ee7bfa, which differs from the release only in
 its records.
