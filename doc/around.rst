@@ -14,7 +14,7 @@ Enqueue path
 Both enqueue slots are captured in the port register in every cycle in which
 ``enq_ready`` is high. In the next cycle each valid slot is steered by its
 connection number to the queue of lane ``c mod 4`` and written there, slot 0
-before slot 1. A lane queue holds 8 descriptors and takes up to two writes
+before slot 1. A lane queue holds 16 descriptors and takes up to two writes
 and one read a cycle, so the descriptors of one connection reach their lane
 in the order in which they were accepted. The lane reads its queue through
 ``enq_valid``, ``enq_desc`` and ``enq_ready`` and may take one descriptor a
@@ -27,17 +27,25 @@ satisfies
 
 .. math::
 
-   q_i + p_i + 2 r \le 6
+   q_i + p_i + 2 r \le 14
 
 where q_i is the number of descriptors in the lane's queue, p_i the number
 in the port register that belong to lane i, and r the current value of
 ``enq_ready``. The term 2r covers a transfer that may be accepted in the
-current cycle, and the bound of 6 leaves room for the two descriptors that
-the next high cycle may bring, so a queue never holds more than 8. Reads by
+current cycle, and the bound of 14 leaves room for the two descriptors that
+the next high cycle may bring, so a queue never holds more than 16. Reads by
 the lane are not counted, which makes the rule conservative by at most three
 descriptors. A lane that completes one operation every two cycles takes at
 most 0.5 descriptors a cycle, and the rule keeps at least two descriptors
 queued for a lane with a backlog.
+
+Because ``enq_ready`` is shared, a lane whose queue reaches the bound stops
+enqueues for all four, and a lane whose own work is then held by the
+interlock on its connections has nothing to issue. The depth of 16 lets the
+other lanes keep a backlog through such a stall. In the power-virus run at
+simulator seeds 1 to 30, a depth of 8 left 1 to 13 idle lane slots in 15 of
+the 30 windows, and a depth of 16 left 1 or 2 in 4 of them (run record of
+release 1.5, section Idle lane slots).
 
 Rate path
 ~~~~~~~~~

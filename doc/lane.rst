@@ -469,12 +469,21 @@ or recycled slot.
 A freed slot enters the recycle queue, or the head of the free list when the
 queue is full, with its next pointer written at stage 8. A free-list slot is
 taken by a read of its next pointer at stage 1: for an enqueue when no other
-slot is left, or to refill the queue when it holds 3 slots or fewer and no
+slot is left, or to refill the queue when it holds 5 slots or fewer and no
 never-used slot is left. The list is never read while a push to it waits for
 its descriptor write. A refill read is made only in a slot whose operation
 frees no slot (a rewrite, a scrub, a chain move or none), so at most one slot
-enters the queue in a cycle. Pushes need a full queue and reads a queue of 3
-or fewer, so the two never overlap.
+enters the queue in a cycle. Pushes need a full queue and reads a queue of 5
+or fewer, so the two never overlap. A refill lands two cycles after its read,
+when the queue holds at most 5 plus one freed slot, so it always finds room.
+
+In the power-virus run every rewrite and pop reads the descriptor macros, so
+refill reads find few free cycles. With a refill level of 3, a run of copies
+emptied the recycle queue while the free list held over 300 slots, and each
+such copy was done in place, counted late and started a sweep, during which
+the lane took no enqueue for several hundred cycles. The level of 5 removed
+every such late rewrite at simulator seeds 1 to 30 (run record of release
+1.5, section Idle lane slots).
 
 Rate path
 ---------

@@ -11,28 +11,21 @@ module pacer_find_first
 );
 
   // lowest set bit by a tree of pairs
+  // Each level is written in place over the one below, in packed vectors,
+  // because the simulator spends most of a lane's time here when every
+  // level is an unpacked array cleared element by element.
   function automatic logic [BUCKET_W:0] lowest(input logic [BUCKETS-1:0] bits);
-    logic [BUCKETS-1:0]  level_found [BUCKET_W+1];
-    logic [BUCKET_W-1:0] level_index [BUCKET_W+1][BUCKETS];
-    for (int i = 0; i < BUCKETS; i++) begin
-      level_found[0][i] = bits[i];
-      level_index[0][i] = '0;
-    end
+    logic [BUCKETS-1:0]               found;
+    logic [BUCKETS-1:0][BUCKET_W-1:0] index;
+    found = bits;
+    index = '0;
     for (int level = 1; level <= BUCKET_W; level++) begin
-      for (int i = 0; i < BUCKETS; i++) begin
-        level_found[level][i] = 1'b0;
-        level_index[level][i] = '0;
-      end
       for (int i = 0; i < (BUCKETS >> level); i++) begin
-        level_found[level][i] = level_found[level-1][2*i] || level_found[level-1][2*i+1];
-        if (level_found[level-1][2*i]) begin
-          level_index[level][i] = level_index[level-1][2*i];
-        end else begin
-          level_index[level][i] = level_index[level-1][2*i+1] | BUCKET_W'(1 << (level - 1));
-        end
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | BUCKET_W'(1 << (level - 1)));
+        found[i] = found[2*i] || found[2*i+1];
       end
     end
-    return {level_found[BUCKET_W][0], level_index[BUCKET_W][0]};
+    return {found[0], index[0]};
   endfunction
 
   // Bounds are decoded as groups of 8 buckets and a bucket within the group,

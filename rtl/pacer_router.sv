@@ -26,7 +26,7 @@ module pacer_router
   input  logic [LANES-1:0]     lane_rate_ready
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
   localparam int COUNT_W = $clog2(QUEUE_DEPTH) + 1;
 
   // enqueue port registers

@@ -32,7 +32,11 @@ module pacer_slot_alloc
 );
 
   localparam int QUEUE = 8;
-  localparam int REFILL_LEVEL = 3;
+
+  // A copy takes only a queued or never-used slot. Refilling from 5 down
+  // keeps slots queued through runs of copies while the list holds plenty,
+  // and a read in flight plus one free still fit in the queue.
+  localparam int REFILL_LEVEL = 5;
 
   logic [SLOT_W:0]   fresh_next;
   logic [SLOT_W:0]   fresh_count;
