@@ -241,14 +241,14 @@ check-bad-bist: $(if $(filter $(BUILD)/final.v,$(BIST_NETLIST)),$(BUILD)/13_fina
 # hold buffers of the layout by the pin that each protects
 # no buffer may serve a D pin that only scan shift times or a synchronizer
 # input, none may hang on the reset synchronizer's output but for its scan
-# link, and the count must stay within release 1.4's plan; sign-off's power
+# link, and the count must stay within release 1.5's plan; sign-off's power
 # per instance is added where CENSUS_POWER names it
 CENSUS := $(CHECKS)/census
 CENSUS_SPEF ?= $(BUILD)/final.spef
 CENSUS_STAGES := cts=$(BUILD)/10_cts.def global_route=$(BUILD)/11_global_route.def \
   shift=$(BUILD)/11_shift_hold.def routed=$(BUILD)/12_eco.def
 CENSUS_POWER ?=
-CENSUS_LIMITS := --most 2700 --forbid shift_only --forbid synchronizer --forbid-source '^u_reset_sync\.'
+CENSUS_LIMITS := --most 2505 --forbid shift_only --forbid synchronizer --forbid-source '^u_reset_sync\.'
 
 .PHONY: hold-census check-bad-hold-census
 hold-census: $(MACRO_LEFS)

@@ -21,6 +21,12 @@ set limits {
   reg_clk {insertion 380 skew 60}
 }
 
+# release 1.5 keeps at least release 1.4's margin at SS (run record of
+# release 1.5, section Plan)
+set goals {
+  slow {clk {insertion 366.5 skew 52.1}}
+}
+
 foreach file [concat $def_file $sdc_files] {
   if {![file readable $file]} {
     error "cannot read $file"
@@ -211,6 +217,13 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
         incr failed
       }
       puts [format "  %-9s %7.1f ps  limit %d ps  %s" $name $value $limit $verdict]
+      if {[dict exists $goals $corner $clock $name]} {
+        set goal [dict get $goals $corner $clock $name]
+        if {$value > $goal} {
+          incr failed
+        }
+        puts [format "  %-9s %7.1f ps  goal %.1f ps  %s" $name $value $goal [expr {$value > $goal ? "FAIL" : "pass"}]]
+      }
     } else {
       puts [format "  %-9s %7.1f ps" $name $value]
     }
