@@ -43,9 +43,9 @@ Because ``enq_ready`` is shared, a lane whose queue reaches the bound stops
 enqueues for all four, and a lane whose own work is then held by the
 interlock on its connections has nothing to issue. The depth of 16 lets the
 other lanes keep a backlog through such a stall. In the power-virus run at
-simulator seeds 1 to 30, a depth of 8 left 1 to 13 idle lane slots in 15 of
-the 30 windows, and a depth of 16 left 1 or 2 in 4 of them (run record of
-release 1.5, section Idle lane slots).
+simulator seeds 1 to 30, with the refill level of 5 of the slot allocator, a
+depth of 8 left idle lane slots in 14 of the 30 windows and a depth of 16 in
+4 of them (run record of release 1.5, section Idle lane slots).
 
 Rate path
 ~~~~~~~~~

@@ -3,7 +3,10 @@ Design review
 
 The plan of the block was reviewed before design work by reviewers who had
 no part in it and worked concrete cases through it. The plan was corrected,
-and rows 18 to 23 come from a second review of the corrected plan. Each row
+and rows 18 to 23 come from a second review of the corrected plan. Rows 28
+to 31 come from a review of release 1.5's change to the router queues and
+the slot allocator's refill, made from the specification and the change
+before its layout. Each row
 gives the failing case, its severity, the fix, and what covers it: a
 testbench run (selected with ``+test=NAME``), an RTL assertion, or a check of
 the flow. The table records coverage, not results.
@@ -245,4 +248,42 @@ the flow. The table records coverage, not results.
        T 12.75 x 2^30 units past the floor from a base ahead of now, and a
        scrub two operations behind the move of its own slot), mutants of the
        compare (``make compare-mutants``)
-
+   * - 28
+     - A copy takes only a never-used slot or one of the recycle queue of 8,
+       and refill reads wait for a stage-1 operation that leaves the list
+       head's macro free. With never-used slots gone, about 290 slots on the
+       free list with their head in macro 0 and back-to-back rate rises on
+       segments in macro 0, the ninth copy is late while ``FREE_SLOTS`` reads
+       292. The interface promised the copy whenever the lane had a free
+       slot. A refill level of 5 only delays the first late copy (copy 13
+       against 10 at level 3 with random macros).
+     - moderate
+     - The interface, the lane's Sweep section and the plan state the
+       condition as a slot at hand when the rewrite is processed, and that
+       ``LATE`` can grow while ``FREE_SLOTS`` is not 0. The RTL is not
+       changed.
+     - the late bound of every run (2,200 operations); no directed case of
+       a long run of copies with slots on the list (open)
+   * - 29
+     - Synthesis of the change gives 110,208 cells against about 110,000 that
+       one sign-off level takes, and 65.6% starting utilization in the frozen
+       core against 63%.
+     - minor
+     - Both figures are recorded against their limits, and the whole
+       sign-off of release 1.5 shows whether the machine takes the block.
+     - whole sign-off, ``make check-floorplan``
+   * - 30
+     - The testbench's full-lane case and its description gave twelve
+       duplicates of lane 0, which a router queue of 16 takes without
+       lowering ``enq_ready``.
+     - minor
+     - Twenty duplicates: the queue of 16, the one held by the lane and
+       three more.
+     - ``line_rate``
+   * - 31
+     - The specification's figures of idle slots mixed runs with and without
+       the refill change, and other documents kept release 1.4's figures.
+     - minor
+     - The figures name their configuration, and the documents take release
+       1.5's runs of ``make idle-slots``.
+     - ``make idle-slots`` at seeds 1 to 30

@@ -291,11 +291,15 @@ g' and the segment's own length L. Where several updates of one connection
 are pending, the rewrite of each uses the gap of the youngest, so the
 schedule after the last rewrite follows the last accepted rate. A segment
 whose new time is earlier than its old time is released no later than it
-would be had it been enqueued at the new rate, as long as the lane has a free
-slot for the copy. Without a free slot the update is counted as a late
-rewrite, and the lane sweeps its calendar to free stale slots and to move
-rescheduled segments, so that such a segment leaves within 2,200 operations
-of the lane after its new time. A segment whose new time is not earlier
+would be had it been enqueued at the new rate, as long as a slot is at hand
+for the copy when the rewrite is processed: a never-used slot or one of the
+8 in the lane's recycle queue, which is refilled from its free list between
+operations. A run of more than about eight copies, one every two cycles, can
+find none at hand while freed slots wait on the list, so ``LATE`` can grow
+while ``FREE_SLOTS`` is not 0. Without a slot at hand the update is counted
+as a late rewrite, and the lane sweeps its calendar to free stale slots and
+to move rescheduled segments, so that such a segment leaves within 2,200
+operations of the lane after its new time. A segment whose new time is not earlier
 than the old one leaves at the new time.
 
 Release

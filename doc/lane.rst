@@ -337,9 +337,9 @@ release port therefore stays due while its earliest window ages.
 Sweep
 ~~~~~
 
-A sweep starts when no slot is free and either a rewrite had to be done in
-place for lack of a slot, or an enqueue is waiting for a slot (once per
-waiting enqueue). While it runs, the engine takes a bucket that is not due
+A sweep starts when a rewrite had to be done in place for lack of a slot at
+hand for its copy, or when no slot is free and an enqueue is waiting for one
+(once per waiting enqueue). While it runs, the engine takes a bucket that is not due
 from the sweep search whenever no due bucket is found, in window order from
 C + 1 to P + 127. Each of its entries is popped as above, so stale slots are
 freed, segments that a late rewrite made due are released, and the rest are

@@ -136,7 +136,8 @@ place with the new generation and time, and the slot moves to its new bucket
 when its old bucket comes due. A rewrite that moves a segment to an earlier
 time writes a copy into a free slot in the bucket of the new time and leaves
 the old slot stale, to be dropped when its bucket comes due. With no free
-slot, the rewrite is done in place and counted as late, and the lane sweeps
+slot at hand (section Free slots), the rewrite is done in place and counted
+as late, and the lane sweeps
 the buckets that are not due, dropping stale slots and placing rewritten
 segments again. Without the sweep, a late segment would wait until its old
 time, and a lane full of slow connections could hold off enqueues for tens

@@ -198,7 +198,7 @@ can it use both flow-state macros of every lane.
        400 Gb/s) on top, for 8,000 cycles. After the drain, every
        connection takes a segment due at one time about 7,000 cycles on,
        with a rate set from its send base, which fills lane 0 to its last
-       slot and the other lanes to one short of it. Twelve more enqueues of
+       slot and the other lanes to one short of it. Twenty more enqueues of
        lane 0, duplicates by necessity, and then one of lane 1 follow. Once
        all have left, so that every slot has been used, W = 4 and 0.6
        unpaced enqueues a cycle for 1,500 cycles with ``rel_ready`` high in
@@ -207,9 +207,9 @@ can it use both flow-state macros of every lane.
      - ``enq_ready`` never low after 400 cycles of warm-up, fewer than 128
        segments held at any time, late bounds. ``FREE_SLOTS`` falls by
        exactly one for each segment (256, then 1 in every lane, then 0 in
-       lane 0). The thirteenth enqueue of lane 0 waits for a slot, and
-       ``enq_ready`` stays low for 300 cycles with the lane 1 enqueue still
-       waiting. Every segment leaves, and the duplicates are counted.
+       lane 0). The first duplicate waits in the lane for a slot, the
+       router queue of 16 fills behind it, and ``enq_ready`` stays low for
+       300 cycles with the lane 1 enqueue still waiting. Every segment leaves, and the duplicates are counted.
    * - ``pacing``
      - At W = 4, 4 segments at rates above 400,000,000 kb/s, then 320 first
        segments after reset at random rates and lengths, half of them
