@@ -92,7 +92,8 @@ $(eval $(call layout_stage,11_global_route,global_route,10_cts,clocks routing,$(
 $(eval $(call layout_stage,11_shift_hold,shift_hold,11_global_route,clocks,$(BUILD)/11_global_route.odb))
 $(eval $(call layout_stage,12_route,detail_route,11_shift_hold,routing,$(BUILD)/11_shift_hold.odb))
 $(eval $(call layout_stage,12_eco,eco,12_route,clocks routing extraction,$(BUILD)/12_route.odb,tools/routed_repair.tcl flow/signoff_parasitics.tcl flow/extract.tcl))
-$(eval $(call layout_stage,13_final,final,12_eco,fill extraction,$(BUILD)/12_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
+$(eval $(call layout_stage,12_shift_eco,shift_eco,12_eco,routing extraction,$(BUILD)/12_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
+$(eval $(call layout_stage,13_final,final,12_shift_eco,fill extraction,$(BUILD)/12_shift_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
 
 floorplan: $(BUILD)/6_scan.odb
 
@@ -100,7 +101,7 @@ place: $(BUILD)/9_place.odb
 
 cts: $(BUILD)/10_cts.odb
 
-route: $(BUILD)/12_eco.odb
+route: $(BUILD)/12_shift_eco.odb
 
 # layout merged with the kit's cell views
 final: $(BUILD)/final.gds
@@ -157,10 +158,10 @@ endef
 # open items stand in the one pending list that the project keeps
 PENDING := $(firstword $(wildcard signoff/pending tb/pending))
 
-check-flow: $(BUILD)/12_eco.odb $(MACRO_LEFS)
+check-flow: $(BUILD)/12_shift_eco.odb $(MACRO_LEFS)
 	@rm -f $(BUILD)/reports/wiring.txt
 	@WIRING_REPORT=$(BUILD)/reports/wiring.txt $(WIRING_CHECK) > $(LOGS)/wiring.log 2>&1 || tail -20 $(LOGS)/wiring.log
-	$(call flow_results,$(BUILD)/12_eco.def,$(BUILD)/12_eco.spef,$(SDC_FILE),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow.log)
+	$(call flow_results,$(BUILD)/12_shift_eco.def,$(BUILD)/12_shift_eco.spef,$(SDC_FILE),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow.log)
 
 # the case has no wiring report, and its own pending list, so that the
 # check shows a missing input and a pending row beside its failures
