@@ -4,18 +4,20 @@ Releases
 Ersekujvar-PACER is released as one flat routed block. A release is a
 commit from which make rebuilds the layout on a clean checkout, and whose
 layout the whole sign-off judged with the release bars. Releases 1.0, 1.1,
-1.2 and 1.4 are signed off. Release 1.3 is not, and its sign-off ends
-SIGNOFF OPEN with three goals listed as missed. Release 1.4's figures stand
-in the README and in the run record "Release 1.4: new layout of release
-1.3's function".
+1.2, 1.4 and 1.5 are signed off. Release 1.3 is not, and its sign-off ends
+SIGNOFF OPEN with three goals listed as missed. Release 1.5's figures stand
+in the README and in the run record "Release 1.5", and release 1.4's below.
 
 The RTL was frozen at commit b11624e and has changed four times since: at
 da60369, for a fault that a failing test showed (review row 25 of "Design
 review"), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record "Throughput figure and idle slots"), at
 37d2144, where release 1.1's ECO of review row 26 was folded in, and at
-ab75b99, where release 1.3's ECO of review row 27 was folded in. The
-outline is fixed at 280.260 x 186.840 um.
+ab75b99, where release 1.3's ECO of review row 27 was folded in, and at
+4bef015, where the router's queues grew to 16 and the slot allocator's
+refill level to 5 for the idle lane slots of the power-virus run, and the
+find-first tree took a form that the simulator evaluates cheaply (run record
+"Release 1.5"). The outline is fixed at 280.260 x 186.840 um.
 
 Rebuilding a release
 --------------------
@@ -345,3 +347,150 @@ eco-checks`` at e1bb65b, section "Other checks of release 1.3").
 The DRC draws took the seeds of release 1.0's draws and reached 301 of the
 551 windows. The other 250 were not checked on release 1.3's layout (run
 record of release 1.3, section "DRC on five draws").
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b0a3c64 and is signed off. It is a new layout of
+release 1.3's function (the scrub's compare of far times, review row 27),
+folded into the RTL and testbench at ab75b99. Outline, pins, macros, power
+grid and clock structure stay as in release 1.2. Hold repair may use the
+kit's delay cells, the repair after routing aims at 60 ps, and the spare
+cells are designed anew, with the spare flops on the scan chains (run record
+of release 1.4, record "Spare cells of release 1.4"). A clean clone of it
+beside the locked files, from an empty build folder, ran ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` and ended SIGNOFF PASS with 29 checks passed
+in 37 minutes, its final DEF equal byte for byte to the record run's.
+
+Its open items were the idle lane slots of the power-virus run at seeds
+other than sign-off's, the calendar run's bound of 285, and the testbench's
+run time of 44 to 47 s. Its hand-off views took their parasitics from the
+layout tool's extraction, and read hold at FF as 10.1 ps against sign-off's
+5.6 ps. Release 1.5 closes these (run record of release 1.5).
+
+Targets of release 1.4
+----------------------
+
+The figures are release 1.4's, from the whole sign-off of its layout with
+``--record`` (build of b9ce798, whose flow is the release's and whose final
+DEF the release run rebuilt byte for byte) and the project's own checks on
+that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Measured
+     - Run
+   * - Core clock
+     - 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup
+       uncertainty
+     - met in both modes at SS, TT and FF, worst setup slack 79.4 ps at
+       SS
+     - whole sign-off
+   * - Hold
+     - met at FF, 8 ps uncertainty
+     - met in both modes at every corner, worst 5.6 ps at FF
+     - whole sign-off
+   * - Throughput
+     - 2.0 lane operations a cycle in the power-virus run
+     - 2.0000, exact from two counter snapshots (seeds 2 to 30 read
+       1.9991 to 2.0000, open)
+     - sign-off bench
+   * - Size
+     - about 80,000 cells
+     - 103,155 synthesized cells, 22,400 registers
+     - whole sign-off
+   * - Outline
+     - 3:2 at 63% starting utilization, fixed at RTL freeze
+     - 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze
+     - RTL freeze record, ``make check-floorplan``
+   * - Clock insertion
+     - 380 ps at most, every corner
+     - 366.5 ps at SS, 284.8 ps at TT, 240.8 ps at FF
+     - ``make check-clock-tree``
+   * - Clock skew
+     - 60 ps at most
+     - 52.1 ps at SS, 44.8 ps at TT, 41.4 ps at FF (sign-off's own figure
+       51.0 ps)
+     - ``make check-clock-tree``
+   * - Clock slew
+     - sign-off's 60 ps at the register pins at TT
+     - 37.0 ps
+     - whole sign-off
+   * - SLVT share
+     - 32% of cells at most
+     - 15.6%
+     - ``make check-vt-mix``
+   * - Static IR drop
+     - 3% per rail at 1.25 times the virus power (2.4% at the virus
+       power)
+     - VDD 1.15%, VSS 1.17% at sign-off's 163.6 mW; 1.04% and 1.03% in
+       the project's own check at the bumps
+     - whole sign-off, ``make check-ir-drop``
+   * - Power, virus window at TT
+     - each SRAM 2.5 mW when active (an estimate)
+     - logic 42.60 mW, 163.6 mW by sign-off's count, which adds the SRAM
+       Liberty views' power to the specification's 50.0 mW (integration
+       notes, section Power)
+     - whole sign-off
+   * - Scan
+     - eight chains, full scan
+     - 8 x 2,802 flops with the 16 spare flops, a walking one through
+       every chain, all 22,416 take SI at every shift edge
+     - ``make check-scan-shift``
+   * - Equivalence
+     - routed netlist equal to the RTL
+     - equiv and rtl passed; the equivalence tool proves the routed
+       netlist equal to the RTL
+     - whole sign-off, ``make equivalence``
+   * - March test
+     - every SRAM, simulated on the final netlist
+     - 20 of 20 pass, and a stuck cell in each macro kind is reported at
+       its own macros
+     - ``make bist``
+   * - Router and DRC
+     - no violations
+     - 0 router violations, DRC 3 of 3 on each of seven window draws
+       (default and seeds 1 to 6, 330 of 551 windows)
+     - whole sign-off, ``--only drc --seed N``
+   * - Testbench
+     - every run passes
+     - 11 of 11 runs with the far-time cases, coverage 99.86% of lines
+       and 99.82% of branches
+     - whole sign-off
+   * - Mutants
+     - 85% over all modules and 70% in control logic at release
+     - default draw 29 of 30 and 19 of 20; draws 1 to 3 pass, with the
+       survivors of release 1.3
+     - whole sign-off, ``--only mutants --seed N``
+
+The goals of release 1.4 came from its plan (run record of release 1.4,
+section Plan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Measured
+     - Run
+   * - Standard-cell area without spares
+     - 17,900 um2 at most
+     - 17,819 um2
+     - whole sign-off
+   * - Logic power at the virus window, TT
+     - 43.55 mW at most
+     - 42.60 mW
+     - whole sign-off
+   * - Worst setup slack at SS in function
+     - 61.5 ps at least
+     - 79.4 ps
+     - whole sign-off
+   * - Hold cells
+     - 2,700 at most, none at a D pin timed only in scan shift or a
+       synchronizer input, none on the reset synchronizer's output but
+       its scan link
+     - 2,305, none in the barred places
+     - ``make hold-census``

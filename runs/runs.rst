@@ -744,6 +744,26 @@ Runs
      - 0
      - 17,776
      - release_1_4.rst
+   * - release 1.5, first layout
+     - 4bef015
+     - GDS; sign-off for slack and electrical
+     - +83.7 (sign-off)
+     - 0
+     - -2.1 (sign-off, shift at FF)
+     - not read
+     - 0
+     - 19,074
+     - release_1_5.rst
+   * - release 1.5, shift hold round
+     - 7b4fe57
+     - GDS; whole sign-off with ``--record``
+     - +83.7 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not read
+     - 0
+     - 19,074
+     - release_1_5.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

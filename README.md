@@ -9,94 +9,100 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout of release 1.4](runs/release_1_4_routed.png)
+![Routed layout of release 1.5](runs/release_1_5_routed.png)
 
-**Release 1.4 is commit b0a3c64** and is signed off. It is a new layout of
-release 1.3's function (the scrub's compare of far times, review row 27),
-folded into `rtl/` and `tb/` at ab75b99. Outline, pins, macros, power grid
-and clock structure stay as in release 1.2. Hold repair may use the kit's
-delay cells, the repair after routing aims at 60 ps, and the spare cells are
-designed anew, with the spare flops on the scan chains (runs/release_1_4.rst,
-runs/spare_cells.rst). A clean clone of it beside the locked files, from an
-empty build folder, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and
-ended **SIGNOFF PASS with 29 checks passed** in 37 minutes, its final DEF
-equal byte for byte to the record run's. Releases 1.0 to 1.3, with each
-commit, verdict and rebuild command, are described in
-[doc/releases.rst](doc/releases.rst). Release 1.3 is not signed off.
+**Release 1.5** closes release 1.4's listed misses at their causes
+(runs/release_1_5.rst). The whole sign-off of its layout with `--record`
+(build of 7b4fe57) ended SIGNOFF PASS with 28 checks passed. The slot allocator
+refills its recycle queue from 5 slots down and the router's lane queues
+hold 16, for the idle lane slots of the power-virus run. The find-first
+tree takes a form that the simulator evaluates cheaply, for the testbench's
+run time. The calendar run's bound is the specification's 256, 45 mutants
+of the scrub's compare are all killed or proved equivalent, and the routed
+repair and the hand-off views take sign-off's extraction. The block is laid
+out anew with release 1.4's outline, pins, macros, power grid, clock
+structure and spare design, with a hold round in scan shift after the
+routed repair. Releases 1.0 to 1.4, with each commit, verdict and
+rebuild command, are described in [doc/releases.rst](doc/releases.rst).
+Release 1.3 is not signed off.
 
 ## Targets
 
-The figures are release 1.4's, from the whole sign-off of its layout with
-`--record` (build of b9ce798, whose flow is the release's and whose final
-DEF the release run rebuilt byte for byte) and the project's own checks on
-that layout.
+The figures are release 1.5's, from the whole sign-off of its layout with
+`--record` (build of 7b4fe57, whose flow and sources are the release's) and
+the project's own checks on that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 79.4 ps at SS | whole sign-off |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 5.6 ps at FF | whole sign-off |
-| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots (seeds 2 to 30 read 1.9991 to 2.0000, open) | sign-off bench |
-| Size | about 80,000 cells | 103,155 synthesized cells, 22,400 registers | whole sign-off |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 83.7 ps at SS | whole sign-off |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.4 ps at FF | whole sign-off |
+| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; seeds 2, 11, 18 and 24 of 1 to 30 read 1.9998 to 1.9999 (open) | sign-off bench, `make idle-slots` |
+| Size | about 80,000 cells | 110,188 synthesized cells, 24,460 registers | whole sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
-| Clock insertion | 380 ps at most, every corner | 366.5 ps at SS, 284.8 ps at TT, 240.8 ps at FF | `make check-clock-tree` |
-| Clock skew | 60 ps at most | 52.1 ps at SS, 44.8 ps at TT, 41.4 ps at FF (sign-off's own figure 51.0 ps) | `make check-clock-tree` |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 37.0 ps | whole sign-off |
-| SLVT share | 32% of cells at most | 15.6% | `make check-vt-mix` |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.15%, VSS 1.17% at sign-off's 163.6 mW; 1.04% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 42.60 mW, 163.6 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
-| Scan | eight chains, full scan | 8 x 2,802 flops with the 16 spare flops, a walking one through every chain, all 22,416 take SI at every shift edge | `make check-scan-shift` |
-| Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL | whole sign-off, `make equivalence` |
+| Clock insertion | 380 ps at most, every corner | 356.4 ps at SS, 273.8 ps at TT, 231.3 ps at FF | `make check-clock-tree` |
+| Clock skew | 60 ps at most | 45.3 ps at SS, 35.8 ps at TT, 34.7 ps at FF (sign-off's own figure 37.4 ps) | `make check-clock-tree` |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 37.6 ps | whole sign-off |
+| SLVT share | 32% of cells at most | 9.7% | `make check-vt-mix` |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.20%, VSS 1.17% at sign-off's 163.4 mW; 1.08% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 42.32 mW, 163.4 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
+| Scan | eight chains, full scan | 8 x 3,059 flops with the 16 spare flops, a walking one through every chain, all 24,476 take SI at every shift edge | `make check-scan-shift` |
+| Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL (`make equivalence`) | whole sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of seven window draws (default and seeds 1 to 6, 330 of 551 windows) | whole sign-off, `--only drc --seed N` |
-| Testbench | every run passes | 11 of 11 runs with the far-time cases, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20; draws 1 to 3 pass, with the survivors of release 1.3 | whole sign-off, `--only mutants --seed N` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default window draw (111 of 551 windows) | whole sign-off, `--only drc --seed N` |
+| Testbench | every run passes | 11 of 11 runs in 20.8 s of simulation, coverage 99.85% of lines and 99.82% of branches | whole sign-off |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20, with release 1.4's survivors; seed 1 27 of 30 and 18 of 20, seed 2 25 of 30 (under the bar) and 19 of 20 (open) | whole sign-off, `--only mutants --seed N` |
 
-The goals of release 1.4 come from its plan (runs/release_1_4.rst, section
-Plan), each at most release 1.3's figure:
+The goals of release 1.5 come from its plan (runs/release_1_5.rst, section
+Plan): release 1.4's figures, and for area, power and hold cells the
+derived cost of the change on top.
 
 | Goal | Bound | Measured | Run |
 |---|---|---|---|
-| Standard-cell area without spares | 17,900 um2 at most | 17,819 um2 | whole sign-off |
-| Logic power at the virus window, TT | 43.55 mW at most | 42.60 mW | whole sign-off |
-| Worst setup slack at SS in function | 61.5 ps at least | 79.4 ps | whole sign-off |
-| Hold cells | 2,700 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,305, none in the barred places | `make hold-census` |
+| Standard-cell area without spares | 19,222 um2 at most | 18,986 um2 | whole sign-off |
+| Logic power at the virus window, TT | 42.95 mW at most | 42.32 mW | whole sign-off |
+| Worst setup slack at SS in function | 79.4 ps at least | 83.7 ps | whole sign-off |
+| Worst hold slack, every mode and corner | 5.6 ps at least | 6.4 ps | whole sign-off |
+| Hold cells | 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,187, none in the barred places | `make hold-census` |
+| Clock insertion and skew at SS | 366.5 ps and 52.1 ps at most | 356.4 ps and 45.3 ps | `make check-clock-tree` |
 
 ## Closed and open
 
-Closed in release 1.4: the fix of review row 27 is signed off, the hold
-cells fell from release 1.2's 3,197 to 2,305, the spare flops are on the
-scan chains, the hand-off views are read back in the open timer, and the
-calendar bound is derived in the specification.
+Closed in release 1.5: the calendar run's bound is the specification's 256
+and passes at every simulator seed tried, the testbench's eleven runs take
+20.8 s of simulation in sign-off's bench check against 44 to 47 s, every
+listed mutant of the scrub's compare is killed or proved equivalent, and
+the routed repair and the hand-off views read sign-off's parasitics, so the
+views time hold at FF as sign-off does.
 
 Open items of sign-off stand in `signoff/pending` with their figures and
 causes:
 
-* `idle_slots`: seeds 2 to 30 of the power-virus run leave 0 to 9 of the
-  window's 21,848 slots idle (1.9991 to 2.0000 operations a cycle), while
-  the seed that sign-off runs reads 2.0000. `make idle-slots` lists every
-  idle slot and what held it.
-* `bench_time`: the eleven testbench runs take 44 to 47 s together in
-  sign-off's bench check, over the 40 s that it asks for. Most of the time
-  goes to the lowest-bit function of the lanes' bucket searches
-  (`pacer_find_first`), not to the testbench.
+* `idle_slots`: seeds 2, 11, 18 and 24 of the power-virus run, of seeds 1 to
+  30, leave 1, 1, 1 and 2 of the window's 21,848 slots idle (1.9998 to
+  1.9999 operations a cycle), while the seed that sign-off runs reads
+  2.0000. In each idle slot the lane's only work waits on the interlock of
+  its connections. Three changes of the RTL were tried and the best is in
+  the release; the rest needs the interlock itself changed.
 
 Known weaknesses, not fixed:
 
-* The metal-only change that the new spares were made for was tried once on
-  the release's placement and spares (the reverse of review row 27's fix).
-  Its cones found their spares and its route closed with 11,781 release nets
-  rerouted, but it missed setup by up to 695 ps, since the cones' gates lie
-  on spares tens of um apart (runs/release_1_4.rst).
-* Hold at FF keeps 5.6 ps, on a scan link into lane 3. The hand-off views
-  first written for release 1.4 took their SPEF from the layout tool's
-  extraction and read it as 10.1 ps. Views written by the current
-  ``make handoff`` carry sign-off's extraction and read 5.6 ps
-  (runs/extraction.rst).
+* Mutant draws 1 and 2 score lower than on release 1.4: 27 of 30 and 18 of
+  20 at seed 1 (28 and 19 before), and 25 of 30 at seed 2, under the bar of
+  85% (26 before). The new survivors lie in the find-first tree of the
+  sweep search, whose form the release changed, and in the merge's order
+  compare. The default draw holds release 1.4's 29 of 30 and 19 of 20.
+* A copy can still go late while freed slots wait on the free list, after a
+  run of more than about eight copies (review row 28); no directed case
+  exercises it.
+* Hold at FF keeps 6.4 ps. The hand-off views now read sign-off's figure.
+* The metal-only change that the spares were made for was last tried on
+  release 1.4's layout, where it missed setup by up to 695 ps, since the
+  cones' gates lie on spares tens of um apart.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
   not proved.
-* DRC passed on seven window draws, which reached 330 of the 551 windows.
-  The other 221 were not checked; the run record shows where they lie.
+* DRC ran on the default window draw, 111 of the 551 windows; the other
+  draws are in the run record.
 
 ## Building
 
@@ -110,7 +116,7 @@ SIGNOFF PASS signs the block off.
 |---|---|
 | `make synth` | netlist, `build/synth/pacer.v` |
 | `make place` | floorplan, power grid, scan chains and placement |
-| `make route` | clock tree, global and detailed routing, and the repair of the routed layout |
+| `make route` | clock tree, global and detailed routing, the repair of the routed layout, and the hold rounds on sign-off's extraction in both modes |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
 | `make handoff-timing` | the hand-off views read back in the open timer, one corner and mode a session |
@@ -152,11 +158,8 @@ and then the flow to the repaired
 routed layout with its own checks, the equivalence of the routed netlist
 with the RTL, the early sign-off of the placed design, the floorplan and
 scan target check and the bad inputs of the flow checks. Last come the
-calendar case at seed 1 and its bad input. With the seed-1 case still a
-listed miss, CI passed in 22 minutes on a fresh
-clone of a262f37, whose sources and flow are the release's, and in 16
-minutes on a fresh clone of 7ee7bfa, which differs from the release only in
-its records.
+calendar case at seed 1 and its bad input. CI's run time for release 1.5
+is given in its run record.
 
 ## Documents
 
