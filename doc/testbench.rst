@@ -341,8 +341,8 @@ can it use both flow-state macros of every lane.
        segments over the last six windows, which are placed in the reach
        bucket or just before it. Last, at W = 13 with C early in bucket
        120, every lane is filled with 511 segments about ten windows ahead
-       and one in bucket 121 to 124 by lane, and that one gets an unpaced
-       update.
+       and one in bucket 121, 123, 122 and 124 by lane, and that one gets
+       an unpaced update.
      - No segment lost or early after the stall, late bounds counted from
        the stall's end. None of the consecutive or burst enqueues waits a
        revolution (late bound). At least 256 descriptors in the first 150
@@ -568,13 +568,15 @@ Merge order
        and second a window apart with the other lane's head just after the
        second, or just before it, and the other two lanes after them. Each
        group of such rounds starts with ``TIME`` loaded to 0 and takes
-       connections that have held no segment. Last, each lane in turn
+       connections that have held no segment. Then each lane in turn
        releases 24 segments a few units apart with ``rel_ready`` high in one
-       cycle of seven.
+       cycle of seven. Last, a round in which the second of lane 3 lies
+       just below 2^13 units and the head of lane 0 just above, so that
+       their T first differ in bit 13.
      - Each round is replayed on the lane queues that the port showed, with
        every segment of the round visible, and every pair must match: the
        earliest head first, ties to the lower lane, slot 1 the earliest of
-       the other heads and the winner's second. In the last part, slot 0 of
+       the other heads and the winner's second. In the stream part, slot 0 of
        every pair is not scheduled later than slot 1. Every segment leaves
        and the counters match.
 

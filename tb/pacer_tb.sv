@@ -3136,8 +3136,10 @@ module pacer_tb;
   // 511 segments about ten windows ahead and one in bucket C + 1 to C + 4 by
   // lane. An unpaced update of that one finds no free slot, so the sweep that
   // follows must release it within 2,200 operations, long before its bucket
-  // comes due.
+  // comes due. Lane 1 takes bucket 123, so that its sweep search must name an
+  // odd bucket above 63 in the part of its range that ends at bucket 127.
   task automatic sweep_near();
+    int place[LANES] = '{1, 3, 2, 4};
     localparam int WINDOW_BITS = 13;
     localparam longint WINDOW_CYCLES = 64'd1 << WINDOW_BITS;
     longint window_start;
@@ -3165,7 +3167,7 @@ module pacer_tb;
     for (int index = 0; index < LANE_SLOTS; index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         conn = lane_conn(lane, index);
-        if (conn == near[lane]) cycles = window_start + (lane + 1) * WINDOW_CYCLES + WINDOW_CYCLES / 2;
+        if (conn == near[lane]) cycles = window_start + place[lane] * WINDOW_CYCLES + WINDOW_CYCLES / 2;
         else cycles = window_start + 10 * WINDOW_CYCLES;
         cycles -= model.base_hi[conn] / UNIT;
         void'(push_rate(conn, rate_for(cycles, 1000), 0));
@@ -3877,6 +3879,7 @@ module pacer_tb;
     drain(2000);
     merge_near();
     merge_stream();
+    merge_straddle();
     drain(2000);
     check_counters(0);
     finish_run();
@@ -4154,6 +4157,58 @@ module pacer_tb;
       end
     end
     $display("merge: %0d stream pairs", pairs);
+  endtask
+
+  // Lane 3 holds a head and a second, and lane 0 a head that follows the
+  // second. The second lies just below 2^13 units and the head of lane 0 just
+  // above, so that their T first differ in bit 13. Slot 1 must take the
+  // second.
+  task automatic merge_straddle();
+    longint at_cycle[3] = '{225, 250, 262};
+    int lanes[3] = '{3, 3, 0};
+    int fillers[LANES][2];
+    int conns[3];
+    longint handles[$];
+    longint start;
+    logic [63:0] desc;
+
+    near_group(fillers);
+    foreach (conns[i]) begin
+      conns[i] = near_conn(lanes[i]);
+      void'(push_rate(conns[i], NEAR_RATE, 0));
+    end
+    wait_queues(200);
+    step(16);
+    foreach (conns[i]) begin
+      desc = enqueue_one(conns[i], near_length(at_cycle[i]));
+      merge_rank[longint'(desc[38:0])] = near_length(at_cycle[i]);
+      handles.push_back(longint'(desc[38:0]));
+    end
+    wait_queues(200);
+    if (model.now_estimate(cycle) > at_cycle[0] - 80) begin
+      fail($sformatf("merge: straddle round set up only at time %0d", model.now_estimate(cycle)));
+    end
+
+    // fillers with rel_ready low, then the round comes due
+    wait_time(at_cycle[0] - 80);
+    release_mode = 1;
+    step(2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(push_enq(make_desc(fillers[lane][0], 64), 1'b1, make_desc(fillers[lane][1], 64), 1'b1, 0));
+    end
+    wait_queues(200);
+    wait_time(at_cycle[2] + 40);
+    merge_pairs.delete();
+    near_fillers = 0;
+    near_capture = 1;
+    release_mode = 0;
+    start = cycle;
+    while (near_live(handles) > 0 && cycle - start < 300) step(4);
+    step(8);
+    near_capture = 0;
+    a_straddle_left: assert (near_live(handles) == 0)
+    else fail("merge: straddle round still held 300 cycles after rel_ready rose");
+    merge_check("straddle round at 2^13 units");
   endtask
 
   // A segment placed with its T one window past the reach of the calendar
