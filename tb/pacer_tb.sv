@@ -3259,7 +3259,88 @@ module pacer_tb;
     far_base();
     far_chains();
     scrub_after_move();
+    sweep_wrapped();
     finish_run();
+  endtask
+
+  // At W = 13, with C early in the window of bucket 120, every lane holds 511
+  // segments in bucket 92 and one in a low bucket of the next turn (8, 25, 42
+  // and 59 by lane), and nothing in buckets 121 to 127. An unpaced update of
+  // the low one finds no free slot, so the sweep's first search must find it
+  // in the wrapped part of its range and release it within 2,200 operations.
+  task automatic sweep_wrapped();
+    localparam int WINDOW_BITS = 13;
+    localparam longint WINDOW_CYCLES = 64'd1 << WINDOW_BITS;
+    longint window_start;
+    longint cycles;
+    longint start;
+    int low[LANES];
+    int tag;
+    int conn;
+    segment held;
+    logic [31:0] data;
+
+    watchdog = cycle + 20000;
+    model.late_mode = 0;
+    model.late_floor = 0;
+    model.late_extra = 0;
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    reg_write(WINDOW, 32'(WINDOW_BITS));
+    reg_read(WINDOW, data);
+    model.window = int'(data[4:0]);
+    window_start = (model.now_estimate(cycle) / (128 * WINDOW_CYCLES) + 1) * 128 * WINDOW_CYCLES + 120 * WINDOW_CYCLES;
+    time_load(window_start - 2600);
+    reg_write(CTRL, 32'd1);
+
+    // rates from each send base to the segment's place
+    for (int lane = 0; lane < LANES; lane++) low[lane] = lane_conn(lane, 511);
+    for (int index = 0; index < LANE_SLOTS; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        conn = lane_conn(lane, index);
+        if (conn == low[lane]) cycles = window_start + (8 + 8 + 17 * lane) * WINDOW_CYCLES + WINDOW_CYCLES / 2;
+        else cycles = window_start + 100 * WINDOW_CYCLES + WINDOW_CYCLES / 2;
+        cycles -= model.base_hi[conn] / UNIT;
+        void'(push_rate(conn, rate_for(cycles, 1000), 0));
+      end
+    end
+    wait_queues(3000);
+
+    // every lane full inside the window of bucket 120
+    wait_time(window_start + 4);
+    for (int index = LANE_SLOTS - 1; index >= 0; index--) begin
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        void'(push_enq(make_desc(lane_conn(lane, index), 1000), 1'b1, make_desc(lane_conn(lane + 1, index), 1000),
+                       1'b1, 0));
+      end
+    end
+    wait_queues(3000);
+    step(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      a_wrapped_full: assert (data == 0)
+      else fail($sformatf("lane %0d: FREE_SLOTS %0d with 512 segments held", lane, data));
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      tag = push_rate(low[lane], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", low[lane]));
+      held = model.held[low[lane]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    start = cycle;
+    foreach (low[lane]) begin
+      while (model.held[low[lane]] != null && cycle - start < PROCESS_LAG + 2 * LATE_OPERATIONS) step(16);
+    end
+    $display("stall_wrap: late rewrites in low buckets of the wrapped sweep range left by %0d cycles",
+             cycle - start);
+
+    // time moves past the rest with rel_ready low
+    release_mode = 1;
+    reg_write(CTRL, 32'd0);
+    time_load(window_start + 104 * WINDOW_CYCLES);
+    reg_write(CTRL, 32'd1);
+    drain(4000);
   endtask
 
   // Held segments are moved by loads until their T lies 2^24 units behind
