@@ -535,6 +535,12 @@ connection then takes a segment due 3,072 cycles after its base. Had that
 scrub raised T, the base would be the raised T and the segment would leave
 at once.
 
+In ``sweep_wrapped`` every lane is filled at W = 13 with C early in the
+window of bucket 120: 511 segments in bucket 92 and one in bucket 8, 25, 42
+or 59 of the next turn by lane. An unpaced update of that one finds no free
+slot, so the sweep, whose search range runs from bucket 121 past 127 to 119,
+must find it first in the wrapped part and release it within the late bound.
+
 The exact schedules of the pacing run also show the fault that the ECO
 fixes. Time is loaded forward by about 395,000 cycles there, about 190 turns
 at W = 4. On release 1.0 the run passes at seed 1 in sign-off's bench, but
