@@ -48,6 +48,9 @@ beside the locked files of its time, with the command of that commit:
    * - 1.4
      - b0a3c64
      - ``make signoff SIGNOFF_ARGS="--release -j 8"``
+   * - 1.5
+     - 8c11770
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``
 
 The reports of these runs stand in the record of the release runs, in its
 sections "Release 1.0", "Release 1.1" and "Release 1.2", and for release

@@ -306,3 +306,325 @@ Final database, DEF and GDS followed in 5.8 minutes from the repaired layout.
      - 6.4, func at FF (sign-off)
      - 0
      - 19,074
+
+Sign-off
+--------
+
+The whole sign-off of 7b4fe57's layout with ``--record`` (``make signoff
+SIGNOFF_ARGS="--record -j 8"``, 38.9 minutes) ended::
+
+  SIGNOFF PASS pacer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its bench check passed with the eleven runs in 20.8 s of simulation
+(``rtl_simulation_s``), coverage 99.85% of lines and 99.82% of branches, and
+the default mutant draw 29 of 30 and 19 of 20 with release 1.4's survivors
+(6 and 106, at the lines of release 1.4's 6 and 104). Static drop read
+1.2017% on VDD and 1.1691% on VSS, DRC 0 violations on 111 windows, 0 of
+128,808 signal nets open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Goal of release 1.5
+   * - setup slack, func SS / TT / FF (ps)
+     - 79.4 / 218.0 / 275.1
+     - 83.7 / 224.7 / 270.8
+     - at least 79.4 at SS
+   * - setup slack, shift SS / TT / FF (ps)
+     - 791.4 / 848.8 / 877.2
+     - 576.8 / 702.3 / 768.8
+     -
+   * - hold slack, SS / TT / FF (ps)
+     - 17.5 / 14.8 / 5.6
+     - 19.6 / 15.5 / 6.4 (shift at FF 6.7)
+     - at least 5.6
+   * - synthesized cells, registers
+     - 103,155, 22,400
+     - 110,188, 24,460
+     -
+   * - standard-cell area without spares (um2)
+     - 17,819
+     - 18,986
+     - at most 19,222
+   * - logic power at the virus window (mW)
+     - 42.60
+     - 42.32
+     - at most 42.95
+   * - power by sign-off's count (mW)
+     - 163.6
+     - 163.4
+     -
+   * - hold buffers (census)
+     - 2,305
+     - 2,187
+     - at most 2,505
+   * - clock insertion, SS / TT / FF (ps, own check)
+     - 366.5 / 284.8 / 240.8
+     - 356.4 / 273.8 / 231.3
+     - at most 366.5 at SS
+   * - clock skew, SS / TT / FF (ps, own check)
+     - 52.1 / 44.8 / 41.4
+     - 45.3 / 35.8 / 34.7
+     - at most 52.1 at SS
+   * - clock skew, clock slew (sign-off, ps)
+     - 51.0, 37.0
+     - 37.4, 37.6
+     -
+   * - SLVT share
+     - 15.6%
+     - 9.7%
+     -
+   * - static drop VDD / VSS, sign-off
+     - 1.15% / 1.17%
+     - 1.20% / 1.17%
+     -
+   * - static drop VDD / VSS at the bumps, own check
+     - 1.04% / 1.03%
+     - 1.08% / 1.03%
+     -
+   * - bench, simulation time of the eleven runs (s)
+     - 47.0
+     - 20.8
+     - 40 at most (sign-off)
+   * - windows below 2.0000, seeds 1 to 30
+     - 15
+     - 4
+     -
+
+Logic power fell although the change added 2,048 flops, where the plan
+allowed 0.35 mW more. The layout also has 118 fewer hold buffers and 6
+points less SLVT than release 1.4's; how much of the difference each gives
+was not measured. The hold census gives 173 buffers at functional D pins,
+58 at SRAM inputs, 1,948 on scan links inside one clock, 6 on links from a
+scan input port (one from the shift round) and 2 through logic, none in a
+barred place. Shift setup is lower than release 1.4's, on the reset
+synchronizer's input against the tester's 10 ns clock, and far inside it.
+
+Own checks on the record layout, all passed: ``make checks`` (clock tree in
+both modes at every corner with the goals at SS, Vt mix, static drop at the
+bumps after the activity rerun, scan shift with 8 x 3,059 flops and every
+one of 24,476 taking SI at every shift edge, the march test of the 20 SRAMs
+on the final netlist with a stuck cell in each kind found, and the hold
+census), and ``make equivalence``, which ended EQUIVALENT in 29 s.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilt the views from the record layout in 12.8 minutes,
+with OpenROAD's extraction and per-corner constraints, and ``make
+handoff-timing`` read them back in the open timer, one corner and mode a
+session. Each figure equals sign-off's to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views (ps)
+     - Setup, sign-off (ps)
+     - Hold, views (ps)
+     - Hold, sign-off (ps)
+   * - func
+     - SS
+     - 83.7
+     - 83.739
+     - 19.6
+     - 19.627
+   * - func
+     - TT
+     - 224.7
+     - 224.694
+     - 15.5
+     - 15.516
+   * - func
+     - FF
+     - 270.8
+     - 270.756
+     - 6.4
+     - 6.358
+   * - shift
+     - SS
+     - 576.8
+     - 576.771
+     - 19.6
+     - 19.627
+   * - shift
+     - TT
+     - 702.3
+     - 702.255
+     - 15.5
+     - 15.516
+   * - shift
+     - FF
+     - 768.8
+     - 768.763
+     - 6.7
+     - 6.712
+
+Mutant draws
+------------
+
+Sign-off's mutant check on draws 1 to 3 (``signoff run signoff/pacer.toml
+--only mutants --seed N``) of 7b4fe57, against release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.4, all / control
+     - 7b4fe57, all / control
+     - Survivors on 7b4fe57
+   * - default
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+     - 6; 106 (release 1.4's 6 and 104)
+   * - seed 1
+     - 28 of 30 / 19 of 20
+     - 27 of 30 / 18 of 20
+     - 1, 13, 24; 96, 110
+   * - seed 2
+     - 26 of 30 / 18 of 20
+     - 25 of 30 / 19 of 20, under the bar of 85%
+     - 1, 3, 22, 24, 30; 99
+   * - seed 3
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 17 of 20
+     - 95, 99, 110 (control)
+
+The draws are taken over the design's mutation points, which the change
+renumbered, so a draw of 7b4fe57 holds partly other mutants than the same
+draw of release 1.4. The known survivors are there under their old or new
+numbers (seed 1: 13, 24, 96; seed 2: 1, 3, 22, 30; seed 3: 95, and 99 for
+release 1.4's 101). The new ones are:
+
+* seed 1, 1: the last level of the find-first tree in lane 1's sweep
+  search, bit 0 stuck at 0 where buckets 0 to 63 of the range are empty, so
+  an odd bucket above 63 reads as the even one below it. The calendar run's
+  full-lane sweep had lane 1's near segment in bucket 122, which is even.
+* seed 1, 110 (control): bit 13 of the merge's compare of lane 3's second
+  with lane 0's head stuck at 0.
+* seed 2, 24: a node of the find-first tree in lane 2's sweep search whose
+  found bit is stuck at 0, in the part of the range past bucket 127.
+* seed 3, 110 (control): the merge's pair buffer shifts its second flags
+  when no pair moves.
+
+The first two come from the tree's new form and from a compare that no case
+made differ in bit 13. 8c11770 adds a merge round whose lane-3 second and
+lane-0 head lie just below and just above 2^13 units; a copy of the RTL
+with survivor 110's fault, switched on in that compare alone, fails it in
+the merge run's replay check::
+
+  straddle round at 2^13 units: pair 0 left as 686e993a66 (lane 3, length 4800) 1c28b70f4c (lane 0, length 5589), the merge should have chosen 686e993a66 (lane 3, length 4800) 1609a410d9 (lane 3, length 5333)
+
+The same commit puts lane 1's near segment of the calendar run's sweep in
+bucket 123, for survivor 1 of seed 1; no hand-made copy of that fault was
+shown to fail, but sign-off's run at seed 1 on 8c11770 no longer lists it
+(below).
+
+DRC on the draws
+----------------
+
+Besides the default draw of the record run, ``signoff run signoff/pacer.toml
+--only drc --seed N`` ran on the record layout for N from 1 to 6, each with
+its own output folder and one core, beside other runs:
+
+=======  ==========================  ==================  =========
+Draw     Result                      Markers not judged  Time
+=======  ==========================  ==================  =========
+default  3 of 3 items, 0 violations  147,395             whole run
+seed 1   3 of 3 items, 0 violations  146,320             4,450 s
+seed 2   3 of 3 items, 0 violations  146,201             4,462 s
+seed 3   3 of 3 items, 0 violations  148,529             4,455 s
+seed 4   3 of 3 items, 0 violations  138,884             4,312 s
+seed 5   3 of 3 items, 0 violations  146,820             4,451 s
+seed 6   3 of 3 items, 0 violations  145,757             4,421 s
+=======  ==========================  ==================  =========
+
+``checks/drc_windows.py`` places the 777 windows of these draws at 347 of
+the 551 grid positions (``runs/drc_windows_release_1_5.csv``, written by
+that script from the window clips of the seven runs). The other 204
+positions were not checked. Below, each row of the grid of 29 by 19
+windows is one line, from the top of the die, with x where a draw reached
+the window and a dot where none did::
+
+   18  .xx.x....xxxxxx...xxxx....xxx
+   17  xx.xx...xxxx.xx...xxxx...xxxx
+   16  .xxxx...xxxx.xx...xxxx...xxxx
+   15  xxxxx...xxxx.xx....xxx...xxxx
+   14  .xxxx.x.xxxxxxx...xxx....xxx.
+   13  xxxxx...xxxx.xx...xxx.....xxx
+   12  x.xxx...x.xx.xx...xxxx...xxxx
+   11  xxxxx...xxx.xxx...xxx....xxxx
+   10  x.xxxx...x.xxxx..xxxxx...x.xx
+    9  xx.xx...xxxxxxx...xxxx...xxx.
+    8  xxxxx...xxx..xx...xxxx...x.xx
+    7  xxxxx...xxxx.xx....xxx...x.xx
+    6  .xxxx...xxxx.xx...xxx....xxx.
+    5  xxxxx...xxx..xx.....xx....xxx
+    4  xxxxx...xxxx.xx...xxx....xxxx
+    3  xxxxx...xxxx.xx...xx.x...xxxx
+    2  .xx.x...xxxxxxx...x.x....xxxx
+    1  xxxxxxxxxxxxxxxx.xxxxxxxxxxxx
+    0  .x.x.xxxxxxxxxxxxxxxxxxxxxxxx
+       01234567890123456789012345678
+
+Release run and CI
+------------------
+
+The first release run, on a clean clone of 52de0e2, was stopped by the
+machine's memory limit in its sign-off (the kernel ended the sign-off
+process at 7.6 GB while six DRC draws, CI and mutant draws ran beside it),
+after synthesis and every layout stage; it gave no verdict. A clean clone of
+8c11770 beside the locked files, from an empty build folder, then ran
+``make signoff SIGNOFF_ARGS="--release -j 8"``. It rebuilt synthesis and every layout stage in 44.6 minutes with
+the sign-off, and its final DEF equals the record run's byte for byte. It
+ended::
+
+  SIGNOFF PASS pacer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check's 21 figures within 2% of ``runs/signoff.csv``, setup
+83.7 ps and hold 6.4 ps, the bench's eleven runs in 17.0 s of simulation
+and the default mutant draw at 29 of 30 and 19 of 20.
+
+CI (``bash .ci/run`` without HOME) passed on a fresh clone of 7b4fe57, whose
+flow and RTL are the release's, in 2,867 s, of which the flow to the routed
+layout with its checks took 2,236 s. It ran at a lower priority beside the
+first release run, six DRC draws and two mutant draws, so the time is
+longer than the machine alone gives; CI was not timed without load. Its
+calendar cases gave 295 descriptors at seed 1 and 236 on the faulty merge,
+which the bound rejected.
+
+After the release commit
+------------------------
+
+d162797 adds the wrapped sweep of ``stall_wrap`` for seed 2's survivor 24.
+A copy of the RTL with that node forced to 0 in lane 2's sweep search alone
+fails it (``a_late_rewrite``: connection 2046 left 74 cycles after its
+bound), and sign-off's bench and coverage pass with it (``--only
+lock,design,bench,coverage``: 17.1 s of simulation, 99.85% and 99.82%).
+Sign-off's mutant check at seed 2 on d162797 (``--only mutants --seed 2``)
+then scored 26 of 30 and 18 of 20, release 1.4's figures, over the bar,
+with survivors 1, 3, 22 and 30; 99 and 101 (control). The run at seed 1 on
+8c11770 scored 28 of 30 and 19 of 20, release 1.4's, with its known
+survivors 13, 24 and 96: the near segment in bucket 123 and the merge round
+killed both new ones.
+
+Open and not run
+----------------
+
+* ``idle_slots`` stays in the pending list with the best of three changes:
+  seeds 2, 11, 18 and 24 leave 1, 1, 1 and 2 slots idle, each with work only
+  behind the interlock.
+* Review row 28: a run of copies can still go late while slots wait on the
+  free list. No directed case exercises it.
+* Seed 3's new survivor 110 (the pair buffer's second flags shifted when no
+  pair moves) has no case; its run on the final testbench was stopped to
+  keep memory for the release run.
+* The interface's bound of 64 cycles from acceptance to processing while a
+  lane is not backlogged was not derived again for router queues of 16.
+* The metal-only change on the spares was not tried on this layout.
+* DRC reached 347 of 551 window positions over seven draws.
+* CI was timed only beside other runs.

@@ -764,6 +764,26 @@ Runs
      - 0
      - 19,074
      - release_1_5.rst
+   * - release 1.5, release run on a clean clone of 52de0e2
+     - 52de0e2
+     - whole sign-off with --release, stopped by the memory limit after the layout; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_5.rst
+   * - release 1.5, release run on a clean clone of 8c11770
+     - 8c11770
+     - whole sign-off with --release, SIGNOFF PASS, 29 checks; final DEF equal to the record run's
+     - +83.7
+     - 0
+     - +6.4
+     - not read
+     - 0
+     - 19,074
+     - release_1_5.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

@@ -280,8 +280,7 @@ The layout ran in its own folder (``W`` below) to stage ``11_global_route``,
 and the plain run ran the committed scripts on the same netlist and
 ``6_scan`` database::
 
-   make $W/pacer/11_global_route.odb WORK=$W \
-     LAYOUT="laypnr -no_init -no_splash -threads 4 -exit"
+   make $W/pacer/11_global_route.odb WORK=$W   # the layout tool at four threads
    CHECK_DEF=.../11_global_route.def SDC_FILE=constraints/func.sdc KIT_DIR=... PLATFORM_DIR=... \
      openroad -no_init -no_splash -exit flow/spare_report.tcl
    CHECK_DEF=.../9_place.def CHECK_CHAINS=.../scan_chains.txt openroad -no_init -exit checks/floorplan.tcl

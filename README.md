@@ -11,9 +11,14 @@ router and an earliest-time merge.
 
 ![Routed layout of release 1.5](runs/release_1_5_routed.png)
 
-**Release 1.5** closes release 1.4's listed misses at their causes
-(runs/release_1_5.rst). The whole sign-off of its layout with `--record`
-(build of 7b4fe57) ended SIGNOFF PASS with 28 checks passed. The slot allocator
+**Release 1.5 is commit 8c11770** and is signed off. It closes release
+1.4's listed misses at their causes (runs/release_1_5.rst). A clean clone of
+it beside the locked files, from an empty build folder, ran `make signoff
+SIGNOFF_ARGS="--release -j 8"` and ended **SIGNOFF PASS with 29 checks
+passed** in 45 minutes, its final DEF equal byte for byte to the record
+run's. The
+whole sign-off of the same layout with `--record` (build of 7b4fe57, whose
+RTL and flow are the release's) ended SIGNOFF PASS with 28 checks. The slot allocator
 refills its recycle queue from 5 slots down and the router's lane queues
 hold 16, for the idle lane slots of the power-virus run. The find-first
 tree takes a form that the simulator evaluates cheaply, for the testbench's
@@ -29,8 +34,8 @@ Release 1.3 is not signed off.
 ## Targets
 
 The figures are release 1.5's, from the whole sign-off of its layout with
-`--record` (build of 7b4fe57, whose flow and sources are the release's) and
-the project's own checks on that layout.
+`--record` (build of 7b4fe57, whose RTL and flow are the release's) and the
+project's own checks on that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -48,9 +53,9 @@ the project's own checks on that layout.
 | Scan | eight chains, full scan | 8 x 3,059 flops with the 16 spare flops, a walking one through every chain, all 24,476 take SI at every shift edge | `make check-scan-shift` |
 | Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL (`make equivalence`) | whole sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default window draw (111 of 551 windows) | whole sign-off, `--only drc --seed N` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of seven window draws (default and seeds 1 to 6, 347 of 551 windows) | whole sign-off, `--only drc --seed N` |
 | Testbench | every run passes | 11 of 11 runs in 20.8 s of simulation, coverage 99.85% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20, with release 1.4's survivors; seed 1 27 of 30 and 18 of 20, seed 2 25 of 30 (under the bar) and 19 of 20 (open) | whole sign-off, `--only mutants --seed N` |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20, with release 1.4's survivors; seed 1 28 of 30 and 19 of 20; seed 2 25 of 30 and 19 of 20 on 7b4fe57, under the bar, whose testbench lacks two cases of the release, and 26 of 30 and 18 of 20 on d162797 (open for the release commit); seed 3 30 of 30 and 17 of 20 on 7b4fe57 | whole sign-off, `--only mutants --seed N` |
 
 The goals of release 1.5 come from its plan (runs/release_1_5.rst, section
 Plan): release 1.4's figures, and for area, power and hold cells the
@@ -86,11 +91,15 @@ causes:
 
 Known weaknesses, not fixed:
 
-* Mutant draws 1 and 2 score lower than on release 1.4: 27 of 30 and 18 of
-  20 at seed 1 (28 and 19 before), and 25 of 30 at seed 2, under the bar of
-  85% (26 before). The new survivors lie in the find-first tree of the
-  sweep search, whose form the release changed, and in the merge's order
-  compare. The default draw holds release 1.4's 29 of 30 and 19 of 20.
+* Mutant draw 2 scored 25 of 30 on 7b4fe57, under the bar of 85% (26 on
+  release 1.4), and was not run on the release commit, whose two new cases
+  aim at other survivors. Its new survivor, a node of the sweep search's
+  find-first tree, whose form the release changed, is killed by a case added
+  after the release commit: 26 of 30 and 18 of 20 on d162797, as on release
+  1.4. Draw 3 scores 17 of 20 in control logic on 7b4fe57 (18 on release
+  1.4), with a new survivor in the merge's pair buffer that no case kills.
+  The draws hold partly other mutants than on release 1.4, since the change
+  renumbered the mutation points.
 * A copy can still go late while freed slots wait on the free list, after a
   run of more than about eight copies (review row 28); no directed case
   exercises it.
@@ -101,8 +110,8 @@ Known weaknesses, not fixed:
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
   not proved.
-* DRC ran on the default window draw, 111 of the 551 windows; the other
-  draws are in the run record.
+* DRC passed on seven window draws, which reached 347 of the 551 windows.
+  The other 204 were not checked; the run record shows where they lie.
 
 ## Building
 
