@@ -621,8 +621,8 @@ Open and not run
 * Review row 28: a run of copies can still go late while slots wait on the
   free list. No directed case exercises it.
 * Seed 3's new survivor 110 (the pair buffer's second flags shifted when no
-  pair moves) has no case; its run on the final testbench was stopped to
-  keep memory for the release run.
+  pair moves) has no case. Seed 3 on d162797 scored 30 of 30 and 17 of 20
+  with survivors 95, 99 and 110, as on 7b4fe57 (release 1.4: 18 of 20).
 * The interface's bound of 64 cycles from acceptance to processing while a
   lane is not backlogged was not derived again for router queues of 16.
 * The metal-only change on the spares was not tried on this layout.

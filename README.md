@@ -96,8 +96,9 @@ Known weaknesses, not fixed:
   aim at other survivors. Its new survivor, a node of the sweep search's
   find-first tree, whose form the release changed, is killed by a case added
   after the release commit: 26 of 30 and 18 of 20 on d162797, as on release
-  1.4. Draw 3 scores 17 of 20 in control logic on 7b4fe57 (18 on release
-  1.4), with a new survivor in the merge's pair buffer that no case kills.
+  1.4. Draw 3 scores 17 of 20 in control logic on 7b4fe57 and on d162797
+  (18 on release 1.4), with a new survivor in the merge's pair buffer that
+  no case kills.
   The draws hold partly other mutants than on release 1.4, since the change
   renumbered the mutation points.
 * A copy can still go late while freed slots wait on the free list, after a
