@@ -593,9 +593,13 @@ CI (``bash .ci/run`` without HOME) passed on a fresh clone of 7b4fe57, whose
 flow and RTL are the release's, in 2,867 s, of which the flow to the routed
 layout with its checks took 2,236 s. It ran at a lower priority beside the
 first release run, six DRC draws and two mutant draws, so the time is
-longer than the machine alone gives; CI was not timed without load. Its
-calendar cases gave 295 descriptors at seed 1 and 236 on the faulty merge,
-which the bound rejected.
+longer than the machine alone gives. Its calendar cases gave 295
+descriptors at seed 1 and 236 on the faulty merge, which the bound rejected.
+A run on a fresh clone of 22e0c00, the head with the records, stopped after
+680 s when the machine's disk ran full in the repair after routing
+(``ODB-0172 ... No space left on device``), after the source checks, unit
+benches and merge bound had passed. Old build folders were removed and CI
+was started again on a fresh clone.
 
 After the release commit
 ------------------------
@@ -627,4 +631,4 @@ Open and not run
   lane is not backlogged was not derived again for router queues of 16.
 * The metal-only change on the spares was not tried on this layout.
 * DRC reached 347 of 551 window positions over seven draws.
-* CI was timed only beside other runs.
+* CI passed only on 7b4fe57, beside other runs.
