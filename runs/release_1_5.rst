@@ -599,7 +599,11 @@ A run on a fresh clone of 22e0c00, the head with the records, stopped after
 680 s when the machine's disk ran full in the repair after routing
 (``ODB-0172 ... No space left on device``), after the source checks, unit
 benches and merge bound had passed. Old build folders were removed and CI
-was started again on a fresh clone.
+was started again on a fresh clone at 03:27. When this record was written,
+20 minutes in, it had passed the source checks of sign-off, the unit benches
+and their bad inputs, the merge bound, the flow to the routed layout with
+its flow check and the equivalence of the routed netlist (EQUIVALENT), and
+was in the early sign-off; its end is not recorded here.
 
 After the release commit
 ------------------------
