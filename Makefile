@@ -150,7 +150,7 @@ check-bad-spares: $(BUILD)/9_place.odb $(MACRO_LEFS)
 # that have no layout view
 define flow_results
 	@mkdir -p $(LOGS)
-	@CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(3) CHECK_DRC=$(4) CHECK_WIRING=$(5) CHECK_PENDING=$(6) \
+	@CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_SDC="$(3)" CHECK_DRC=$(4) CHECK_WIRING=$(5) CHECK_PENDING=$(6) CHECK_MODE=$(8) \
 	  openroad -no_init -no_splash -threads 8 -exit checks/flow_results.tcl > $(7) 2>&1; status=$$?; \
 	  grep -v -e '^\[' -e '^  [^ ]*$$' $(7); exit $$status
 endef
@@ -158,13 +158,26 @@ endef
 # open items stand in the one pending list that the project keeps
 PENDING := $(firstword $(wildcard signoff/pending tb/pending))
 
+# the routed layout is timed in both modes with the constraints that
+# sign-off reads for each
+FUNC_SDC := constraints/func_case.sdc constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
 check-flow: $(BUILD)/12_shift_eco.odb $(MACRO_LEFS)
 	@rm -f $(BUILD)/reports/wiring.txt
 	@WIRING_REPORT=$(BUILD)/reports/wiring.txt $(WIRING_CHECK) > $(LOGS)/wiring.log 2>&1 || tail -20 $(LOGS)/wiring.log
-	$(call flow_results,$(BUILD)/12_shift_eco.def,$(BUILD)/12_shift_eco.spef,$(SDC_FILE),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow.log)
+	@status=0; \
+	  $(MAKE) --no-print-directory check-flow-mode MODE=func || status=1; \
+	  $(MAKE) --no-print-directory check-flow-mode MODE=shift || status=1; \
+	  exit $$status
 
-# the case has no wiring report, and its own pending list, so that the
-# check shows a missing input and a pending row beside its failures
+.PHONY: check-flow-mode
+check-flow-mode:
+	$(call flow_results,$(BUILD)/12_shift_eco.def,$(BUILD)/12_shift_eco.spef,$($(shell echo $(MODE) | tr a-z A-Z)_SDC),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow_$(MODE).log,$(MODE))
+
+# the functional case has no wiring report, and its own pending list, so
+# that the check shows a missing input and a pending row beside its
+# failures; the shift case must fail on its hold miss
 check-flow-bad: $(MACRO_LEFS)
 	@mkdir -p $(LOGS)
 	@if $(MAKE) --no-print-directory check-flow-case > $(LOGS)/check_flow_bad.out 2>&1; then \
@@ -174,10 +187,20 @@ check-flow-bad: $(MACRO_LEFS)
 	else \
 	  cat $(LOGS)/check_flow_bad.out; echo "the flow check stopped without judging tests/cases/flow_bad.def"; exit 1; \
 	fi
+	@if $(MAKE) --no-print-directory check-flow-shift-case > $(LOGS)/check_flow_shift_bad.out 2>&1; then \
+	  cat $(LOGS)/check_flow_shift_bad.out; echo "the flow check passed tests/cases/flow_bad.def in shift"; exit 1; \
+	elif grep -q '^FAIL  shift: worst hold slack' $(LOGS)/check_flow_shift_bad.out; then \
+	  cat $(LOGS)/check_flow_shift_bad.out; echo "the flow check rejected tests/cases/flow_bad_shift.sdc as it should"; \
+	else \
+	  cat $(LOGS)/check_flow_shift_bad.out; echo "the flow check did not judge hold in shift on tests/cases/flow_bad_shift.sdc"; exit 1; \
+	fi
 
-.PHONY: check-flow-case
+.PHONY: check-flow-case check-flow-shift-case
 check-flow-case:
-	$(call flow_results,tests/cases/flow_bad.def,tests/cases/flow_bad.spef,tests/cases/flow_bad.sdc,tests/cases/flow_bad_drc.rpt,tests/cases/flow_bad_wiring.txt,tests/cases/flow_bad.pending,$(LOGS)/check_flow_case.log)
+	$(call flow_results,tests/cases/flow_bad.def,tests/cases/flow_bad.spef,tests/cases/flow_bad.sdc,tests/cases/flow_bad_drc.rpt,tests/cases/flow_bad_wiring.txt,tests/cases/flow_bad.pending,$(LOGS)/check_flow_case.log,func)
+
+check-flow-shift-case:
+	$(call flow_results,tests/cases/flow_bad.def,tests/cases/flow_bad.spef,tests/cases/flow_bad_shift.sdc,tests/cases/flow_bad_drc.rpt,tests/cases/flow_bad_wiring.txt,tests/cases/flow_bad.pending,$(LOGS)/check_flow_shift_case.log,shift)
 
 # equivalence of the final netlist with the RTL
 equivalence: $(BUILD)/13_final.odb
