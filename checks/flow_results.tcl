@@ -110,24 +110,25 @@ set_propagated_clock [all_clocks]
 result flow_unmatched$suffix [expr {[llength $unmatched] == 0}] \
   "$mode: [llength $unmatched] constraint names match nothing [lrange $unmatched 0 4]"
 
-# endpoints and registers without a constraint
-with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
-set listed {}
-set heading ""
-foreach line [split $report \n] {
-  if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> - heading]} continue
-  if {$heading ne "" && [regexp {^\s+(\S+)} $line -> name]} {
-    dict lappend listed $heading $name
-  }
-}
-set loose 0
-dict for {heading names} $listed {
-  incr loose [llength $names]
-  puts "      $heading: [lrange $names 0 9]"
-}
-result flow_unconstrained$suffix [expr {$loose == 0}] "$mode: $loose unconstrained endpoints or unclocked registers"
-
 if {$mode eq "func"} {
+
+  # endpoints and registers without a constraint; in shift, scan_en at 1
+  # leaves the D pins and the macro inputs untimed by design
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set listed {}
+  set heading ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> - heading]} continue
+    if {$heading ne "" && [regexp {^\s+(\S+)} $line -> name]} {
+      dict lappend listed $heading $name
+    }
+  }
+  set loose 0
+  dict for {heading names} $listed {
+    incr loose [llength $names]
+    puts "      $heading: [lrange $names 0 9]"
+  }
+  result flow_unconstrained [expr {$loose == 0}] "$loose unconstrained endpoints or unclocked registers"
 
   # macros: placed on the grid, in the core, in their orientation family, apart
   set core [$block getCoreArea]
