@@ -50,6 +50,7 @@ module pacer
   logic [TIME_W-1:0]             now;
   logic                          time_load;
   logic [TIME_W-TIME_FRAC_W-1:0] time_load_cycles;
+  logic                          time_rebase;
 
   pacer_timebase u_timebase (
     .clk         (clk),
@@ -110,6 +111,7 @@ module pacer
     .rst        (rst),
     .scan_en    (scan_en),
     .now        (now),
+    .rebase     (time_rebase),
     .cfg_enable (cfg_enable),
     .cfg_window (cfg_window),
     .cfg_k      (cfg_k),
@@ -139,6 +141,7 @@ module pacer
     .rst        (rst),
     .scan_en    (scan_en),
     .now        (now),
+    .rebase     (time_rebase),
     .cfg_enable (cfg_enable),
     .cfg_window (cfg_window),
     .cfg_k      (cfg_k),
@@ -168,6 +171,7 @@ module pacer
     .rst        (rst),
     .scan_en    (scan_en),
     .now        (now),
+    .rebase     (time_rebase),
     .cfg_enable (cfg_enable),
     .cfg_window (cfg_window),
     .cfg_k      (cfg_k),
@@ -197,6 +201,7 @@ module pacer
     .rst        (rst),
     .scan_en    (scan_en),
     .now        (now),
+    .rebase     (time_rebase),
     .cfg_enable (cfg_enable),
     .cfg_window (cfg_window),
     .cfg_k      (cfg_k),
@@ -273,6 +278,7 @@ module pacer
     .now_cycles       (now[TIME_W-1:TIME_FRAC_W]),
     .time_load        (time_load),
     .time_load_cycles (time_load_cycles),
+    .time_rebase      (time_rebase),
     .lane_init_done   (lane_init_done),
     .lane_empty       (lane_empty),
     .lane_free_slots  (lane_free_slots),

@@ -20,6 +20,7 @@ module pacer_csr
   input  logic [TIME_W-TIME_FRAC_W-1:0] now_cycles,
   output logic                      time_load,
   output logic [TIME_W-TIME_FRAC_W-1:0] time_load_cycles,
+  output logic                      time_rebase,
 
   // lanes
   input  logic [LANES-1:0]          lane_init_done,
@@ -113,6 +114,36 @@ module pacer_csr
   // time base load
   assign time_load = write && access_addr == ADDR_TIME && !cfg_enable;
   assign time_load_cycles = access_wdata[TIME_W-TIME_FRAC_W-1:0];
+
+  // A load that moves time back, or forward by more than 2^26 cycles, may
+  // leave a send base ahead of now, where it would hold the connection's next
+  // segment, so the lanes then set the bases to now - S. Smaller forward
+  // loads are summed until the sum passes 2^26 cycles, since their sum ages
+  // a base just as much. A move is taken against the count that the load
+  // replaces.
+  localparam int MOVE_W = TIME_W - TIME_FRAC_W;
+  localparam int MOVE_LIMIT = 1 << 26;
+
+  logic [MOVE_W-1:0] time_move;
+  logic [26:0]       time_moved;
+  logic [MOVE_W:0]   moved_sum;
+  logic              rebase_needed;
+
+  assign time_move = time_load_cycles - now_cycles - 1'b1;
+  assign moved_sum = (MOVE_W+1)'(time_moved) + (MOVE_W+1)'(time_move);
+  assign rebase_needed = time_move > MOVE_W'(MOVE_LIMIT) || moved_sum > (MOVE_W+1)'(MOVE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_rebase <= 1'b0;
+      time_moved <= '0;
+    end else begin
+      time_rebase <= time_load && rebase_needed;
+      if (time_load) begin
+        time_moved <= rebase_needed ? '0 : 27'(moved_sum);
+      end
+    end
+  end
 
   // lane counters
   lane_events_t      events_seen [LANES];

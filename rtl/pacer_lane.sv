@@ -5,6 +5,7 @@ module pacer_lane
   input  logic                rst,
   input  logic                scan_en,
   input  logic [TIME_W-1:0]   now,
+  input  logic                rebase,
 
   // configuration
   input  logic                cfg_enable,
@@ -51,9 +52,10 @@ module pacer_lane
   logic [7:0] init_count;
   logic lane_run;
   logic issue_cycle;
+  logic rebase_busy;
 
   assign lane_run = !init_busy && !bist_waiting && !march_busy;
-  assign init_done = lane_run;
+  assign init_done = lane_run && !rebase_busy;
   assign bist_busy = bist_waiting || march_busy;
 
   // the release engine keeps its own copy of the cycle, to share the fanout
@@ -333,12 +335,14 @@ module pacer_lane
   } move_t;
 
   typedef struct packed {
-    logic              fs_write;
-    logic              ds_write;
-    logic              insert;
-    logic              queued;
-    logic              list_push;
-    logic [SLOT_W-1:0] link;
+    logic                keep;
+    logic [BUCKET_W-1:0] keep_bucket;
+    logic                fs_write;
+    logic                ds_write;
+    logic                insert;
+    logic                queued;
+    logic                list_push;
+    logic [SLOT_W-1:0]   link;
   } plan_t;
 
   logic       stage_valid [1:8];
@@ -369,6 +373,9 @@ module pacer_lane
   end
 
   logic              list_pop_1;
+  logic              sweep_pop_1;
+  logic              keep_2;
+  logic [BUCKET_W-1:0] keep_bucket_2;
   logic [GAP_W-1:0]  gap_1;
   flow_word_t        flow_2;
   logic [GAP_W-1:0]  gap_2;
@@ -484,6 +491,9 @@ module pacer_lane
   logic [BUCKET_W-1:0] reach_bucket;
   logic                sweep_start;
   logic                sweep_active;
+  logic                sweep_chain;
+  logic [TIME_W-1:0]   sweep_after_window;
+  logic [BUCKET_W-1:0] sweep_after_bucket;
 
   assign bt_read_word = bt_rdata;
   assign insert_pending = stage_valid[7] && plan[7].insert;
@@ -535,7 +545,10 @@ module pacer_lane
     .reach_limit     (reach_limit),
     .reach_bucket    (reach_bucket),
     .sweep_start     (sweep_start),
-    .sweep_active    (sweep_active)
+    .sweep_active    (sweep_active),
+    .sweep_chain     (sweep_chain),
+    .sweep_after_window (sweep_after_window),
+    .sweep_after_bucket_held (sweep_after_bucket)
   );
 
   // enqueue holding register
@@ -553,6 +566,20 @@ module pacer_lane
   logic               scrub_force;
 
   assign scrub_force = scrub_timer >= 16'(SCRUB_FORCE);
+
+  // After a load of TIME that may leave a send base ahead of now, the next
+  // 512 scrubs set each send base that lies beyond the next window to
+  // now - S, where the connection holds no segment. A release sets a base no
+  // later than that, so a base that a release writes meanwhile is kept. After
+  // the clear that follows a march, which leaves no segment, they set every
+  // base. The lane reads as not ready until the scrubs have issued, and an
+  // enqueue already held waits, since it would take the old base.
+  logic [INDEX_W-1:0] rebase_left;
+  logic               rebase_all;
+  logic               rebase_all_1;
+  logic               rebase_all_2;
+  logic               rebase_1;
+  logic               rebase_2;
 
   // issue
   logic               enqueue_ok;
@@ -598,7 +625,7 @@ module pacer_lane
   end
 
   always_comb begin
-    enqueue_ok = held_valid && enqueue_possible && !enqueue_blocked;
+    enqueue_ok = held_valid && enqueue_possible && !enqueue_blocked && !rebase_busy;
     rewrite_ok = head_valid && !rewrite_blocked;
     engine_ok = move_ready || (pop_ready && rel_ready && !pop_blocked);
     scrub_ok = !scrub_blocked;
@@ -785,6 +812,8 @@ module pacer_lane
         plan_2.fs_write = release_2;
         plan_2.ds_write = place_2 || free_to_list;
         plan_2.insert = place_2;
+        plan_2.keep = keep_2;
+        plan_2.keep_bucket = keep_bucket_2;
         flow_new_2.queued = 1'b0;
         flow_new_2.base = word[2].time_due;
       end
@@ -793,7 +822,8 @@ module pacer_lane
         plan_2.insert = 1'b1;
       end
       OP_SCRUB: begin
-        plan_2.fs_write = earlier(flow_2.base, base_floor);
+        plan_2.fs_write = (rebase_2 && !flow_2.queued && (rebase_all_2 || earlier(next_window, flow_2.base)))
+                          || earlier(flow_2.base, base_floor);
         flow_new_2.base = base_floor;
       end
       default: begin
@@ -902,6 +932,13 @@ module pacer_lane
     if (tag[6].kind == OP_SCRUB) begin
       bucket_6 = tag[6].index[BUCKET_W-1:0];
     end
+    // A sweep puts an entry that is due after its bucket back into that
+    // bucket, which lies behind the sweep, so that no entry is popped twice
+    // in one sweep. It is placed at its T when the bucket comes due. The
+    // bucket is kept only while now + D has not reached it.
+    if (tag[6].kind == OP_POP && plan[6].keep) begin
+      bucket_6 = plan[6].keep_bucket;
+    end
 
     // what stage 8 pushes into the bucket word, a moved chain or one slot
     entry_6 = move[6];
@@ -977,6 +1014,7 @@ module pacer_lane
   always_ff @(posedge clk) begin
     tag[1] <= tag_0;
     list_pop_1 <= enqueue_from_list;
+    sweep_pop_1 <= grant == OP_POP && sweep_chain;
     gap_1 <= head_gap;
 
     tag[2] <= tag[1];
@@ -986,6 +1024,9 @@ module pacer_lane
     own_read_2 <= own_read_1;
     own_macro_2 <= own_slot_1[SLOT_W-1];
     due_2 <= earlier(word[1].time_due, next_window);
+    keep_2 <= sweep_pop_1 && !earlier(word[1].time_due, sweep_after_window)
+              && floor_bucket != sweep_after_bucket - 1'b1;
+    keep_bucket_2 <= sweep_after_bucket - 1'b1;
 
     for (int k = 3; k <= 6; k++) begin
       tag[k] <= tag[k-1];
@@ -1144,6 +1185,33 @@ module pacer_lane
     end else if (!scrub_force) begin
       scrub_timer <= scrub_timer + 1'b1;
     end
+  end
+
+  // a load during the walk starts it again, and a walk that meets a march
+  // goes on after the march's clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebase_busy <= 1'b0;
+      rebase_all <= 1'b0;
+      rebase_left <= '0;
+    end else if (rebase || march_start) begin
+      rebase_busy <= 1'b1;
+      rebase_all <= rebase_all || march_start;
+      rebase_left <= '1;
+    end else if (grant == OP_SCRUB && rebase_busy) begin
+      rebase_left <= rebase_left - 1'b1;
+      if (rebase_left == '0) begin
+        rebase_busy <= 1'b0;
+        rebase_all <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rebase_1 <= grant == OP_SCRUB && rebase_busy;
+    rebase_2 <= rebase_1;
+    rebase_all_1 <= rebase_all;
+    rebase_all_2 <= rebase_all_1;
   end
 
   // turns

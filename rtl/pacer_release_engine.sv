@@ -59,9 +59,13 @@ module pacer_release_engine
   output logic [TIME_W-1:0]   reach_limit,
   output logic [BUCKET_W-1:0] reach_bucket,
 
-  // sweep of the buckets that are not due
+  // sweep of the buckets that are not due, and the bucket that the present
+  // sweep chain came from, by the window after it
   input  logic                sweep_start,
-  output logic                sweep_active
+  output logic                sweep_active,
+  output logic                sweep_chain,
+  output logic [TIME_W-1:0]   sweep_after_window,
+  output logic [BUCKET_W-1:0] sweep_after_bucket_held
 );
 
   logic [TIME_W-1:0]   release_window;
@@ -302,10 +306,18 @@ module pacer_release_engine
 
   assign chain_ends = (chain_count == '0) || move_issue || (pop_issue && chain_count == (SLOT_W+1)'(1));
   assign take_due = issue_cycle && chain_ends && due_found;
+  // a sweep takes no result of a search bounded before its start moved
   assign take_sweep = issue_cycle && chain_ends && !due_found && sweep_active && sweep_found
-                      && (sweep_steps < (SLOT_W+1)'(SLOTS));
+                      && sweep_settle != 2'd2 && (sweep_steps < (SLOT_W+1)'(SLOTS));
 
   assign bt_read = take_due || take_sweep;
+
+  // a sweep chain's bucket lies one window before the sweep position, which
+  // moves in the cycle after the next take, once the pops of the chain have
+  // read it
+  assign sweep_chain = chain_sweep;
+  assign sweep_after_window = sweep_next;
+  assign sweep_after_bucket_held = sweep_next_bucket;
 
   // a detach of the bucket being written takes the word being written
   logic bypass_due;
@@ -388,7 +400,8 @@ module pacer_release_engine
         release_bucket <= now_bucket;
       end
       // A late rewrite during a sweep may sit in a bucket already swept, so
-      // another sweep follows. The search sees a new start two issue cycles later.
+      // another sweep follows. Its start moves back to C + 1, and the search
+      // is bounded from there two issue cycles later.
       if (sweep_settle != '0) begin
         sweep_settle <= sweep_settle - 1'b1;
       end
