@@ -53,6 +53,11 @@ units:
 	$(UNIT_SIMULATION) $(RTL) $(MODELS) tests/units/pacer_scrub_tb.sv --top pacer_scrub_tb > $(WORK)/units/scrub.log 2>&1; status=$$?; \
 	$(call bench_verdict,scrub); \
 	grep -h -e '^scrub spacing' -e '^longest time' -e '^oldest base' $(WORK)/units/scrub.log; \
+	for unit in sweep walk; do \
+	  $(UNIT_SIMULATION) $(RTL) $(MODELS) tests/units/pacer_$${unit}_tb.sv --top pacer_$${unit}_tb > $(WORK)/units/$$unit.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$$unit); \
+	  grep -h -e "^$$unit:" $(WORK)/units/$$unit.log; \
+	done; \
 	$(UNIT_SIMULATION) $(MERGE_SOURCES) --top pacer_merge_stall_tb +order=tests/cases/merge_worst.order \
 	  > $(WORK)/units/merge_stall.log 2>&1; status=$$?; \
 	$(call bench_verdict,merge_stall); \
@@ -80,7 +85,17 @@ units-bad:
 	  else \
 	    echo "$$case: not rejected"; failed=1; \
 	  fi; \
-	done; exit $$failed
+	done; \
+	rm -f $(WORK)/units/walk_every_base.sv $(WORK)/units/walk_every_base.log; \
+	patch -s -o - rtl/pacer_lane.sv tests/cases/walk_every_base.patch > $(WORK)/units/walk_every_base.sv \
+	  && $(UNIT_SIMULATION) $(filter-out rtl/pacer_lane.sv,$(RTL)) $(WORK)/units/walk_every_base.sv $(MODELS) \
+	    tests/units/pacer_walk_tb.sv --top pacer_walk_tb > $(WORK)/units/walk_every_base.log 2>&1; \
+	if tail -1 $(WORK)/units/walk_every_base.log 2>/dev/null | grep -q '^BENCH FAIL'; then \
+	  echo "walk_every_base: rejected as it should be"; grep -m 3 '^cycle' $(WORK)/units/walk_every_base.log; \
+	else \
+	  echo "walk_every_base: not rejected"; failed=1; \
+	fi; \
+	exit $$failed
 
 # The model follows every selection that an order of T can give after a long
 # stall, at both phases of the issue cycles. The bound holds only while it

@@ -117,6 +117,20 @@ again. When a segment leaves, the send
 base of its connection takes the bounds of the schedules it may have followed,
 capped at the end of the window in which it left.
 
+A load of ``TIME`` that moves time back sets each base of a connection that
+holds no segment and lies beyond the start of the next window, or half the
+wrap or more behind the new time, to now - S. So does a forward load whose
+move, added to those of the forward loads since the last such load or core
+reset, comes to more than 2^26 cycles. The clear after a march test sets
+every base in the lanes that ran it (lane c mod 4), which are those started
+while the block was disabled and the lane was ready and held no segment. The
+model takes now - S at a time no later than the next enqueue, which gives the
+same T, because T is now for any base at or behind now - S. Where the range
+of the time base, or the time at which the lane's scrub reaches the
+connection (up to 1,100 cycles after the load), leaves open whether a base
+is set, the bounds are widened to cover both. A base that a release sets
+is kept.
+
 Port checks
 -----------
 
@@ -137,6 +151,10 @@ Port checks
    * - ready low while disabled
      - from 4 cycles after the acknowledge of ``CTRL.ENABLE`` = 0 until the
        next write of 1
+   * - ready low while the send bases are set after a load of ``TIME`` that
+       moves them
+     - from the acknowledge of the load until 1,024 cycles after its request
+       (512 scrubs of two cycles)
    * - ``rel_valid`` bit 1 only with bit 0
      - every cycle
    * - release output held while ``rel_ready`` is low
@@ -288,7 +306,7 @@ can it use both flow-state macros of every lane.
        reach, each copied once so that the reach bucket 55 also holds 16
        stale slots, and 480 segments about 12 windows on. Two unpaced updates
        a lane then make two sweeps, all inside that window. Time is then
-       moved past the far segments in steps of 100 windows. Three sweep
+       moved past the far segments in steps of 100 windows. Four sweep
        cases follow, each after a core reset. At W = 11 every lane holds
        unpaced segments due in window 1,994 with ``rel_ready`` low, and the
        reach bucket of window 1,995 holds 1 Mb/s segments, their copies and
@@ -297,27 +315,37 @@ can it use both flow-state macros of every lane.
        sweep's first search runs with the release pointer 126 windows behind
        C and covers C + 1 alone. The window puts the reach and the sweep
        position across a multiple of 2^27 units and ends the sweep at an
-       even reach. Then a march test of lane 2, started at a fixed phase of
-       the two clocks after a reset, after which lane 2 is filled with 512
-       paced segments and makes its first sweep before window 128, and a
-       core reset in the middle of that sweep. Last, at W = 8 with C near
-       window 257, every lane sweeps segments in windows 268 to 376, three
-       of them in bucket 12 with buckets 13 to 15 empty, behind a blocked
-       unpaced chain.
+       even reach. Next,
+       at W = 8, every lane holds one segment alone in window 41, one in
+       window 130, eight 1 Mb/s segments in the reach bucket of window 138
+       and 502 in windows 48 to 140. In window 17 an unpaced update of the
+       one in window 130 starts a sweep, and 200 cycles later, once the
+       sweep has passed window 41, an unpaced update of the segment there is
+       late too, so a second sweep follows. Then a march test of lane 2,
+       started at a fixed
+       phase of the two clocks after a reset, after which every connection
+       of lane 2 sends one unpaced segment to bring its send base to now,
+       lane 2 is filled with 512 paced segments and makes its first sweep
+       before window 128, and a core reset in the middle of that sweep.
+       Last, at W = 8 with C near window 257, every lane sweeps segments in
+       windows 268 to 376, three of them in bucket 12 with buckets 13 to 15
+       empty, behind a blocked unpaced chain.
      - ``FREE_SLOTS`` is 0 in every lane with all queued. Each rise is taken
        within 200 cycles. A late rewrite leaves within 64 + 4,400 + 96 cycles
        of its update (2,200 lane operations after its new time). In the two
        sweeps ``REINSERT`` grows by exactly 988 and ``STALE`` by 16 in each
        lane (the first sweep pops all 512 entries, the second the 494 left),
-       and the unpaced segments leave in the first. ``LATE`` above 0, every
-       segment leaves, counters. In the sweep from the lagging pointer
-       ``REINSERT`` grows by exactly twice the live entries of the reach
-       bucket, which are placed in the new reach and once more there,
-       ``STALE`` by 49 and ``LATE`` by 1. In the last case ``REINSERT``
-       grows by 8 and ``STALE`` by 12. The late segments of all three leave
-       within the late bound, counted from the rise of ``rel_ready`` where
-       it was low, and every segment of the last case leaves after an
-       unpaced update.
+       and the unpaced segments leave
+       in the first. ``LATE`` above 0, every segment leaves, counters. In the
+       sweep from the lagging pointer ``REINSERT`` grows by exactly the live
+       entries of the reach bucket, each put back into it once,
+       ``STALE`` by 49 and ``LATE`` by 1. In the next case ``LATE`` is 2 in
+       every lane, and the segment of window 41 leaves within the late bound
+       only if the sweep that follows starts again from C + 1. In the last
+       case ``REINSERT`` grows by 8 and ``STALE`` by 12. The late segments
+       of all four leave within the late bound, counted from the rise of
+       ``rel_ready`` where it was low, and every segment of the last case
+       leaves after an unpaced update.
    * - ``calendar``
      - W = 4. 96 segments due over 2,900 cycles, then ``rel_ready`` low for
        2,600 cycles (more than 128 windows of 16 cycles), with 64 unpaced
@@ -397,8 +425,24 @@ can it use both flow-state macros of every lane.
      - Every register and counter after reset, unmapped addresses, writes
        to read-only and unmapped addresses, field widths, ``WINDOW`` and
        ``TIME`` writes while enabled and while disabled, ``WINDOW`` values
-       out of range, ``TIME`` loaded 40 cycles before its wrap. March test
-       starts while enabled and with a segment held. Three march tests on
+       out of range, ``TIME`` loaded 40 cycles before its wrap, which moves
+       it back, and a march start of lane 0 right after that load. March test
+       starts while enabled and with a segment held. Then loads of ``TIME``
+       that would leave a send base ahead of now, each after a core reset,
+       and each followed by a 100-byte unpaced segment that is enqueued as
+       soon as ``enq_ready`` allows. In case a, ``TIME`` is loaded with
+       0x1FFF0000 right after the reset, 2^16 cycles behind the base of 0 of
+       connection 5. In case b, an unpaced segment of connection 9 leaves at
+       about 2^26 cycles, and time is then moved 2^28 + 2,000 cycles forward
+       with every lane empty. Case c does the same for connection 13 at
+       0x0C000000 cycles with a load back to 0x00100000. In case e, a
+       connection of lane 2 paced at g x L = 4,000 cycles for 1,000 bytes
+       takes a segment from its base of 0, and once it has left, time is
+       moved forward by 1,000 cycles with every lane empty and the
+       connection takes a second one. Before the march tests below, time is
+       loaded back to 0x1F000000 cycles, so that a base of 0 lies ahead of
+       now while they run, and after them every lane takes an unpaced
+       segment (case d). Three march tests on
        all four lanes, the first after reset, each with one faulty cell in
        every macro kind at once: a short to another bit of its word that
        only background 1, 2 or 3 sets apart; a coupling from a lower word
@@ -409,8 +453,13 @@ can it use both flow-state macros of every lane.
        the three kinds, with the march test on all four lanes.
      - Reset values, read-only and unmapped behaviour, ``WINDOW`` held at 4
        and 16, ``REFUSED`` set and nothing else changed, ``BUSY`` after a
-       start. ``FAIL`` bits exactly those of the macros whose fault March C-
-       finds: ``0xFA``, ``0xFA`` and ``0xDA`` in every lane byte for the
+       start. ``STATUS`` bits 3:0 read 0 after the load before the wrap,
+       where the march start is refused, and after the load of case a. The
+       unpaced segments of cases a to d each leave within 160 cycles of
+       their acceptance (64 cycles to be processed and the release allowance
+       of 96). The second segment of case e is scheduled at B + g x L, about
+       8,000 cycles, and leaves in its window. ``FAIL`` bits exactly those of
+       the macros whose fault March C- finds: ``0xFA``, ``0xFA`` and ``0xDA`` in every lane byte for the
        three faulty cells, since no read of March C- follows another read of
        the same word without a write between, and ``0x1A``, ``0xC2`` or
        ``0x22`` for the stuck cells, within 13,000 cycles. ``DONE`` of the
@@ -467,8 +516,9 @@ Release stall over half the wrap
        takes a segment in the reach bucket, one beyond the reach, and one
        that a rate rise copies into the windows that the load passes, which
        leaves a stale slot in the reach bucket. ``rel_ready`` is low from the
-       disable to the enable, and an unpaced segment enters every lane after
-       the enable. Time then goes back to where it was.
+       disable to the enable, which waits until ``STATUS`` shows every lane
+       ready, and an unpaced segment enters every lane after the enable. Time
+       then goes back to where it was.
        Then W = 4. 32 paced segments due 1,000 to 1,500 cycles on and 32 unpaced
        ones, then ``rel_ready`` low, the block disabled and ``TIME`` moved
        forward five times by 2^26 cycles (10 x 2^30 units in all), with a
@@ -479,13 +529,16 @@ Release stall over half the wrap
        their T lies 2^24 units behind now - S. ``TIME`` is then moved by
        2^31 units and by 2^30 - 2^23 units, the second standing for the
        longest time between two scrubs of a connection, and ``rel_ready``
-       rises at once.
+       rises at once. These two moves come to more than 2^26 cycles, so the
+       lanes scrub every connection once more after them, as they do after
+       the same two loads at the end of each round of ``far_scrub``.
      - Every segment whose T a load has passed, and every unpaced one, leaves
        within the late bound counted from the enable, as after a stall, and
        none leaves early (review row 26, with the ECO's testbench). Every
        segment leaves within the late bound counted from the end of the
-       stall (review row 23). In the second stall this holds only if the
-       scrub after the last small move raised every T to now - S.
+       stall (review row 23). In the second stall this held only if the
+       scrub after the last small move raised every T to now - S, which the
+       scrubs after the two moves now do as well.
 
 ``stall_wrap`` failed on the RTL of the freeze. Once ``rel_ready`` rose, 40
 of the 64 segments had not left after 2,000 cycles. Probed inside the
@@ -510,13 +563,14 @@ load of 127 windows left 4 segments each, up to 63 windows late. With the
 ECO patch of the release engine every case passes.
 
 Three more cases end ``stall_wrap``. In ``far_base`` an unpaced segment sets
-a send base to about now, and ``TIME`` is then loaded back by 2.75 x 2^30
-units while every lane is empty, which leaves the base that far ahead of
-now. A segment capped at S from that base lies 12.75 x 2^30 units past
-now - S, under the scrub's 13 x 2^30. Its T must not be raised, and the
-segment must leave in the window of its T after loads of 2^26 cycles with a
-scrub pass after each. In ``far_chains`` a core reset is followed by two
-1 Mb/s segments of lane 3 in each of eight windows at W = 4, with T about
+a send base to about now, a segment capped at S is taken from that base, and
+``TIME`` is then loaded back by 2.75 x 2^30 units, so that the held segment
+lies 12.75 x 2^30 units past now - S, under the scrub's 13 x 2^30. The
+segment is taken before the load, because the load sets the base of every
+connection that holds no segment to now - S. Its T must not be raised, and
+the segment must leave in the window of its T after loads of 2^26 cycles
+with a scrub pass after each. In ``far_chains`` a core reset is followed by
+two 1 Mb/s segments of lane 3 in each of eight windows at W = 4, with T about
 4.1 x 2^30 units ahead, so that eight or nine buckets hold them. The idle
 lane's scrubs visit each of these buckets several times before it comes due,
 and in the turn that follows ``REINSERT`` must grow by 8 or 9, one for each
@@ -538,8 +592,9 @@ at once.
 In ``sweep_wrapped`` every lane is filled at W = 13 with C early in the
 window of bucket 120: 511 segments in bucket 92 and one in bucket 8, 25, 42
 or 59 of the next turn by lane. An unpaced update of that one finds no free
-slot, so the sweep, whose search range runs from bucket 121 past 127 to 119,
-must find it first in the wrapped part and release it within the late bound.
+slot. The sweep finds its reach bucket 119 empty, and its search range then
+runs from bucket 121 past 127 to 118, so it must find that segment first in
+the wrapped part and release it within the late bound.
 
 The exact schedules of the pacing run also show the fault that the ECO
 fixes. Time is loaded forward by about 395,000 cycles there, about 190 turns
@@ -573,12 +628,13 @@ Merge order
        window apart, and for every ordered pair of lanes one lane's head
        and second a window apart with the other lane's head just after the
        second, or just before it, and the other two lanes after them. Each
-       group of such rounds starts with ``TIME`` loaded to 0 and takes
-       connections that have held no segment. Then each lane in turn
-       releases 24 segments a few units apart with ``rel_ready`` high in one
+       group of such rounds takes connections that have held no segment, and
+       first gives each of them one segment at one rate and length from its
+       base of 0, so that they share its T as their base. Then each lane in
+       turn releases 24 segments a few units apart with ``rel_ready`` high in one
        cycle of seven. Last, a round in which the second of lane 3 lies
-       just below 2^13 units and the head of lane 0 just above, so that
-       their T first differ in bit 13.
+       just below an odd multiple of 2^13 units and the head of lane 0 just
+       above, so that their T first differ in bit 13.
      - Each round is replayed on the lane queues that the port showed, with
        every segment of the round visible, and every pair must match: the
        earliest head first, ties to the lower lane, slot 1 the earliest of

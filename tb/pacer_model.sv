@@ -15,6 +15,9 @@ package pacer_model_pkg;
   localparam longint UPDATE_REACH = 12;
   localparam int MAX_OPTIONS = 24;
   localparam longint UNBOUNDED = 64'd1 << 60;
+  localparam longint REBASE_MOVE = 64'd1 << 26;
+  localparam longint REBASE_CYCLES = 1100;
+  localparam longint HALF_WRAP = 64'd1 << 33;
 
   typedef struct {
     longint t_lo;
@@ -76,6 +79,17 @@ package pacer_model_pkg;
     segment maybes[CONNS][$];
     segment live[longint];
 
+    // A load of TIME or a march can set send bases of connections that hold
+    // no segment to now - S, and the lanes refuse a march start until done.
+    bit rebasing;
+    bit [LANES-1:0] march_lanes;
+    longint latest_cycle;
+
+    // forward moves of smaller loads since the last reset or move of the
+    // bases, which the design sums until they pass 2^26 cycles
+    longint moved_lo;
+    longint moved_hi;
+
     // port events since the last core reset
     longint taken;
     longint new_segments;
@@ -109,6 +123,10 @@ package pacer_model_pkg;
       end
       cleared += live.num();
       live.delete();
+      rebasing = 0;
+      march_lanes = '0;
+      moved_lo = 0;
+      moved_hi = 0;
       window = WINDOW_RESET;
       k = K_RESET;
       late_mode = 0;
@@ -129,13 +147,31 @@ package pacer_model_pkg;
       offset_hi = -(rise_cycle - 1);
     endfunction
 
-    // a march test clears every lane's flow-state table as a reset does
+    // After a march the lane clears its flow-state table and then sets every
+    // send base to now - S, so the next segment of each connection is
+    // scheduled at now. Any time before the next enqueue gives a floor low
+    // enough, because T = now for every base at or behind now - S.
     function void flow_state_clear();
+      longint floor;
+      floor = dut_lo(latest_cycle) * UNIT - SPAN;
       foreach (gaps[c]) begin
-        gaps[c].delete();
-        base_lo[c] = 0;
-        base_hi[c] = 0;
+        if (march_lanes[c % LANES]) begin
+          gaps[c].delete();
+          base_lo[c] = floor;
+          base_hi[c] = floor;
+        end
       end
+      march_lanes = '0;
+    endfunction
+
+    // lanes whose march a start may have begun: the block disabled, the
+    // lane ready and holding no segment
+    function void march_requested(bit [LANES-1:0] lanes);
+      bit [LANES-1:0] busy;
+      if (rebasing) return;
+      busy = '0;
+      foreach (live[h]) busy[live[h].conn % LANES] = 1'b1;
+      march_lanes |= lanes & ~busy;
     endfunction
 
     // time
@@ -177,6 +213,7 @@ package pacer_model_pkg;
       longint full;
       longint lo;
       longint hi;
+      latest_cycle = ack_cycle;
       full = unwrap(value, now_estimate(req_cycle));
       lo = full - ack_cycle - 1;
       hi = full - req_cycle + 1;
@@ -195,12 +232,70 @@ package pacer_model_pkg;
     // TIME was loaded with full (unwrapped) somewhere between the two cycles
     // A held segment left more than S behind the new time will have its T raised by a
     // scrub, to a value that the model does not know.
-    function void time_write(longint full, longint req_cycle, longint ack_cycle);
+    // Returns 1 when the load certainly sets the bases of idle connections to now - S.
+    function bit time_write(longint full, longint req_cycle, longint ack_cycle);
+      int moved;
+      int kept;
+      longint move;
+      longint kept_lo;
+      longint kept_hi;
+      moved = 0;
+      kept = 0;
+      kept_lo = REBASE_MOVE;
+      kept_hi = 0;
+      for (longint m = full - ack_cycle - offset_hi - 2; m <= full - req_cycle - offset_lo; m++) begin
+        move = ((m % WRAP_CYCLES) + WRAP_CYCLES) % WRAP_CYCLES;
+        if (move > REBASE_MOVE || moved_lo + move > REBASE_MOVE) begin
+          moved++;
+          continue;
+        end
+        if (moved_hi + move > REBASE_MOVE) moved++;
+        kept++;
+        if (move < kept_lo) kept_lo = move;
+        if (move > kept_hi) kept_hi = move;
+      end
+      if (kept == 0) begin
+        moved_lo = 0;
+        moved_hi = 0;
+      end else begin
+        moved_lo = (moved > 0) ? 0 : moved_lo + kept_lo;
+        moved_hi = (moved_hi + kept_hi > REBASE_MOVE) ? REBASE_MOVE : moved_hi + kept_hi;
+      end
+      latest_cycle = ack_cycle;
       offset_lo = full - ack_cycle - 1;
       offset_hi = full - req_cycle + 1;
       foreach (live[h]) begin
         if (latest_t(live[h]) < full * UNIT - SPAN) live[h].raised = 1;
       end
+      if (moved > 0) rebase(dut_lo(req_cycle) * UNIT - SPAN, kept == 0, full * UNIT, (full + REBASE_CYCLES) * UNIT);
+      return moved > 0 && kept == 0;
+    endfunction
+
+    // A load that moves time back, or forward by more than 2^26 cycles, alone
+    // or with the smaller forward loads before it, sets each idle
+    // connection's base that lies beyond the start of the next window, or
+    // half the wrap or more behind now, to now - S. The lanes' scrubs reach
+    // a connection at some time from the load to REBASE_CYCLES after it.
+    function void rebase(longint floor, bit certain, longint now_lo, longint now_hi);
+      longint next_lo;
+      longint next_hi;
+      bit surely;
+      bit maybe;
+      next_lo = (((now_lo >> 5 >> window) + 1) << window) * UNIT;
+      next_hi = (((now_hi >> 5 >> window) + 1) << window) * UNIT;
+      foreach (base_lo[c]) begin
+        if (!idle(c)) continue;
+        surely = base_lo[c] > next_hi || now_lo - base_hi[c] >= HALF_WRAP;
+        maybe = base_hi[c] >= next_lo || now_hi - base_lo[c] >= HALF_WRAP;
+        if (certain && surely) begin
+          base_lo[c] = floor;
+          base_hi[c] = floor;
+        end else if (maybe) begin
+          if (floor < base_lo[c]) base_lo[c] = floor;
+          if (floor > base_hi[c]) base_hi[c] = floor;
+        end
+      end
+      rebasing = 1;
     endfunction
 
     // A load that moves time forward makes the segments whose time it passes
@@ -365,6 +460,7 @@ package pacer_model_pkg;
       int conn;
       gap_t gap;
       conn = int'(word[39:29]);
+      latest_cycle = cycle;
       next_order++;
       gap.order = next_order;
       gap.accepted = cycle;
@@ -413,6 +509,7 @@ package pacer_model_pkg;
       longint lo;
       longint hi;
       conn = int'(desc[63:53]);
+      latest_cycle = cycle;
       taken++;
       if (live.exists(longint'(desc[38:0]))) begin
         fail($sformatf("bench reused handle %0h", desc[38:0]));
@@ -490,6 +587,7 @@ package pacer_model_pkg;
       bit any_late;
       option_t kept[$];
       result.found = 0;
+      latest_cycle = cycle;
       handle = longint'(desc[38:0]);
       if (!live.exists(handle)) begin
         fail($sformatf("cycle %0d: released handle %0h (connection %0d) was never accepted or has already left",

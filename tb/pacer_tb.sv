@@ -39,6 +39,8 @@ module pacer_tb;
   // the reset synchronizer's two clk edges after rst_n rises
   localparam longint SNAPSHOT_FROM_RESET = 2;
   localparam longint SCRUB_JUMP = 64'd1 << 26;
+  // 512 scrubs, at most one every two cycles
+  localparam longint REBASE_CYCLES = 2 * LANE_SLOTS;
 
   localparam int NO_TRAFFIC = 0;
   localparam int WORKLOAD_TRAFFIC = 1;
@@ -199,6 +201,10 @@ module pacer_tb;
   longint enq_low_cycles = 0;
   longint rate_low_cycles = 0;
   bit count_ready_low = 0;
+
+  // ready stays low while the lanes set the send bases after a load of TIME
+  longint rebase_from = -1;
+  longint rebase_until = -1;
 
   // core reset tracking
   bit prev_rst_n = 1'b1;
@@ -428,6 +434,7 @@ module pacer_tb;
     if (!acked) return;
     if (addr == CTRL && !data[0]) disabled_from = reg_ack_cycle + 4;
     if (addr == K) model.k = longint'(data);
+    if (addr == BIST_CTRL && disabled_from >= 0) model.march_requested(data[LANES-1:0]);
   endtask
 
   task automatic expect_reg(input logic [15:0] addr, input logic [31:0] value, input string what);
@@ -458,7 +465,10 @@ module pacer_tb;
     logic [31:0] unused;
     bit acked;
     reg_access(1'b1, TIME, 32'(full % WRAP_CYCLES), unused, acked);
-    model.time_write(full, reg_req_cycle, reg_ack_cycle);
+    if (model.time_write(full, reg_req_cycle, reg_ack_cycle)) begin
+      rebase_from = reg_ack_cycle;
+      rebase_until = reg_req_cycle + REBASE_CYCLES;
+    end
     time_calibrate();
   endtask
 
@@ -468,6 +478,7 @@ module pacer_tb;
     start = cycle;
     forever begin
       reg_read(STATUS, data);
+      if (data[LANES-1:0] == '1) model.rebasing = 0;
       if ((data & mask) == mask) return;
       if (cycle - start > limit) begin
         fail($sformatf("cycle %0d: STATUS %08h, waited %0d cycles for %08h", cycle, data, limit, mask));
@@ -1115,6 +1126,7 @@ module pacer_tb;
     if (reset_fall >= 0 && cycle == reset_fall + 4) begin
       model.clear_all();
       disabled_from = -1;
+      rebase_from = -1;
       enq_q.delete();
       rate_q.delete();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1141,6 +1153,14 @@ module pacer_tb;
     else fail($sformatf("cycle %0d: rel_valid during core reset", cycle));
     a_ready_disabled: assert (!(disabled_from >= 0 && cycle >= disabled_from && (enq_ready || rate_ready)))
     else fail($sformatf("cycle %0d: ready high while CTRL.ENABLE is 0", cycle));
+    a_ready_rebase: assert (!(rebase_from >= 0 && cycle >= rebase_from && cycle <= rebase_until &&
+                              (enq_ready || rate_ready)))
+    else begin
+      fail($sformatf("cycle %0d: ready high %0d cycles after a load of TIME that moves the send bases",
+                     cycle, cycle - rebase_from));
+      rebase_from = -1;
+    end
+    if (enq_ready === 1'b1) model.rebasing = 0;
     a_slot1_alone: assert (!(rel_valid[1] && !rel_valid[0]))
     else fail($sformatf("cycle %0d: rel_valid bit 1 without bit 0", cycle));
     a_release_held: assert ((reset_fall >= 0 && cycle >= reset_fall && (reset_rise < 0 || cycle <= reset_rise)) ||
@@ -2391,6 +2411,7 @@ module pacer_tb;
     model.late_extra = 0;
     check_counters(1);
     sweep_lag();
+    sweep_restart();
     sweep_after_march();
     sweep_layout();
     finish_run();
@@ -2481,13 +2502,12 @@ module pacer_tb;
   // the first is later made late, three more copied eight times, and one that an unpaced
   // update copies alone into bucket p. Spare ones then take every free slot, and time is
   // loaded to p + 126 before rel_ready rises again. The single copy in bucket p is the last
-  // due chain, so the first search still has pointer p. The reach bucket ends in the late
-  // segment and three stale slots, so the last placement into the new reach C + 127 (bucket
-  // 72) falls in the cycle in which the sweep takes that bucket. Every live entry is placed
-  // twice and the 49 stale slots are dropped. With W = 11 and p = 1995 the reach and the
-  // sweep position first straddle a multiple of 2^27 units, and the last reach, 2,248
-  // windows, is even, so the sweep ends where the reach and the window after it differ in
-  // bit 16 alone.
+  // due chain, so the first search still has pointer p. The sweep drops the 49 stale slots
+  // and puts every live entry back into the reach bucket once, since each lies beyond it, and
+  // its search then covers C + 2 to the new reach C + 127 and finds nothing. With W = 11 and
+  // p = 1995 the reach and the sweep position first straddle a multiple of 2^27 units, and
+  // the last reach, 2,248 windows, is even, so the sweep ends where the reach and the window
+  // after it differ in bit 16 alone.
   task automatic sweep_lag();
     int early[LANES][$];
     int later[LANES][$];
@@ -2610,14 +2630,102 @@ module pacer_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       $display("capacity: lane %0d swept from a pointer 126 windows behind: placed %0d again, dropped %0d stale slots, %0d late",
                lane, reinserted[lane], dropped[lane], late[lane]);
-      a_lag_reinsert: assert (reinserted[lane] == 2 * (11 + topup[lane]))
+      a_lag_reinsert: assert (reinserted[lane] == 11 + topup[lane])
       else fail($sformatf("lane %0d: REINSERT %0d after the sweep from a lagging pointer, expected %0d", lane,
-                          reinserted[lane], 2 * (11 + topup[lane])));
+                          reinserted[lane], 11 + topup[lane]));
       a_lag_stale: assert (dropped[lane] == 49)
       else fail($sformatf("lane %0d: STALE %0d after the sweep from a lagging pointer, expected 49", lane,
                           dropped[lane]));
       a_lag_late: assert (late[lane] == 1)
       else fail($sformatf("lane %0d: LATE %0d, expected 1", lane, late[lane]));
+    end
+  endtask
+
+  // Every lane is filled at W = 8: balanced index 0 alone in window 41, index 1 in window
+  // 130, indices 2 to 9 at 1 Mb/s in the reach bucket of window 138, and the rest in windows
+  // 48 to 140. In window 17 an unpaced update of index 1 starts a sweep, and one of index 0
+  // follows once the sweep has passed window 41, so another sweep is due. That sweep must
+  // start again from C + 1, or index 0 waits for its old time, some 1,400 cycles after its
+  // late bound.
+  task automatic sweep_restart();
+    int starters[$];
+    int lates[$];
+    int far[$];
+    int rest[$];
+    int index;
+    longint cycles;
+    longint start;
+    logic [31:0] data;
+    segment held;
+    int tag;
+
+    watchdog = cycle + 14000;
+    core_reset(8);
+    wait_ready(2000);
+    time_calibrate();
+
+    for (int conn = 0; conn < CONNS; conn++) begin
+      index = (conn >> 2) & 127;
+      if ((conn & 3) != ((conn >> 9) & 3) || index >= 10) rest.push_back(conn);
+      else if (index >= 2) far.push_back(conn);
+      else if (index == 1) starters.push_back(conn);
+      else lates.push_back(conn);
+    end
+
+    // in the order of the plan's mapping, so that the lanes take turns
+    for (int conn = 0; conn < CONNS; conn++) begin
+      index = (conn >> 2) & 127;
+      if ((conn & 3) != ((conn >> 9) & 3) || index >= 10) cycles = (48 + (conn * 37) % 93) * 256 + 128;
+      else if (index >= 2) cycles = 0;
+      else if (index == 1) cycles = 130 * 256 + 128;
+      else cycles = 41 * 256 + 128;
+      if (cycles == 0) void'(push_rate(conn, 1000, 0));
+      else void'(push_rate(conn, rate_for(cycles - model.base_hi[conn] / UNIT, 1000), 0));
+    end
+    wait_queues(3000);
+    if (model.dut_hi(cycle) >= 11 * 256) fail($sformatf("cycle %0d: the rates ran past window 10", cycle));
+    wait_time(11 * 256 + 8);
+    for (int i = 0; i < far.size(); i += 2) begin
+      void'(push_enq(make_desc(far[i], 1000), 1'b1, make_desc(far[i + 1], 1000), 1'b1, 0));
+    end
+    for (int i = 0; i + 1 < starters.size(); i += 2) begin
+      void'(push_enq(make_desc(starters[i], 1000), 1'b1, make_desc(starters[i + 1], 1000), 1'b1, 0));
+      void'(push_enq(make_desc(lates[i], 1000), 1'b1, make_desc(lates[i + 1], 1000), 1'b1, 0));
+    end
+    for (int i = 0; i < rest.size(); i += 2) begin
+      void'(push_enq(make_desc(rest[i], 1000), 1'b1, make_desc(rest[i + 1], 1000), 1'b1, 0));
+    end
+    wait_queues(3000);
+    step(64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, FREE_SLOTS), data);
+      a_restart_full: assert (data == 0)
+      else fail($sformatf("lane %0d: FREE_SLOTS %0d with 512 segments held", lane, data));
+    end
+    if (model.dut_hi(cycle) >= 17 * 256) fail($sformatf("cycle %0d: the fill ran past window 16", cycle));
+    wait_time(17 * 256 + 8);
+
+    foreach (starters[i]) begin
+      tag = push_rate(starters[i], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", starters[i]));
+      held = model.held[starters[i]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    step(200);
+    foreach (lates[i]) begin
+      tag = push_rate(lates[i], 0, 0);
+      wait_accepted(tag, 200, $sformatf("unpaced update of connection %0d in a full lane", lates[i]));
+      held = model.held[lates[i]];
+      if (held != null) late_deadline[held.handle] = cycle + PROCESS_LAG + 2 * LATE_OPERATIONS + LATE_ALLOWANCE;
+    end
+    start = cycle;
+    wait_left(starters, 8000, "late segment");
+    wait_left(lates, 8000, "late segment in a swept bucket");
+    $display("capacity: late rewrites in a swept bucket left by %0d cycles", cycle - start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(counter_addr(lane, LATE), data);
+      a_restart_late: assert (data == 2)
+      else fail($sformatf("lane %0d: LATE %0d after two unpaced updates in a full lane, expected 2", lane, data));
     end
   endtask
 
@@ -2629,6 +2737,7 @@ module pacer_tb;
     int conns[$];
     int lates[$];
     logic [31:0] data;
+    longint cycles;
     longint start;
     segment held;
     int tag;
@@ -2636,7 +2745,7 @@ module pacer_tb;
     // The march must end its flow-state clear in a cycle between issue cycles. That depends
     // on the phase of the register clock against the reset, so the reset is aligned to the
     // common period of the two clocks and the start is written a fixed time after it.
-    watchdog = cycle + 21500;
+    watchdog = cycle + 24000;
     @(posedge reg_clk);
     while ($realtime - common_period() * $floor($realtime / common_period()) >= 5.0) @(posedge reg_clk);
     @(tick);
@@ -2665,10 +2774,21 @@ module pacer_tb;
       if (((conn & 3) == 2) != (((conn >> 9) & 3) == 2)) conns.push_back(conn);
     end
     lates.push_back(conns[0]);
+
+    // The march leaves every send base at now - S, where a paced segment would be due at
+    // once, so each connection first sends an unpaced one to bring its base to now.
+    for (int i = 0; i < conns.size(); i += 2) begin
+      void'(push_enq(make_desc(conns[i], 0), 1'b1, make_desc(conns[i + 1], 0), 1'b1, 0));
+    end
+    wait_queues(3000);
+    wait_left(conns, 3000, "unpaced segment after a march test");
+
     foreach (conns[i]) begin
-      if (i == 0) void'(push_rate(conns[i], rate_for(80 * 256 + 128, 1000), 0));
-      else if (i < 5) void'(push_rate(conns[i], 1000, 0));
-      else void'(push_rate(conns[i], rate_for((85 + i % 40) * 256 + 128, 1000), 0));
+      if (i == 0) cycles = 80 * 256 + 128;
+      else if (i < 5) cycles = 0;
+      else cycles = (85 + i % 40) * 256 + 128;
+      if (cycles == 0) void'(push_rate(conns[i], 1000, 0));
+      else void'(push_rate(conns[i], rate_for(cycles - model.base_hi[conns[i]] / UNIT, 1000), 0));
     end
     wait_queues(3000);
     step(16);
@@ -2696,8 +2816,9 @@ module pacer_tb;
   // After a reset in the middle of a sweep, with W = 8 and time loaded to window 250, each
   // lane holds three segments in window 268 (bucket 12, nothing in 13 to 15), a late one in
   // 290, two in 300, two in 330, one copied twelve times from 376 down to 352, and a blocked
-  // unpaced chain. Time is loaded to window 257 before rel_ready rises. The sweep runs from
-  // C + 1 below bucket 12, with C + 1 and the reach both in windows 256 to 511.
+  // unpaced chain. Time is loaded to window 257 before rel_ready rises. The sweep finds its
+  // reach bucket empty and runs from C + 1 below bucket 12, with C + 1 and the end of its
+  // range both in windows 256 to 511.
   task automatic sweep_layout();
     int layout[LANES][$];
     int spare[LANES][$];
@@ -2772,6 +2893,10 @@ module pacer_tb;
     if (model.dut_hi(cycle) >= (longint'(268) << 8)) begin
       fail($sformatf("cycle %0d: the layout sweep was counted after window 268 began", cycle));
     end
+
+    // The fill takes more than seven windows, so the load to window 257 moves time back and
+    // the lanes set the send bases of idle connections before they take updates again.
+    wait_status(32'h0000_000F, 4000);
 
     // unpaced updates copy the rest to now, and every one must leave
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3266,8 +3391,9 @@ module pacer_tb;
   // At W = 13, with C early in the window of bucket 120, every lane holds 511
   // segments in bucket 92 and one in a low bucket of the next turn (8, 25, 42
   // and 59 by lane), and nothing in buckets 121 to 127. An unpaced update of
-  // the low one finds no free slot, so the sweep's first search must find it
-  // in the wrapped part of its range and release it within 2,200 operations.
+  // the low one finds no free slot. The sweep finds its reach bucket 119 empty,
+  // and its next search, from bucket 121 to 118, must find the low one in the
+  // wrapped part and release it within 2,200 operations.
   task automatic sweep_wrapped();
     localparam int WINDOW_BITS = 13;
     localparam longint WINDOW_CYCLES = 64'd1 << WINDOW_BITS;
@@ -3364,6 +3490,7 @@ module pacer_tb;
     // unpaced segments early in a block of 2^26 units, at indices spread over the lane
     reg_write(CTRL, 32'd0);
     time_load((model.now_estimate(cycle) / BLOCK_CYCLES + 1) * BLOCK_CYCLES + 16);
+    wait_status(32'h0000_0F0F, 3000);
     reg_write(CTRL, 32'd1);
     release_mode = 1;
     for (int k = 0; k < 16; k++) begin
@@ -3394,7 +3521,8 @@ module pacer_tb;
     time_load(model.now_estimate(cycle) + SCRUB_JUMP);
     time_load(model.now_estimate(cycle) + SCRUB_JUMP / 2 - (64'd1 << 18));
     stalled = model.outstanding();
-    $display("stall_wrap: %0d segments held 2^33 - 2^23 units past their last scrub", stalled);
+    $display("stall_wrap: %0d segments held across loads of 2^31 and 2^30 - 2^23 units after their last scrub pass",
+             stalled);
     release_mode = 0;
     model.late_floor = cycle;
     model.late_extra = stalled / 2 + 64;
@@ -3514,9 +3642,12 @@ module pacer_tb;
     // queue and stay queued. Loads then leave their T behind now - S by 2^30
     // less 2^24 units at the next scrub, which stands in for the time
     // between two scrubs, and the second time by a load of 2^31 units more.
-    // Loads of 2^31 units and 2^30 less 2^23 follow, with no scrub, and the
-    // segments must still be due when rel_ready rises.
+    // Loads of 2^31 units and 2^30 less 2^23 follow with no scrub pass.
+    // Together they move time by more than 2^26 cycles, so the lanes scrub
+    // every connection once more after them, and the segments must still be
+    // due when rel_ready rises.
     for (int round = 0; round < 2; round++) begin
+      wait_status(32'h0000_000F, 3000);
       stalled.delete();
       for (int index = 96; index < 120; index++) stalled.push_back(balanced_conn(2 * round, index));
       release_mode = 1;
@@ -3551,11 +3682,12 @@ module pacer_tb;
     drain(2000);
   endtask
 
-  // A load of TIME back by Y while every lane is empty leaves a send base Y
-  // ahead of now, and a segment capped at S from it then lies 2S + Y past
-  // now - S. With Y = 2.75 x 2^30 units that is 12.75 x 2^30 units, under
-  // the scrub's 13 x 2^30, so the scrub must leave T alone and the segment
-  // must wait for its window.
+  // A segment capped at S from a base of about now, held across a load of
+  // TIME back by Y, lies 2S + Y past now - S. With Y = 2.75 x 2^30 units
+  // that is 12.75 x 2^30 units, under the scrub's 13 x 2^30, so the scrub
+  // must leave T alone and the segment must wait for its window. The load
+  // sets the bases of idle connections to now - S, so the segment is taken
+  // before it.
   task automatic far_base();
     localparam longint AHEAD = (64'd11 << 28) / UNIT;
     localparam int FAR_LENGTH = 16383;
@@ -3572,17 +3704,18 @@ module pacer_tb;
     wait_left('{conn}, 2000, "unpaced segment");
     drain(2000);
 
-    reg_write(CTRL, 32'd0);
-    time_load(model.now_estimate(cycle) - AHEAD);
-    reg_write(CTRL, 32'd1);
-
     reg_write(K, 32'd400000000);
     void'(push_rate(conn, 1000, 0));
     wait_queues(200);
     reg_write(K, 32'(K_RESET));
     tag = push_enq(make_desc(conn, FAR_LENGTH), 1'b1, 64'd0, 1'b0, 0);
-    wait_accepted(tag, 200, "enqueue from a base ahead of now");
+    wait_accepted(tag, 200, "enqueue from a base of about now");
     step(32);
+
+    reg_write(CTRL, 32'd0);
+    time_load(model.now_estimate(cycle) - AHEAD);
+    wait_status(32'h0000_000F, 3000);
+    reg_write(CTRL, 32'd1);
     far_time = 0;
     if (model.held[conn] != null) model.segment_range(model.held[conn], far_time, hi);
     $display("stall_wrap: T lies %0d units past now - S, the scrub's bound is %0d",
@@ -3592,7 +3725,7 @@ module pacer_tb;
     scrub_pass(12000);
     step(1000);
     advance_time(far_time / UNIT - 3000);
-    wait_left('{conn}, 6000, "segment from a base ahead of now");
+    wait_left('{conn}, 6000, "segment held across a load back");
     drain(2000);
   endtask
 
@@ -3719,6 +3852,7 @@ module pacer_tb;
       reg_write(WINDOW, 32'(widths[i]));
       model.window = widths[i];
       time_load((longint'(130) << widths[i]) + 100);
+      wait_status(32'h0000_0F0F, 3000);
       reg_write(CTRL, 32'd1);
 
       jumps = '{-1, -128, 1, 127, 128, 129, 500, SCRUB_JUMP >> widths[i]};
@@ -3732,6 +3866,7 @@ module pacer_tb;
     reg_write(CTRL, 32'd0);
     wait_status(32'h0000_0F00, 2000);
     time_load(start_time);
+    wait_status(32'h0000_0F0F, 3000);
     reg_write(CTRL, 32'd1);
     model.late_floor = 0;
     model.late_extra = 0;
@@ -3782,10 +3917,12 @@ module pacer_tb;
     wait_queues(200);
     step(72);
 
-    // the load, with rel_ready low until the enable
+    // the load, with rel_ready low until the enable, which waits until the
+    // lanes have set the send bases where the load moves them
     release_mode = 1;
     reg_write(CTRL, 32'd0);
     time_load(model.now_estimate(cycle) + jump * window_cycles);
+    wait_status(32'h0000_000F, 3000);
     reg_write(CTRL, 32'd1);
     release_mode = 0;
     enable = cycle;
@@ -3968,12 +4105,17 @@ module pacer_tb;
 
   // One rate whose gap lies between 1 and 2 units a byte puts lengths one
   // apart one or two units apart in T, as long as every segment starts from
-  // a send base of 0. The length then ranks T exactly. Such a T is below 768
-  // cycles, so each group of rounds starts with TIME loaded to 0 and uses
-  // connections, fillers included, that have taken no segment since the
-  // reset.
+  // one send base. The length then ranks T exactly. Such a T lies less than
+  // 768 cycles after the base, so each group of rounds first gives its
+  // connections a base of their own. Each takes one segment of the same
+  // length at the same rate from the base of 0 that it has held since the
+  // reset, and once these have left, their T is the base of every
+  // connection of the group. Loading TIME back to 0 would not do, because
+  // the lanes then set the base of every idle connection to now - S.
   localparam longint NEAR_RATE = 179200000;
   localparam longint NEAR_LAST = 760;
+  localparam int NEAR_BASE_LENGTH = 10000;
+  localparam longint NEAR_LEAD = 300;
   localparam int NEAR_FIRST_INDEX = 24;
   // lengths this far apart put T in different windows of 16 cycles
   localparam int NEAR_WINDOW = 350;
@@ -3985,6 +4127,7 @@ module pacer_tb;
   } near_round_t;
 
   int near_next[LANES];
+  longint near_base = 0;
 
   // indices 120 and 121 are the fillers of the merge run
   function automatic int near_conn(int lane);
@@ -4006,7 +4149,7 @@ module pacer_tb;
 
   // length that puts T at about the given cycle
   function automatic int near_length(longint at_cycle);
-    return int'(at_cycle * 64 / 3);
+    return int'((at_cycle * UNIT - near_base) * 2 / 3);
   endfunction
 
   function automatic longint near_span(near_round_t round);
@@ -4014,13 +4157,34 @@ module pacer_tb;
   endfunction
 
   task automatic near_group(ref int fillers[LANES][2]);
-    reg_write(CTRL, 32'd0);
-    time_load(0);
-    reg_write(CTRL, 32'd1);
     for (int lane = 0; lane < LANES; lane++) begin
       fillers[lane][0] = near_conn(lane);
       fillers[lane][1] = near_conn(lane);
     end
+  endtask
+
+  // the common base, the T of segments due at base_cycle
+  task automatic near_bases(int conns[$], longint base_cycle);
+    longint rate;
+    longint handles[$];
+    longint start;
+    logic [63:0] desc;
+
+    rate = rate_for(base_cycle, NEAR_BASE_LENGTH);
+    near_base = model.product(model.gap_value(model.gap_code(rate, model.k)), NEAR_BASE_LENGTH, 0);
+    foreach (conns[i]) void'(push_rate(conns[i], rate, 0));
+    wait_queues(200);
+    step(16);
+    foreach (conns[i]) begin
+      desc = enqueue_one(conns[i], NEAR_BASE_LENGTH);
+      handles.push_back(longint'(desc[38:0]));
+    end
+    wait_queues(200);
+    start = cycle;
+    while (near_live(handles) > 0 && cycle - start < 2 * NEAR_LEAD) step(4);
+    a_near_bases: assert (near_live(handles) == 0)
+    else fail($sformatf("merge: %0d segments due at %0d cycles to set a common base still held at %0d",
+                        near_live(handles), base_cycle, model.now_estimate(cycle)));
   endtask
 
   function automatic int near_live(longint handles[$]);
@@ -4086,6 +4250,7 @@ module pacer_tb;
     longint x;
     longint span;
     longint start;
+    longint base_cycle;
     int next_round;
     int checked;
     logic [63:0] desc;
@@ -4113,14 +4278,15 @@ module pacer_tb;
     next_round = 0;
     while (next_round < rounds.size()) begin
       near_group(fillers);
+      base_cycle = model.now_estimate(cycle) + NEAR_LEAD;
 
-      // as many rounds as fit below NEAR_LAST
+      // as many rounds as fit below NEAR_LAST after the base
       group.delete();
       group_x.delete();
-      x = model.now_estimate(cycle) + 200;
+      x = base_cycle + 250;
       while (next_round < rounds.size()) begin
         span = near_span(rounds[next_round]);
-        if (x + span > NEAR_LAST) break;
+        if (x + span > base_cycle + NEAR_LAST) break;
         group.push_back(rounds[next_round]);
         group_x.push_back(x);
         x += 170 + span;
@@ -4133,9 +4299,12 @@ module pacer_tb;
       foreach (group[r]) begin
         for (int k = 0; k < group[r].count; k++) begin
           conns.push_back(near_conn(group[r].lane[k]));
-          lengths.push_back(near_length(group_x[r]) + group[r].offset[k]);
           round_of.push_back(r);
         end
+      end
+      near_bases(conns, base_cycle);
+      foreach (group[r]) begin
+        for (int k = 0; k < group[r].count; k++) lengths.push_back(near_length(group_x[r]) + group[r].offset[k]);
       end
       foreach (conns[i]) void'(push_rate(conns[i], NEAR_RATE, 0));
       wait_queues(200);
@@ -4186,6 +4355,7 @@ module pacer_tb;
   task automatic merge_stream();
     int fillers[LANES][2];
     int conns[2][STREAM_SEGMENTS];
+    int all[$];
     longint handles[2][$];
     longint at_cycle[2];
     longint start;
@@ -4196,14 +4366,17 @@ module pacer_tb;
     pairs = 0;
     for (int group = 0; group < 2; group++) begin
       near_group(fillers);
+      all.delete();
       for (int i = 0; i < 2; i++) begin
         lane = 2 * group + i;
         handles[i].delete();
         for (int k = 0; k < STREAM_SEGMENTS; k++) begin
           conns[i][k] = near_conn(lane);
-          void'(push_rate(conns[i][k], NEAR_RATE, 0));
+          all.push_back(conns[i][k]);
         end
       end
+      near_bases(all, model.now_estimate(cycle) + NEAR_LEAD);
+      foreach (all[i]) void'(push_rate(all[i], NEAR_RATE, 0));
       wait_queues(200);
       step(16);
       for (int i = 0; i < 2; i++) begin
@@ -4241,23 +4414,26 @@ module pacer_tb;
   endtask
 
   // Lane 3 holds a head and a second, and lane 0 a head that follows the
-  // second. The second lies just below 2^13 units and the head of lane 0 just
-  // above, so that their T first differ in bit 13. Slot 1 must take the
-  // second.
+  // second. The second lies just below an odd multiple of 2^13 units and the
+  // head of lane 0 just above, so that their T first differ in bit 13. Slot 1
+  // must take the second.
   task automatic merge_straddle();
-    longint at_cycle[3] = '{225, 250, 262};
+    longint at_cycle[3];
+    longint boundary;
     int lanes[3] = '{3, 3, 0};
     int fillers[LANES][2];
-    int conns[3];
+    int conns[$];
     longint handles[$];
     longint start;
     logic [63:0] desc;
 
     near_group(fillers);
-    foreach (conns[i]) begin
-      conns[i] = near_conn(lanes[i]);
-      void'(push_rate(conns[i], NEAR_RATE, 0));
-    end
+    foreach (lanes[i]) conns.push_back(near_conn(lanes[i]));
+    near_bases(conns, model.now_estimate(cycle) + NEAR_LEAD);
+    boundary = ((near_base / UNIT + 200) / 512) * 512 + 256;
+    if (boundary < near_base / UNIT + 200) boundary += 512;
+    at_cycle = '{boundary - 31, boundary - 6, boundary + 6};
+    foreach (conns[i]) void'(push_rate(conns[i], NEAR_RATE, 0));
     wait_queues(200);
     step(16);
     foreach (conns[i]) begin
@@ -4289,7 +4465,7 @@ module pacer_tb;
     near_capture = 0;
     a_straddle_left: assert (near_live(handles) == 0)
     else fail("merge: straddle round still held 300 cycles after rel_ready rose");
-    merge_check("straddle round at 2^13 units");
+    merge_check($sformatf("straddle round at %0d units", boundary * UNIT));
   endtask
 
   // A segment placed with its T one window past the reach of the calendar
@@ -4837,6 +5013,12 @@ module pacer_tb;
     time_load(WRAP_CYCLES - 40);
     step(100);
     time_calibrate();
+
+    // the second load moves time back, so the lanes set their send bases and refuse a march
+    expect_rebasing("after a load back to 40 cycles before the wrap");
+    reg_write(BIST_CTRL, 32'h1);
+    expect_reg(BIST_STATUS, 32'h0000_0004, "BIST_STATUS after a start while the send bases are set");
+    wait_status(32'h0000_0F0F, 3000);
     reg_write(CTRL, 32'd1);
 
     // march test refused while enabled
@@ -4861,7 +5043,14 @@ module pacer_tb;
     reg_write(BIST_CTRL, 32'h2);
     expect_reg(BIST_STATUS, 32'h0000_0404, "BIST_STATUS after a start with a lane not empty");
     drain(3000);
+    rebase_cases();
+
+    // Time near 0x1F000000 cycles puts a send base of 0 ahead of now. The
+    // march tests below clear the bases, and the scrubs that follow each
+    // must set them to now - S again.
     reg_write(CTRL, 32'd0);
+    time_load(64'h1F00_0000);
+    wait_status(32'h0000_0F0F, 3000);
 
     march_faults();
 
@@ -4900,9 +5089,13 @@ module pacer_tb;
       expect_reg(counter_addr(lane, FREE_SLOTS), 32'(LANE_SLOTS), "FREE_SLOTS after a march test");
     end
 
-    // traffic after the march tests
     reg_write(CTRL, 32'd1);
     time_calibrate();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_prompt($sformatf("case d, lane %0d after the march tests", lane), balanced_conn(lane, 7), 100, 3000);
+    end
+
+    // traffic after the march tests
     counters_rebase();
     model.late_mode = 1;
     release_mode = 2;
@@ -4916,6 +5109,113 @@ module pacer_tb;
     check_counters(0);
     snapshot_check(0);
     finish_run();
+  endtask
+
+  // STATUS bits 3:0 stay clear while the lanes set the send bases after a load
+  task automatic expect_rebasing(string what);
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    a_rebasing: assert (data[LANES-1:0] == '0)
+    else fail($sformatf("%s: STATUS %08h in the cycles in which the send bases are set", what, data));
+  endtask
+
+  // An unpaced segment on an idle block is processed within 64 cycles of its
+  // acceptance and then leaves within the release allowance.
+  task automatic expect_prompt(string what, int conn, int length, longint limit);
+    longint accepted;
+    int count;
+    int tag;
+    count = release_count[conn];
+    tag = push_enq(make_desc(conn, length), 1'b1, 64'd0, 1'b0, 0);
+    wait_accepted(tag, 3000, what);
+    if (!accepted_at.exists(tag)) return;
+    accepted = accepted_at[tag];
+
+    watchdog += limit;
+    while (release_count[conn] == count && cycle - accepted < limit) step(1);
+    if (release_count[conn] == count) begin
+      fail($sformatf("%s: connection %0d not released within %0d cycles of its acceptance", what, conn, limit));
+      return;
+    end
+    $display("registers: %s: connection %0d left %0d cycles after its acceptance", what, conn,
+             last_release[conn] - accepted);
+    a_prompt: assert (last_release[conn] - accepted <= PROCESS_LAG + LATE_ALLOWANCE)
+    else fail($sformatf("%s: connection %0d left %0d cycles after its acceptance, bound %0d", what, conn,
+                        last_release[conn] - accepted, PROCESS_LAG + LATE_ALLOWANCE));
+  endtask
+
+  // Loads of TIME that would leave a send base ahead of now. Each case starts
+  // from a core reset, so that a segment held by one case cannot hold up the
+  // next.
+  task automatic rebase_cases();
+    segment held;
+    int paced;
+    int tag;
+
+    // a: back by 2^16 cycles from a base of 0
+    core_reset(8);
+    wait_status(32'h0000_0F0F, 2000);
+    model.late_mode = 1;
+    reg_write(CTRL, 32'd0);
+    time_load(64'h1FFF_0000);
+    expect_rebasing("case a");
+    reg_write(CTRL, 32'd1);
+    expect_prompt("case a", 5, 100, 70000);
+
+    // b: forward by 2^28 cycles from a base of about 2^26 cycles
+    core_reset(8);
+    wait_ready(2000);
+    model.late_mode = 1;
+    reg_write(CTRL, 32'd0);
+    time_load(SCRUB_JUMP);
+    reg_write(CTRL, 32'd1);
+    expect_prompt("case b, first segment", 9, 0, 3000);
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    time_load(model.now_estimate(cycle) + (64'd1 << 28) + 2000);
+    reg_write(CTRL, 32'd1);
+    expect_prompt("case b", 9, 100, 3000);
+
+    // c: back from 0x0C000000 to 0x00100000 cycles
+    core_reset(8);
+    wait_ready(2000);
+    model.late_mode = 1;
+    reg_write(CTRL, 32'd0);
+    time_load(64'h0C00_0000);
+    reg_write(CTRL, 32'd1);
+    expect_prompt("case c, first segment", 13, 0, 3000);
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    time_load(64'h0010_0000);
+    reg_write(CTRL, 32'd1);
+    expect_prompt("case c", 13, 100, 3000);
+
+    // e: a forward load of 1,000 cycles keeps the base of a paced connection,
+    // whose first segment after the reset is due at g x L = 4,000 cycles
+    core_reset(8);
+    wait_ready(2000);
+    model.late_mode = 1;
+    paced = balanced_conn(2, 5);
+    void'(push_rate(paced, rate_for(4000, 1000), 0));
+    wait_queues(100);
+    step(16);
+    void'(enqueue_one(paced, 1000));
+    drain(6000);
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    time_load(model.now_estimate(cycle) + 1000);
+    reg_write(CTRL, 32'd1);
+    tag = push_enq(make_desc(paced, 1000), 1'b1, 64'd0, 1'b0, 0);
+    wait_accepted(tag, 3000, "case e");
+    held = model.held[paced];
+    if (held != null) begin
+      expect_lo[held.handle] = held.options[0].t_lo;
+      expect_hi[held.handle] = held.options[0].t_hi;
+      expect_rule[held.handle] = "case e, base kept across a forward load of 1,000 cycles";
+      $display("registers: case e: T from %0d to %0d cycles, base from %0d", held.options[0].t_lo / UNIT,
+               held.options[0].t_hi / UNIT, held.base_lo / UNIT);
+    end
+    drain(6000);
   endtask
 
   // Faults that a stuck-at cell does not stand for, one in every macro kind at

@@ -41,6 +41,7 @@ module pacer_scrub_tb;
     .rst        (rst),
     .scan_en    (1'b0),
     .now        (now),
+    .rebase     (1'b0),
     .cfg_enable (1'b1),
     .cfg_window (WINDOW_DEFAULT),
     .cfg_k      (K_DEFAULT),
