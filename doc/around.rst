@@ -237,6 +237,11 @@ ever advances by 32 units. A write of ``TIME`` while ``CTRL.ENABLE`` is 0
 loads bits 28:0 of the data into the count at the end of the access cycle,
 and the count advances from there. A core reset clears it.
 
+The CSR block takes the move of each load against the count that it
+replaces. A backward move, or a forward one that takes the sum of forward
+moves since the last such pulse past 2^26 cycles, sends every lane a
+``rebase`` pulse in the next cycle and clears the sum.
+
 CSR block
 ---------
 
@@ -280,10 +285,10 @@ command registers and raises ``request``. The ``clk`` side synchronizes
 presents the access to the CSR block for one cycle. It then holds the read
 data in a result register and raises ``done``. The ``reg_clk`` side
 synchronizes ``done``, copies the result into ``reg_rdata``, raises
-``reg_ack`` and lowers ``request`` in the same cycle. When ``reg_req`` falls,
-``reg_ack`` falls one cycle later. The ``clk`` side lowers ``done`` once it
-sees ``request`` low, and the ``reg_clk`` side takes no new request until it
-sees ``done`` low.
+``reg_ack`` and lowers ``request`` in the same cycle. ``reg_ack`` falls at the
+``reg_clk`` edge after the one that samples ``reg_req`` low. The ``clk`` side
+lowers ``done`` once it sees ``request`` low, and the ``reg_clk`` side takes
+no new request until it sees ``done`` low.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +314,7 @@ sees ``done`` low.
        rises, ``request`` falls
    * - 6
      - ``reg_clk``
-     - ``reg_req`` sampled low, ``reg_ack`` falls
+     - ``reg_req`` sampled low, ``reg_ack`` falls at the next edge
    * - 7
      - ``clk``
      - ``request`` seen low, ``done`` falls
@@ -439,7 +444,8 @@ performed again, with these results.
      - the same value as after one write
    * - ``TIME``
      - the time base is loaded again with the written value, so it restarts
-       from that value at the repeated write
+       from that value at the repeated write, a backward load that makes the
+       lanes set their send bases (interface, Time and the gap)
    * - ``BIST_CTRL``
      - if the first start was accepted and the march test is still
        running, the repeated start is refused and ``REFUSED`` is set beside

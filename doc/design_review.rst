@@ -6,7 +6,9 @@ no part in it and worked concrete cases through it. The plan was corrected,
 and rows 18 to 23 come from a second review of the corrected plan. Rows 28
 to 31 come from a review of release 1.5's change to the router queues and
 the slot allocator's refill, made from the specification and the change
-before its layout. Each row
+before its layout. Rows 32 to 37 come from a review of release 1.6's change
+to the send bases after a load of ``TIME`` and to the calendar sweep, made
+in the same way, which ran scratch benches of one lane. Each row
 gives the failing case, its severity, the fix, and what covers it: a
 testbench run (selected with ``+test=NAME``), an RTL assertion, or a check of
 the flow. The table records coverage, not results.
@@ -287,3 +289,60 @@ the flow. The table records coverage, not results.
      - The figures name their configuration, and the documents take release
        1.5's runs of ``make idle-slots``.
      - ``make idle-slots`` at seeds 1 to 30
+   * - 32
+     - The change first made a sweep take the reach bucket before C + 1. With
+       506 far segments in the reach bucket, a segment rewritten later in
+       place in window 57 and a late rewrite of a segment in window 61, at
+       W = 13 with C in window 56, the sweep popped the reach bucket 506
+       times, popped the segment of window 57 twice, ended on 512 pops and
+       left the late segment to its old time, 36,926 cycles after its
+       rewrite, against the late bound of 2,200 operations.
+     - moderate
+     - The sweep keeps the window order from C + 1, and puts an entry whose
+       T lies in a later window back into the swept bucket, so that no entry
+       is popped twice in one sweep (lane, Sweep).
+     - ``make units`` (``pacer_sweep_tb``, the same input: the segment
+       leaves 20 cycles after its rewrite), ``capacity``
+   * - 33
+     - The change first set every idle base after a load in its walk. A
+       segment that left during the walk, before the walk reached its
+       connection, had its base, the segment's T, overwritten by now - S, so
+       the next segment left 448 cycles before T + g x L.
+     - moderate
+     - The walk sets only a base beyond the start of the next window, which
+       no release writes; after a march, which leaves no segment, it sets
+       every base.
+     - ``make units`` (``pacer_walk_tb``), ``make units-bad``
+       (``walk_every_base``)
+   * - 34
+     - A march start in the 1,025 cycles after a backward load is refused,
+       since the lane is not ready, while the interface named only an
+       enabled block or a lane that is not empty.
+     - minor
+     - The interface, the integration notes and the table of requests that
+       meet name the lane's ``STATUS`` bit 3:0 among the conditions.
+     - documents
+   * - 35
+     - The lane's Sweep section said that a sweep pops each entry once, which
+       the first form of the change did not do, and that it waits two issue
+       cycles after a start, where it waited three.
+     - minor
+     - The sweep takes the search result of the second issue cycle after a
+       start, and the section states the rule for entries that it puts back.
+     - ``capacity``, ``make units``
+   * - 36
+     - The documents gave the walk as 1,030 and as 1,024 cycles, left out the
+       sum of smaller forward loads and the walk from the ready conditions of
+       the enqueue and rate ports, and described a repeated write of
+       ``TIME`` as a reload alone. The scrub's unit bench left the new
+       ``rebase`` input unconnected.
+     - minor
+     - Each figure is given once, the conditions name the walk, the repeated
+       write is a backward load, and the bench ties the input low.
+     - ``make units``
+   * - 37
+     - The Sweep section said that the release engine is served ahead of
+       rewrites during a sweep, where Arbitration gives them turns.
+     - minor
+     - The section follows Arbitration.
+     - documents

@@ -8,16 +8,15 @@ and its power grid takes M8 and M9, so no chip signal can be routed over it.
 The ports, formats and registers are defined in the interface specification,
 and the structure, floorplan and clocking in the block specification.
 
-The current release is 1.4, and it is signed off: the whole sign-off with
-``--record`` of the build of commit b9ce798 ended SIGNOFF PASS with 28
-checks passed. Each section names the release and the run that its figures
-come from. Where none is named, the figures come from release 1.0's layout,
-that of commit 79f1ae9 (RTL of 46a64ae), signed off by the whole sign-off of
-commit 0c705ce, and from ``make handoff``, ``make activity``, ``make bist``
-and the project's checks run on it. Two own items stay in the sign-off
-configuration's pending list: idle lane slots in other seeds of the
-power-virus run, and the bound of the calendar run at seed 1, which is above
-what the merge guarantees.
+The current release is 1.5, commit 8c11770, and it is signed off: the whole
+sign-off with ``--record`` of the build of commit 7b4fe57, whose RTL and flow
+are the release's, ended SIGNOFF PASS with 28 checks passed. Each section
+names the release and the run that its figures come from. Where none is named,
+the figures come from release 1.0's layout, that of commit 79f1ae9 (RTL of
+46a64ae), signed off by the whole sign-off of commit 0c705ce, and from ``make
+handoff``, ``make activity``, ``make bist`` and the project's checks run on
+it. One own item stays in the sign-off configuration's pending list: idle lane
+slots in other seeds of the power-virus run.
 
 Hand-off views
 --------------
@@ -115,8 +114,8 @@ The outputs of spare cells, of the SRAMs' tie cells and of unused adder
 outputs drive no load and have no parasitics (2,318 drivers on release
 1.4's layout).
 
-Views written by ``make handoff`` from release 1.4's final DEF (that of the
-build of b9ce798) read as follows in ``make handoff-timing``. Sign-off's
+Views written by ``make handoff`` from release 1.5's final DEF (that of the
+build of 7b4fe57) read as follows in ``make handoff-timing``. Sign-off's
 figures are from the whole sign-off with ``--record`` of the same build.
 
 .. list-table::
@@ -130,42 +129,42 @@ figures are from the whole sign-off with ``--record`` of the same build.
      - Sign-off hold (ps)
    * - function
      - SS
-     - 79.4
-     - 79.4
-     - 17.5
-     - 17.5
+     - 83.7
+     - 83.7
+     - 19.6
+     - 19.6
    * - function
      - TT
-     - 218.0
-     - 218.0
-     - 14.8
-     - 14.8
+     - 224.7
+     - 224.7
+     - 15.5
+     - 15.5
    * - function
      - FF
-     - 275.1
-     - 275.1
-     - 5.6
-     - 5.6
+     - 270.8
+     - 270.8
+     - 6.4
+     - 6.4
    * - scan shift
      - SS
-     - 791.4
-     - 791.4
-     - 17.5
-     - 17.5
+     - 576.8
+     - 576.8
+     - 19.6
+     - 19.6
    * - scan shift
      - TT
-     - 848.8
-     - 848.8
-     - 14.8
-     - 14.8
+     - 702.3
+     - 702.3
+     - 15.5
+     - 15.5
    * - scan shift
      - FF
-     - 877.2
-     - 877.2
-     - 5.6
-     - 5.6
+     - 768.8
+     - 768.8
+     - 6.7
+     - 6.7
 
-The worst hold at FF is the scan-in link from
+On release 1.4's layout the worst hold at FF is the scan-in link from
 ``u_router.g_queue[3].u_queue.entries[2][37]`` to the SI pin of
 ``u_lane_3.held_desc[53]``. The views first written for release 1.4 took
 their SPEF from the layout tool's own extraction, which gives each net 5 to
@@ -175,17 +174,15 @@ constraints file for each mode also counted the port delays from one
 register at every corner. Those views should not be used.
 
 The clock-to-output arcs differ by corner, as they must when each view is
-written with one corner loaded. From ``clk`` to ``enq_ready``, the first
-entry of the rising table (0 ps input transition, smallest load) is 586.5,
-452.2 and 380.4 ps at SS, TT and FF.
+written with one corner loaded. In release 1.4's views, from ``clk`` to
+``enq_ready``, the first entry of the rising table (0 ps input transition,
+smallest load) is 586.5, 452.2 and 380.4 ps at SS, TT and FF.
 
 Placement and pins
 ------------------
 
 The outline is 280.260 x 186.840 um, 3:2 width to height. Coordinates below
-are from the lower left corner of the outline. Release 1.4 keeps release
-1.2's pins: its abstract equals release 1.2's byte for byte, and the pins of
-its final DEF equal release 1.2's in layer, shape, position and status.
+are from the lower left corner of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +196,29 @@ its final DEF equal release 1.2's in layer, shape, position and status.
      - M4
      - ``enq_valid``, ``enq_data``, ``enq_ready``
      - 131
-     - y 83.4 to 98.9 um
+     - y 83.4 to 137.2 um
    * - west
      - M4
      - ``rate_valid``, ``rate_data``, ``rate_ready``
      - 42
-     - y 62.1 to 71.4 um
+     - y 89.0 to 99.3 um
    * - east
      - M4
      - ``rel_valid``, ``rel_data``, ``rel_ready``
      - 131
-     - y 77.7 to 106.5 um
+     - y 99.1 to 121.9 um
    * - south
      - M5
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - 85
-     - x 22.2 to 88.0 um, ``reg_clk`` at 76.0 um
+     - x 111.6 to 273.6 um, ``reg_clk`` at 258.1 um
    * - south
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
-     - ``scan_en`` and ``scan_in[0]`` at 2.0 um, ``scan_in[7:1]`` at 277.2
-       to 278.2 um, ``scan_out`` at 146.3 to 147.2 um
+     - ``scan_en`` and ``scan_in[0]`` at 2.0 and 2.1 um, ``scan_in[7:1]``
+       at 277.2 to 278.2 um, ``scan_out`` at 216.8 to 218.9 um
    * - north
      - M5
      - ``clk``, ``rst_n``
@@ -230,7 +227,7 @@ its final DEF equal release 1.2's in layer, shape, position and status.
 
 The VDD and VSS pins are the block's M9 straps, which run north to south,
 and its M8 straps, which run east to west. On both layers each rail's straps
-are 1.6 um wide on a 6 um pitch, between those of the other rail. Each
+are 2.0 um wide on a 6 um pitch, between those of the other rail. Each
 instance should sit with its west edge next to the unit that drives its
 enqueue port and its northeast corner at the end of a branch of the NIC's
 clock spine. The port budgets assume the enqueue source adjacent and the
@@ -256,11 +253,13 @@ Clocks
      - 100 MHz, in phase with ``clk``
      - 1
 
-``clk`` enters on M5 at the northeast corner, and ``reg_clk`` on M5 among
-the register pins on the south edge, at x 76.0 um. Every register captures on
-the rising edge. Release 1.4's Liberty views give the insertion from each
-clock pin to the registers as the clock tree paths below, for a rising edge
-with 20 ps of transition at the pin. They carry no on-chip variation.
+``clk`` enters on M5 at the northeast corner, and ``reg_clk`` on M5 among the
+register pins on the south edge, at x 258.1 um. ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are both low, and must run while either is high
+and while ``reg_rst_n`` is low. Every register captures on the rising edge.
+Release 1.4's Liberty views give the insertion from each clock pin to the
+registers as the clock tree paths below, for a rising edge with 20 ps of
+transition at the pin. They carry no on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -278,17 +277,18 @@ with 20 ps of transition at the pin. They carry no on-chip variation.
      - 94 to 109 ps
      - 80 to 92 ps
 
-On release 1.4's layout (build of b9ce798) the project's clock tree check
-measured in function 366.5 ps of insertion and 52.1 ps of skew on ``clk`` at
-SS, 284.8 ps and 44.8 ps at TT, and 240.8 ps and 41.4 ps at FF, against
-limits of 380 ps and 60 ps. The registers' arrivals ran from 314.5 to
-366.5 ps at SS, 240.1 to 284.8 ps at TT and 199.5 to 240.8 ps at FF.
-``reg_clk`` reached its registers at 142.5 to 155.4 ps at SS, 106.9 to
-117.4 ps at TT and 87.3 to 97.6 ps at FF.
+On release 1.5's layout (build of 7b4fe57) the project's clock tree check
+measured in function 356.4 ps of insertion and 45.3 ps of skew on ``clk`` at
+SS, 273.8 ps and 35.8 ps at TT, and 231.3 ps and 34.7 ps at FF, against limits
+of 380 ps and 60 ps. On release 1.4's layout (build of b9ce798) the registers'
+arrivals ran from 314.5 to 366.5 ps at SS, 240.1 to 284.8 ps at TT and 199.5
+to 240.8 ps at FF. ``reg_clk`` reached its registers at 142.5 to 155.4 ps at
+SS, 106.9 to 117.4 ps at TT and 87.3 to 97.6 ps at FF.
 
-Sign-off of the same build puts the mean clock arrival at the registers as
-follows. It read 51.0 ps of clock skew, every port register's clock within
-14.0 ps of its clock's mean, and 37.0 ps of clock slew at TT.
+Sign-off of release 1.5's build read 37.4 ps of clock skew and 37.6 ps of
+clock slew at TT. Sign-off of release 1.4's build puts the mean clock arrival
+at the registers as follows, with every port register's clock within 14.0 ps
+of its clock's mean.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +378,14 @@ After a core reset every lane clears its flow-state table in 256 cycles, and
 ``STATUS`` then reads 0x0F0F. ``CTRL.ENABLE`` is 1 after reset. ``WINDOW`` is
 written only while ``ENABLE`` is 0 and every lane is empty, and ``TIME`` only
 while ``ENABLE`` is 0, so a start-up that changes them clears ``ENABLE``,
-writes them and sets ``ENABLE`` again. A register access that meets a core reset is performed
-once, before the reset or after it. A register-port reset alone changes no
-register, and the requester must repeat an access that was not
-acknowledged. Each instance counts time from its own reset. To align the
-two, load ``TIME`` in both while they are disabled.
+writes them and sets ``ENABLE`` again. A register access that meets a core
+reset is acknowledged once. It is performed before the reset takes effect,
+after the core leaves it, or both when the reset clears the core's ``done``
+before the ``reg_clk`` side has seen it, and a write performed before the
+reset is cleared by it. A register-port reset alone changes no register, and
+the requester must repeat an access that was not acknowledged. Each instance
+counts time from its own reset. To align the two, load ``TIME`` in both while
+they are disabled.
 
 Register port
 -------------
@@ -398,9 +401,9 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-release 1.4's layout each holds 2,802 flops, with the 16 spare flops, four
-a lane, on the chains like every other flop. Chains 4 to 7 each pass one
-lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the
+release 1.5's layout each holds 3,059 or 3,060 flops, with the 16 spare
+flops, four a lane, on the chains like every other flop. Chains 4 to 7 each
+pass one lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the
 bit for half a cycle and adds no shift. Release 1.2's layout held 2,800
 flops a chain and kept its eight spare flops off the chains. The chains are
 stitched by location after placement, so their order and lengths come with
@@ -413,9 +416,9 @@ every clock gate, so gated flops shift. Change ``scan_in`` and sample
 after it entered as the chain has flops. The ASAP7 scan flop has only an
 inverted output, and timing repair left inverters on some chains, so a bit is
 inverted once for each flop and each inverter that it passes. On release
-1.4's layout (build of b9ce798) the project's scan shift check confirmed the
+1.5's layout (build of 7b4fe57) the project's scan shift check confirmed the
 length and the parity of every chain with a walking one and a pseudo-random
-pattern, and saw all 22,416 scan flops take their scan input at every shift
+pattern, and saw all 24,476 scan flops take their scan input at every shift
 edge.
 ``scan_en`` must be held at 0 in function.
 
@@ -439,7 +442,8 @@ register port:
 #. Wait until ``STATUS`` reads 0x0F0F again, because each tested lane clears
    its flow-state table afterwards, then set ``ENABLE``.
 
-A start while the block is enabled or the lane is not empty is refused and
+A start while the block is enabled, the lane is not empty or its ``STATUS``
+bit 3:0 reads 0 is refused and
 sets ``REFUSED`` (bit 2), because the march destroys queued descriptors. On
 the routed netlist of 79f1ae9, four marches of all lanes, with no fault and
 with a stuck cell in each macro kind, read 0x02, 0x1A, 0xC2 and 0x22 in every
@@ -453,24 +457,26 @@ Power
 The block is fed from bumps on a 50 um pitch over its whole outline,
 alternating VDD and VSS in a checkerboard. Each bump lands on a 16 um pad
 over the block's M9 straps of its rail. The grid's top layers are the M8 and
-M9 meshes, each of which gives at least a quarter of its area to each rail,
+M9 meshes, each of which gives a third of its area to each rail,
 and the chip connects to the block only through the bumps.
 
 The highest draw is the steady window of the power virus, where every lane
-rewrites back to back and all 20 SRAMs are accessed. On release 1.4's
-layout, the whole sign-off with ``--record`` of the build of b9ce798 read
-163.6 mW there at the typical corner, but that figure counts the SRAMs
-twice. The kit's SRAM Liberty views carry pin energies and leakage, 71.0 mW
-over the 20 macros in that window, and the sign-off configuration adds the
-specification's estimate of 2.5 mW for each active macro, 50.0 mW, on top
-of them. A chip's power budget should count the SRAMs once, which gives
-92.6 mW with the specification's estimate (below) and 113.6 mW with the
+rewrites back to back and all 20 SRAMs are accessed. On release 1.5's
+layout, the whole sign-off with ``--record`` of the build of 7b4fe57 read
+163.4 mW there at the typical corner, with 42.32 mW of logic power by the
+sign-off goal's count, but that total counts the SRAMs twice. The kit's SRAM
+Liberty views carry pin energies and leakage, and the sign-off configuration
+adds the specification's estimate of 2.5 mW for each active macro, 50.0 mW,
+on top of them. A chip's power budget should count the SRAMs once. On
+release 1.4's layout (build of b9ce798), where sign-off read 163.6 mW, the
+Liberty views gave 71.0 mW over the 20 macros in that window, and the budget
+is 92.6 mW with the specification's estimate (below) and 113.6 mW with the
 Liberty views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, virus window at TT
+   * - Part, virus window at TT, release 1.4
      - Sign-off (mW)
      - Budget (mW)
    * - clock network
@@ -502,20 +508,19 @@ the switching of the SRAM outputs (sign-off's power per instance). Release
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. On release 1.4's layout sign-off read 1.15% (8.08 mV) on VDD and
-1.17% (8.19 mV) on VSS at its 163.6 mW, worst at the bucket-table register
-files of lanes 0 and 1. These drops are conservative, because 71.0 mW of
-that power (43.4%) is counted twice, and each bucket-table register file is
-counted there at 8.3 mW (5.8 mW by its Liberty view and 2.5 mW by the
-estimate). The project's own drop check (``make check-ir-drop``) feeds each
-rail from its bumps and counts each SRAM once at 2.5 mW, 91.7 mW in all. On
-the same layout it read 1.04% (7.31 mV) on VDD at lane 0's bucket table and
-1.03% (7.21 mV) on VSS at lane 1's, against its limit of 16.8 mV.
+current. On release 1.5's layout sign-off read 1.20% (8.41 mV) on VDD and
+1.17% (8.18 mV) on VSS at its 163.4 mW. These drops are conservative,
+because the SRAMs' power is counted twice, and each bucket-table register
+file is counted there at 8.3 mW (5.8 mW by its Liberty view and 2.5 mW by
+the estimate). The project's own drop check (``make check-ir-drop``) feeds
+each rail from its bumps and counts each SRAM once at 2.5 mW. On the same
+layout it read 1.08% on VDD and 1.03% on VSS, against its limit of
+16.8 mV.
 
-At 1.25 times the signed-off power the block's own drop is 1.44% and
+At 1.25 times the signed-off power the block's own drop is 1.50% and
 1.46%. In a hierarchy the drops of the levels add, so the limit is shared
 between them. A chip that holds each rail to 3% from its supply to the
-block's cells therefore has 1.56% of VDD (10.9 mV at 0.70 V) and 1.54% of
+block's cells therefore has 1.50% of VDD (10.5 mV at 0.70 V) and 1.54% of
 VSS for its package, bumps and any grid of its own, at 1.25 times the virus
 power.
 

@@ -175,15 +175,29 @@ Forward loads that fall within any 2^25 cycles move time by at most 2^26
 cycles in all while a segment is held, because a queued T may lie no more
 than one such move behind the scrub's floor (Pacing). A load that moves time
 forward by at most 2^26 cycles makes every held
-segment whose T it passes due at once. From the cycle in which
-``CTRL.ENABLE`` is written 1 again, these segments leave as the due segments
-do after a release stall that ends in that cycle, in the merge's order, and
+segment whose T it passes due at once. From the cycle of the load, these
+segments leave as the due segments do after a release stall that ends in
+that cycle, in the merge's order, and
 none waits for its lane's calendar to come round to it. After a load that
 moves time back by at most 2^26 cycles, every held segment keeps its T and
 none leaves before the start of the window that contains it. A larger load
 is made only while every lane is empty. Release 1.0 does not meet this rule,
 because in it a forward load of two windows or more can hold a segment for up
 to 128 windows. Release 1.1 meets it.
+
+A load moves time by the loaded count less the count that it replaces,
+modulo 2^29 cycles. After a backward load, and after a forward load that
+takes the sum of forward moves since the last such setting past 2^26 cycles,
+every send base that lies beyond the start of the next window is set to
+``now - S`` (Pacing), where the connection holds no segment. The next
+segment of such a connection is then scheduled at ``now`` when it is
+processed, with its gap kept, so that after any load no base holds a
+segment for more than a window. A connection that holds a segment keeps its
+base until that segment leaves, and a base that a release sets is kept.
+Each lane sets the bases with its next 512 scrubs, within 1,030 cycles of
+the load when it is idle. Until then its bit in ``STATUS`` bits 3:0 reads 0,
+``enq_ready`` and ``rate_ready`` are low and a march start is refused. A march test ends with the same scrubs,
+which then set every base (March test).
 
 The gap of a connection is the time that one byte occupies at its rate, in
 time units per byte.
@@ -204,7 +218,9 @@ Pacing
 ------
 
 Each connection has a send base B, the scheduled time of its last released
-segment (0 after reset). A segment of length L that is accepted for an idle
+segment (0 after reset, ``now - S`` after a march test, and raised to
+``now - S`` after a load of ``TIME`` where it would lie ahead, Time and the
+gap). A segment of length L that is accepted for an idle
 connection is scheduled at
 
 .. math::
@@ -267,7 +283,8 @@ follows the release of the same connection's segment is a new segment even
 when both were accepted within a few cycles.
 
 ``enq_ready`` is low while the core is in reset, while a lane clears its
-flow-state table after a reset, while ``CTRL.ENABLE`` is 0, and while the
+flow-state table after a reset or sets its send bases (Time and the gap),
+while ``CTRL.ENABLE`` is 0, and while the
 queue of any lane has no room for two more descriptors. A lane with no free
 slot stops taking enqueues from its queue, so its queue fills and
 ``enq_ready`` falls for every lane.
@@ -277,7 +294,8 @@ Rate updates
 
 A transfer happens in each cycle in which both ``rate_valid`` and
 ``rate_ready`` are high. ``rate_ready`` is low while the core is in reset,
-while a lane clears its flow-state table, while ``CTRL.ENABLE`` is 0, and
+while a lane clears its flow-state table or sets its send bases, while
+``CTRL.ENABLE`` is 0, and
 while any lane's pending-gap file could fill.
 
 A rate update sets the connection's gap. Every enqueue accepted 12 or more
@@ -344,13 +362,14 @@ Where requests meet
      - the enqueue waits in its lane queue, the rewrite is done in place and
        counted as late
    * - Register access during a core reset
-     - the access is performed once, either before the reset takes effect
-       or after the core leaves it, never both
+     - acknowledged once, and performed before the reset takes effect,
+       after the core leaves it, or both (Resets)
    * - Register write of ``WINDOW`` while the block is enabled or a lane is
        not empty
      - ignored, and the register keeps its value
-   * - BIST start while the block is enabled or the lane is not empty
-       (a lane that runs its march or clears its table is not empty)
+   * - BIST start while the block is enabled, the lane is not empty or its
+       ``STATUS`` bit 3:0 reads 0 (a lane that runs its march or clears its
+       table is not empty)
      - refused, ``BIST_STATUS.REFUSED`` of the lane is set, nothing else
        changes
    * - Counter read while it counts
@@ -384,7 +403,8 @@ core reset. A register-port reset alone changes no register.
      - ``CTRL``
      - RW
      - 0x1
-     - bit 0 ``ENABLE``: accept enqueues and rate updates
+     - bit 0 ``ENABLE``: accept enqueues and rate updates, releases go on
+       while it is 0
    * - 0x0008
      - ``WINDOW``
      - RW
@@ -402,8 +422,11 @@ core reset. A register-port reset alone changes no register.
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0 lane i has finished clearing its flow-state table, bits
-       11:8 lane i is empty (holds no segment and no pending work)
+     - bits 3:0 lane i has finished clearing its flow-state table and
+       setting its send bases (Time and the gap), bits
+       11:8 lane i is empty (holds no segment and no pending work, not
+       counting descriptors for the lane in the router's queue or in the
+       merge)
    * - 0x0014
      - ``BIST_CTRL``
      - WO
@@ -490,8 +513,8 @@ apart, so their differences do not cover the same cycles. A write to
 ``SNAPSHOT`` instead copies every lane's counters 0 to 7 and a free-running
 core cycle count into shadow registers, which the port then reads at
 ``SNAPSHOT_COUNT`` and ``SNAPSHOT_CYCLES``. The cycle count is 32 bits wide,
-wraps, and starts from 0 when the core reset's synchronized copy ends, two
-``clk`` edges after ``rst_n`` rises.
+wraps, and starts from 0 when the core reset's synchronized copy ends, at the
+second or third ``clk`` edge after ``rst_n`` rises.
 
 A lane counts each operation at the pipeline stage that decides its kind,
 between the issue and the eighth cycle after it. The snapshot takes each
@@ -511,8 +534,11 @@ The port uses a four-phase handshake on ``reg_clk``. The requester drives
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``, and
 holds all four until ``reg_ack`` rises. The pacer performs the access in the
 ``clk`` domain, raises ``reg_ack`` with ``reg_rdata`` valid, and holds both
-until ``reg_req`` falls. It then lowers ``reg_ack``, after which the next
-request may start. One access takes about 10 ``reg_clk`` cycles.
+until ``reg_req`` falls. It lowers ``reg_ack`` at the ``reg_clk`` edge after
+the one that samples ``reg_req`` low, after which the next request may
+start. One access takes about 10 ``reg_clk`` cycles. ``reg_clk`` may stop
+while ``reg_req`` and ``reg_ack`` are both low, and must run while either is
+high and while ``reg_rst_n`` is low.
 
 Resets
 ------
@@ -534,9 +560,11 @@ lane clears its flow-state table in 256 cycles, and ``enq_ready`` and
 release port carries nothing during the reset. The contents of the
 descriptor store and bucket table are not cleared, because the lane's free
 counts make them unreachable. A register request that is outstanding during
-a core reset is performed exactly once, before the reset takes effect or
-after the core has left it. ``reg_ack`` never
-rises for a request that the core did not perform.
+a core reset is acknowledged once. It is performed before the reset takes
+effect, after the core has left it, or both when the reset clears the core's
+completion (``done``) before the ``reg_clk`` side has seen it, and a write
+performed before the reset is cleared by it. ``reg_ack`` never rises for a
+request that the core did not perform.
 
 A register-port reset clears only the ``reg_clk`` side: ``reg_ack`` falls
 and the port forgets any request in progress. The core completes a request
@@ -553,12 +581,15 @@ Each lane has a march controller that runs March C- on its five macros at the
 core clock with four data backgrounds (all zeros, alternating bits, alternating
 pairs and alternating bytes) and their inverses. A test is started by
 writing 1 to the lane's bit of ``BIST_CTRL``. It is accepted only while
-``CTRL.ENABLE`` is 0 and the lane is empty, because the march destroys queued
-descriptors. Otherwise it is refused and ``REFUSED`` is set until the next
+``CTRL.ENABLE`` is 0, the lane is empty and its ``STATUS`` bit 3:0 reads 1,
+because the march destroys queued descriptors. Otherwise it is refused and ``REFUSED`` is set until the next
 start. While it runs, ``BUSY`` is set. When it ends, ``DONE`` is set and each
 ``FAIL`` bit tells whether a read of that macro returned a wrong word. The
 lane then clears its flow-state table and frees every slot, as after a reset,
-and is ready when ``STATUS`` shows it. A test takes at most 12,000 cycles.
+and keeps its counters. It then sets every send base to ``now - S`` with
+the scrubs that follow a load of ``TIME`` (Time and the gap), and is ready
+when ``STATUS`` shows it. A test takes
+at most 12,000 cycles.
 
 Throughput
 ----------
@@ -569,3 +600,10 @@ rewrite or a scrub. Four lanes complete up to two operations a cycle.
 Minimum-size frames at 400 Gb/s need 0.567 enqueues and as many releases a
 cycle, and each rate update to a held segment costs two operations, its
 rewrite and the later stale drop or placement.
+
+The cost of two holds while the stale slots that copies leave come due
+before a lane's free slots run out. A stale slot waits for its old bucket to
+come due, which for a segment more than 127 windows ahead can be as late as
+its old time. A lane whose free slots run out sweeps its calendar, and the
+sweep's pops go ahead of its enqueues, so its queue fills and ``enq_ready``
+falls for every lane.

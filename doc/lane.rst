@@ -258,14 +258,15 @@ leaves early.
 
 Between issue cycles the release engine searches the occupancy map from
 bucket P over the due windows P to min(C, P + 127). A second search covers
-the windows after C up to P + 127 for a sweep. A range that passes bucket 127
+a sweep's range (Sweep, below). A range that passes bucket 127
 is searched in two parts, from its first bucket to bucket 127 and from bucket
 0 to its last, and the first part wins, so the map is not rotated. An
 insertion that has read its bucket but not yet written it is searched as if
 its bucket were occupied, and a bucket detached in the issue cycle before is
 searched as empty. The bounds of a search are registered in the cycle before
 it, so a search may start from an earlier position of P. The buckets between
-the two positions are empty, so it finds the same bucket. The reach of an
+the two positions are empty, so it finds the same bucket. A sweep that moves
+back to an earlier position waits a cycle instead (Sweep). The reach of an
 insertion (below) is never formed from a later P than the one that a search
 starts from, so no bucket in a search range holds a window beyond the range.
 
@@ -342,12 +343,25 @@ hand for its copy, or when no slot is free and an enqueue is waiting for one
 (once per waiting enqueue). While it runs, the engine takes a bucket that is not due
 from the sweep search whenever no due bucket is found, in window order from
 C + 1 to P + 127. Each of its entries is popped as above, so stale slots are
-freed, segments that a late rewrite made due are released, and the rest are
-placed at their current T. A sweep ends after 512 pops or when the search
-finds nothing. A late rewrite during a sweep makes another sweep follow,
-because its segment may sit in a bucket already swept. While a sweep runs the
-release engine is served ahead of rewrites and enqueues, so a segment
+freed and segments that a late rewrite made due are released. A segment
+whose T lies in an earlier window than the swept bucket's, which a late
+rewrite leaves, is placed at its T. One whose T lies in a later window,
+beyond the reach among them, is placed back into the swept bucket, which
+lies behind the sweep, and is placed at its T when that bucket comes due.
+A sweep therefore pops each entry that it finds once, and 512 pops reach
+every entry that the lane held when it started. A bucket that now + D has
+reached is the exception: its later entries go to their own T. A sweep ends
+after 512 pops or when the search finds nothing. A late rewrite during a
+sweep makes another sweep follow, because its segment may sit in a bucket
+already swept. While a sweep runs the release engine is served ahead of
+enqueues and takes turns with rewrites (Arbitration), so a segment
 rewritten late is released within two sweeps.
+
+When a sweep starts or starts again, its position moves back to C + 1. The
+search of the next issue cycle was bounded from the old position, and the
+buckets between the two positions are not empty, so the sweep takes no
+search result in that cycle. The result of the issue cycle after it has
+been bounded from C + 1.
 
 Operations
 ----------
@@ -524,6 +538,18 @@ that time ``init_done`` is low, no operation issues, and the free-slot counts,
 the occupancy map, the release engine and the scrub position are held clear.
 The descriptor store and bucket table are not cleared.
 
+A base of 0 can lie ahead of ``now`` after a march, and any base can after a
+load of ``TIME`` that moves time back, or forward by more than 2^26 cycles in
+all. After such a load (``rebase``) the next 512 scrubs set each send base
+that lies beyond the start of the next window to now - S, where the
+connection holds no segment. A release sets a base no later than that, so a
+base that a release writes in the meantime is kept. After the clear that
+follows a march, which leaves no segment, they set every base. ``init_done``
+stays low until the scrubs have issued, and
+a descriptor already held waits for them, since its enqueue would take the
+old base. The scrubs fill the slots that rewrites and the release engine
+leave, so they take 1,024 cycles in an idle lane.
+
 ``bist_start`` is accepted only while the lane is empty and the block is
 disabled. The lane then stops issuing, waits until no operation is in
 flight, and starts the march, which owns all five macros while it runs.
@@ -541,13 +567,19 @@ Ports, events and status
    * - ``now``
      - in
      - time, advancing by 32 every cycle
+   * - ``rebase``
+     - in
+     - a one-cycle pulse after a load of ``TIME`` that moved time back, or
+       forward so that the forward moves since the last such pulse pass
+       2^26 cycles
    * - ``cfg_window``, ``cfg_k``
      - in
      - W and K; W changes only while the lane is empty
    * - ``enq_valid``, ``enq_desc``, ``enq_ready``
      - in, in, out
      - one descriptor from the router's queue, taken while both are high;
-       ``enq_ready`` is low while a descriptor is held or ``init_done`` is low
+       ``enq_ready`` is low while a descriptor is held, during the clear and
+       while a march is pending or running
    * - ``rate_valid``, ``rate_conn``, ``rate_value``, ``rate_ready``
      - in, in, in, out
      - one rate update, taken while both are high
@@ -556,7 +588,8 @@ Ports, events and status
      - release push and the merge's room
    * - ``init_done``
      - out
-     - flow-state clear finished and no march pending or running
+     - flow-state clear and the scrubs that set the send bases finished, and
+       no march pending or running
    * - ``empty``
      - out
      - all 512 slots free, no descriptor held, no rate update inside the

@@ -211,6 +211,14 @@ stale drop or placement, so 0.43 such updates a cycle fit on top of line
 rate. Placements of far segments and scrubs come out of the same margin, at
 most 0.06 operations a cycle over the block at W = 8.
 
+The figure of 0.43 holds while the stale slots that copies leave come due
+before a lane's free slots run out. A copy leaves its old slot stale until the
+old bucket comes due, and for a segment beyond the calendar's reach, whose
+chain moves whole, that can be as late as its old time. Once a lane's stale
+slots outgrow its free slots, the lane sweeps. A sweep takes up to 512 pops,
+which are served ahead of enqueues, so the lane's router queue fills and
+``enq_ready`` falls for all four lanes.
+
 The workload run of the testbench measures the sustained figure, which must
 reach 2.0 operations a cycle.
 
@@ -283,8 +291,10 @@ all 256 words of both flow-state macros in parallel, and ``enq_ready`` and
 ``rate_ready`` stay low until every lane has finished. The descriptor store
 and the bucket table are not cleared, because the cleared free counts and
 occupancy map make their contents unreachable. A register access that meets
-a core reset is performed once, either before the reset takes effect or after
-the core leaves it.
+a core reset is acknowledged once. It is performed before the reset takes
+effect, after the core leaves it, or both when the reset clears ``done``
+before the ``reg_clk`` side has seen it, and a write performed before the
+reset is cleared by it.
 
 A register-port reset alone clears the ``reg_clk`` side. The core completes or
 drops the access that it had taken, without a lost or doubled write, and
@@ -405,10 +415,11 @@ two 84 um macros is 168 um tall, which leaves about 2 um at the estimate. The
 floorplan script reports the fit of each column, and a column that does not
 fit is split into side-by-side columns, with lanes then spanning columns.
 
-Pins are on the west edge for enqueue (north half) and rate updates (south
-half), on the east edge for release, and on the south edge for the register
-port and scan. ``clk`` enters at the northeast corner, where the NIC's clock
-spine ends, with ``rst_n`` beside it.
+Pins are on the west edge for enqueue and rate updates, on the east edge for
+release, and on the south edge for the register port and scan. The
+rate-update pins lie across the middle of the west edge, inside the span of
+the enqueue pins. ``clk`` enters at the northeast corner, where the NIC's
+clock spine ends, with ``rst_n`` beside it.
 
 
 Clocking
