@@ -192,9 +192,9 @@ set tree_hold_margin 0
 set shift_hold_margin 0
 set setup_margin 20
 # on the routed wires the repair aims further, so that sign-off keeps at
-# least release 1.2's 61.5 ps at SS, which read 10 ps above the layout's
-# own figure there
-set routed_setup_margin 60
+# least release 1.5's 83.7 ps at SS; the repair times sign-off's
+# extraction, which read 2.7 ps below the layout's own figure at 60
+set routed_setup_margin 90
 
 # fill
 set fill_cells {
