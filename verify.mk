@@ -213,9 +213,10 @@ $(BENCH_DIR)/probe/Vpacer_tb: $(BENCH_DIR)/files.f $(BENCH_SOURCES) tb/pacer_pro
 	  || { tail -30 $(BENCH_DIR)/probe_build.log; exit 1; }
 
 .PHONY: idle-slots
-idle-slots: $(BENCH_DIR)/probe/Vpacer_tb
+idle-slots: $(BENCH_DIR)/files.f
 	@failed=0; for seed in $(PROBE_SEEDS); do \
-	  $< +test=workload +period_ns=$(CLOCK_NS) +seed=$$seed > $(BENCH_DIR)/probe_$$seed.log 2>&1 || failed=1; \
+	  $(SIMULATE) -f $(BENCH_DIR)/files.f tb/pacer_probe.sv --top pacer_tb +test=workload +period_ns=$(CLOCK_NS) +seed=$$seed \
+	    > $(BENCH_DIR)/probe_$$seed.log 2>&1 || failed=1; \
 	  echo "seed $$seed: $$(grep -h '^FIGURE ops_per_cycle' $(BENCH_DIR)/probe_$$seed.log)"; \
 	  grep -h '^probe:' $(BENCH_DIR)/probe_$$seed.log; \
 	  if grep -q '^probe: FAIL' $(BENCH_DIR)/probe_$$seed.log; then failed=1; fi; \
@@ -261,3 +262,20 @@ races-bad:
 	  else \
 	    echo "the races run did not reject tests/cases/gap_file_older_bit5.patch"; exit 1; \
 	  fi
+
+# Line rate with the rate-update stream on top: unpaced enqueues at two a
+# cycle whenever enq_ready is high, and 0.43 updates a cycle to held
+# segments. The sign-off bench leaves the run out. The probe lists each idle
+# slot and what held it in the log.
+FULL_LOAD_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+.PHONY: full-load
+full-load: $(BENCH_DIR)/files.f
+	@failed=0; for seed in $(FULL_LOAD_SEEDS); do \
+	  log=$(BENCH_DIR)/full_load_$$seed.log; \
+	  $(SIMULATE) -f $(BENCH_DIR)/files.f tb/pacer_probe.sv --top pacer_tb +test=full_load +period_ns=$(CLOCK_NS) +seed=$$seed > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  echo "seed $$seed: $${verdict:-no verdict}, $$(grep -c '^probe: idle slot' $$log) idle slots"; \
+	  grep -h -e '^FIGURE full_load_' -e '^full_load: ' $$log; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q '^probe: FAIL' $$log; then failed=1; fi; \
+	done; exit $$failed

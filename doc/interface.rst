@@ -601,9 +601,11 @@ Minimum-size frames at 400 Gb/s need 0.567 enqueues and as many releases a
 cycle, and each rate update to a held segment costs two operations, its
 rewrite and the later stale drop or placement.
 
-The cost of two holds while the stale slots that copies leave come due
-before a lane's free slots run out. A stale slot waits for its old bucket to
-come due, which for a segment more than 127 windows ahead can be as late as
-its old time. A lane whose free slots run out sweeps its calendar, and the
-sweep's pops go ahead of its enqueues, so its queue fills and ``enq_ready``
-falls for every lane.
+The cost of two holds while each copy finds a slot at hand (Rate updates)
+and the stale slots that copies leave come due before a lane's free slots
+run out. A stale slot waits for its old bucket to come due, which for a
+segment more than 127 windows ahead can be as late as its old time. A lane
+whose free slots run out, or whose copy finds no slot at hand, sweeps its
+calendar, and the sweep's pops go ahead of its enqueues, so its queue fills
+and ``enq_ready`` falls for every lane. At line rate with 0.43 such updates
+a cycle the lanes therefore take fewer enqueues than line rate.

@@ -211,13 +211,18 @@ stale drop or placement, so 0.43 such updates a cycle fit on top of line
 rate. Placements of far segments and scrubs come out of the same margin, at
 most 0.06 operations a cycle over the block at W = 8.
 
-The figure of 0.43 holds while the stale slots that copies leave come due
-before a lane's free slots run out. A copy leaves its old slot stale until the
-old bucket comes due, and for a segment beyond the calendar's reach, whose
-chain moves whole, that can be as late as its old time. Once a lane's stale
-slots outgrow its free slots, the lane sweeps. A sweep takes up to 512 pops,
+The figure of 0.43 holds while every copy finds a slot at hand and the
+stale slots that copies leave come due before a lane's free slots run out. A
+copy leaves its old slot stale until the old bucket comes due, and for a
+segment beyond the calendar's reach, whose chain moves whole, that can be as
+late as its old time. Once a lane's stale slots outgrow its free slots, or a
+copy finds no slot at hand, the lane sweeps. A sweep takes up to 512 pops,
 which are served ahead of enqueues, so the lane's router queue fills and
-``enq_ready`` falls for all four lanes.
+``enq_ready`` falls for all four lanes. The slot at hand is the condition
+that binds first: with 0.43 updates a cycle to segments 2,000 to 6,000
+cycles ahead on top of line rate, 12 to 42 rewrites in each 20,000 cycles
+were late while 48 to 418 slots were free, and the lanes took 0.33 to 0.56
+enqueues a cycle (testbench run ``full_load``, seeds 1 to 10, release 1.6).
 
 The workload run of the testbench measures the sustained figure, which must
 reach 2.0 operations a cycle.

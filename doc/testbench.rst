@@ -474,6 +474,30 @@ can it use both flow-state macros of every lane.
        counts equal the live ones (``OPERATIONS`` aside). The growth of
        ``SNAPSHOT_CYCLES`` between two captures lies between the shortest and
        longest distance of their writes.
+   * - ``full_load``
+     - W = 8 and ``rel_ready`` high, connections by the plan's mapping.
+       Indices 0 to 99 of every lane each hold a 16,000-byte segment, with
+       a rate chosen so that base + g x L lies 2,000 to 6,000 cycles ahead.
+       A connection whose segment leaves gets a new rate of that kind and
+       is enqueued again 12 cycles after it. Unpaced 64-byte segments of
+       indices 100 to 511 take both slots whenever ``enq_ready`` is high,
+       for lanes 0 and 1 and then 2 and 3. On top, 0.43 rate updates a
+       cycle, the lanes in turn, each move a held segment that is more than
+       100 cycles from due and had no update in the last 64 cycles to a new
+       time 2,000 to 6,000 cycles ahead. After 8,000 cycles of this traffic,
+       three windows of about 20,000 cycles follow, each between two counter
+       snapshots. The sign-off bench leaves the run out.
+     - No segment leaves early, every segment leaves and the counters
+       match. The figures have no bound. For each window
+       ``FIGURE full_load_ops`` is the growth of ``OPERATIONS``, scrubs
+       included, and ``FIGURE full_load_work`` that of the six counters of
+       ``ops_per_cycle``, each summed over the lanes, divided by the growth
+       of ``SNAPSHOT_CYCLES`` and cut to five decimals. The updates and
+       enqueues a cycle, ``LATE``, the cycles with ``enq_ready`` or
+       ``rate_ready`` low and each lane's operations, scrubs and empty
+       slots are printed with them. ``make full-load`` runs the seeds in
+       ``FULL_LOAD_SEEDS`` (1 to 10) in the simulator with the probe, which
+       lists each slot without counted work and what held it in the log.
 
 Workload figure
 ---------------

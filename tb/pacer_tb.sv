@@ -5362,6 +5362,247 @@ module pacer_tb;
     end
   endtask
 
+  // full load
+
+  localparam int FULL_HELD = 100;
+  localparam int FULL_LENGTH = 16000;
+  localparam int FULL_NEAREST = 2000;
+  localparam int FULL_FARTHEST = 6000;
+  localparam real FULL_UPDATES = 0.43;
+  localparam int FULL_WARMUP = 8000;
+  localparam int FULL_WINDOW = 20000;
+  localparam int FULL_WINDOWS = 3;
+
+  // states of a held connection
+  localparam int FULL_HOLDS = 0;
+  localparam int FULL_PACING = 1;
+  localparam int FULL_READY = 2;
+
+  bit full_feeding = 0;
+  int full_state[LANES * FULL_HELD];
+  longint full_base[LANES * FULL_HELD];
+  longint full_time[LANES * FULL_HELD];
+  longint full_paced_at[LANES * FULL_HELD];
+  int full_ready[LANES][$];
+  int full_filler[LANES];
+  int full_lane = 0;
+  int full_scanned = 0;
+  int full_update_lane = 0;
+  real full_credit = 0.0;
+  longint full_repaced = 0;
+
+  // The gap is rounded as the reciprocal unit rounds it, so the time kept is
+  // the segment's T and becomes the connection's next send base.
+  function automatic longint full_rate(int conn);
+    longint target;
+    longint rate;
+    real gap;
+    target = (model.dut_hi(cycle) + FULL_NEAREST + $urandom_range(FULL_FARTHEST - FULL_NEAREST)) * UNIT;
+    rate = rate_for((target - full_base[conn]) / UNIT, FULL_LENGTH);
+    gap = model.gap_value(model.gap_code(rate, model.k));
+    full_time[conn] = full_base[conn] + model.product(gap, FULL_LENGTH, 0);
+    return rate;
+  endfunction
+
+  // held connections whose segment has left
+  function automatic void full_scan();
+    int conn;
+    for (int n = 0; n < 16; n++) begin
+      conn = full_scanned;
+      full_scanned = (full_scanned + 1) % (LANES * FULL_HELD);
+      if (full_state[conn] == FULL_HOLDS && usable(conn)) begin
+        full_base[conn] = full_time[conn];
+        full_state[conn] = FULL_PACING;
+        full_paced_at[conn] = cycle;
+        full_repaced++;
+        void'(push_rate(conn, full_rate(conn), 0));
+      end else if (full_state[conn] == FULL_PACING && last_update[conn] >= full_paced_at[conn] &&
+                   cycle - last_update[conn] >= UPDATE_REACH) begin
+        full_state[conn] = FULL_READY;
+        full_ready[conn % LANES].push_back(conn);
+      end
+    end
+  endfunction
+
+  // rate updates to held segments
+  function automatic void full_update();
+    int lane;
+    int conn;
+    full_credit += FULL_UPDATES;
+    if (full_credit > 2.0) full_credit = 2.0;
+    if (full_credit < 1.0 || rate_q.size() > 0) return;
+    lane = full_update_lane;
+    full_update_lane = (full_update_lane + 1) % LANES;
+    for (int tries = 0; tries < 16; tries++) begin
+      conn = lane_conn(lane, int'($urandom_range(FULL_HELD - 1)));
+      if (full_state[conn] == FULL_HOLDS && model.held[conn] != null && cycle - last_update[conn] >= 64 &&
+          full_time[conn] > (model.dut_hi(cycle) + 100) * UNIT) begin
+        void'(push_rate(conn, full_rate(conn), 0));
+        full_credit -= 1.0;
+        return;
+      end
+    end
+  endfunction
+
+  // a held connection that is ready, else the lane's next idle unpaced one
+  function automatic int full_next(int lane);
+    int conn;
+    if (full_ready[lane].size() > 0) begin
+      conn = full_ready[lane].pop_front();
+      full_state[conn] = FULL_HOLDS;
+      return conn;
+    end
+    for (int tries = 0; tries < CONNS / LANES - FULL_HELD; tries++) begin
+      conn = lane_conn(lane, FULL_HELD + full_filler[lane]);
+      full_filler[lane] = (full_filler[lane] + 1) % (CONNS / LANES - FULL_HELD);
+      if (usable(conn)) return conn;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] full_desc(int conn);
+    return make_desc(conn, (conn < LANES * FULL_HELD) ? FULL_LENGTH : 64);
+  endfunction
+
+  // two lanes a cycle, in turn
+  function automatic void full_enqueue();
+    int first;
+    int second;
+    while (enq_q.size() < 2) begin
+      first = full_next(full_lane);
+      second = full_next((full_lane + 1) % LANES);
+      full_lane = (full_lane + 2) % LANES;
+      if (first < 0) begin
+        first = second;
+        second = -1;
+      end
+      if (first < 0) break;
+      void'(push_enq(full_desc(first), 1'b1, (second >= 0) ? full_desc(second) : 64'd0, second >= 0, 0));
+    end
+  endfunction
+
+  function automatic string full_cut(longint count, longint cycles);
+    longint scaled;
+    scaled = count * 100000 / cycles;
+    return $sformatf("%0d.%05d", scaled / 100000, scaled % 100000);
+  endfunction
+
+  task automatic run_full_load();
+    longint opening[LANES][COUNTERS];
+    longint closing[LANES][COUNTERS];
+    longint first_cycles;
+    longint last_cycles;
+    longint cycles;
+    longint captured;
+    longint operations;
+    longint work;
+    longint lane_operations;
+    longint lane_work;
+    longint repaced_before;
+    longint repaced_at;
+    longint enq_low_before;
+    longint enq_low_at;
+    longint rate_low_before;
+    longint rate_low_at;
+    int kinds[$];
+    logic [31:0] data;
+    string lanes;
+
+    kinds = '{REWRITE, ENQUEUED, RELEASED, STALE, REINSERT, DUPLICATE};
+    watchdog = 150000;
+    start_run(16, 6);
+    for (int conn = 0; conn < LANES * FULL_HELD; conn++) begin
+      full_state[conn] = FULL_HOLDS;
+      full_base[conn] = 0;
+      full_time[conn] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) full_filler[lane] = 0;
+
+    full_feeding = 1;
+    fork
+      while (full_feeding) begin
+        full_scan();
+        full_update();
+        full_enqueue();
+        @(tick);
+      end
+      begin
+        step(FULL_WARMUP);
+
+        // windows between captures, each even so that every lane has half as many slots
+        measuring = 1;
+        count_ready_low = 1;
+        reg_write(SNAPSHOT, 32'd1);
+        captured = reg_ack_cycle;
+        repaced_before = full_repaced;
+        enq_low_before = enq_low_cycles;
+        rate_low_before = rate_low_cycles;
+        reg_read(SNAPSHOT_CYCLES, data);
+        first_cycles = longint'(data);
+        last_cycles = first_cycles;
+        read_snapshot(opening);
+        for (int window = 1; window <= FULL_WINDOWS; window++) begin
+          step(FULL_WINDOW - int'(cycle - captured));
+
+          // A retake in the next register cycle comes about 84 core cycles
+          // later, an even count, so one more register cycle is waited
+          // before it to change the parity.
+          forever begin
+            reg_write(SNAPSHOT, 32'd1);
+            captured = reg_ack_cycle;
+            repaced_at = full_repaced;
+            enq_low_at = enq_low_cycles;
+            rate_low_at = rate_low_cycles;
+            reg_read(SNAPSHOT_CYCLES, data);
+            cycles = delta(longint'(data), last_cycles);
+            if (cycles % 2 == 0) break;
+            @(posedge reg_clk);
+          end
+          if (window == FULL_WINDOWS) measuring = 0;
+          read_snapshot(closing);
+
+          operations = 0;
+          work = 0;
+          lanes = "";
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_work = 0;
+            foreach (kinds[i]) lane_work += delta(closing[lane][kinds[i]], opening[lane][kinds[i]]);
+            lane_operations = delta(closing[lane][OPERATIONS], opening[lane][OPERATIONS]);
+            lanes = {lanes, $sformatf(" %0d/%0d/%0d", lane_work, lane_operations - lane_work,
+                                      cycles / 2 - lane_operations)};
+            operations += lane_operations;
+            work += lane_work;
+          end
+          $display("full_load: window %0d cycles %0d to %0d after the first capture", window,
+                   delta(last_cycles, first_cycles), delta(longint'(data), first_cycles));
+          $display("full_load: %0d rewrites (%0d pacing a segment that had left), %0d enqueued, %0d released, %0d stale, %0d reinserted, %0d late",
+                   window_sum(opening, closing, REWRITE), repaced_at - repaced_before,
+                   window_sum(opening, closing, ENQUEUED), window_sum(opening, closing, RELEASED),
+                   window_sum(opening, closing, STALE), window_sum(opening, closing, REINSERT),
+                   window_sum(opening, closing, LATE));
+          $display("full_load: %s updates and %s enqueues a cycle, enq_ready low %0d cycles, rate_ready low %0d cycles",
+                   full_cut(window_sum(opening, closing, REWRITE), cycles),
+                   full_cut(window_sum(opening, closing, ENQUEUED) + window_sum(opening, closing, DUPLICATE), cycles),
+                   enq_low_at - enq_low_before, rate_low_at - rate_low_before);
+          $display("full_load: counted operations, scrubs and empty slots of each lane's %0d slots:%s", cycles / 2, lanes);
+          $display("FIGURE full_load_ops %s", full_cut(operations, cycles));
+          $display("FIGURE full_load_work %s", full_cut(work, cycles));
+          opening = closing;
+          last_cycles = longint'(data);
+          repaced_before = repaced_at;
+          enq_low_before = enq_low_at;
+          rate_low_before = rate_low_at;
+        end
+        count_ready_low = 0;
+        full_feeding = 0;
+      end
+    join
+
+    drain(20000);
+    check_counters(0);
+    finish_run();
+  endtask
+
   initial begin
     for (int c = 0; c < CONNS; c++) begin
       pending_enq[c] = 1'b0;
@@ -5394,6 +5635,7 @@ module pacer_tb;
       "boundaries": run_boundaries();
       "resets": run_resets();
       "registers": run_registers();
+      "full_load": run_full_load();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
