@@ -224,9 +224,9 @@ set eco_wire_margin 40
 # sign-off puts them on the cut layers before it extracts
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 # the last hold round after routing reads sign-off's parasitics, so it aims
-# at release 1.4's 5.6 ps at FF with a little to spare, not at the 10 ps
+# at release 1.5's 6.4 ps at FF with a little to spare, not at the 10 ps
 # that covers the layout tool's own extraction
-set signoff_hold_margin 6
+set signoff_hold_margin 7
 
 # routing
 set signal_layers M2-M7

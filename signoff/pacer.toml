@@ -66,26 +66,28 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops, transparent while reg_clk is low, so skew between the two trees cannot race the shift"
 
-# planned figures of release 1.5 (run record of release 1.5, section
-# Plan): release 1.4's figures plus the derived cost of the deeper router
-# queues; the spare cells stay out of them: their 231.2 um2 and, at the power
+# planned figures of release 1.6 (run record of release 1.6, section
+# Plan): release 1.5's timing, so that no timing is given back, and for area
+# and logic power the figures of the layout of the release's RTL, measured
+# before the record run, since the change's cost was not derived ahead of
+# it; the spare cells stay out of them: their 231.2 um2 and, at the power
 # corner, 1.5 uW of leakage and 24.4 uW of internal power of the spare flops
 # (record "Spare cells of release 1.4")
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 231.2"
-max = 19222
+max = 19700
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw - 0.0259"
-max = 42.95
+max = 45.0
 
-# release 1.4's worst, so that no timing is lost
+# release 1.5's worst, so that no timing is lost
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0794
+min = 0.0837
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0056
+min = 0.0064
