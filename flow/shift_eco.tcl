@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/signoff_parasitics.tcl
 
-# hold in scan shift on sign-off's extraction
+# hold in scan shift and slew on sign-off's extraction
 # the repair after routing times the functional constraints only, and on
 # release 1.5's first layout the path from scan_in[5] to its chain's first
 # flop missed hold in shift at FF by 2.1 ps, so the shift constraints get a
@@ -19,6 +19,16 @@ set routing [list -bottom_routing_layer $bottom -top_routing_layer $top -output_
 set cells [llength [get_cells *]]
 global_route -start_incremental
 repair_hold $signoff_hold_margin
+
+# slew on sign-off's extraction
+# a port buffer drives the port and the logic behind it, and is held
+# against setup repair; a chain's last flop far from its scan_out pin left
+# its buffer's net 18 ps over the slew limit at SS, so design repair may
+# buffer that net here
+set port_buffers [get_cells port_buffer*]
+unset_dont_touch $port_buffers
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_dont_touch $port_buffers
 detailed_placement
 global_route -end_incremental
 if {[llength [get_cells *]] != $cells} {
