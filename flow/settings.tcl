@@ -179,7 +179,7 @@ set macro_clock_delay 25
 # 64 ps at SS; at 60 um every SRAM finds a net near the median
 set macro_clock_reach 60
 set clock_skew_limit 40
-set clock_cluster_span 40
+set clock_cluster_span 35
 set hold_margin 10
 # the tree stage repairs only what misses on placement estimates: its
 # buffers kept a median 22 to 28 ps of hold slack on the routed wires,
