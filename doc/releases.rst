@@ -6,9 +6,11 @@ commit from which make rebuilds the layout on a clean checkout, and whose
 layout the whole sign-off judged with the release bars. Releases 1.0, 1.1,
 1.2, 1.4 and 1.5 are signed off. Release 1.3 is not, and its sign-off ends
 SIGNOFF OPEN with three goals listed as missed. Release 1.5's figures stand
-in the README and in the run record "Release 1.5", and release 1.4's below.
+in the README and in the run record "Release 1.5", and release 1.4's and 1.5's
+below. The layout of the head after release 1.5 is not a release: its record
+run ends with two goals open (run record "Release 1.6").
 
-The RTL was frozen at commit b11624e and has changed four times since: at
+The RTL was frozen at commit b11624e and has changed six times since: at
 da60369, for a fault that a failing test showed (review row 25 of "Design
 review"), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record "Throughput figure and idle slots"), at
@@ -17,7 +19,10 @@ ab75b99, where release 1.3's ECO of review row 27 was folded in, and at
 4bef015, where the router's queues grew to 16 and the slot allocator's
 refill level to 5 for the idle lane slots of the power-virus run, and the
 find-first tree took a form that the simulator evaluates cheaply (run record
-"Release 1.5"). The outline is fixed at 280.260 x 186.840 um.
+"Release 1.5"), and at 0b65494, where a large load of ``TIME`` sets the send
+bases and a calendar sweep neither restarts from a stale search nor pops an
+entry twice (run record "Release 1.6"). The outline is fixed at 280.260 x
+186.840 um.
 
 Rebuilding a release
 --------------------
@@ -497,3 +502,146 @@ section Plan):
        its scan link
      - 2,305, none in the barred places
      - ``make hold-census``
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 8c11770 and is signed off. It closes release 1.4's
+listed misses at their causes: the slot allocator refills its recycle queue
+from 5 slots down and the router's lane queues hold 16, for the idle lane
+slots of the power-virus run, the find-first tree takes a form that the
+simulator evaluates cheaply, the calendar run's bound is the
+specification's 256, 45 mutants of the scrub's compare are all killed or
+proved equivalent, and the routed repair and the hand-off views take
+sign-off's extraction. The block was laid out anew with release 1.4's
+outline, pins, macros, power grid, clock structure and spare design, with a
+hold round in scan shift after the routed repair. A clean clone of it beside
+the locked files, from an empty build folder, ran ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` and ended SIGNOFF PASS with 29 checks passed
+in 45 minutes, its final DEF equal byte for byte to the record run's (run
+record of release 1.5).
+
+Its open item was the idle lane slots of the power-virus run at seeds 2, 11,
+18 and 24 of 1 to 30. Its RTL left a send base ahead of ``now`` after a
+backward or large load of ``TIME``, which held a connection's next segment
+for up to 2^28 cycles, and a sweep that started again could skip buckets
+that the sweep before it had passed. Release 1.6 mends both (run record of
+release 1.6).
+
+Targets of release 1.5
+----------------------
+
+The figures are release 1.5's, from the whole sign-off of its layout with
+``--record`` (build of 7b4fe57, whose RTL and flow are the release's) and the
+project's own checks on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Measured
+     - Run
+   * - Core clock
+     - 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty
+     - met in both modes at SS, TT and FF, worst setup slack 83.7 ps at SS
+     - whole sign-off
+   * - Hold
+     - met at FF, 8 ps uncertainty
+     - met in both modes at every corner, worst 6.4 ps at FF
+     - whole sign-off
+   * - Throughput
+     - 2.0 lane operations a cycle in the power-virus run
+     - 2.0000, exact from two counter snapshots; seeds 2, 11, 18 and 24 of 1 to 30 read 1.9998 to 1.9999 (open)
+     - sign-off bench, ``make idle-slots``
+   * - Size
+     - about 80,000 cells
+     - 110,188 synthesized cells, 24,460 registers
+     - whole sign-off
+   * - Outline
+     - 3:2 at 63% starting utilization, fixed at RTL freeze
+     - 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze
+     - RTL freeze record, ``make check-floorplan``
+   * - Clock insertion
+     - 380 ps at most, every corner
+     - 356.4 ps at SS, 273.8 ps at TT, 231.3 ps at FF
+     - ``make check-clock-tree``
+   * - Clock skew
+     - 60 ps at most
+     - 45.3 ps at SS, 35.8 ps at TT, 34.7 ps at FF (sign-off's own figure 37.4 ps)
+     - ``make check-clock-tree``
+   * - Clock slew
+     - sign-off's 60 ps at the register pins at TT
+     - 37.6 ps
+     - whole sign-off
+   * - SLVT share
+     - 32% of cells at most
+     - 9.7%
+     - ``make check-vt-mix``
+   * - Static IR drop
+     - 3% per rail at 1.25 times the virus power (2.4% at the virus power)
+     - VDD 1.20%, VSS 1.17% at sign-off's 163.4 mW; 1.08% and 1.03% in the project's own check at the bumps
+     - whole sign-off, ``make check-ir-drop``
+   * - Power, virus window at TT
+     - each SRAM 2.5 mW when active (an estimate)
+     - logic 42.32 mW, 163.4 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power)
+     - whole sign-off
+   * - Scan
+     - eight chains, full scan
+     - 8 x 3,059 flops with the 16 spare flops, a walking one through every chain, all 24,476 take SI at every shift edge
+     - ``make check-scan-shift``
+   * - Equivalence
+     - routed netlist equal to the RTL
+     - equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL (``make equivalence``)
+     - whole sign-off
+   * - March test
+     - every SRAM, simulated on the final netlist
+     - 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros
+     - ``make bist``
+   * - Router and DRC
+     - no violations
+     - 0 router violations, DRC 3 of 3 on each of seven window draws (default and seeds 1 to 6, 347 of 551 windows)
+     - whole sign-off, ``--only drc --seed N``
+   * - Testbench
+     - every run passes
+     - 11 of 11 runs in 20.8 s of simulation, coverage 99.85% of lines and 99.82% of branches
+     - whole sign-off
+   * - Mutants
+     - 85% over all modules and 70% in control logic at release
+     - default draw 29 of 30 and 19 of 20, with release 1.4's survivors; seed 1 28 of 30 and 19 of 20; seed 2 25 of 30 and 19 of 20 on 7b4fe57, under the bar, whose testbench lacks two cases of the release, and 26 of 30 and 18 of 20 on d162797 (open for the release commit); seed 3 30 of 30 and 17 of 20 on 7b4fe57
+     - whole sign-off, ``--only mutants --seed N``
+
+The goals of release 1.5 came from its plan (run record of release 1.5,
+section Plan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Measured
+     - Run
+   * - Standard-cell area without spares
+     - 19,222 um2 at most
+     - 18,986 um2
+     - whole sign-off
+   * - Logic power at the virus window, TT
+     - 42.95 mW at most
+     - 42.32 mW
+     - whole sign-off
+   * - Worst setup slack at SS in function
+     - 79.4 ps at least
+     - 83.7 ps
+     - whole sign-off
+   * - Worst hold slack, every mode and corner
+     - 5.6 ps at least
+     - 6.4 ps
+     - whole sign-off
+   * - Hold cells
+     - 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link
+     - 2,187, none in the barred places
+     - ``make hold-census``
+   * - Clock insertion and skew at SS
+     - 366.5 ps and 52.1 ps at most
+     - 356.4 ps and 45.3 ps
+     - ``make check-clock-tree``

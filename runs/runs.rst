@@ -784,6 +784,46 @@ Runs
      - 0
      - 19,074
      - release_1_5.rst
+   * - release 1.6, first form of the change, routed repair at 60 ps
+     - working tree after 785c595
+     - GDS; sign-off for timing and power
+     - +59.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - not read
+     - 0
+     - not read
+     - release_1_6.rst
+   * - release 1.6, final RTL, leaf span 30 um
+     - 0b65494 with c3cb7fb's flow
+     - GDS; sign-off without ``--record`` stopped after its timing
+     - +93.5 (repair, sign-off's extraction)
+     - 0
+     - not read
+     - not read
+     - 0
+     - 19,515
+     - release_1_6.rst
+   * - release 1.6, leaf span 40 um
+     - 771dd21
+     - GDS; own clock check (skew 73.8 ps at SS)
+     - +89.3 (repair)
+     - 0
+     - not read
+     - not read
+     - 0
+     - 19,515
+     - release_1_6.rst
+   * - release 1.6, leaf span 35 um
+     - cefe553
+     - GDS; whole sign-off with ``--record``
+     - +77.4 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - not read
+     - 0
+     - 19,515
+     - release_1_6.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose

@@ -1,0 +1,316 @@
+Release 1.6
+===========
+
+Release 1.6 mends two faults of release 1.5's RTL at their causes, a send
+base left ahead of ``now`` by a load of ``TIME`` and a calendar sweep that
+started again from the wrong position, and makes CI judge the routed layout
+in scan shift. It lists the throughput at full load with the rate-update
+stream on top, and brings the integration notes and several sentences of the
+interface up to the delivered design. The block is laid out anew with
+release 1.5's outline, pins, macros, power grid and clock structure; the
+clock tree's leaf clusters span up to 35 um instead of 30. Release 1.6 is
+not signed off: its record run gave back 6.3 ps of setup and 1.9 ps of hold
+against release 1.5, which its goals forbid (section Sign-off).
+
+.. image:: release_1_6_routed.png
+   :alt: Routed layout of the head after release 1.5, leaf clusters of 35 um
+
+The picture is the final database of the record run (``make picture
+PICTURE_STAGE=13_final``, scaled to 900 x 619 pixels).
+
+Send bases after a load of ``TIME``
+-----------------------------------
+
+A load changed only the time count. Every send base kept its value (0 after
+a reset), and the pacing time max(now, B + span) and the scrub's raise both
+compare by sign, so a base that the load left ahead of ``now``, or half the
+wrap behind it, read as future and held the connection's next segment for
+up to 2^28 cycles. A march's clear, which writes 0, did the same once time
+had run past half the wrap.
+
+The CSR block now takes each load's move against the count that it
+replaces. A backward move, or a forward one that takes the sum of forward
+moves since the last such pulse past 2^26 cycles, pulses ``rebase``. Each
+lane then spends its next 512 scrubs setting every send base that lies
+beyond the start of the next window to now - S, where the connection holds
+no segment, and after a march's clear every base. The lane reads as not
+ready until then, 1,026 cycles after the pulse in an idle lane
+(``pacer_walk_tb``). A base that a release writes during the walk lies
+before the next window and is kept.
+
+New cases of ``registers`` (each after a core reset; the old RTL is
+release 1.5's, built with the new testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.5's RTL
+     - Release 1.6's RTL
+   * - a: ``TIME`` = 0x1FFF0000 after reset, connection 5, 100 bytes
+     - left 65,393 cycles after its acceptance (bound 160)
+     - 21 cycles
+   * - b: forward by 2^28 + 2,000 cycles from a base near 2^26
+     - not released within 3,000 cycles
+     - 21 cycles
+   * - c: back from 0x0C000000 to 0x00100000
+     - not released within 3,000 cycles
+     - 21 cycles
+   * - d: marches after a load back to 0x1F000000
+     - not released within 3,000 cycles in lanes 0 to 2
+     - 20 cycles in every lane
+   * - e: a forward load of 1,000 cycles keeps a paced base
+     - passes
+     - T exactly 8,000 cycles from a base of 4,000
+
+The bench also checks that ``enq_ready`` and ``rate_ready`` stay low from
+the acknowledge of such a load until 1,024 cycles after its request. With
+the walk setting every idle base, case e fails; with the march trigger
+dropped, case d fails (both on scratch copies of the RTL in the simulator).
+
+Sweep restart and double pops
+-----------------------------
+
+``take_sweep`` did not wait for ``sweep_settle``. When ``sweep_ends``
+started a sweep again for ``sweep_again`` and moved its position back to
+C + 1, the search of the next issue cycle was still bounded from the old
+position, so the new sweep took the bucket after the one where the old sweep
+had stopped, and the buckets from C + 1 that the old sweep had passed were
+never swept again. A late segment there waited for its old time. The sweep
+now takes no result in that cycle. A sweep also popped entries twice: far
+entries that it placed in the reach bucket, which it reached later, and
+entries rewritten later in place that it placed ahead of itself, so it could
+end on its 512-pop limit before its range. It now puts an entry whose T lies
+beyond the swept window back into the swept bucket, behind the sweep,
+unless now + D has reached that bucket.
+
+The new case ``sweep_restart`` of ``capacity`` makes a late rewrite in a
+bucket that a running sweep has passed. On release 1.5's RTL the segment
+left 1,375 cycles after its bound (lane 0; 1,539, 513 and 1,026 in lanes 1
+to 3). On release 1.6's it leaves 864 cycles after its update. The
+lagging-pointer case now expects each live entry once, where it was placed
+twice.
+
+A first form of the change took the reach bucket first, so that far entries
+placed again would not be popped again, and set every idle base in the
+walk. A review of that form, made from the specification and the change with
+scratch benches of one lane, showed a late segment missed behind 506 far
+entries in the reach bucket (36,926 cycles after its rewrite; release 1.5's
+order took 24) and a base that a release had set overwritten by the walk (the
+next segment 448 cycles early). Both are review rows 32 and 33, and both
+benches are now unit benches: ``pacer_sweep_tb`` (the segment leaves 20
+cycles after its rewrite) and ``pacer_walk_tb``, which ``make units-bad``
+shows rejecting a lane that sets every idle base.
+
+``make compare-mutants`` on the new testbench: 45 mutants, 2 equivalent and
+43 killed, in 1,580 s.
+
+Scan shift in CI
+----------------
+
+``check-flow`` timed the routed layout with ``constraints/func.sdc`` alone.
+It now runs ``checks/flow_results.tcl`` once per mode with the constraints
+that sign-off reads (``func_case.sdc`` and ``func.sdc``; ``shift.sdc``), and
+the shift run judges constraint names and slack. The first shift run counted
+25,124 unconstrained endpoints, the D pins and macro inputs that ``scan_en``
+at 1 leaves untimed, so that count is judged in function only.
+``check-flow-bad`` also runs the hand-made layout with
+``tests/cases/flow_bad_shift.sdc``, whose input is driven 200 ps before the
+edge::
+
+  FAIL  shift: worst hold slack -202.5 ps (flow_hold_slack_shift)
+
+Throughput at full load
+-----------------------
+
+The open row gave only the power-virus run's seeds. The run ``full_load``
+(outside sign-off's bench, ``make full-load``) drives unpaced enqueues at two
+a cycle whenever ``enq_ready`` is high, 100 held 16,000-byte segments a lane
+2,000 to 6,000 cycles ahead, and 0.43 updates a cycle that move them, with
+three windows of about 20,000 cycles. In the simulator, seeds 1 to 10 on
+release 1.6's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Range over 30 windows
+   * - counted operations a cycle (``FIGURE full_load_work``)
+     - 1.526 to 1.828
+   * - operations a cycle with scrubs (``FIGURE full_load_ops``)
+     - 1.99822 to 1.99970
+   * - rate updates a cycle
+     - 0.440 to 0.454
+   * - enqueues a cycle (line rate 0.567)
+     - 0.334 to 0.560
+   * - late rewrites a window
+     - 12 to 42
+   * - cycles of a window with ``enq_ready`` low
+     - 14,571 to 16,777
+
+A probe of an earlier form of the RTL put 97.5% of the slots without counted
+work in cycles where one lane swept and held ``enq_ready`` low for all four,
+with 48 to 418 slots free in the sweeping lanes. Each late rewrite starts a
+sweep: a copy takes only a never-used slot or one of the recycle queue of 8
+(review row 28), so copies run out of slots at hand while freed slots wait on
+the free list. The plan and the interface now give the slot at hand as the
+condition that binds first for the 0.43 figure, and the open row gives these
+figures. Nothing here was changed in the RTL. The power-virus run reads
+2.0000 at the seed that sign-off runs; in the simulator seeds 2 and 17 of 1
+to 30 read 1.9997 and 1.9998 (``make idle-slots``, which now runs in the
+simulator, so its seeds differ from release 1.5's).
+
+Documents
+---------
+
+The integration notes take the pins, straps, chain lengths and figures of
+release 1.5's layout, which release 1.6 keeps (the pin script, the power
+grid script and the release record), and name release 1.4's figures where
+release 1.5 has none. The plan's Floorplan says that the rate pins lie
+across the middle of the west edge. Seven sentences at the ports and
+registers were made true (the commit of the documents lists them).
+
+Plan
+----
+
+The goals in the sign-off configuration keep release 1.5's timing, at least
+83.7 ps of setup slack at SS in function and 6.4 ps of hold, so that no
+timing is given back. The cost of the change in area and power was measured
+on the first layout of the final RTL (19,898 um2 of cells, 165.9 mW in
+sign-off's power check) and not derived beforehand, so the goals bound area
+without spares at 19,700 um2 and logic power at 45.0 mW.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup at SS, func (ps)
+     - Clock at SS, own check (ps)
+     - Other
+   * - RTL of the first form, routed repair at 60 ps
+     - 59.1 (sign-off's timing): enqueue inputs into the router's port
+       registers
+     -
+     - logic power 44.2 mW
+   * - final RTL, repair at 90 ps, hold round at 7 ps, leaf span 30 um
+     - 93.5 (repair's reading on sign-off's extraction)
+     - insertion 383.7, skew 52.3
+     - ``scan_out[0]``'s port buffer net 337.7 ps of slew at SS (limit
+       320)
+   * - leaf span 40 um
+     - 89.3 (repair)
+     - insertion 373.3, skew 73.8
+     -
+   * - leaf span 35 um, slew round on sign-off's extraction
+     - 77.4 (repair)
+     - insertion 342.5, skew 46.9
+     - one buffer on the slew net
+
+The repair after routing aims at 90 ps, since at 60 ps it left the enqueue
+input paths just at its margin. At a leaf span of 30 um the tree of this RTL
+took one more level than release 1.5's: the tree stage put the clock at the
+registers 342.9 to 389.5 ps, against 323.9 to 361.2 ps for release 1.5's RTL
+in the same flow. At 40 um the tree stage read 304.0 to 344.2 ps, but the
+routed tree reached 91.1 ps of skew in the repair's timer, and the repair of
+the routed tree kept no round for ``clk``. At 35 um the clock meets its
+limits with room, and the routed repair, aiming at 90 ps, ended at 77.4 ps
+after four rounds, each unable to repair every end. That is under release
+1.5's 83.7 ps, so the setup goal is open. The slew of the port buffer's net
+came from a chain's last flop far from its ``scan_out`` pin: port buffers
+are held against setup repair, and the last round on sign-off's extraction
+now runs design repair with them released.
+
+Sign-off
+--------
+
+The whole sign-off of the layout at a leaf span of 35 um with ``--record``
+(``make signoff SIGNOFF_ARGS="--record -j 8"`` on cefe553, 37 minutes beside
+CI and the project's checks) ended::
+
+  FAIL  goals        4 of 6 items passed, 0 s
+          fail setup_slack_func_SS_ns: 0.077384 (at least 0.0837)
+          fail hold_slack_ns: 0.004543 (at least 0.0064)
+  SIGNOFF FAIL pacer (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two goals are the open rows of ``signoff/pending``, which were written
+after the run had started, so the run counts them as failed rather than
+open. Every other check passed: the bench's eleven runs in 21.1 s of
+simulation (``rtl_simulation_s``), coverage 99.858% of lines and 99.824% of
+branches, the default mutant draw 29 of 30 and 18 of 20, electrical with no
+pin over its limit, static drop 1.2094% on VDD and 1.1761% on VSS, DRC with
+0 violations on 111 of the 551 windows, and clock slew 30.84 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Head after release 1.5
+   * - setup, func, SS (ps, sign-off)
+     - 83.7
+     - 77.4
+   * - hold, worst (ps, sign-off)
+     - 6.4
+     - 4.5, func at FF, ``reg_addr[13]`` into ``u_regport``
+   * - logic power at the virus window (mW)
+     - 42.32
+     - 44.98
+   * - total power, sign-off's count (mW)
+     - 163.4
+     - 166.1
+   * - standard-cell area without spares (um2)
+     - 18,986
+     - 19,601
+   * - synthesized cells
+     - 110,188
+     - 113,492
+   * - clock insertion / skew at SS, own check (ps)
+     - 356.4 / 45.3
+     - 342.5 / 46.9
+   * - SLVT share
+     - 9.7 %
+     - 8.6 %
+   * - hold cells (``make hold-census``)
+     - 2,187
+     - 2,447
+   * - scan chains
+     - 8 x 3,059
+     - 8 x 3,083
+   * - default mutant draw
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+The worst setup ends are clock-gating checks in lane 1
+(``u_lane_1.bist_waiting`` to ``clockgate$_1``, 77.4 ps) and the release
+pointer's bounds of the due search (``release_window[3]`` to ``due_upper``,
+79.8 ps). The new control survivor 103 inverts the reset value of the
+sweep's pending-position flag, which no case kills; it is not yet argued
+equivalent.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a fresh clone of bcf25ba passed in
+35.3 minutes (``ci-flow`` 1,583 s), beside the record run and the project's
+checks. The shift run of ``check-flow`` read 3.3 ps of hold in function and
+passed its bad case. CI was not timed on an idle machine.
+
+What failed or went unchecked
+-----------------------------
+
+* The setup goal, 77.4 ps against 83.7 ps, and the hold goal, 4.5 ps
+  against 6.4 ps (open rows). Release 1.6 is not signed off while they
+  stand. A last round on sign-off's extraction for the clock-gating ends and
+  the register port's inputs was not tried.
+* The control survivor 103 of the default mutant draw has no case.
+* No release run on a clean clone was made, since the record run failed
+  its goals.
+* The power-virus run's idle slots and the full-load throughput stay open.
+* Mutant draws other than sign-off's default were not run; DRC was checked
+  on the default window draw only.
+* The hand-off views were not rebuilt for release 1.6's layout.
+* Review row 28 (copies late with slots on the free list) has no directed
+  case; the full-load run shows its effect.

@@ -31,6 +31,21 @@ routed repair. Releases 1.0 to 1.4, with each commit, verdict and
 rebuild command, are described in [doc/releases.rst](doc/releases.rst).
 Release 1.3 is not signed off.
 
+**The head after release 1.5 is not signed off.** It mends two faults of
+release 1.5's RTL at their causes: a load of `TIME` that left a send base
+ahead of `now`, which held the connection's next segment for up to 2^28
+cycles, now makes the lanes set such bases to now - S in a walk of 512
+scrubs; and a calendar sweep that started again took a search result
+bounded from its old position and passed buckets with late segments, and a
+sweep popped entries twice, both of which it no longer does. CI judges the
+routed layout's slack in scan shift as well. The layout of that RTL, with
+leaf clusters of up to 35 um so that the clock tree meets its insertion and
+skew limits (insertion 342.5 ps and skew 46.9 ps at SS), ended its whole
+sign-off with `--record` in SIGNOFF FAIL with 27 checks passed and the goals
+failed: setup slack at SS reads 77.4 ps against release 1.5's 83.7 ps, and
+hold reads 4.5 ps at FF against 6.4 ps, so timing was given back. Both stand
+as open rows, and no release run was made (runs/release_1_6.rst).
+
 ## Targets
 
 The figures are release 1.5's, from the whole sign-off of its layout with
@@ -41,7 +56,7 @@ project's own checks on that layout.
 |---|---|---|---|
 | Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 83.7 ps at SS | whole sign-off |
 | Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.4 ps at FF | whole sign-off |
-| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; seeds 2, 11, 18 and 24 of 1 to 30 read 1.9998 to 1.9999 (open) | sign-off bench, `make idle-slots` |
+| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; seeds 2, 11, 18 and 24 of 1 to 30 read 1.9998 to 1.9999. Other workloads lose more: at line rate with 0.43 updates a cycle to held segments the lanes do 1.53 to 1.83 counted operations a cycle and take 0.33 to 0.56 enqueues a cycle, under line rate's 0.567, because late copies start sweeps that hold `enq_ready` low (seeds 1 to 10 on the head after release 1.5, whose slot supply is release 1.5's) (open) | sign-off bench, `make idle-slots`, `make full-load` |
 | Size | about 80,000 cells | 110,188 synthesized cells, 24,460 registers | whole sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
 | Clock insertion | 380 ps at most, every corner | 356.4 ps at SS, 273.8 ps at TT, 231.3 ps at FF | `make check-clock-tree` |
@@ -79,40 +94,46 @@ listed mutant of the scrub's compare is killed or proved equivalent, and
 the routed repair and the hand-off views read sign-off's parasitics, so the
 views time hold at FF as sign-off does.
 
+Closed on the head after release 1.5, which is not a release: the send
+bases after a load of `TIME` (cases a to e of `registers`), the sweep that
+started again from a stale search and the sweep's double pops
+(`sweep_restart` of `capacity`, the unit benches of the sweep and the walk),
+and CI's judgement of slack in scan shift (`check-flow`, with its bad case).
+
 Open items of sign-off stand in `signoff/pending` with their figures and
 causes:
 
-* `idle_slots`: seeds 2, 11, 18 and 24 of the power-virus run, of seeds 1 to
-  30, leave 1, 1, 1 and 2 of the window's 21,848 slots idle (1.9998 to
-  1.9999 operations a cycle), while the seed that sign-off runs reads
-  2.0000. In each idle slot the lane's only work waits on the interlock of
-  its connections. Three changes of the RTL were tried and the best is in
-  the release; the rest needs the interlock itself changed.
+* `idle_slots`: the power-virus run reads 2.0000 at the seed that sign-off
+  runs; on the head, in the simulator, seeds 2 and 17 of 1 to 30 read
+  1.9997 and 1.9998, each idle slot held by the interlock on the lane's
+  connections. At line rate with 0.43 updates a cycle to held segments the
+  lanes do 1.526 to 1.828 counted operations a cycle and take 0.33 to 0.56
+  enqueues a cycle, because copies find no slot at hand while freed slots
+  wait on the free list, and each late rewrite starts a sweep that holds
+  `enq_ready` low for every lane.
+* The setup and hold goals of the head's layout: 77.4 ps at SS against
+  83.7 ps, and 4.5 ps at FF against 6.4 ps (runs/release_1_6.rst).
 
 Known weaknesses, not fixed:
 
-* Mutant draw 2 scored 25 of 30 on 7b4fe57, under the bar of 85% (26 on
-  release 1.4), and was not run on the release commit, whose two new cases
-  aim at other survivors. Its new survivor, a node of the sweep search's
-  find-first tree, whose form the release changed, is killed by a case added
-  after the release commit: 26 of 30 and 18 of 20 on d162797, as on release
-  1.4. Draw 3 scores 17 of 20 in control logic on 7b4fe57 and on d162797
-  (18 on release 1.4), with a new survivor in the merge's pair buffer that
-  no case kills.
-  The draws hold partly other mutants than on release 1.4, since the change
-  renumbered the mutation points.
-* A copy can still go late while freed slots wait on the free list, after a
-  run of more than about eight copies (review row 28); no directed case
-  exercises it.
-* Hold at FF keeps 6.4 ps. The hand-off views now read sign-off's figure.
+* The default mutant draw on the head scores 29 of 30 and 18 of 20, with a
+  new control survivor: the reset value of the sweep's pending-position flag
+  inverted, which no case kills. Draws at other seeds were not run on the
+  head. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the bar of
+  85%, and 26 of 30 on d162797, and draw 3 left a survivor in the merge's
+  pair buffer that no case kills.
+* A copy can still go late while freed slots wait on the free list (review
+  row 28). No directed case exercises it; the full-load run shows its effect
+  on throughput.
 * The metal-only change that the spares were made for was last tried on
   release 1.4's layout, where it missed setup by up to 695 ps, since the
   cones' gates lie on spares tens of um apart.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
   not proved.
-* DRC passed on seven window draws, which reached 347 of the 551 windows.
-  The other 204 were not checked; the run record shows where they lie.
+* DRC on release 1.5 passed on seven window draws, which reached 347 of the
+  551 windows; the head's layout was checked on the default draw only.
+* The hand-off views were not rebuilt for the head's layout.
 
 ## Building
 
@@ -134,15 +155,16 @@ SIGNOFF PASS signs the block off.
 | `make bist` | the march test of all 20 SRAMs through the register port on the final netlist |
 | `make bench` | the eleven testbench runs |
 | `make xcheck` | four-state runs, no control output unknown after reset |
-| `make units` | unit benches of the reciprocal unit, gap file, march and the scrub of a busy lane |
-| `make units-bad` | the scrub bench on two faulty copies of the lane, which it must reject |
+| `make units` | unit benches of the reciprocal unit, gap file, march, the scrub of a busy lane, a sweep behind a full reach bucket and the walk that sets the send bases |
+| `make units-bad` | the scrub bench on two faulty copies of the lane and the walk bench on one, which they must reject |
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
 | `make compare-mutants` | every listed mutant of the scrub's compare with now - S, each of which the eleven testbench runs must kill |
 | `make compare-mutants-bad` | the same check on two mutants that no input can tell from the design, which it must report as survivors |
 | `make merge-bound` | the fewest descriptors that the merge delivers after a stall, by enumeration, and the merge alone on the worst order |
 | `make calendar-seed` | the `calendar` run at the simulator's seed 1 |
 | `make calendar-bad` | the `calendar` run on a copy of the merge that refuses lanes early, which its bound must reject |
-| `make idle-slots` | the workload with a probe that lists every idle lane slot and what held it |
+| `make idle-slots` | the workload in the simulator with a probe that lists every idle lane slot and what held it |
+| `make full-load` | line rate with 0.43 rate updates a cycle to held segments, seeds 1 to 10, with the probe: operations and enqueues a cycle per window |
 | `make checks` | clock insertion and skew, Vt mix, scan shift with the check that every chained flop takes SI, static IR drop, the march test and the hold census |
 | `make hold-census` | every hold buffer of the final layout by the pin that it protects, its class, stage, area and slack (power with `CENSUS_POWER`) |
 | `make hold-need` | the hold need of the synthesized netlist before layout: ends below the margin at FF and the buffers that they take |
@@ -153,6 +175,12 @@ SIGNOFF PASS signs the block off.
 | `make eco-equivalence` | the equivalence of the ECO's final netlist with the patched RTL |
 | `make eco-checks` | the project's own checks on an ECO: clock tree, Vt mix, scan shift, floorplan and scan targets, the march test on the ECO's final netlist, and the four-state runs of the patched sources |
 | `make handoff-eco` | the hand-off views from an ECO's final database, in `build/handoff_eco/` |
+
+The ECO targets, their scripts and the patch folder `eco/` stay in the tree
+for a later change and are outside the build and CI. They last ran with
+release 1.3's ECO, at commit e1bb65b on release 1.2's layout (commit
+0b341da), and the metal-only map of the same cones onto release 1.4's
+spares is in the record "Spare cells of release 1.4".
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache elsewhere, and every result is rebuilt from the committed
@@ -165,11 +193,12 @@ The test command is `bash .ci/run`, which runs `make ci`. It runs the
 source checks of sign-off (lock, design, testbench, coverage and mutants),
 the unit benches and their bad inputs, the merge bound and its bad input,
 and then the flow to the repaired
-routed layout with its own checks, the equivalence of the routed netlist
+routed layout with its own checks, setup and hold among them in both modes
+with the constraints that sign-off reads, the equivalence of the routed netlist
 with the RTL, the early sign-off of the placed design, the floorplan and
 scan target check and the bad inputs of the flow checks. Last come the
-calendar case at seed 1 and its bad input. CI's run time for release 1.5
-is given in its run record.
+calendar case at seed 1 and its bad input. CI's run time is given in the
+run record of each release.
 
 ## Documents
 
@@ -178,7 +207,7 @@ The specification is `doc/plan.rst`, with the ports and registers in
 `doc/around.rst` and `doc/march.rst`. The review table is
 `doc/design_review.rst`, the integration notes are `doc/integration.rst`,
 the test plan is `doc/testbench.rst`, and the project's own checks are
-described in `doc/checks.rst`. The history of releases 1.0 to 1.3 is in
+described in `doc/checks.rst`. The history of releases 1.0 to 1.5 is in
 `doc/releases.rst`. Run records are under `runs/`, with the table of runs in
 `runs/runs.rst`. The tools that run each step, and their versions, are
 listed in `tools/README.rst`.
