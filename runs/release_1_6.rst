@@ -303,8 +303,13 @@ What failed or went unchecked
 
 * The setup goal, 77.4 ps against 83.7 ps, and the hold goal, 4.5 ps
   against 6.4 ps (open rows). Release 1.6 is not signed off while they
-  stand. A last round on sign-off's extraction for the clock-gating ends and
-  the register port's inputs was not tried.
+  stand. A trial round on the record layout, outside the flow (setup repair
+  at 95 ps without cell moves and hold repair at 9 ps on sign-off's
+  extraction, then routing), read 77.4 ps and 7.2 ps in the layout tool
+  before it and 77.0 ps and 3.9 ps after it, so repair alone does not close
+  the gap on this tree. The layout tool reads 7.2 ps of hold where sign-off
+  reads 4.5 ps on the register port's inputs; the cause of that difference
+  was not found.
 * The control survivor 103 of the default mutant draw has no case.
 * No release run on a clean clone was made, since the record run failed
   its goals.
