@@ -670,8 +670,8 @@ A lane finds the segments of one window in an order that the
 specification leaves free, so where a replay depends on it, the two
 segments of one lane lie in different windows.
 
-Scrub of a busy lane
---------------------
+Unit benches of one lane
+------------------------
 
 Review row 22 asks that a connection in a lane kept busy keeps its send base
 over more than half the wrap. The top-level bench shows only the forced scrub
@@ -705,6 +705,21 @@ time base directly.
        nothing else of the entry changes. At the end, every base that only
        the scrub changes has been raised and is less than half the wrap
        behind.
+   * - ``sweep`` (``tests/units/pacer_sweep_tb.sv``)
+     - W = 13 with C in window 56 and the lane full: 506 segments at
+       1 Mb/s in the reach bucket 55, one in window 57 then rewritten later
+       in place to window 59, four in window 58, and one in window 61 made
+       unpaced while no slot is free.
+     - Exactly one late rewrite, and its segment leaves within 4,400 cycles
+       of it, the late bound of 2,200 lane operations.
+   * - ``walk`` (``tests/units/pacer_walk_tb.sv``)
+     - At W = 8 a connection holds a paced segment with a gap of 1,000
+       cycles when ``rebase`` pulses, as the scrub passes it, so that the
+       segment leaves, and sets the base, before the walk reaches it.
+     - 512 walk scrubs over 512 indices, the lane ready within 1,030 cycles
+       of the pulse, and the connection's next segment no earlier than the
+       first one's T plus the gap. ``make units-bad`` runs it on a lane that
+       sets every idle base, which it must reject.
 
 The run of ``make units`` at commit 735898f gave these figures. The run
 takes 29 to 38 s of the simulator on one thread. The only scrub before the
