@@ -93,7 +93,9 @@ $(eval $(call layout_stage,11_shift_hold,shift_hold,11_global_route,clocks,$(BUI
 $(eval $(call layout_stage,12_route,detail_route,11_shift_hold,routing,$(BUILD)/11_shift_hold.odb))
 $(eval $(call layout_stage,12_eco,eco,12_route,clocks routing extraction,$(BUILD)/12_route.odb,tools/routed_repair.tcl flow/signoff_parasitics.tcl flow/extract.tcl))
 $(eval $(call layout_stage,12_shift_eco,shift_eco,12_eco,routing extraction,$(BUILD)/12_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
-$(eval $(call layout_stage,13_final,final,12_shift_eco,fill extraction,$(BUILD)/12_shift_eco.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
+$(eval $(call layout_stage,12_fast_hold,fast_hold,12_shift_eco,routing extraction,$(BUILD)/12_shift_eco.odb,flow/extract.tcl))
+$(eval $(call layout_stage,12_vt_swap,vt_swap,12_fast_hold,closing extraction,$(BUILD)/12_fast_hold.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
+$(eval $(call layout_stage,13_final,final,12_vt_swap,fill extraction,$(BUILD)/12_vt_swap.odb,flow/signoff_parasitics.tcl flow/extract.tcl))
 
 floorplan: $(BUILD)/6_scan.odb
 
@@ -101,7 +103,7 @@ place: $(BUILD)/9_place.odb
 
 cts: $(BUILD)/10_cts.odb
 
-route: $(BUILD)/12_shift_eco.odb
+route: $(BUILD)/12_vt_swap.odb
 
 # layout merged with the kit's cell views
 final: $(BUILD)/final.gds
@@ -163,7 +165,7 @@ PENDING := $(firstword $(wildcard signoff/pending tb/pending))
 FUNC_SDC := constraints/func_case.sdc constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-check-flow: $(BUILD)/12_shift_eco.odb $(MACRO_LEFS)
+check-flow: $(BUILD)/12_vt_swap.odb $(MACRO_LEFS)
 	@rm -f $(BUILD)/reports/wiring.txt
 	@WIRING_REPORT=$(BUILD)/reports/wiring.txt $(WIRING_CHECK) > $(LOGS)/wiring.log 2>&1 || tail -20 $(LOGS)/wiring.log
 	@status=0; \
@@ -173,7 +175,7 @@ check-flow: $(BUILD)/12_shift_eco.odb $(MACRO_LEFS)
 
 .PHONY: check-flow-mode
 check-flow-mode:
-	$(call flow_results,$(BUILD)/12_shift_eco.def,$(BUILD)/12_shift_eco.spef,$($(shell echo $(MODE) | tr a-z A-Z)_SDC),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow_$(MODE).log,$(MODE))
+	$(call flow_results,$(BUILD)/12_vt_swap.def,$(BUILD)/12_vt_swap.spef,$($(shell echo $(MODE) | tr a-z A-Z)_SDC),$(BUILD)/reports/route_drc.rpt,$(BUILD)/reports/wiring.txt,$(PENDING),$(LOGS)/check_flow_$(MODE).log,$(MODE))
 
 # the functional case has no wiring report, and its own pending list, so
 # that the check shows a missing input and a pending row beside its

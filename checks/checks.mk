@@ -247,7 +247,7 @@ CENSUS := $(CHECKS)/census
 CENSUS_SPEF ?= $(BUILD)/final.spef
 CENSUS_STAGES := cts=$(BUILD)/10_cts.def global_route=$(BUILD)/11_global_route.def \
   shift=$(BUILD)/11_shift_hold.def routed=$(BUILD)/12_eco.def \
-  shift_eco=$(BUILD)/12_shift_eco.def
+  shift_eco=$(BUILD)/12_shift_eco.def fast_hold=$(BUILD)/12_fast_hold.def
 CENSUS_POWER ?=
 CENSUS_LIMITS := --most 2505 --forbid shift_only --forbid synchronizer --forbid-source '^u_reset_sync\.'
 

@@ -2,8 +2,8 @@ source flow/common.tcl
 source flow/signoff_parasitics.tcl
 
 set ::clock_tree_built 1
-# a functional ECO's build has no shift round of its own
-set from [expr {[file exists $build/12_shift_eco.odb] ? "12_shift_eco" : "12_eco"}]
+# a functional ECO's build has no rounds after its routed repair
+set from [expr {[file exists $build/12_vt_swap.odb] ? "12_vt_swap" : "12_eco"}]
 open_stage $from {slow fast}
 
 # the spares' one-site blockages end here, since sites left unfilled break

@@ -228,6 +228,13 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # that covers the layout tool's own extraction
 set signoff_hold_margin 7
 
+# closing
+# the threshold swaps after routing aim at this setup figure at SS on
+# sign-off's extraction, a little above release 1.5's 83.7 ps, and try at
+# most this many ends
+set close_setup_target 90
+set close_rounds 60
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
