@@ -157,6 +157,58 @@ compare-mutants-bad:
 	  echo "compare-mutants did not report the survivors of $(MUTANT_BAD_CASES)"; exit 1; \
 	fi
 
+# Survivors 103 and 106 of sign-off's default draw change only the reset of
+# lane 2's sweep. Each is proved by k-induction to give the release engine's
+# outputs as the lane reads them, against the engine in rtl/. The mutants are
+# patched from tests/cases, and a patch that no longer applies fails the
+# target. A proof counts only when the prover ends in a successful proof by
+# k-induction. A counterexample, an undecided induction, a time-out or a
+# missing tool fails it.
+PROOF := tests/formal/release_engine.sby
+PROOF_DIR := $(WORK)/mutant_proofs
+PROOF_BAD_DIR := $(WORK)/mutant_proofs_bad
+engine_patch = patch -f -s -F 0 -r - -o - $(1) tests/cases/$(2).patch > $(3) \
+  || { rm -f $(3); echo "tests/cases/$(2).patch does not apply to $(1)"; exit 1; }
+proof_summary = grep -h -e 'summary: Elapsed clock time' -e 'summary: successful proof' -e 'summary:   failed assertion' \
+  -e 'DONE (' $(1) | sed "s/^SBY [0-9:]* \[[^]]*\] \(summary: *\)\{0,1\}/$(2): /"
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	@$(call engine_patch,rtl/pacer_release_engine.sv,release_engine_mutant_103,$(PROOF_DIR)/pacer_release_engine_103.sv)
+	@$(call engine_patch,rtl/pacer_release_engine.sv,release_engine_mutant_106,$(PROOF_DIR)/pacer_release_engine_106.sv)
+	@failed=0; for task in mutant_103 mutant_106; do \
+	  log=$(PROOF_DIR)/$$task.log; \
+	  PROOF_DIR=$(PROOF_DIR) sby -f -d $(PROOF_DIR)/$$task $(PROOF) $$task > $$log 2>&1; status=$$?; \
+	  $(call proof_summary,$$log,$$task); \
+	  if [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $$log && grep -q 'DONE (PASS, rc=0)' $$log; then \
+	    echo "$$task: pass"; \
+	  else \
+	    echo "$$task: FAIL (exit $$status, see $$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# The same proof must fail on mutant 103 with the settle wait of a new sweep
+# removed from both copies, and on mutant 103 with the sweep position and the
+# bucket-table address compared in every cycle. Only a counterexample at one
+# of the compared outputs counts as a rejection.
+mutant-proofs-bad:
+	@rm -rf $(PROOF_BAD_DIR) && mkdir -p $(PROOF_BAD_DIR)
+	@$(call engine_patch,rtl/pacer_release_engine.sv,release_engine_mutant_103,$(PROOF_BAD_DIR)/pacer_release_engine_103.sv)
+	@$(call engine_patch,rtl/pacer_release_engine.sv,release_engine_settle_removed,$(PROOF_BAD_DIR)/pacer_release_engine_settle.sv)
+	@$(call engine_patch,$(PROOF_BAD_DIR)/pacer_release_engine_103.sv,release_engine_settle_removed,$(PROOF_BAD_DIR)/pacer_release_engine_103_settle.sv)
+	@failed=0; for task in settle_103 ungated_103; do \
+	  log=$(PROOF_BAD_DIR)/$$task.log; \
+	  PROOF_DIR=$(PROOF_BAD_DIR) sby -f -d $(PROOF_BAD_DIR)/$$task $(PROOF) $$task > $$log 2>&1; status=$$?; \
+	  $(call proof_summary,$$log,$$task); \
+	  if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'returned FAIL for basecase' $$log \
+	    && grep -q 'summary:   failed assertion release_engine_miter\.output_' $$log; then \
+	    echo "$$task: rejected as it should be"; \
+	  else \
+	    echo "$$task: not rejected (exit $$status, see $$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # the parts of sign-off that need only the sources
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(WORK)/signoff_bench

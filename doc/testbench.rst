@@ -866,6 +866,58 @@ reused. ``make compare-mutants-bad`` took 23 s and reported both of its
 mutants as survivors. The three cases lengthen ``stall_wrap`` from 62,384 to
 100,383 cycles.
 
+Proofs of two mutants
+---------------------
+
+Mutants 103 and 106 of sign-off's default draw on release 1.6's RTL change
+only the reset of lane 2's sweep. In 103 a reset or clear sets
+``sweep_pending``, and in 106 ``sweep_steps`` loses its reset. The bench
+runs catch neither, so each is proved equal to the design where the lane
+reads the release engine. ``tests/formal/release_engine_miter.sv`` runs
+``pacer_release_engine`` as it stands in ``rtl/`` beside the mutant copy on
+the same free inputs, and compares the outputs of the two in every cycle,
+with the lane's own gating on three of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Compared
+   * - ``bt_read_bucket``
+     - while ``bt_read`` is asserted, since the lane addresses the bucket
+       table with it only then
+   * - ``sweep_after_window``, ``sweep_after_bucket_held``
+     - while ``sweep_chain`` is set and in the cycle after, since the lane
+       reads them only for the pop of a sweep chain
+   * - every other output
+     - in every cycle
+
+The only assumption is the lane's issue cycle, which alternates, with an
+issue cycle after every cycle of reset. Reset, clear and every other input
+are free. Both copies start from zeros, as in sign-off's own proof of a
+mutant, and the engine's assertions on the lane's requests are removed from
+both. To close the induction, the miter also asserts that the registers of
+the two copies are equal wherever the engine reads them. For 103 the sweep
+position is asserted equal only during a sweep, and the search bounds and
+results formed from it only once the wait of two issue cycles after the
+sweep's start (``sweep_settle``) has passed.
+
+``tests/formal/release_engine.sby`` runs the proof as k-induction of depth 6
+with smtbmc and Yices, and stops it after 1,200 s. ``make mutant-proofs``
+patches each mutant into ``build/mutant_proofs/`` from
+``tests/cases/release_engine_mutant_103.patch`` and
+``tests/cases/release_engine_mutant_106.patch``, and passes only when both
+proofs end in a successful proof by k-induction. A patch that no longer
+applies fails it, as do a counterexample, an undecided induction, the
+time-out and a missing tool. ``make mutant-proofs-bad`` runs the same proof
+on mutant 103 with the settle wait removed from ``take_sweep`` in both
+copies (``tests/cases/release_engine_settle_removed.patch``), and on mutant
+103 with the three gated outputs compared in every cycle. It passes only when
+both end in a counterexample at one of the compared outputs. Both targets
+need SymbiYosys, Yosys with its SystemVerilog reader and Yices, and run
+outside CI. Their results are in the run record of the mutants, section
+Proofs on release 1.6's default draw.
+
 Readings of the specification
 -----------------------------
 

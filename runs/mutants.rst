@@ -356,3 +356,61 @@ These are weaknesses of the testbench, not proved equivalent:
 * 101, 104 (control): the reset or clear of lane 2's sweep pending flag and
   sweep step count.
 * 109 (control): the march's bucket-table read enable of lane 2 stuck at 1.
+
+Proofs on release 1.6's default draw
+====================================
+
+Sign-off's default draw on the head after release 1.5, whose RTL is release
+1.6's, leaves two control mutants alive in lane 2's release engine, both in
+the reset branch of its main register block. Mutant 106 is survivor 104 of
+the default draw in the table above (release 1.5's 106) under a new number.
+Mutant 103 is new to the default draw. Survivor 101 of the closing
+sign-off's draw (section Survivors left) sat on the same reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the lane cannot see it
+   * - 103 (control)
+     - ``sweep_pending`` set, not cleared, by reset or clear
+     - The flag is cleared in the first issue cycle after the reset or
+       clear. Only a clear that ends before a cycle between issue cycles
+       lets it copy a stale position into ``sweep_next``, and no sweep runs
+       then. A sweep's start writes the position again, and the sweep takes
+       no search result until two issue cycles later, when the bounds come
+       from the new position. The lane reads the position only for the pop
+       of a sweep chain.
+   * - 106 (control)
+     - ``sweep_steps`` loses its reset, and in reset follows its update of
+       an issue cycle
+     - The count is read only while ``sweep_active`` is set, and every rise
+       of ``sweep_active`` writes it to 0 in the same edge.
+
+Both are now proved, not only argued. ``make mutant-proofs`` runs a
+k-induction of depth 6 on the release engine of ``rtl/`` beside each mutant,
+with the outputs compared as the lane reads them and the lane's alternating
+issue cycle as the only assumption (Testbench, section Proofs of two
+mutants). Its run on 8d76fd0 with the proof's files took 30.5 s and ended::
+
+   mutant_103: Elapsed clock time [H:MM:SS (secs)]: 0:00:15 (15)
+   mutant_103: successful proof by k-induction.
+   mutant_103: DONE (PASS, rc=0)
+   mutant_103: pass
+   mutant_106: Elapsed clock time [H:MM:SS (secs)]: 0:00:14 (14)
+   mutant_106: successful proof by k-induction.
+   mutant_106: DONE (PASS, rc=0)
+   mutant_106: pass
+
+For 103 both the gating and the settle wait matter. ``make
+mutant-proofs-bad`` (16.5 s) found counterexamples for it at the outputs, once with the settle wait removed
+from both copies and once with every output compared in every cycle::
+
+   settle_103: failed assertion release_engine_miter.output_bt_read at release_engine_miter.sv:136.5-136.65 step 4
+   ungated_103: failed assertion release_engine_miter.output_sweep_after_bucket at release_engine_miter.sv:161.5-161.98 step 2
+
+The engine's sums are 34 bits wide. The same two proofs run by hand with z3
+in place of Yices also ended in a successful proof by k-induction, in 437 s
+for 103 and 41 s for 106. Sign-off still counts both mutants as survivors,
+since its own proof did not show them equal. The proofs are outside CI.

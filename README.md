@@ -160,6 +160,8 @@ SIGNOFF PASS signs the block off.
 | `make races-bad` | the races run on a copy of the RTL with a faulty pending-gap file, which it must reject |
 | `make compare-mutants` | every listed mutant of the scrub's compare with now - S, each of which the eleven testbench runs must kill |
 | `make compare-mutants-bad` | the same check on two mutants that no input can tell from the design, which it must report as survivors |
+| `make mutant-proofs` | proofs by k-induction that mutants 103 and 106 of sign-off's default draw leave the release engine's outputs unchanged as the lane reads them (SymbiYosys and Yices, outside CI) |
+| `make mutant-proofs-bad` | the same proof on mutant 103 without the settle wait of a sweep, and with every output compared in every cycle, which must fail |
 | `make merge-bound` | the fewest descriptors that the merge delivers after a stall, by enumeration, and the merge alone on the worst order |
 | `make calendar-seed` | the `calendar` run at the simulator's seed 1 |
 | `make calendar-bad` | the `calendar` run on a copy of the merge that refuses lanes early, which its bound must reject |
