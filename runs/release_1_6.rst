@@ -8,15 +8,18 @@ in scan shift. It lists the throughput at full load with the rate-update
 stream on top, and brings the integration notes and several sentences of the
 interface up to the delivered design. The block is laid out anew with
 release 1.5's outline, pins, macros, power grid and clock structure; the
-clock tree's leaf clusters span up to 35 um instead of 30. Release 1.6 is
-not signed off: its record run gave back 6.3 ps of setup and 1.9 ps of hold
-against release 1.5, which its goals forbid (section Sign-off).
+clock tree's leaf clusters span up to 35 um instead of 30. The first record
+run of that layout gave back 6.3 ps of setup and 1.9 ps of hold against
+release 1.5, which its goals forbid. Two rounds on the routed layout, a hold
+round at FF with the fast corner alone and a round of threshold swaps, close
+both goals, and the record run of the result ended in SIGNOFF PASS (sections
+Closing the timing goals and Sign-off).
 
 .. image:: release_1_6_routed.png
-   :alt: Routed layout of the head after release 1.5, leaf clusters of 35 um
+   :alt: Routed layout of release 1.6
 
-The picture is the final database of the record run (``make picture
-PICTURE_STAGE=13_final``, scaled to 900 x 619 pixels).
+The picture is the final database of the record run on 0e583c9 (``make
+picture PICTURE_STAGE=13_final``, scaled to 900 x 619 pixels).
 
 Send bases after a load of ``TIME``
 -----------------------------------
@@ -223,72 +226,155 @@ came from a chain's last flop far from its ``scan_out`` pin: port buffers
 are held against setup repair, and the last round on sign-off's extraction
 now runs design repair with them released.
 
+Closing the timing goals
+------------------------
+
+On the layout of cefe553 only nine ends missed the setup goal at SS, all of
+them in lane 1 but one, and three missed the hold goal at FF, all on the
+register port's inputs (sign-off's timing reports of the record run below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Slack (ps)
+     - Path
+   * - ``clockgate$_1/ENA``
+     - 77.4 setup, SS
+     - ``bist_waiting`` through an RVT AND3 into an RVT clock gate (68.7 ps
+       of setup time)
+   * - ``clockgate$_1039/ENA``, ``clockgate$_1038/ENA``
+     - 78.5, 82.0 setup, SS
+     - ``release_window[3]``, launched 112 ps late behind the LVT clock gate
+       ``clockgate$_1037``, into LVT clock gates
+   * - ``due_upper[1]`` to ``[5]``
+     - 79.8 to 83.0 setup, SS
+     - the same launch, all SLVT
+   * - ``u_flow_state_1.u_macro/addr_in[7]``, lane 3
+     - 83.6 setup, SS
+     - an RVT OA331 ahead of the address's hold buffer
+   * - ``command_addr[13]``, ``command_wdata[3]``, ``command_wdata[1]``
+     - 4.5, 5.8, 6.0 hold, FF
+     - ``reg_addr`` and ``reg_wdata`` through their port buffer and one
+       delay cell
+
+The hold misses come from the port budget's reference pin. The constraints
+time each register-port input against the clock pin of the ``reg_clk``
+register nearest the mean arrival. At FF sign-off took ``scan_lockup_2``'s
+pin at 96.8 ps, while the layout tool, reading the same constraints, took
+``command_wdata[5]``'s at 100.3 ps, so it read 7.9 ps on ``reg_addr[13]``
+where sign-off read 4.5 ps. With the fast corner alone and sign-off's
+parasitics it still took a different pin, since both tools pick among pins
+a few picoseconds apart.
+
+Two rounds now follow the scan-shift round on the routed layout:
+
+* ``12_fast_hold`` loads the fast corner alone, reads sign-off's extraction,
+  times the register port's inputs from the earliest clock pin of
+  ``reg_clk``'s registers (``scan_lockup_6`` at 87.7 ps), and repairs hold to
+  7 ps. It added 47 delay cells and routed them.
+* ``12_vt_swap`` loads both corners on sign-off's extraction and, for each
+  end below 90 ps at SS, swaps the regular- and low-Vt cells of its worst
+  path, its launching clock gate included, for their SLVT forms of the same
+  footprint, so the wires stay as they are. A swap is kept only if the
+  shortfall below 90 ps falls, the worst setup does not, and no end timed
+  from a register comes closer to or further below 7 ps of hold at FF.
+
+``build/pacer/reports/vt_swap.txt``::
+
+  before: 12 ends below 90.0 ps at SS, worst 77.4 ps
+  clockgate$_1/ENA          77.4 ps: kept {clockgate$_1} _159462_, shortfall 12.6 ps less
+  ...addr_in[7]             77.5 ps: kept _193830_ _186215_, shortfall 12.5 ps less
+  clockgate$_1039/ENA       77.9 ps: kept {clockgate$_1039} {clockgate$_1037}, shortfall 52.2 ps less
+  ...due_upper[2]$_DFF_P_/D 86.2 ps: no cell to swap
+  after: 9 cells swapped, 7 ends below 90.0 ps at SS, worst 86.2 ps
+
+The remaining ends, ``due_upper`` from ``release_window[3]``, hold only SLVT
+cells. Nine cells more in SLVT add about 0.3 uW of leakage at TT. Sign-off's
+slack and electrical checks on the result (``--only slack,electrical``, 344
+s) passed with 87.7 ps of setup and 7.19 ps of hold.
+
 Sign-off
 --------
 
-The whole sign-off of the layout at a leaf span of 35 um with ``--record``
-(``make signoff SIGNOFF_ARGS="--record -j 8"`` on cefe553, 37 minutes beside
-CI and the project's checks) ended::
+The first whole sign-off, of the layout at a leaf span of 35 um with
+``--record`` on cefe553, ended in SIGNOFF FAIL with 27 checks passed and
+both timing goals failed (77.4 ps and 4.5 ps), which the previous sections
+explain.
 
-  FAIL  goals        4 of 6 items passed, 0 s
-          fail setup_slack_func_SS_ns: 0.077384 (at least 0.0837)
-          fail hold_slack_ns: 0.004543 (at least 0.0064)
-  SIGNOFF FAIL pacer (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The whole sign-off with ``--record`` of the layout with the two new rounds
+(``make signoff SIGNOFF_ARGS="--record -j 8"`` on 0e583c9, 37.6 minutes,
+beside the project's own checks) ended::
 
-The two goals are the open rows of ``signoff/pending``, which were written
-after the run had started, so the run counts them as failed rather than
-open. Every other check passed: the bench's eleven runs in 21.1 s of
-simulation (``rtl_simulation_s``), coverage 99.858% of lines and 99.824% of
-branches, the default mutant draw 29 of 30 and 18 of 20, electrical with no
-pin over its limit, static drop 1.2094% on VDD and 1.1761% on VSS, DRC with
-0 violations on 111 of the 551 windows, and clock slew 30.84 ps at TT.
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... setup_slack_ns=0.087699 hold_slack_ns=0.007187 ...
+    cell_area_without_spares_um2=19603 logic_power_mw=44.98
+  SIGNOFF PASS pacer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench's eleven runs took 21.8 s of simulation (``rtl_simulation_s``),
+coverage reads 99.858% of lines and 99.824% of branches, the default mutant
+draw 29 of 30 and 18 of 20, static drop 1.2094% on VDD and 1.1761% on VSS,
+DRC 0 violations on 111 of the 551 windows, clock slew 30.84 ps at TT and
+the clock tree's skew 43.5 ps in sign-off's own figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.5
-     - Head after release 1.5
+     - cefe553
+     - Release 1.6 (0e583c9)
    * - setup, func, SS (ps, sign-off)
      - 83.7
      - 77.4
+     - 87.7, ``release_window[3]`` to ``due_upper[2]`` in lane 1
    * - hold, worst (ps, sign-off)
      - 6.4
-     - 4.5, func at FF, ``reg_addr[13]`` into ``u_regport``
+     - 4.5, ``reg_addr[13]``
+     - 7.2, a scan link in lane 1 at FF; ``reg_addr[13]`` 26.0
    * - logic power at the virus window (mW)
      - 42.32
+     - 44.98
      - 44.98
    * - total power, sign-off's count (mW)
      - 163.4
      - 166.1
+     - 166.1
    * - standard-cell area without spares (um2)
      - 18,986
      - 19,601
+     - 19,603
    * - synthesized cells
      - 110,188
      - 113,492
-   * - clock insertion / skew at SS, own check (ps)
+     - 113,492
+   * - clock insertion / skew at SS, func, own check (ps)
      - 356.4 / 45.3
      - 342.5 / 46.9
+     - 337.5 / 41.9
    * - SLVT share
      - 9.7 %
+     - 8.6 %
      - 8.6 %
    * - hold cells (``make hold-census``)
      - 2,187
      - 2,447
+     - 2,494 (limit 2,505)
    * - scan chains
      - 8 x 3,059
+     - 8 x 3,083
      - 8 x 3,083
    * - default mutant draw
      - 29 of 30, 19 of 20
      - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
 
-The worst setup ends are clock-gating checks in lane 1
-(``u_lane_1.bist_waiting`` to ``clockgate$_1``, 77.4 ps) and the release
-pointer's bounds of the due search (``release_window[3]`` to ``due_upper``,
-79.8 ps). The new control survivor 103 inverts the reset value of the
-sweep's pending-position flag, which no case kills; it is not yet argued
-equivalent.
+The clock figures are those of ``make check-clock-tree`` in function, where
+the swapped clock gates sit; in scan shift the tree reads 342.5 ps and 46.9
+ps as before. The control survivors 103 and 106 are proved to leave the
+release engine's outputs unchanged where the lane reads them (``make
+mutant-proofs``, run record of the mutants, section Proofs on release 1.6's
+default draw); sign-off still counts them as survivors.
 
 CI
 --
@@ -301,18 +387,20 @@ passed its bad case. CI was not timed on an idle machine.
 What failed or went unchecked
 -----------------------------
 
-* The setup goal, 77.4 ps against 83.7 ps, and the hold goal, 4.5 ps
-  against 6.4 ps (open rows). Release 1.6 is not signed off while they
-  stand. A trial round on the record layout, outside the flow (setup repair
-  at 95 ps without cell moves and hold repair at 9 ps on sign-off's
-  extraction, then routing), read 77.4 ps and 7.2 ps in the layout tool
-  before it and 77.0 ps and 3.9 ps after it, so repair alone does not close
-  the gap on this tree. The layout tool reads 7.2 ps of hold where sign-off
-  reads 4.5 ps on the register port's inputs; the cause of that difference
-  was not found.
-* The control survivor 103 of the default mutant draw has no case.
-* No release run on a clean clone was made, since the record run failed
-  its goals.
+* The earlier trial round on the layout of cefe553, outside the flow (setup
+  repair at 95 ps without cell moves and hold repair at 9 ps on sign-off's
+  extraction, then routing), read 77.0 ps and 3.9 ps after it in the layout
+  tool, and is not part of the flow.
+* The layout tool and sign-off still take different reference pins for the
+  port budgets. The hold round at FF covers the register port's inputs from
+  the earliest ``reg_clk`` pin, and the other inputs keep the 7 ps margin of
+  the earlier rounds, on which sign-off reads 8.2 ps at ``enq_data[18]``.
+* Sign-off's mutant check still counts 103 and 106 as survivors; the proofs
+  that they are equivalent at the lane run outside CI and sign-off.
+* ``sweep_after_march`` of ``capacity`` expects a march's flow-state clear
+  to end between issue cycles, but on this RTL all six of lane 2's clear
+  ends in that run fall on an issue cycle, so the case no longer reaches
+  the state that its comment names.
 * The power-virus run's idle slots and the full-load throughput stay open.
 * Mutant draws other than sign-off's default were not run; DRC was checked
   on the default window draw only.

@@ -824,6 +824,16 @@ Runs
      - 0
      - 19,515
      - release_1_6.rst
+   * - release 1.6, hold round at FF and threshold swaps after routing
+     - 0e583c9
+     - GDS; whole sign-off with ``--record``
+     - +87.7 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not read
+     - 0
+     - 19,515
+     - release_1_6.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
