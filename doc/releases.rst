@@ -4,11 +4,10 @@ Releases
 Ersekujvar-PACER is released as one flat routed block. A release is a
 commit from which make rebuilds the layout on a clean checkout, and whose
 layout the whole sign-off judged with the release bars. Releases 1.0, 1.1,
-1.2, 1.4 and 1.5 are signed off. Release 1.3 is not, and its sign-off ends
-SIGNOFF OPEN with three goals listed as missed. Release 1.5's figures stand
-in the README and in the run record "Release 1.5", and release 1.4's and 1.5's
-below. The layout of the head after release 1.5 is not a release: its record
-run ends with two goals open (run record "Release 1.6").
+1.2, 1.4, 1.5 and 1.6 are signed off. Release 1.3 is not, and its sign-off
+ends SIGNOFF OPEN with three goals listed as missed. Release 1.6's figures
+stand in the README and in the run record "Release 1.6", and release 1.4's
+and 1.5's below.
 
 The RTL was frozen at commit b11624e and has changed six times since: at
 da60369, for a fault that a failing test showed (review row 25 of "Design
@@ -55,6 +54,9 @@ beside the locked files of its time, with the command of that commit:
      - ``make signoff SIGNOFF_ARGS="--release -j 8"``
    * - 1.5
      - 8c11770
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``
+   * - 1.6
+     - 695103c
      - ``make signoff SIGNOFF_ARGS="--release -j 8"``
 
 The reports of these runs stand in the record of the release runs, in its
@@ -525,8 +527,7 @@ Its open item was the idle lane slots of the power-virus run at seeds 2, 11,
 18 and 24 of 1 to 30. Its RTL left a send base ahead of ``now`` after a
 backward or large load of ``TIME``, which held a connection's next segment
 for up to 2^28 cycles, and a sweep that started again could skip buckets
-that the sweep before it had passed. Release 1.6 mends both (run record of
-release 1.6).
+that the sweep before it had passed. Release 1.6 mends both.
 
 Targets of release 1.5
 ----------------------
@@ -645,3 +646,20 @@ section Plan):
      - 366.5 ps and 52.1 ps at most
      - 356.4 ps and 45.3 ps
      - ``make check-clock-tree``
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 695103c and is signed off. It mends release 1.5's two
+RTL faults: a large load of ``TIME`` now makes the lanes set the send bases
+that it would leave ahead of ``now``, and a calendar sweep neither restarts
+from a stale search nor pops an entry twice. CI judges the routed layout's
+slack in scan shift as well. The block was laid out anew with release 1.5's
+outline, pins, macros, power grid and clock structure, with leaf clusters of
+up to 35 um, and with two rounds after the routed repair, a hold round at FF
+with the fast corner alone and a round of threshold swaps on the last setup
+paths, so that its timing is no worse than release 1.5's. A clean clone of it beside the locked files, from an
+empty build folder, ran ``make signoff SIGNOFF_ARGS="--release -j 8"`` and
+ended SIGNOFF PASS with 29 checks passed in 60 minutes, its final DEF equal
+byte for byte to the record run's (run record of release 1.6). Its
+targets and goals stand in the README, and its open items in its run record.

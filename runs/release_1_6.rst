@@ -12,8 +12,10 @@ clock tree's leaf clusters span up to 35 um instead of 30. The first record
 run of that layout gave back 6.3 ps of setup and 1.9 ps of hold against
 release 1.5, which its goals forbid. Two rounds on the routed layout, a hold
 round at FF with the fast corner alone and a round of threshold swaps, close
-both goals, and the record run of the result ended in SIGNOFF PASS (sections
-Closing the timing goals and Sign-off).
+both goals. The record run of the result ended in SIGNOFF PASS, and so did
+the release run on a clean clone of 695103c, with the release bars (sections
+Closing the timing goals, Sign-off and Release run). Release 1.6 is commit
+695103c and is signed off.
 
 .. image:: release_1_6_routed.png
    :alt: Routed layout of release 1.6
@@ -369,20 +371,91 @@ the clock tree's skew 43.5 ps in sign-off's own figure.
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
 
-The clock figures are those of ``make check-clock-tree`` in function, where
-the swapped clock gates sit; in scan shift the tree reads 342.5 ps and 46.9
-ps as before. The control survivors 103 and 106 are proved to leave the
+The clock figures are those of ``make check-clock-tree``, which reads the
+same in both modes (270.0 ps and 38.9 ps at TT, 233.8 ps and 37.9 ps at
+FF). The control survivors 103 and 106 are proved to leave the
 release engine's outputs unchanged where the lane reads them (``make
 mutant-proofs``, run record of the mutants, section Proofs on release 1.6's
 default draw); sign-off still counts them as survivors.
 
+Release run
+-----------
+
+A clean clone of 695103c beside the locked files, with an empty build
+folder, ran ``make signoff SIGNOFF_ARGS="--release -j 8"``, which rebuilt
+synthesis and every layout stage and ended after 59.8 minutes::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS pacer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its final DEF is equal byte for byte to the record run's, and so is its
+``12_vt_swap.def`` to that of CI's build. The run shared the machine with CI,
+the hand-off views and DRC draws.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilt the views from the record layout in 12.5 minutes,
+and ``make handoff-timing`` read them back in the open timer, one corner and
+mode a session, in 3.0 minutes. Each figure equals sign-off's to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views and sign-off (ps)
+     - Hold, views and sign-off (ps)
+   * - func
+     - SS
+     - 87.7
+     - 18.6
+   * - func
+     - TT
+     - 227.9
+     - 14.3
+   * - func
+     - FF
+     - 273.3
+     - 7.2
+   * - shift
+     - SS
+     - 858.2
+     - 18.6
+   * - shift
+     - TT
+     - 889.9
+     - 14.3
+   * - shift
+     - FF
+     - 907.5
+     - 7.2
+
+Own checks
+----------
+
+On the record layout, all passed: ``make check-clock-tree`` (figures above,
+the same in both modes), ``make check-vt-mix`` (SLVT 8.6%, limit 32%),
+``make check-scan-shift`` (8 x 3,083 flops, 0 pattern bits wrong, all 24,664
+scan flops taking SI at each of 15,945 shift edges), ``make bist`` (20 of 20
+macros, a stuck cell of each kind found), ``make check-ir-drop`` (1.09% on
+VDD and 1.03% on VSS at the bumps, limit 2.4%) and ``make hold-census``
+(2,494 cells, limit 2,505, none in the barred places, 47 of them from the
+hold round at FF). ``make mutant-proofs`` passed in 30 s and ``make
+mutant-proofs-bad`` rejected both of its inputs in 15 s.
+
+Sign-off's DRC on the window draw of seed 1 (``--only drc --seed 1``, 923
+s beside other runs) passed with 0 violations on its 111 windows.
+
 CI
 --
 
-``bash .ci/run`` with an empty HOME on a fresh clone of bcf25ba passed in
-35.3 minutes (``ci-flow`` 1,583 s), beside the record run and the project's
-checks. The shift run of ``check-flow`` read 3.3 ps of hold in function and
-passed its bad case. CI was not timed on an idle machine.
+``bash .ci/run`` with an empty HOME on a fresh clone of 695103c passed in
+40.0 minutes (``ci-flow`` 1,885 s), beside the release run and the hand-off
+views. ``check-flow`` read 87.7 ps of setup and 7.2 ps of hold in function,
+858.2 ps and 7.4 ps in scan shift, and the equivalence check ended
+EQUIVALENT in 34 s.
 
 What failed or went unchecked
 -----------------------------
@@ -402,8 +475,6 @@ What failed or went unchecked
   ends in that run fall on an issue cycle, so the case no longer reaches
   the state that its comment names.
 * The power-virus run's idle slots and the full-load throughput stay open.
-* Mutant draws other than sign-off's default were not run; DRC was checked
-  on the default window draw only.
-* The hand-off views were not rebuilt for release 1.6's layout.
+* Mutant draws other than sign-off's default were not run on release 1.6.
 * Review row 28 (copies late with slots on the free list) has no directed
   case; the full-load run shows its effect.

@@ -9,81 +9,68 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout of release 1.5](runs/release_1_5_routed.png)
+![Routed layout of release 1.6](runs/release_1_6_routed.png)
 
-**Release 1.5 is commit 8c11770** and is signed off. It closes release
-1.4's listed misses at their causes (runs/release_1_5.rst). A clean clone of
-it beside the locked files, from an empty build folder, ran `make signoff
-SIGNOFF_ARGS="--release -j 8"` and ended **SIGNOFF PASS with 29 checks
-passed** in 45 minutes, its final DEF equal byte for byte to the record
-run's. The
-whole sign-off of the same layout with `--record` (build of 7b4fe57, whose
-RTL and flow are the release's) ended SIGNOFF PASS with 28 checks. The slot allocator
-refills its recycle queue from 5 slots down and the router's lane queues
-hold 16, for the idle lane slots of the power-virus run. The find-first
-tree takes a form that the simulator evaluates cheaply, for the testbench's
-run time. The calendar run's bound is the specification's 256, 45 mutants
-of the scrub's compare are all killed or proved equivalent, and the routed
-repair and the hand-off views take sign-off's extraction. The block is laid
-out anew with release 1.4's outline, pins, macros, power grid, clock
-structure and spare design, with a hold round in scan shift after the
-routed repair. Releases 1.0 to 1.4, with each commit, verdict and
-rebuild command, are described in [doc/releases.rst](doc/releases.rst).
-Release 1.3 is not signed off.
-
-**The head after release 1.5 is not signed off.** It mends two faults of
-release 1.5's RTL at their causes: a load of `TIME` that left a send base
-ahead of `now`, which held the connection's next segment for up to 2^28
-cycles, now makes the lanes set such bases to now - S in a walk of 512
-scrubs; and a calendar sweep that started again took a search result
-bounded from its old position and passed buckets with late segments, and a
-sweep popped entries twice, both of which it no longer does. CI judges the
-routed layout's slack in scan shift as well. The layout of that RTL, with
-leaf clusters of up to 35 um so that the clock tree meets its insertion and
-skew limits (insertion 342.5 ps and skew 46.9 ps at SS), ended its whole
-sign-off with `--record` in SIGNOFF FAIL with 27 checks passed and the goals
-failed: setup slack at SS reads 77.4 ps against release 1.5's 83.7 ps, and
-hold reads 4.5 ps at FF against 6.4 ps, so timing was given back. Both stand
-as open rows, and no release run was made (runs/release_1_6.rst).
+**Release 1.6 is commit 695103c** and is signed off. It mends two faults of
+release 1.5's RTL at their causes. A load of `TIME` that left a send base
+ahead of `now` held the connection's next segment for up to 2^28 cycles;
+such a load now makes the lanes set those bases to now - S in a walk of 512
+scrubs. A calendar sweep that started again took a search result bounded
+from its old position and passed buckets with late segments, and a sweep
+popped entries twice; it now does neither. CI judges the routed layout's
+slack in scan shift as well. The block is laid out anew with release 1.5's
+outline, pins, macros, power grid and clock structure, with leaf clusters of
+up to 35 um, and two rounds after the routed repair keep release 1.5's
+timing: a hold round at FF with the fast corner alone, which times the
+register port's inputs from the earliest `reg_clk` pin, and a round that
+swaps the cells of the last setup paths for their SLVT forms of the same
+footprint. A clean clone of it beside the locked files, from an empty build
+folder, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and ended **SIGNOFF
+PASS with 29 checks passed** in 60 minutes, its final DEF equal byte for
+byte to the record run's. The whole sign-off of the same layout with
+`--record` (build of 0e583c9, whose RTL and flow are the release's) ended
+SIGNOFF PASS with 28 checks (runs/release_1_6.rst). Releases 1.0 to 1.5,
+with each commit, verdict and rebuild command, are described in
+[doc/releases.rst](doc/releases.rst). Release 1.3 is not signed off.
 
 ## Targets
 
-The figures are release 1.5's, from the whole sign-off of its layout with
-`--record` (build of 7b4fe57, whose RTL and flow are the release's) and the
+The figures are release 1.6's, from the whole sign-off of its layout with
+`--record` (build of 0e583c9, whose RTL and flow are the release's) and the
 project's own checks on that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 83.7 ps at SS | whole sign-off |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 6.4 ps at FF | whole sign-off |
-| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; seeds 2, 11, 18 and 24 of 1 to 30 read 1.9998 to 1.9999. Other workloads lose more: at line rate with 0.43 updates a cycle to held segments the lanes do 1.53 to 1.83 counted operations a cycle and take 0.33 to 0.56 enqueues a cycle, under line rate's 0.567, because late copies start sweeps that hold `enq_ready` low (seeds 1 to 10 on the head after release 1.5, whose slot supply is release 1.5's) (open) | sign-off bench, `make idle-slots`, `make full-load` |
-| Size | about 80,000 cells | 110,188 synthesized cells, 24,460 registers | whole sign-off |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 87.7 ps at SS | whole sign-off |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 7.2 ps at FF | whole sign-off |
+| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; in the simulator seeds 2 and 17 of 1 to 30 read 1.9997 and 1.9998. Other workloads lose more: at line rate with 0.43 updates a cycle to held segments the lanes do 1.53 to 1.83 counted operations a cycle and take 0.33 to 0.56 enqueues a cycle, under line rate's 0.567, because late copies start sweeps that hold `enq_ready` low (seeds 1 to 10) (open) | sign-off bench, `make idle-slots`, `make full-load` |
+| Size | about 80,000 cells | 113,492 synthesized cells, 24,664 registers in the equivalence check | whole sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
-| Clock insertion | 380 ps at most, every corner | 356.4 ps at SS, 273.8 ps at TT, 231.3 ps at FF | `make check-clock-tree` |
-| Clock skew | 60 ps at most | 45.3 ps at SS, 35.8 ps at TT, 34.7 ps at FF (sign-off's own figure 37.4 ps) | `make check-clock-tree` |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 37.6 ps | whole sign-off |
-| SLVT share | 32% of cells at most | 9.7% | `make check-vt-mix` |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.20%, VSS 1.17% at sign-off's 163.4 mW; 1.08% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 42.32 mW, 163.4 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
-| Scan | eight chains, full scan | 8 x 3,059 flops with the 16 spare flops, a walking one through every chain, all 24,476 take SI at every shift edge | `make check-scan-shift` |
-| Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL (`make equivalence`) | whole sign-off |
+| Clock insertion | 380 ps at most, every corner | 337.5 ps at SS, 270.0 ps at TT, 233.8 ps at FF | `make check-clock-tree` |
+| Clock skew | 60 ps at most | 41.9 ps at SS, 38.9 ps at TT, 37.9 ps at FF (sign-off's own figure 43.5 ps) | `make check-clock-tree` |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 30.84 ps | whole sign-off |
+| SLVT share | 32% of cells at most | 8.6% | `make check-vt-mix` |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.21%, VSS 1.18% at sign-off's 166.1 mW; 1.09% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 44.98 mW, 166.1 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
+| Scan | eight chains, full scan | 8 x 3,083 flops with the 16 spare flops, a walking one through every chain, all 24,664 take SI at every shift edge | `make check-scan-shift` |
+| Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL in CI (`make equivalence`) | whole sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of seven window draws (default and seeds 1 to 6, 347 of 551 windows) | whole sign-off, `--only drc --seed N` |
-| Testbench | every run passes | 11 of 11 runs in 20.8 s of simulation, coverage 99.85% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 19 of 20, with release 1.4's survivors; seed 1 28 of 30 and 19 of 20; seed 2 25 of 30 and 19 of 20 on 7b4fe57, under the bar, whose testbench lacks two cases of the release, and 26 of 30 and 18 of 20 on d162797 (open for the release commit); seed 3 30 of 30 and 17 of 20 on 7b4fe57 | whole sign-off, `--only mutants --seed N` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default window draw and that of seed 1 (111 of 551 windows each) | whole sign-off, `--only drc --seed N` |
+| Testbench | every run passes | 11 of 11 runs in 21.8 s of simulation, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count | whole sign-off |
 
-The goals of release 1.5 come from its plan (runs/release_1_5.rst, section
-Plan): release 1.4's figures, and for area, power and hold cells the
-derived cost of the change on top.
+The goals of release 1.6 come from its plan (runs/release_1_6.rst, section
+Plan): release 1.5's timing, so that no timing is given back, and for area
+and power the figures of the first layout of the release's RTL.
 
 | Goal | Bound | Measured | Run |
 |---|---|---|---|
-| Standard-cell area without spares | 19,222 um2 at most | 18,986 um2 | whole sign-off |
-| Logic power at the virus window, TT | 42.95 mW at most | 42.32 mW | whole sign-off |
-| Worst setup slack at SS in function | 79.4 ps at least | 83.7 ps | whole sign-off |
-| Worst hold slack, every mode and corner | 5.6 ps at least | 6.4 ps | whole sign-off |
-| Hold cells | 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,187, none in the barred places | `make hold-census` |
-| Clock insertion and skew at SS | 366.5 ps and 52.1 ps at most | 356.4 ps and 45.3 ps | `make check-clock-tree` |
+| Standard-cell area without spares | 19,700 um2 at most | 19,603 um2 | whole sign-off |
+| Logic power at the virus window, TT | 45.0 mW at most | 44.98 mW | whole sign-off |
+| Worst setup slack at SS in function | 83.7 ps at least | 87.7 ps | whole sign-off |
+| Worst hold slack, every mode and corner | 6.4 ps at least | 7.2 ps | whole sign-off |
+| Hold cells | 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,494, none in the barred places | `make hold-census` |
+| Clock insertion and skew at SS | 366.5 ps and 52.1 ps at most | 337.5 ps and 41.9 ps | `make check-clock-tree` |
 
 ## Closed and open
 
@@ -94,34 +81,38 @@ listed mutant of the scrub's compare is killed or proved equivalent, and
 the routed repair and the hand-off views read sign-off's parasitics, so the
 views time hold at FF as sign-off does.
 
-Closed on the head after release 1.5, which is not a release: the send
-bases after a load of `TIME` (cases a to e of `registers`), the sweep that
-started again from a stale search and the sweep's double pops
-(`sweep_restart` of `capacity`, the unit benches of the sweep and the walk),
-and CI's judgement of slack in scan shift (`check-flow`, with its bad case).
+Closed in release 1.6: the send bases after a load of `TIME` (cases a to e
+of `registers`), the sweep that started again from a stale search and the
+sweep's double pops (`sweep_restart` of `capacity`, the unit benches of the
+sweep and the walk), CI's judgement of slack in scan shift (`check-flow`,
+with its bad case), and the timing goals of its layout, by a hold round at
+FF and a round of threshold swaps after the routed repair.
 
 Open items of sign-off stand in `signoff/pending` with their figures and
 causes:
 
 * `idle_slots`: the power-virus run reads 2.0000 at the seed that sign-off
-  runs; on the head, in the simulator, seeds 2 and 17 of 1 to 30 read
-  1.9997 and 1.9998, each idle slot held by the interlock on the lane's
-  connections. At line rate with 0.43 updates a cycle to held segments the
-  lanes do 1.526 to 1.828 counted operations a cycle and take 0.33 to 0.56
-  enqueues a cycle, because copies find no slot at hand while freed slots
-  wait on the free list, and each late rewrite starts a sweep that holds
+  runs; in the simulator, seeds 2 and 17 of 1 to 30 read 1.9997 and
+  1.9998, each idle slot held by the interlock on the lane's connections.
+  At line rate with 0.43 updates a cycle to held segments the lanes do
+  1.526 to 1.828 counted operations a cycle and take 0.33 to 0.56 enqueues
+  a cycle, because copies find no slot at hand while freed slots wait on
+  the free list, and each late rewrite starts a sweep that holds
   `enq_ready` low for every lane.
-* The setup and hold goals of the head's layout: 77.4 ps at SS against
-  83.7 ps, and 4.5 ps at FF against 6.4 ps (runs/release_1_6.rst).
 
 Known weaknesses, not fixed:
 
-* The default mutant draw on the head scores 29 of 30 and 18 of 20, with a
-  new control survivor: the reset value of the sweep's pending-position flag
-  inverted, which no case kills. Draws at other seeds were not run on the
-  head. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the bar of
-  85%, and 26 of 30 on d162797, and draw 3 left a survivor in the merge's
-  pair buffer that no case kills.
+* The default mutant draw on release 1.6 scores 29 of 30 and 18 of 20. Its
+  control survivors 103 and 106, both on the reset of lane 2's sweep, are
+  proved equivalent where the lane reads the release engine, outside CI
+  and sign-off (`make mutant-proofs`). Draws at other seeds were not run on
+  release 1.6. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the
+  bar of 85%, and 26 of 30 on d162797, and draw 3 left a survivor in the
+  merge's pair buffer that no case kills.
+* The layout tool and sign-off take different reference pins for the port
+  budgets, since both pick among clock pins a few picoseconds apart. The
+  hold round at FF covers the register port's inputs from the earliest
+  `reg_clk` pin; the other inputs keep the routed repair's margin.
 * A copy can still go late while freed slots wait on the free list (review
   row 28). No directed case exercises it; the full-load run shows its effect
   on throughput.
@@ -130,10 +121,14 @@ Known weaknesses, not fixed:
   cones' gates lie on spares tens of um apart.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
-  not proved.
+  not proved, but for the two proofs of release 1.6's default draw.
 * DRC on release 1.5 passed on seven window draws, which reached 347 of the
-  551 windows; the head's layout was checked on the default draw only.
-* The hand-off views were not rebuilt for the head's layout.
+  551 windows; release 1.6's layout was checked on the default draw and
+  that of seed 1.
+* The hand-off views were not rebuilt for release 1.6's layout.
+* The `sweep_after_march` case of `capacity` no longer reaches the state
+  that it names: on this RTL every march clear of lane 2 in that run ends on
+  an issue cycle.
 
 ## Building
 
@@ -147,7 +142,7 @@ SIGNOFF PASS signs the block off.
 |---|---|
 | `make synth` | netlist, `build/synth/pacer.v` |
 | `make place` | floorplan, power grid, scan chains and placement |
-| `make route` | clock tree, global and detailed routing, the repair of the routed layout, and the hold rounds on sign-off's extraction in both modes |
+| `make route` | clock tree, global and detailed routing, the repair of the routed layout, the hold rounds on sign-off's extraction in both modes and at FF with the fast corner alone, and the threshold swaps of the last setup paths |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
 | `make handoff-timing` | the hand-off views read back in the open timer, one corner and mode a session |
