@@ -445,8 +445,46 @@ VDD and 1.03% on VSS at the bumps, limit 2.4%) and ``make hold-census``
 hold round at FF). ``make mutant-proofs`` passed in 30 s and ``make
 mutant-proofs-bad`` rejected both of its inputs in 15 s.
 
-Sign-off's DRC on the window draw of seed 1 (``--only drc --seed 1``, 923
-s beside other runs) passed with 0 violations on its 111 windows.
+Sign-off's DRC ran on three more window draws of the record layout
+(``signoff run signoff/pacer.toml --only drc --seed N -j 4``, beside other
+runs), 111 windows each:
+
+=======  ==========================  ==================  =========
+Draw     Result                      Markers not judged  Time
+=======  ==========================  ==================  =========
+default  3 of 3 items, 0 violations  149,896             whole run
+seed 1   3 of 3 items, 0 violations  152,407             923 s
+seed 2   3 of 3 items, 0 violations  150,049             927 s
+seed 3   3 of 3 items, 0 violations  149,921             942 s
+=======  ==========================  ==================  =========
+
+``checks/drc_windows.py`` places the 444 windows of these draws at 281 of
+the 551 grid positions (``runs/drc_windows_release_1_6.csv``, written by
+that script from the window clips of the four runs). The other 270
+positions were not checked. Each row of the grid of 29 by 19 windows is one
+line below, from the top of the die, with x where a draw reached the window
+and a dot where none did::
+
+   18  xxx......xxx.xx...xxxx.x..xxx
+   17  xx.xx...x.xx..x...xxxx...xxxx
+   16  .xxx....xx...xx...x..x...xxxx
+   15  xx.xx...xxxx.xx...xx.x...xxx.
+   14  ..x.x...xxxxxxx....xx....xx..
+   13  .x.xx...xxxx.xx...xxx.....xxx
+   12  xxxx......xx.xx....xxx...xxxx
+   11  xxxxx....xx.xxx...xxx....x.xx
+   10  x.xxxx...x.xxx......x....x.xx
+    9  .xxxx......x.xx...xx.x...xxx.
+    8  x.x.x...xx...xx...xx.x.......
+    7  xxxxx....xxx.xx...xxxx.....x.
+    6  .xxx....xxxx..x...xxx....xxx.
+    5  xxx.xx..xx...x....x.xx....xx.
+    4  ..xxx...xx.x.x....xxx.....xxx
+    3  .xxxx.....xx.xx....x.x...x.x.
+    2  .xx.x....xxxxxx.....x....x...
+    1  xxxxxxxxxx.xxxxxxxxx..xx.x.xx
+    0  .x.xxxxxxxx.xxxxxxxxxxx.x.x.x
+       01234567890123456789012345678
 
 CI
 --
@@ -475,6 +513,9 @@ What failed or went unchecked
   ends in that run fall on an issue cycle, so the case no longer reaches
   the state that its comment names.
 * The power-virus run's idle slots and the full-load throughput stay open.
-* Mutant draws other than sign-off's default were not run on release 1.6.
+* The mutant draws at seeds 1 and 2 (``--only mutants --seed N -j 4``, 593
+  s and 679 s) pass the bars at 27 of 30 and 17 of 20, and 26 of 30 and 18
+  of 20, with 12 survivors between them, listed in the run record of the
+  mutants. The draw at seed 3 was not run on release 1.6.
 * Review row 28 (copies late with slots on the free list) has no directed
   case; the full-load run shows its effect.

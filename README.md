@@ -55,9 +55,9 @@ project's own checks on that layout.
 | Scan | eight chains, full scan | 8 x 3,083 flops with the 16 spare flops, a walking one through every chain, all 24,664 take SI at every shift edge | `make check-scan-shift` |
 | Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL in CI (`make equivalence`) | whole sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on the default window draw and that of seed 1 (111 of 551 windows each) | whole sign-off, `--only drc --seed N` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of four window draws (default and seeds 1 to 3, 281 of 551 windows) | whole sign-off, `--only drc --seed N` |
 | Testbench | every run passes | 11 of 11 runs in 21.8 s of simulation, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count | whole sign-off |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count; seed 1 27 of 30 and 17 of 20, seed 2 26 of 30 and 18 of 20 | whole sign-off, `--only mutants --seed N` |
 
 The goals of release 1.6 come from its plan (runs/release_1_6.rst, section
 Plan): release 1.5's timing, so that no timing is given back, and for area
@@ -105,8 +105,9 @@ Known weaknesses, not fixed:
 * The default mutant draw on release 1.6 scores 29 of 30 and 18 of 20. Its
   control survivors 103 and 106, both on the reset of lane 2's sweep, are
   proved equivalent where the lane reads the release engine, outside CI
-  and sign-off (`make mutant-proofs`). Draws at other seeds were not run on
-  release 1.6. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the
+  and sign-off (`make mutant-proofs`). The draws at seeds 1 and 2 pass the
+  bars with 12 survivors between them (runs/mutants.rst); seed 3 was not
+  run on release 1.6. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the
   bar of 85%, and 26 of 30 on d162797, and draw 3 left a survivor in the
   merge's pair buffer that no case kills.
 * The layout tool and sign-off take different reference pins for the port
@@ -123,8 +124,8 @@ Known weaknesses, not fixed:
   in the ECO record of release 1.1, and the equivalences there are reasoned,
   not proved, but for the two proofs of release 1.6's default draw.
 * DRC on release 1.5 passed on seven window draws, which reached 347 of the
-  551 windows; release 1.6's layout was checked on the default draw and
-  that of seed 1.
+  551 windows; release 1.6's layout passed on four draws (default and
+  seeds 1 to 3), which reached 281.
 * The hand-off views were not rebuilt for release 1.6's layout.
 * The `sweep_after_march` case of `capacity` no longer reaches the state
   that it names: on this RTL every march clear of lane 2 in that run ends on
