@@ -442,7 +442,12 @@ can it use both flow-state macros of every lane.
        connection takes a second one. Before the march tests below, time is
        loaded back to 0x1F000000 cycles, so that a base of 0 lies ahead of
        now while they run, and after them every lane takes an unpaced
-       segment (case d). Three march tests on
+       segment (case d). In case f, time is then moved forward by
+       2^26 + 2,000 cycles and by 2^26 - 1,000 cycles with every lane empty,
+       a connection of lane 2 paced at g x L = 8,000 cycles for 1,000 bytes
+       takes a segment that is scheduled at now, and once it has left, a
+       forward load of 2,000 cycles takes the sum of forward moves past 2^26
+       cycles and the connection takes a second one. Three march tests on
        all four lanes, the first after reset, each with one faulty cell in
        every macro kind at once: a short to another bit of its word that
        only background 1, 2 or 3 sets apart; a coupling from a lower word
@@ -454,11 +459,14 @@ can it use both flow-state macros of every lane.
      - Reset values, read-only and unmapped behaviour, ``WINDOW`` held at 4
        and 16, ``REFUSED`` set and nothing else changed, ``BUSY`` after a
        start. ``STATUS`` bits 3:0 read 0 after the load before the wrap,
-       where the march start is refused, and after the load of case a. The
+       where the march start is refused, after the load of case a and after
+       the last load of case f. The
        unpaced segments of cases a to d each leave within 160 cycles of
        their acceptance (64 cycles to be processed and the release allowance
        of 96). The second segment of case e is scheduled at B + g x L, about
-       8,000 cycles, and leaves in its window. ``FAIL`` bits exactly those of
+       8,000 cycles, and leaves in its window. The second segment of case f
+       is also scheduled at B + g x L, about 4,500 cycles after its
+       acceptance, and leaves in its window. ``FAIL`` bits exactly those of
        the macros whose fault March C- finds: ``0xFA``, ``0xFA`` and ``0xDA`` in every lane byte for the
        three faulty cells, since no read of March C- follows another read of
        the same word without a write between, and ``0x1A``, ``0xC2`` or

@@ -5094,6 +5094,7 @@ module pacer_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       expect_prompt($sformatf("case d, lane %0d after the march tests", lane), balanced_conn(lane, 7), 100, 3000);
     end
+    walk_after_march();
 
     // traffic after the march tests
     counters_rebase();
@@ -5214,8 +5215,55 @@ module pacer_tb;
       expect_rule[held.handle] = "case e, base kept across a forward load of 1,000 cycles";
       $display("registers: case e: T from %0d to %0d cycles, base from %0d", held.options[0].t_lo / UNIT,
                held.options[0].t_hi / UNIT, held.base_lo / UNIT);
+    end else begin
+      fail($sformatf("cycle %0d: case e: connection %0d holds no segment after its acceptance", cycle, paced));
     end
     drain(6000);
+  endtask
+
+  // f: after the march tests, a forward load of 2,000 cycles that takes the
+  // sum of forward moves past 2^26 cycles keeps the base of a paced
+  // connection of lane 2 behind now, although the walk after a march sets
+  // every base
+  task automatic walk_after_march();
+    segment held;
+    int paced;
+    int tag;
+
+    // clear the sum of forward moves
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    time_load(model.now_estimate(cycle) + REBASE_MOVE + 2000);
+    wait_status(32'h0000_0F0F, 3000);
+    time_load(model.now_estimate(cycle) + REBASE_MOVE - 1000);
+    reg_write(CTRL, 32'd1);
+
+    // a base from a release, with g x L = 8,000 cycles
+    paced = balanced_conn(2, 5);
+    void'(push_rate(paced, rate_for(8000, 1000), 0));
+    wait_queues(100);
+    step(16);
+    void'(enqueue_one(paced, 1000));
+    drain(3000);
+
+    reg_write(CTRL, 32'd0);
+    wait_status(32'h0000_0F00, 2000);
+    time_load(model.now_estimate(cycle) + 2000);
+    expect_rebasing("case f");
+    reg_write(CTRL, 32'd1);
+    tag = push_enq(make_desc(paced, 1000), 1'b1, 64'd0, 1'b0, 0);
+    wait_accepted(tag, 3000, "case f");
+    held = model.held[paced];
+    if (held != null) begin
+      expect_lo[held.handle] = held.options[0].t_lo;
+      expect_hi[held.handle] = held.options[0].t_hi;
+      expect_rule[held.handle] = "case f, base kept by the walk after a forward load of 2,000 cycles";
+      $display("registers: case f: T from %0d to %0d cycles, base from %0d", held.options[0].t_lo / UNIT,
+               held.options[0].t_hi / UNIT, held.base_lo / UNIT);
+    end else begin
+      fail($sformatf("cycle %0d: case f: connection %0d holds no segment after its acceptance", cycle, paced));
+    end
+    drain(8000);
   endtask
 
   // Faults that a stuck-at cell does not stand for, one in every macro kind at
