@@ -414,3 +414,140 @@ The engine's sums are 34 bits wide. The same two proofs run by hand with z3
 in place of Yices also ended in a successful proof by k-induction, in 437 s
 for 103 and 41 s for 106. Sign-off still counts both mutants as survivors,
 since its own proof did not show them equal. The proofs are outside CI.
+
+Draws at seeds 1 and 2 on release 1.6
+=====================================
+
+Sign-off's mutants check was run on release 1.6's RTL at two further seeds,
+with ``signoff run signoff/pacer.toml --only mutants --seed 1`` and
+``--seed 2``. Seed 1 caught 27 of 30 over all modules and 17 of 20 in
+control logic, and seed 2 caught 26 of 30 and 18 of 20, so both are above
+the bars of 85% and 70%. Seed 2 also set aside control mutant 103 by rule.
+Each survivor was found as a cell in the flat mutated design that the
+check writes, and read against the RTL and the interface chapter. Nine of
+the twelve match a survivor listed earlier in this record on the same line
+with the same change, and the reasons given there still hold on this RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Finding
+   * - seed 1
+     - 13
+     - ``u_regport.done``, reset condition stuck at 0
+     - equivalent (reasoned). Seed 1's survivor 13 above: the outcome is one
+       that the interface chapter allows, not the same trace
+   * - seed 1
+     - 23
+     - lane 0, ``plan_2``, the scrub's ``earlier(flow_2.base,
+       base_floor)``, the borrow of bit 23 stuck at 0
+     - gap: the scrub does not raise a base while ``now - S`` lies in the
+       upper half of the base's 2^24-unit block. After a core reset (bases
+       0) load ``TIME`` to 168,054,304 cycles, let the idle lanes scrub,
+       load ``TIME`` to 0, and send a lane 0 segment of 1,000 bytes whose
+       g x L is 2^20 units. It must leave at once (T = ``now``). With the
+       mutant its T is 2^20 units (32,768 cycles)
+   * - seed 1
+     - 25
+     - lane 1, ``sweep_ahead``, equality of bit 7 stuck at 1 in one term
+     - equivalent (reasoned). Seed 1's survivor 24 above: both operands
+       are window values with bits 8:0 at 0
+   * - seed 1
+     - 91 (control)
+     - lane 2, ``ds_addr``, the fetch's macro compare stuck at 1
+     - gap: a list refill in the same cycle as a head fetch from the other
+       descriptor macro reads the refill at the fetch's address, and the
+       free list then hands out a wrong slot. Use every fresh slot of lane 2,
+       free enough slots to fill the recycle queue and put some on the list,
+       then let a chain be detached while no enqueue is issued and the queue
+       is at its refill level. Check that every later segment leaves exactly
+       once and that the lane's free count returns to 512
+   * - seed 1
+     - 96 (control)
+     - lane 2, ``pipeline_busy``, ``stage_valid[5]`` stuck at 0
+     - equivalent (reasoned). Seed 1's survivor 96 above: the march can
+       start one cycle early, a test still takes at most 12,000 cycles, and
+       the scrub at stage 5 is dropped at the same edge either way
+   * - seed 1
+     - 97 (control)
+     - lane 2, ``rebase_all``, ``rebase_left == '0`` stuck at 0
+     - killed on the head after release 1.6 by case f of ``registers``: on a
+       copy of the RTL with the change in lane 2 alone, the second segment
+       of case f leaves 4,500 cycles before its T (BENCH FAIL), and the
+       design passes
+   * - seed 2
+     - 0
+     - lane 0, ``sweep_room``, equality of bit 17 stuck at 0 in
+       ``earlier(reach_limit, sweep_next)``
+     - gap: at W of 11 or less, after a sweep takes the reach bucket its
+       position lies one window past the reach, and where both lie in one
+       2^17-unit block the mutant still finds room, so the sweep goes round
+       again until 512 pops. Run the ``capacity`` case's two sweeps at
+       W = 8 with the reach window not the last of its 2^17-unit block, and
+       require ``REINSERT`` and ``STALE`` to grow by exactly the counts of
+       the lane chapter. At W = 13, as the case runs now, bits 16:0 are 0 and
+       the term cannot act. This is the compare of survivors 25 and 95 of
+       the closing sign-off's draw (Survivors left)
+   * - seed 2
+     - 1
+     - lane 3, ``fresh_none``, bit 2 of the fresh-slot count stuck at 0
+     - equivalent (reasoned). Seed 2's survivor 1 above
+   * - seed 2
+     - 3
+     - lane 2, ``insert_floor`` bit 5 stuck at 0
+     - equivalent (reasoned). Seed 2's survivor 3 above. A T can carry
+       fraction bits, but a T between the floor less 32 units and the floor
+       lies in the floor's window, so it goes to ``floor_bucket`` either
+       way, and the reach compares give the same bucket too
+   * - seed 2
+     - 22
+     - lane 0, ``reach_limit`` bit 5 inverted in an equality
+     - equivalent (reasoned). Seed 2's survivor 22 above
+   * - seed 2
+     - 99 (control)
+     - lane 0, ``list_ready``, ``!enqueue_read_due`` stuck at 1
+     - equivalent (reasoned). Seed 2's survivor 98 above. In that cycle the
+       enqueue at stage 1 reads the list head's macro, which also blocks the
+       refill
+   * - seed 2
+     - 101 (control)
+     - lane 1, ``due_2``, equality of ``next_window`` bit 9 stuck at 0
+     - equivalent (reasoned). Seed 2's survivor 100 above
+
+The equivalences rest on reasoning alone. None was simulated or proved by
+a tool on this draw.
+
+The gap of mutant 23 was simulated with a scratch test of the steps above
+(not committed). The testbench was run on a copy of the RTL and on a copy
+with the change written into lane 0 alone. The unchanged RTL released the
+segment at cycle 4,137, as the Pacing section of the interface chapter
+gives. With the mutant, the segment was still held after 2,000 cycles of
+draining. Both runs failed, however, because the reference model does not
+raise a send base in a scrub. It kept the base at 0 and expected T at
+32,765 cycles, so it flagged the correct release as early::
+
+   unchanged  ERROR: ... connection 20 handle 5074df2a62 left at time 4137..4169,
+              before the window (32512) of its earliest T 32765
+   mutant     ERROR: ... 1 segments still held after 2000 cycles of draining
+
+Before this case can go into a run, the model must raise each base that is
+more than S behind ``now`` when the lane scrubs it. The gaps of mutants 91
+and 0 rest on reasoning alone. Neither has been run.
+
+The draw at seed 3 (``--only mutants --seed 3 -j 4``, 642 s) caught 30 of
+30 over all modules and 17 of 20 in control logic. Its survivors are 95
+(lane 3's ``enq_ready`` with ``lane_run`` stuck at 1) and 100 (the load
+condition of ``u_regport.reg_rdata`` inverted), the changes of seed 3's
+survivors 95 and 101 above, whose reasoned equivalences still hold on this
+RTL as read here, and 110 (``u_merge.moved`` stuck at 1 as the condition
+of ``pair_second``), the merge's pair buffer that release 1.5's draw at
+seed 3 also left alive and that no case kills.
+
+On the head after release 1.6, sign-off's source checks (``--only
+lock,design,bench,coverage,mutants``) with case f passed: the eleven runs
+in 21.4 s of simulation, coverage 99.858% of lines and 99.824% of branches,
+and the default draw 29 of 30 and 18 of 20 with survivors 6, 103 and 106.
+

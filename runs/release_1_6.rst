@@ -513,9 +513,12 @@ What failed or went unchecked
   ends in that run fall on an issue cycle, so the case no longer reaches
   the state that its comment names.
 * The power-virus run's idle slots and the full-load throughput stay open.
-* The mutant draws at seeds 1 and 2 (``--only mutants --seed N -j 4``, 593
-  s and 679 s) pass the bars at 27 of 30 and 17 of 20, and 26 of 30 and 18
-  of 20, with 12 survivors between them, listed in the run record of the
-  mutants. The draw at seed 3 was not run on release 1.6.
+* The mutant draws at seeds 1, 2 and 3 (``--only mutants --seed N -j 4``,
+  593 s, 679 s and 642 s) pass the bars at 27 of 30 and 17 of 20, 26 of 30
+  and 18 of 20, and 30 of 30 and 17 of 20. Their survivors are in the run
+  record of the mutants: 97 is killed on the head by case f of
+  ``registers``, and 23, 91, 0 of seed 2 and 110 of seed 3 are gaps of the
+  testbench with no case. The reference model does not raise a send base
+  in a scrub, so a case for 23 fails on the design too.
 * Review row 28 (copies late with slots on the free list) has no directed
   case; the full-load run shows its effect.

@@ -57,7 +57,7 @@ project's own checks on that layout.
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
 | Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of four window draws (default and seeds 1 to 3, 281 of 551 windows) | whole sign-off, `--only drc --seed N` |
 | Testbench | every run passes | 11 of 11 runs in 21.8 s of simulation, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count; seed 1 27 of 30 and 17 of 20, seed 2 26 of 30 and 18 of 20 | whole sign-off, `--only mutants --seed N` |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count; seed 1 27 of 30 and 17 of 20, seed 2 26 of 30 and 18 of 20, seed 3 30 of 30 and 17 of 20 | whole sign-off, `--only mutants --seed N` |
 
 The goals of release 1.6 come from its plan (runs/release_1_6.rst, section
 Plan): release 1.5's timing, so that no timing is given back, and for area
@@ -88,6 +88,11 @@ sweep and the walk), CI's judgement of slack in scan shift (`check-flow`,
 with its bad case), and the timing goals of its layout, by a hold round at
 FF and a round of threshold swaps after the routed repair.
 
+On the head after release 1.6, which is not a release, case f of
+`registers` kills the seed-1 survivor 97 (a walk that kept setting every
+send base after a march), and cases e and f fail when the model holds no
+segment after the acceptance; the RTL and the layout are release 1.6's.
+
 Open items of sign-off stand in `signoff/pending` with their figures and
 causes:
 
@@ -105,11 +110,17 @@ Known weaknesses, not fixed:
 * The default mutant draw on release 1.6 scores 29 of 30 and 18 of 20. Its
   control survivors 103 and 106, both on the reset of lane 2's sweep, are
   proved equivalent where the lane reads the release engine, outside CI
-  and sign-off (`make mutant-proofs`). The draws at seeds 1 and 2 pass the
-  bars with 12 survivors between them (runs/mutants.rst); seed 3 was not
-  run on release 1.6. On release 1.5, draw 2 scored 25 of 30 on 7b4fe57, under the
-  bar of 85%, and 26 of 30 on d162797, and draw 3 left a survivor in the
-  merge's pair buffer that no case kills.
+  and sign-off (`make mutant-proofs`). The draws at seeds 1, 2 and 3 pass
+  the bars with 15 survivors between them (runs/mutants.rst). Survivor 97
+  of seed 1 is killed on the head by case f, ten are reasoned equivalent,
+  not proved, and four are gaps of the testbench with no case yet: 23 of
+  seed 1 (the scrub's raise of a base in lane 0), 91 of seed 1 (a list
+  refill beside a head fetch from the other descriptor macro), 0 of seed 2
+  (a sweep's room at W of 11 or less) and 110 of seed 3 (the merge's pair
+  buffer, also alive in release 1.5's draw 3).
+* The reference model does not raise a send base when the lane scrubs it,
+  so a case for survivor 23 fails on the design as well; the model must
+  follow the scrub before that case can go into a run.
 * The layout tool and sign-off take different reference pins for the port
   budgets, since both pick among clock pins a few picoseconds apart. The
   hold round at FF covers the register port's inputs from the earliest
