@@ -493,7 +493,9 @@ CI
 40.0 minutes (``ci-flow`` 1,885 s), beside the release run and the hand-off
 views. ``check-flow`` read 87.7 ps of setup and 7.2 ps of hold in function,
 858.2 ps and 7.4 ps in scan shift, and the equivalence check ended
-EQUIVALENT in 34 s.
+EQUIVALENT in 34 s. On a fresh clone of 3ce4415, the head with case f of
+``registers`` and the records, it passed in 36.8 minutes (``ci-flow`` 1,710
+s), with no other run on the machine.
 
 What failed or went unchecked
 -----------------------------
