@@ -306,7 +306,7 @@ can it use both flow-state macros of every lane.
        reach, each copied once so that the reach bucket 55 also holds 16
        stale slots, and 480 segments about 12 windows on. Two unpaced updates
        a lane then make two sweeps, all inside that window. Time is then
-       moved past the far segments in steps of 100 windows. Four sweep
+       moved past the far segments in steps of 100 windows. Five sweep
        cases follow, each after a core reset. At W = 11 every lane holds
        unpaced segments due in window 1,994 with ``rel_ready`` low, and the
        reach bucket of window 1,995 holds 1 Mb/s segments, their copies and
@@ -327,9 +327,16 @@ can it use both flow-state macros of every lane.
        of lane 2 sends one unpaced segment to bring its send base to now,
        lane 2 is filled with 512 paced segments and makes its first sweep
        before window 128, and a core reset in the middle of that sweep.
-       Last, at W = 8 with C near window 257, every lane sweeps segments in
+       Then, at W = 8 with C near window 257, every lane sweeps segments in
        windows 268 to 376, three of them in bucket 12 with buckets 13 to 15
-       empty, behind a blocked unpaced chain.
+       empty, behind a blocked unpaced chain. Last, four trials at W = 6:
+       every lane holds one 16,000-byte segment a connection, 40 chosen at
+       random in bucket 62 and moved in place to window 85, and 472 beyond
+       the reach. In the last 70 to 10 cycles before window 62 an earlier
+       time for one far segment a lane starts a sweep from bucket 62, and
+       the 40 are moved in place again, to window 86, one every 1 to 6
+       cycles in random order, so that their updates draw out the sweep's
+       pops of bucket 62 until now + D has passed it.
      - ``FREE_SLOTS`` is 0 in every lane with all queued. Each rise is taken
        within 200 cycles. A late rewrite leaves within 64 + 4,400 + 96 cycles
        of its update (2,200 lane operations after its new time). In the two
@@ -341,11 +348,13 @@ can it use both flow-state macros of every lane.
        entries of the reach bucket, each put back into it once,
        ``STALE`` by 49 and ``LATE`` by 1. In the next case ``LATE`` is 2 in
        every lane, and the segment of window 41 leaves within the late bound
-       only if the sweep that follows starts again from C + 1. In the last
+       only if the sweep that follows starts again from C + 1. In the fourth
        case ``REINSERT`` grows by 8 and ``STALE`` by 12. The late segments
        of all four leave within the late bound, counted from the rise of
-       ``rel_ready`` where it was low, and every segment of the last case
-       leaves after an unpaced update.
+       ``rel_ready`` where it was low, and every segment of the fourth case
+       leaves after an unpaced update. In the trials each of the 40 segments
+       leaves from the start of window 86 to 96 cycles after its time, and
+       none is still held 2,500 cycles after the moves.
    * - ``calendar``
      - W = 4. 96 segments due over 2,900 cycles, then ``rel_ready`` low for
        2,600 cycles (more than 128 windows of 16 cycles), with 64 unpaced

@@ -1024,8 +1024,9 @@ module pacer_lane
     own_read_2 <= own_read_1;
     own_macro_2 <= own_slot_1[SLOT_W-1];
     due_2 <= earlier(word[1].time_due, next_window);
+    // the swept bucket's window starts one window before the sweep position
     keep_2 <= sweep_pop_1 && !earlier(word[1].time_due, sweep_after_window)
-              && floor_bucket != sweep_after_bucket - 1'b1;
+              && earlier(insert_floor, sweep_after_window - windows((BUCKET_W+1)'(1), window_select));
     keep_bucket_2 <= sweep_after_bucket - 1'b1;
 
     for (int k = 3; k <= 6; k++) begin

@@ -2414,6 +2414,7 @@ module pacer_tb;
     sweep_restart();
     sweep_after_march();
     sweep_layout();
+    sweep_behind();
     finish_run();
   endtask
 
@@ -2491,6 +2492,129 @@ module pacer_tb;
         end
         step(16);
       end
+    end
+  endtask
+
+  // Every lane is filled at W = 6 with one 16,000-byte segment a connection: 40 chosen at
+  // random due in bucket 62 and the other 472 beyond the reach. The 40 are moved in place to
+  // window 85. In the last 70 to 10 cycles before window 62, an update of one far connection
+  // to an earlier time finds no free slot, so it starts a sweep from C + 1, bucket 62. Then
+  // each of the 40 is moved in place again, to window 86, one every 1 to 6 cycles in random
+  // order, so that the updates meet the sweep's pops of bucket 62 on the lane's interlock and
+  // draw them out. A pop that comes after now + D has passed bucket 62 must place its entry at
+  // its T: put back into bucket 62, the entry lies behind the release pointer and waits 128
+  // windows. Each of the 40 must leave at its last time. Four trials, each from a core reset.
+  task automatic sweep_behind();
+    int group_a[LANES][$];
+    int group_f[LANES][$];
+    int order[$];
+    int conns[$];
+    rate_item_t plan[$];
+    rate_item_t item;
+    longint at[LANES];
+    longint start;
+    longint pace;
+    longint late;
+    logic [31:0] data;
+    int pick;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      watchdog = cycle + 12000;
+      core_reset(8);
+      wait_ready(2000);
+      time_calibrate();
+      set_window(6);
+
+      // 40 of each lane's 512 connections, chosen at random
+      for (int lane = 0; lane < LANES; lane++) begin
+        group_a[lane].delete();
+        group_f[lane].delete();
+        order.delete();
+        for (int index = 0; index < CONNS / LANES; index++) order.push_back(lane_conn(lane, index));
+        order.shuffle();
+        foreach (order[i]) begin
+          if (i < 40) group_a[lane].push_back(order[i]);
+          else group_f[lane].push_back(order[i]);
+        end
+      end
+
+      // every base is 0, so T = g x L: bucket 62 for group A and beyond the reach for the
+      // rest; a connection's segment is enqueued in the round after its rate was taken
+      conns.delete();
+      for (int index = 0; index < CONNS / LANES; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          conns.push_back(index < 40 ? group_a[lane][index] : group_f[lane][index - 40]);
+        end
+      end
+      for (int first = 0; first <= conns.size(); first += 64) begin
+        for (int i = first; i < first + 64 && i < conns.size(); i++) begin
+          void'(push_rate(conns[i], rate_for(i < 40 * LANES ? 4000 : 20000, 16000), 0));
+        end
+        for (int i = first - 64; i >= 0 && i + 1 < first; i += 2) begin
+          void'(push_enq(make_desc(conns[i], 16000), 1'b1, make_desc(conns[i + 1], 16000), 1'b1, 0));
+        end
+        wait_queues(1000);
+      end
+      wait_queues(4000);
+      step(32);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(counter_addr(lane, FREE_SLOTS), data);
+        a_behind_full: assert (data == 0)
+        else fail($sformatf("lane %0d: FREE_SLOTS %0d with 512 segments held", lane, data));
+      end
+
+      // later than the old time, so each is done in place and stays in bucket 62
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (group_a[lane][i]) void'(push_rate(group_a[lane][i], rate_for(5500, 16000), 0));
+      end
+      wait_queues(1000);
+      if (model.dut_hi(cycle) >= 3880) begin
+        fail($sformatf("cycle %0d: the fill ran to time %0d, past 3,880", cycle, model.dut_hi(cycle)));
+      end
+
+      // the late rewrite, then the second moves of group A on their own random paces
+      wait_time(3900 + longint'($urandom_range(50)));
+      start = cycle;
+      plan.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        item.data = {11'(group_f[lane][0]), 29'(rate_for(12000, 16000))};
+        item.at_cycle = start;
+        item.tag = 0;
+        item.follow_delay = 0;
+        item.follow_length = 0;
+        item.strict = 0;
+        plan.push_back(item);
+        at[lane] = start + LANES;
+        order = group_a[lane];
+        order.shuffle();
+        foreach (order[i]) begin
+          pace = longint'($urandom_range(1, 6));
+          at[lane] += pace;
+          item.data = {11'(order[i]), 29'(rate_for(5560, 16000))};
+          item.at_cycle = at[lane];
+          item.strict = 1;
+          plan.push_back(item);
+        end
+      end
+      plan.sort(x) with (x.at_cycle);
+      foreach (plan[i]) begin
+        plan[i].tag = next_tag++;
+        rate_q.push_back(plan[i]);
+      end
+      wait_queues(1000);
+
+      // the last time lies in window 86, which ends at 5,568
+      for (int lane = 0; lane < LANES; lane++) wait_left(group_a[lane], 2500, "moved segment");
+      late = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (group_a[lane][i]) begin
+          if (last_release[group_a[lane][i]] > late) late = last_release[group_a[lane][i]];
+        end
+      end
+      $display("capacity: trial %0d, late rewrite at time %0d: the last of group A left at time %0d, window 86 ends at 5,568",
+               trial, model.dut_lo(start), model.dut_hi(late));
+      rate_q.delete();
+      enq_q.delete();
     end
   endtask
 
