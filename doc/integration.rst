@@ -15,8 +15,12 @@ names the release and the run that its figures come from. Where none is named,
 the figures come from release 1.0's layout, that of commit 79f1ae9 (RTL of
 46a64ae), signed off by the whole sign-off of commit 0c705ce, and from ``make
 handoff``, ``make activity``, ``make bist`` and the project's checks run on
-it. One own item stays in the sign-off configuration's pending list: idle lane
-slots in other seeds of the power-virus run.
+it. One own item stays in the sign-off configuration's pending list,
+throughput: idle lane slots in other seeds of the power-virus run, and at line
+rate with 0.43 rate updates a cycle to held segments the lanes take 0.33 to
+0.56 enqueues a cycle, under line rate's 0.567 (interface specification,
+Throughput; figures of ``make full-load``, seeds 1 to 10, on release 1.6's
+RTL). Size the rate-update stream with that figure.
 
 Hand-off views
 --------------
@@ -432,8 +436,10 @@ Each lane has a march controller that runs March C- at the core clock on its
 five SRAMs, with four data backgrounds. To test the 20 SRAMs through the
 register port:
 
-#. Write 0 to ``CTRL`` and wait until ``STATUS`` bits 11:8 show every lane
-   empty.
+#. Write 0 to ``CTRL`` and wait until ``STATUS`` reads 0x0F0F: every lane
+   empty (bits 11:8) and ready (bits 3:0). After a load of ``TIME`` an idle
+   lane reads not ready for up to 1,030 cycles while it sets its send bases
+   (interface specification, Time and the gap).
 #. Write 1 to bit i of ``BIST_CTRL`` for each lane i to test, 0xF for all
    four. ``BIST_STATUS`` byte i then shows ``BUSY`` (0x01).
 #. Poll ``BIST_STATUS`` until each started lane shows ``DONE`` (bit 1)
