@@ -66,13 +66,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops, transparent while reg_clk is low, so skew between the two trees cannot race the shift"
 
-# planned figures of release 1.6 (run record of release 1.6, section
-# Plan): release 1.5's timing, so that no timing is given back, and for area
-# and logic power the figures of the layout of the release's RTL, measured
-# before the record run, since the change's cost was not derived ahead of
-# it; the spare cells stay out of them: their 231.2 um2 and, at the power
-# corner, 1.5 uW of leakage and 24.4 uW of internal power of the spare flops
-# (record "Spare cells of release 1.4")
+# planned figures of release 1.7 (run record of release 1.7, section
+# Plan): release 1.6's timing, so that no timing is given back, and release
+# 1.6's bounds for area and logic power, which the layout of the release's
+# RTL meets; the spare cells stay out of them: their 231.2 um2 and, at the
+# power corner, 1.5 uW of leakage and 24.4 uW of internal power of the spare
+# flops (record "Spare cells of release 1.4")
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 231.2"
@@ -83,11 +82,11 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw - 0.0259"
 max = 45.0
 
-# release 1.5's worst, so that no timing is lost
+# release 1.6's worst, so that no timing is lost
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0837
+min = 0.0877
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0064
+min = 0.00718
