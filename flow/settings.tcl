@@ -234,6 +234,11 @@ set signoff_hold_margin 7
 # most this many ends
 set close_setup_target 90
 set close_rounds 60
+# and the threshold swaps of clock cells aim at this spread of the late
+# arrivals of clk at SS, under the clock goal of 52.1 ps with room for the
+# clock check's own extraction, in at most this many tries
+set close_skew_target 48
+set close_skew_rounds 120
 
 # routing
 set signal_layers M2-M7
