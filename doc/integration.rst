@@ -17,9 +17,9 @@ the figures come from release 1.0's layout, that of commit 79f1ae9 (RTL of
 handoff``, ``make activity``, ``make bist`` and the project's checks run on
 it. One own item stays in the sign-off configuration's pending list,
 throughput: idle lane slots in other seeds of the power-virus run, and at line
-rate with 0.43 rate updates a cycle to held segments the lanes take 0.33 to
-0.56 enqueues a cycle, under line rate's 0.567 (interface specification,
-Throughput; figures of ``make full-load``, seeds 1 to 10, on release 1.6's
+rate with 0.43 rate updates a cycle to held segments the lanes take 0.35 to
+0.52 enqueues a cycle, under line rate's 0.567 (interface specification,
+Throughput; figures of ``make full-load``, seeds 1 to 10, on release 1.7's
 RTL). Size the rate-update stream with that figure.
 
 Hand-off views

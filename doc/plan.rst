@@ -220,9 +220,9 @@ copy finds no slot at hand, the lane sweeps. A sweep takes up to 512 pops,
 which are served ahead of enqueues, so the lane's router queue fills and
 ``enq_ready`` falls for all four lanes. The slot at hand is the condition
 that binds first: with 0.43 updates a cycle to segments 2,000 to 6,000
-cycles ahead on top of line rate, 12 to 42 rewrites in each 20,000 cycles
-were late while 48 to 418 slots were free, and the lanes took 0.33 to 0.56
-enqueues a cycle (testbench run ``full_load``, seeds 1 to 10, release 1.6).
+cycles ahead on top of line rate, 13 to 37 rewrites in each 20,000 cycles
+were late while 175 to 419 slots were free, and the lanes took 0.35 to 0.52
+enqueues a cycle (testbench run ``full_load``, seeds 1 to 10, release 1.7).
 
 The workload run of the testbench measures the sustained figure, which must
 reach 2.0 operations a cycle.
