@@ -551,3 +551,43 @@ lock,design,bench,coverage,mutants``) with case f passed: the eleven runs
 in 21.4 s of simulation, coverage 99.858% of lines and 99.824% of branches,
 and the default draw 29 of 30 and 18 of 20 with survivors 6, 103 and 106.
 
+
+Draws at seeds 1 to 3 on release 1.7
+=====================================
+
+Sign-off's mutants check was run on release 1.7's RTL and testbench at
+seeds 1, 2 and 3 (``signoff run signoff/pacer.toml --only mutants --seed N
+-j 4``, 728 s, 809 s and 748 s, beside the release run and CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - seed 1
+     - 27 of 30
+     - 18 of 20
+     - 13, 23, 25; control 91, 96
+   * - seed 2
+     - 26 of 30
+     - 18 of 20 (103 set aside by rule and redrawn)
+     - 0, 1, 3, 22; control 99, 101
+   * - seed 3
+     - 30 of 30
+     - 17 of 20
+     - control 95, 100, 110
+
+Each survivor has the line and change of the survivor with the same number
+in the draws on release 1.6 above, and seed 1's 97 is killed, by case f of
+``registers``. Of these survivors only survivor 3 of seed 2 changes a
+signal that the mended keep reads: it holds bit 5 of ``insert_floor`` at
+0, which the sweep's keep now compares
+with the start of the swept bucket's window. That start has bits 8:0 at 0
+at every W, and clearing bit 5 moves the floor by at most 32 units inside
+its own window, so the compare gives the same answer and the reasoned
+equivalence stands. The gaps 23, 91, 0 and 110 still have no case. The
+default draw of the record run scored 29 of 30 and 18 of 20 with the
+survivors 6, 103 and 106, and ``make mutant-proofs`` passed on the
+release's RTL, whose release engine did not change.

@@ -834,6 +834,26 @@ Runs
      - 0
      - 19,515
      - release_1_6.rst
+   * - release 1.7, mended lane, flow of release 1.6
+     - aae5e9b
+     - GDS; whole sign-off with ``--record``
+     - +96.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - not read
+     - 0
+     - 19,380
+     - release_1_7.rst
+   * - release 1.7, threshold swaps of clock cells after routing
+     - 651a908
+     - GDS; whole sign-off with ``--record``
+     - +96.2 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - not read
+     - 0
+     - 19,380
+     - release_1_7.rst
 
 The overflow is the router's own figure at the end of the last global route
 of the run: the total overflow against the tracks, then the gcell edges whose
