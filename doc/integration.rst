@@ -8,8 +8,8 @@ and its power grid takes M8 and M9, so no chip signal can be routed over it.
 The ports, formats and registers are defined in the interface specification,
 and the structure, floorplan and clocking in the block specification.
 
-The current release is 1.6, commit 695103c, and it is signed off: the whole
-sign-off with ``--record`` of the build of commit 0e583c9, whose RTL and flow
+The current release is 1.7, commit b0c54bc, and it is signed off: the whole
+sign-off with ``--record`` of the build of commit 651a908, whose RTL and flow
 are the release's, ended SIGNOFF PASS with 28 checks passed. Each section
 names the release and the run that its figures come from. Where none is named,
 the figures come from release 1.0's layout, that of commit 79f1ae9 (RTL of
@@ -118,8 +118,8 @@ The outputs of spare cells, of the SRAMs' tie cells and of unused adder
 outputs drive no load and have no parasitics (2,318 drivers on release
 1.4's layout).
 
-Views written by ``make handoff`` from release 1.6's final DEF (that of the
-build of 0e583c9) read as follows in ``make handoff-timing``. Sign-off's
+Views written by ``make handoff`` from release 1.7's final DEF (that of the
+build of 651a908) read as follows in ``make handoff-timing``. Sign-off's
 figures are from the whole sign-off with ``--record`` of the same build.
 
 .. list-table::
@@ -133,40 +133,40 @@ figures are from the whole sign-off with ``--record`` of the same build.
      - Sign-off hold (ps)
    * - function
      - SS
-     - 87.7
-     - 87.7
-     - 18.6
-     - 18.6
+     - 96.2
+     - 96.2
+     - 20.1
+     - 20.1
    * - function
      - TT
-     - 227.9
-     - 227.9
-     - 14.3
-     - 14.3
+     - 211.7
+     - 211.7
+     - 14.6
+     - 14.6
    * - function
      - FF
-     - 273.3
-     - 273.3
-     - 7.2
-     - 7.2
+     - 269.4
+     - 269.4
+     - 7.3
+     - 7.3
    * - scan shift
      - SS
-     - 858.2
-     - 858.2
-     - 18.6
-     - 18.6
+     - 870.2
+     - 870.2
+     - 20.1
+     - 20.1
    * - scan shift
      - TT
-     - 889.9
-     - 889.9
-     - 14.3
-     - 14.3
+     - 897.7
+     - 897.7
+     - 14.6
+     - 14.6
    * - scan shift
      - FF
-     - 907.5
-     - 907.5
-     - 7.2
-     - 7.2
+     - 913.2
+     - 913.2
+     - 7.3
+     - 7.3
 
 On release 1.4's layout the worst hold at FF is the scan-in link from
 ``u_router.g_queue[3].u_queue.entries[2][37]`` to the SI pin of
@@ -281,18 +281,18 @@ transition at the pin. They carry no on-chip variation.
      - 94 to 109 ps
      - 80 to 92 ps
 
-On release 1.6's layout (build of 0e583c9) the project's clock tree check
-measured in both modes 337.5 ps of insertion and 41.9 ps of skew on ``clk``
-at SS, 270.0 ps and 38.9 ps at TT, and 233.8 ps and 37.9 ps at FF, against
-limits of 380 ps and 60 ps, with the registers' arrivals from 295.6 ps at
-SS, 231.2 ps at TT and 195.9 ps at FF. ``reg_clk`` reached its registers at
-152.0 to 174.1 ps at SS, 116.0 to 133.3 ps at TT and 96.2 to 112.5 ps at
+On release 1.7's layout (build of 651a908) the project's clock tree check
+measured in both modes 342.9 ps of insertion and 50.2 ps of skew on ``clk``
+at SS, 272.3 ps and 45.9 ps at TT, and 234.5 ps and 45.0 ps at FF, against
+limits of 380 ps and 60 ps, with the registers' arrivals from 292.7 ps at
+SS, 226.4 ps at TT and 189.5 ps at FF. ``reg_clk`` reached its registers at
+159.8 to 175.6 ps at SS, 117.9 to 129.0 ps at TT and 96.2 to 105.5 ps at
 FF. On release 1.4's layout (build of b9ce798) the registers'
 arrivals ran from 314.5 to 366.5 ps at SS, 240.1 to 284.8 ps at TT and 199.5
 to 240.8 ps at FF. ``reg_clk`` reached its registers at 142.5 to 155.4 ps at
 SS, 106.9 to 117.4 ps at TT and 87.3 to 97.6 ps at FF.
 
-Sign-off of release 1.6's build read 43.5 ps of clock skew and 30.8 ps of
+Sign-off of release 1.7's build read 48.0 ps of clock skew and 30.4 ps of
 clock slew at TT. Sign-off of release 1.4's build puts the mean clock arrival
 at the registers as follows, with every port register's clock within 14.0 ps
 of its clock's mean.
@@ -408,9 +408,9 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-release 1.6's layout each holds 3,083 flops, with the 16 spare
-flops, four a lane, on the chains like every other flop. Chains 4 to 7 each
-pass one lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the
+release 1.7's layout each holds 3,083 flops, with the 16 spare
+flops, four a lane, on the chains like every other flop. Chains 3, 4, 6 and 7
+each pass one lockup latch from ``reg_clk`` flops to ``clk`` flops, which holds the
 bit for half a cycle and adds no shift. Release 1.2's layout held 2,800
 flops a chain and kept its eight spare flops off the chains. The chains are
 stitched by location after placement, so their order and lengths come with
@@ -423,7 +423,7 @@ every clock gate, so gated flops shift. Change ``scan_in`` and sample
 after it entered as the chain has flops. The ASAP7 scan flop has only an
 inverted output, and timing repair left inverters on some chains, so a bit is
 inverted once for each flop and each inverter that it passes. On release
-1.6's layout (build of 0e583c9) the project's scan shift check confirmed the
+1.7's layout (build of 651a908) the project's scan shift check confirmed the
 length and the parity of every chain with a walking one and a pseudo-random
 pattern, and saw all 24,664 scan flops take their scan input at every shift
 edge.
@@ -470,9 +470,9 @@ M9 meshes, each of which gives a third of its area to each rail,
 and the chip connects to the block only through the bumps.
 
 The highest draw is the steady window of the power virus, where every lane
-rewrites back to back and all 20 SRAMs are accessed. On release 1.6's
-layout, the whole sign-off with ``--record`` of the build of 0e583c9 read
-166.1 mW there at the typical corner, with 44.98 mW of logic power by the
+rewrites back to back and all 20 SRAMs are accessed. On release 1.7's
+layout, the whole sign-off with ``--record`` of the build of 651a908 read
+165.8 mW there at the typical corner, with 44.73 mW of logic power by the
 sign-off goal's count, but that total counts the SRAMs twice. The kit's SRAM
 Liberty views carry pin energies and leakage, and the sign-off configuration
 adds the specification's estimate of 2.5 mW for each active macro, 50.0 mW,
@@ -517,17 +517,17 @@ the switching of the SRAM outputs (sign-off's power per instance). Release
 
 The block's static drop limit is 3% per rail at 1.25 times its power-virus
 power, checked as 2.4% at the virus power, since static drop is linear in
-current. On release 1.6's layout sign-off read 1.21% (8.47 mV) on VDD and
-1.18% (8.23 mV) on VSS at its 166.1 mW. These drops are conservative,
+current. On release 1.7's layout sign-off read 1.22% (8.52 mV) on VDD and
+1.19% (8.32 mV) on VSS at its 165.8 mW. These drops are conservative,
 because the SRAMs' power is counted twice, and each bucket-table register
 file is counted there at 8.3 mW (5.8 mW by its Liberty view and 2.5 mW by
 the estimate). The project's own drop check (``make check-ir-drop``) feeds
 each rail from its bumps and counts each SRAM once at 2.5 mW. On the same
-layout it read 1.09% on VDD and 1.03% on VSS, against its limit of
+layout it read 1.10% on VDD and 1.05% on VSS, against its limit of
 16.8 mV.
 
-At 1.25 times the signed-off power the block's own drop is 1.51% and
-1.47%. In a hierarchy the drops of the levels add, so the limit is shared
+At 1.25 times the signed-off power the block's own drop is 1.52% and
+1.49%. In a hierarchy the drops of the levels add, so the limit is shared
 between them. A chip that holds each rail to 3% from its supply to the
 block's cells therefore has 1.49% of VDD (10.4 mV at 0.70 V) and 1.53% of
 VSS for its package, bumps and any grid of its own, at 1.25 times the virus

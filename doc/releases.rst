@@ -4,12 +4,12 @@ Releases
 Ersekujvar-PACER is released as one flat routed block. A release is a
 commit from which make rebuilds the layout on a clean checkout, and whose
 layout the whole sign-off judged with the release bars. Releases 1.0, 1.1,
-1.2, 1.4, 1.5 and 1.6 are signed off. Release 1.3 is not, and its sign-off
-ends SIGNOFF OPEN with three goals listed as missed. Release 1.6's figures
-stand in the README and in the run record "Release 1.6", and release 1.4's
-and 1.5's below.
+1.2, 1.4, 1.5, 1.6 and 1.7 are signed off. Release 1.3 is not, and its
+sign-off ends SIGNOFF OPEN with three goals listed as missed. Release 1.7's
+figures stand in the README and in the run record "Release 1.7", release
+1.6's in its run record, and release 1.4's and 1.5's below.
 
-The RTL was frozen at commit b11624e and has changed six times since: at
+The RTL was frozen at commit b11624e and has changed seven times since: at
 da60369, for a fault that a failing test showed (review row 25 of "Design
 review"), at 46a64ae, for a snapshot of the lane counters that makes the
 throughput figure exact (run record "Throughput figure and idle slots"), at
@@ -20,8 +20,10 @@ refill level to 5 for the idle lane slots of the power-virus run, and the
 find-first tree took a form that the simulator evaluates cheaply (run record
 "Release 1.5"), and at 0b65494, where a large load of ``TIME`` sets the send
 bases and a calendar sweep neither restarts from a stale search nor pops an
-entry twice (run record "Release 1.6"). The outline is fixed at 280.260 x
-186.840 um.
+entry twice (run record "Release 1.6"), and at 48fce5c, where a sweep keeps
+a popped entry in the swept bucket only while now + D lies before that
+bucket's window (run record "Release 1.7"). The outline is fixed at 280.260
+x 186.840 um.
 
 Rebuilding a release
 --------------------
@@ -57,6 +59,9 @@ beside the locked files of its time, with the command of that commit:
      - ``make signoff SIGNOFF_ARGS="--release -j 8"``
    * - 1.6
      - 695103c
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``
+   * - 1.7
+     - b0c54bc
      - ``make signoff SIGNOFF_ARGS="--release -j 8"``
 
 The reports of these runs stand in the record of the release runs, in its
@@ -663,3 +668,20 @@ empty build folder, ran ``make signoff SIGNOFF_ARGS="--release -j 8"`` and
 ended SIGNOFF PASS with 29 checks passed in 60 minutes, its final DEF equal
 byte for byte to the record run's (run record of release 1.6). Its
 targets and goals stand in the README, and its open items in its run record.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit b0c54bc and is signed off. It mends one fault of
+release 1.6's RTL: a calendar sweep whose pops of a bucket went on after now
++ D had passed it put the bucket's later entries back into it, behind the
+release pointer, where they waited up to 128 windows. The block was laid out
+anew with release 1.6's outline, pins, macros, power grid and clock
+structure, and the threshold-swap round after routing also trims the clock's
+spread at SS, by swapping the threshold of the clock cells at its ends. Its
+goals keep release 1.6's timing. A clean clone of it beside the locked
+files, from an empty build folder, ran ``make signoff SIGNOFF_ARGS="--release
+-j 8"`` and ended SIGNOFF PASS with 29 checks passed in 72 minutes, its
+final DEF equal byte for byte to the record run's (run record of release
+1.7). Its targets and goals stand in the README, and its open items in its
+run record.

@@ -9,68 +9,65 @@ macros. Each lane has a reciprocal unit, a flow-state table, a calendar
 queue of 128 buckets and a linked descriptor store, between an ingress
 router and an earliest-time merge.
 
-![Routed layout of release 1.6](runs/release_1_6_routed.png)
+![Routed layout of release 1.7](runs/release_1_7_routed.png)
 
-**Release 1.6 is commit 695103c** and is signed off. It mends two faults of
-release 1.5's RTL at their causes. A load of `TIME` that left a send base
-ahead of `now` held the connection's next segment for up to 2^28 cycles;
-such a load now makes the lanes set those bases to now - S in a walk of 512
-scrubs. A calendar sweep that started again took a search result bounded
-from its old position and passed buckets with late segments, and a sweep
-popped entries twice; it now does neither. CI judges the routed layout's
-slack in scan shift as well. The block is laid out anew with release 1.5's
-outline, pins, macros, power grid and clock structure, with leaf clusters of
-up to 35 um, and two rounds after the routed repair keep release 1.5's
-timing: a hold round at FF with the fast corner alone, which times the
-register port's inputs from the earliest `reg_clk` pin, and a round that
-swaps the cells of the last setup paths for their SLVT forms of the same
-footprint. A clean clone of it beside the locked files, from an empty build
-folder, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and ended **SIGNOFF
-PASS with 29 checks passed** in 60 minutes, its final DEF equal byte for
-byte to the record run's. The whole sign-off of the same layout with
-`--record` (build of 0e583c9, whose RTL and flow are the release's) ended
-SIGNOFF PASS with 28 checks (runs/release_1_6.rst). Releases 1.0 to 1.5,
-with each commit, verdict and rebuild command, are described in
+**Release 1.7 is commit b0c54bc** and is signed off. It mends one fault of
+release 1.6's RTL at its cause: a calendar sweep whose pops of a bucket went
+on after now + D had passed it put the bucket's later entries back into it,
+behind the release pointer, where they waited up to 128 windows. A sweep now
+keeps an entry in the swept bucket only while now + D lies before that
+bucket's window, and the case `sweep_behind` of `capacity` fails on release
+1.6's RTL at every seed tried and passes on this one. The block is laid out
+anew with release 1.6's outline, pins, macros, power grid and clock
+structure, and the threshold-swap round after routing now also trims the
+clock's spread at SS by swapping the threshold of the clock cells at its
+ends. A clean clone of it beside the locked files, from an empty build
+folder, ran `make signoff SIGNOFF_ARGS="--release -j 8"` and ended
+**SIGNOFF PASS with 29 checks passed** in 72 minutes, its final DEF equal
+byte for byte to the record run's. The whole sign-off of the same layout
+with `--record` (build of 651a908, whose RTL and flow are the release's)
+ended SIGNOFF PASS with 28 checks (runs/release_1_7.rst). Releases 1.0 to
+1.7, with each commit, verdict and rebuild command, are described in
 [doc/releases.rst](doc/releases.rst). Release 1.3 is not signed off.
 
 ## Targets
 
-The figures are release 1.6's, from the whole sign-off of its layout with
-`--record` (build of 0e583c9, whose RTL and flow are the release's) and the
+The figures are release 1.7's, from the whole sign-off of its layout with
+`--record` (build of 651a908, whose RTL and flow are the release's) and the
 project's own checks on that layout.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 87.7 ps at SS | whole sign-off |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 7.2 ps at FF | whole sign-off |
-| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; in the simulator seeds 2 and 17 of 1 to 30 read 1.9997 and 1.9998. Other workloads lose more: at line rate with 0.43 updates a cycle to held segments the lanes do 1.53 to 1.83 counted operations a cycle and take 0.33 to 0.56 enqueues a cycle, under line rate's 0.567, because late copies start sweeps that hold `enq_ready` low (seeds 1 to 10) (open) | sign-off bench, `make idle-slots`, `make full-load` |
-| Size | about 80,000 cells | 113,492 synthesized cells, 24,664 registers in the equivalence check | whole sign-off |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in both modes at SS, TT and FF, worst setup slack 96.2 ps at SS | whole sign-off |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at every corner, worst 7.3 ps at FF | whole sign-off |
+| Throughput | 2.0 lane operations a cycle in the power-virus run | 2.0000, exact from two counter snapshots; in the simulator seeds 2 and 17 of 1 to 30 read 1.9997 and 1.9998. Other workloads lose more: at line rate with 0.43 updates a cycle to held segments the lanes do 1.53 to 1.76 counted operations a cycle and take 0.35 to 0.52 enqueues a cycle, under line rate's 0.567, because late copies start sweeps that hold `enq_ready` low (seeds 1 to 10) (open) | sign-off bench, `make idle-slots`, `make full-load` |
+| Size | about 80,000 cells | 111,680 synthesized cells, 24,664 registers in the equivalence check | whole sign-off |
 | Outline | 3:2 at 63% starting utilization, fixed at RTL freeze | 280.260 x 186.840 um (52,363.8 um2), 62.84% at freeze | RTL freeze record, `make check-floorplan` |
-| Clock insertion | 380 ps at most, every corner | 337.5 ps at SS, 270.0 ps at TT, 233.8 ps at FF | `make check-clock-tree` |
-| Clock skew | 60 ps at most | 41.9 ps at SS, 38.9 ps at TT, 37.9 ps at FF (sign-off's own figure 43.5 ps) | `make check-clock-tree` |
-| Clock slew | sign-off's 60 ps at the register pins at TT | 30.84 ps | whole sign-off |
-| SLVT share | 32% of cells at most | 8.6% | `make check-vt-mix` |
-| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.21%, VSS 1.18% at sign-off's 166.1 mW; 1.09% and 1.03% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
-| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 44.98 mW, 166.1 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
+| Clock insertion | 380 ps at most, every corner | 342.9 ps at SS, 272.3 ps at TT, 234.5 ps at FF | `make check-clock-tree` |
+| Clock skew | 60 ps at most | 50.2 ps at SS, 45.9 ps at TT, 45.0 ps at FF (sign-off's own figure 48.0 ps) | `make check-clock-tree` |
+| Clock slew | sign-off's 60 ps at the register pins at TT | 30.44 ps | whole sign-off |
+| SLVT share | 32% of cells at most | 6.8% | `make check-vt-mix` |
+| Static IR drop | 3% per rail at 1.25 times the virus power (2.4% at the virus power) | VDD 1.22%, VSS 1.19% at sign-off's 165.8 mW; 1.10% and 1.05% in the project's own check at the bumps | whole sign-off, `make check-ir-drop` |
+| Power, virus window at TT | each SRAM 2.5 mW when active (an estimate) | logic 44.73 mW, 165.8 mW by sign-off's count, which adds the SRAM Liberty views' power to the specification's 50.0 mW (integration notes, section Power) | whole sign-off |
 | Scan | eight chains, full scan | 8 x 3,083 flops with the 16 spare flops, a walking one through every chain, all 24,664 take SI at every shift edge | `make check-scan-shift` |
 | Equivalence | routed netlist equal to the RTL | equiv and rtl passed; the equivalence tool proves the routed netlist equal to the RTL in CI (`make equivalence`) | whole sign-off |
 | March test | every SRAM, simulated on the final netlist | 20 of 20 pass, and a stuck cell in each macro kind is reported at its own macros | `make bist` |
-| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of four window draws (default and seeds 1 to 3, 281 of 551 windows) | whole sign-off, `--only drc --seed N` |
-| Testbench | every run passes | 11 of 11 runs in 21.8 s of simulation, coverage 99.86% of lines and 99.82% of branches | whole sign-off |
-| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count; seed 1 27 of 30 and 17 of 20, seed 2 26 of 30 and 18 of 20, seed 3 30 of 30 and 17 of 20 | whole sign-off, `--only mutants --seed N` |
+| Router and DRC | no violations | 0 router violations, DRC 3 of 3 on each of three window draws (default and seeds 1 and 2, 244 of 551 windows) | whole sign-off, `--only drc --seed N` |
+| Testbench | every run passes | 11 of 11 runs in 29.5 s of simulation (40.2 s in the release run, beside CI and other runs), coverage 99.86% of lines and 99.82% of branches | whole sign-off |
+| Mutants | 85% over all modules and 70% in control logic at release | default draw 29 of 30 and 18 of 20; the control survivors 103 and 106 are proved equivalent where the lane reads them (`make mutant-proofs`), which sign-off does not count; seed 1 27 of 30 and 18 of 20, seed 2 26 of 30 and 18 of 20, seed 3 30 of 30 and 17 of 20 | whole sign-off, `--only mutants --seed N` |
 
-The goals of release 1.6 come from its plan (runs/release_1_6.rst, section
-Plan): release 1.5's timing, so that no timing is given back, and for area
-and power the figures of the first layout of the release's RTL.
+The goals of release 1.7 come from its plan (runs/release_1_7.rst, section
+Plan): release 1.6's timing, so that no timing is given back, and release
+1.6's bounds for area, power, hold cells and the clock.
 
 | Goal | Bound | Measured | Run |
 |---|---|---|---|
-| Standard-cell area without spares | 19,700 um2 at most | 19,603 um2 | whole sign-off |
-| Logic power at the virus window, TT | 45.0 mW at most | 44.98 mW | whole sign-off |
-| Worst setup slack at SS in function | 83.7 ps at least | 87.7 ps | whole sign-off |
-| Worst hold slack, every mode and corner | 6.4 ps at least | 7.2 ps | whole sign-off |
-| Hold cells | 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,494, none in the barred places | `make hold-census` |
-| Clock insertion and skew at SS | 366.5 ps and 52.1 ps at most | 337.5 ps and 41.9 ps | `make check-clock-tree` |
+| Standard-cell area without spares | 19,700 um2 at most | 19,403 um2 | whole sign-off |
+| Logic power at the virus window, TT | 45.0 mW at most | 44.73 mW | whole sign-off |
+| Worst setup slack at SS in function | 87.7 ps at least | 96.2 ps | whole sign-off |
+| Worst hold slack, every mode and corner | 7.18 ps at least | 7.26 ps | whole sign-off |
+| Hold cells | 2,505 at most, none at a D pin timed only in scan shift or a synchronizer input, none on the reset synchronizer's output but its scan link | 2,267, none in the barred places | `make hold-census` |
+| Clock insertion and skew at SS | 366.5 ps and 52.1 ps at most | 342.9 ps and 50.2 ps | `make check-clock-tree` |
 
 ## Closed and open
 
@@ -88,10 +85,14 @@ sweep and the walk), CI's judgement of slack in scan shift (`check-flow`,
 with its bad case), and the timing goals of its layout, by a hold round at
 FF and a round of threshold swaps after the routed repair.
 
-On the head after release 1.6, which is not a release, case f of
-`registers` kills the seed-1 survivor 97 (a walk that kept setting every
-send base after a march), and cases e and f fail when the model holds no
-segment after the acceptance; the RTL and the layout are release 1.6's.
+Closed in release 1.7: the sweep that put entries back into a bucket that
+now + D had passed, behind the release pointer (`sweep_behind` of
+`capacity`); case f of `registers`, which kills the seed-1 survivor 97 of
+release 1.6 (a walk that kept setting every send base after a march), with
+cases e and f failing when the model holds no segment after the acceptance;
+the integration notes' march procedure after a load of `TIME`; and the
+clock goal of the new layout, by threshold swaps of clock cells after the
+routed repair.
 
 Open items of sign-off stand in `signoff/pending` with their figures and
 causes:
@@ -100,31 +101,38 @@ causes:
   runs; in the simulator, seeds 2 and 17 of 1 to 30 read 1.9997 and
   1.9998, each idle slot held by the interlock on the lane's connections.
   At line rate with 0.43 updates a cycle to held segments the lanes do
-  1.526 to 1.828 counted operations a cycle and take 0.33 to 0.56 enqueues
+  1.526 to 1.761 counted operations a cycle and take 0.35 to 0.52 enqueues
   a cycle, because copies find no slot at hand while freed slots wait on
   the free list, and each late rewrite starts a sweep that holds
   `enq_ready` low for every lane.
 
 Known weaknesses, not fixed:
 
-* The default mutant draw on release 1.6 scores 29 of 30 and 18 of 20. Its
-  control survivors 103 and 106, both on the reset of lane 2's sweep, are
-  proved equivalent where the lane reads the release engine, outside CI
-  and sign-off (`make mutant-proofs`). The draws at seeds 1, 2 and 3 pass
-  the bars with 15 survivors between them (runs/mutants.rst). Survivor 97
-  of seed 1 is killed on the head by case f, ten are reasoned equivalent,
-  not proved, and four are gaps of the testbench with no case yet: 23 of
-  seed 1 (the scrub's raise of a base in lane 0), 91 of seed 1 (a list
-  refill beside a head fetch from the other descriptor macro), 0 of seed 2
-  (a sweep's room at W of 11 or less) and 110 of seed 3 (the merge's pair
-  buffer, also alive in release 1.5's draw 3).
+* The default mutant draw on release 1.7 scores 29 of 30 and 18 of 20, with
+  release 1.6's survivors 6, 103 and 106. The control survivors 103 and
+  106, both on the reset of lane 2's sweep, are proved equivalent where the
+  lane reads the release engine, outside CI and sign-off (`make
+  mutant-proofs`). The draws at seeds 1, 2 and 3 pass the bars with 14
+  survivors between them, release 1.6's less 97, which case f of
+  `registers` kills (runs/mutants.rst). Ten are reasoned equivalent, not
+  proved, and four are gaps of the testbench with no case yet: 23 of seed 1
+  (the scrub's raise of a base in lane 0), 91 of seed 1 (a list refill
+  beside a head fetch from the other descriptor macro), 0 of seed 2 (a
+  sweep's room at W of 11 or less) and 110 of seed 3 (the merge's pair
+  buffer).
 * The reference model does not raise a send base when the lane scrubs it,
-  so a case for survivor 23 fails on the design as well; the model must
-  follow the scrub before that case can go into a run.
+  so a case for survivor 23 of release 1.6's seed-1 draw fails on the design
+  as well; the model must follow the scrub before that case can go into a
+  run.
 * The layout tool and sign-off take different reference pins for the port
   budgets, since both pick among clock pins a few picoseconds apart. The
   hold round at FF covers the register port's inputs from the earliest
-  `reg_clk` pin; the other inputs keep the routed repair's margin.
+  `reg_clk` pin; the other inputs keep the routed repair's margin (9.4 ps
+  at `rate_data[24]` in sign-off).
+* The clock goal of 52.1 ps at SS is met with 1.9 ps to spare. The clock
+  round stops where the earliest sinks' clock gate cannot be slowed without
+  bringing a scan link closer to the hold margin, and the latest sinks,
+  behind one clock gate of lane 0, are SLVT throughout.
 * A copy can still go late while freed slots wait on the free list (review
   row 28). No directed case exercises it; the full-load run shows its effect
   on throughput.
@@ -133,14 +141,19 @@ Known weaknesses, not fixed:
   cones' gates lie on spares tens of um apart.
 * Mutants that survive are listed with their reasons in runs/mutants.rst and
   in the ECO record of release 1.1, and the equivalences there are reasoned,
-  not proved, but for the two proofs of release 1.6's default draw.
+  not proved, but for the two proofs of the default draw.
 * DRC on release 1.5 passed on seven window draws, which reached 347 of the
-  551 windows; release 1.6's layout passed on four draws (default and
-  seeds 1 to 3), which reached 281.
-* The hand-off views were not rebuilt for release 1.6's layout.
-* The `sweep_after_march` case of `capacity` no longer reaches the state
-  that it names: on this RTL every march clear of lane 2 in that run ends on
-  an issue cycle.
+  551 windows; release 1.6's layout passed on four draws, which reached
+  281, and release 1.7's on three (default and seeds 1 and 2), which
+  reached 244. The other 307 windows of release 1.7 were not checked.
+* The testbench's eleven runs took 40.2 s in the release run, which shared
+  the machine with CI and other runs, and 29.5 s in the record run;
+  sign-off notes that over 40 s slows its gate-level and mutant runs. The
+  case `sweep_behind` added 22,530 cycles to `capacity` (65,626 to 88,156).
+* The `sweep_after_march` case of `capacity` no longer reached the state
+  that it names on release 1.6's RTL, where every march clear of lane 2 in
+  that run ended on an issue cycle; this was not checked again on release
+  1.7's.
 
 ## Building
 
@@ -154,7 +167,7 @@ SIGNOFF PASS signs the block off.
 |---|---|
 | `make synth` | netlist, `build/synth/pacer.v` |
 | `make place` | floorplan, power grid, scan chains and placement |
-| `make route` | clock tree, global and detailed routing, the repair of the routed layout, the hold rounds on sign-off's extraction in both modes and at FF with the fast corner alone, and the threshold swaps of the last setup paths |
+| `make route` | clock tree, global and detailed routing, the repair of the routed layout, the hold rounds on sign-off's extraction in both modes and at FF with the fast corner alone, and the threshold swaps of the last setup paths and of the clock cells at the ends of the clock's spread |
 | `make final` | final database, DEF and GDS, `build/pacer/final.*` |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, and the SDC of both modes, in `build/handoff/` |
 | `make handoff-timing` | the hand-off views read back in the open timer, one corner and mode a session |
@@ -216,7 +229,7 @@ The specification is `doc/plan.rst`, with the ports and registers in
 `doc/around.rst` and `doc/march.rst`. The review table is
 `doc/design_review.rst`, the integration notes are `doc/integration.rst`,
 the test plan is `doc/testbench.rst`, and the project's own checks are
-described in `doc/checks.rst`. The history of releases 1.0 to 1.5 is in
+described in `doc/checks.rst`. The history of releases 1.0 to 1.7 is in
 `doc/releases.rst`. Run records are under `runs/`, with the table of runs in
 `runs/runs.rst`. The tools that run each step, and their versions, are
 listed in `tools/README.rst`.
