@@ -382,7 +382,10 @@ CI
 release commit, passed in 48.2 minutes (``ci-flow`` 2,334 s), beside the
 release run, the hand-off views and a mutant draw. ``check-flow`` read
 96.2 ps of setup and 7.3 ps of hold in function, 870.2 ps and 7.4 ps in
-scan shift, and the equivalence check ended EQUIVALENT in 43 s.
+scan shift, and the equivalence check ended EQUIVALENT in 43 s. On a fresh
+clone of 45870db, the head with the records and documents of the release,
+it passed in 39.4 minutes (``ci-flow`` 1,843 s), with no other run on the
+machine.
 
 What failed or went unchecked
 -----------------------------
